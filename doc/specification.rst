@@ -1,0 +1,189 @@
+Niverville-SYNC correlator bank: specification
+==============================================
+
+The bank is the packet-detect front end of a sub-GHz receiver for meters and industrial sensors, one per chip, in
+sky130hd at 75 MHz. It takes 8-bit soft frequency samples from the demodulator, keeps the last 8,192 of them in four
+SRAMs, and searches 4 symbol-rate and deviation hypotheses, each with ``NUM_BINS`` frequency-offset bins, for a
+programmable sync word at every sample. The best hypothesis over threshold leaves on the lock output, which the
+demodulator uses to correct its next sample. This page is the plan of the implementation. What is visible at the ports
+and registers is defined in the interface page, and this page does not repeat it.
+
+The bank is a top level ``sync_bank`` around four instances of one hardened partition ``correlator``
+(``u_correlator_0`` to ``u_correlator_3``, west to east) and four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+Clocks, modes and resets
+------------------------
+
+====================  ==========  ====================================================================
+Clock                 Period      Use
+====================  ==========  ====================================================================
+core_clk              13.333 ns   Everything but the register block, and the partition's only clock
+reg_clk               26.666 ns   Register block and ``irq``; rising edges on every other core edge
+both, in shift mode   50 ns       Scan shift with ``scan_en`` = 1 and ``scan_mode`` = 1
+====================  ==========  ====================================================================
+
+Because ``reg_clk`` is derived from ``core_clk`` with a fixed phase, the two are timed as one synchronous pair and
+every crossing between them is an ordinary single-cycle path of 13.333 ns. No synchronizer sits on these crossings.
+The rules that make that safe are about pulse width, not metastability:
+
+- A ``reg_clk`` value lasts two core cycles, so the core samples register outputs as levels.
+- An event from the register block to the core (``ARM``, ``REPLAY``, ``REWIND_ABORT``) is a toggle. The core keeps a
+  copy of each toggle and sees an event when the two differ.
+- An event from the core to the register block (lock, replay done, overrun, overflow, rewind error) is a toggle too,
+  because a one-cycle core pulse is missed by every other ``reg_clk`` edge. The register block keeps the copy and sets
+  the sticky bit.
+- Each domain passes its reset state to the other as a level. While either domain is in reset, every toggle receiver
+  loads its copy from the sender, so a reset never creates an event.
+- Register flops that feed the core are reset synchronously to ``reg_clk`` from the synchronized ``reg_rst_n``, so a
+  register reset never changes a timed path between clock edges.
+
+Each asynchronous reset pin enters a two-flop reset synchronizer (asserted at once, released at the second rising
+edge). With ``scan_mode`` = 1 the synchronizer is bypassed by the pin so that the tester controls the reset. The
+partition's ``rst_n`` is synchronous: the top drives it from one register per partition, placed in the partition's
+resampler island, so all four partitions leave reset in the same cycle.
+
+Data flow
+---------
+
+Samples enter at the south-west. The input station registers them, stamps each with its 13-bit history address and
+drives the live bus east along the bus band to the four resampler islands and to the history controller at the east
+end. The history controller packs four samples per 32-bit word, writes the words through port 0 of the SRAMs and, on a
+replay, reads them back on port 0 and sends them west on the replay bus. Each island selects live or replay samples,
+resamples them to its hypothesis and feeds its partition. Each partition correlates all its bins and sends its local
+best up to the band and west on its result bus to the winner select, which drives the lock output. The rewind engine
+reads port 1 of the SRAMs for the packet handler.
+
+Units
+-----
+
+Input station
+~~~~~~~~~~~~~
+
+It registers ``smp_valid`` and ``smp_data`` at the pins, drops samples during the core reset, and keeps the 13-bit
+write address counter. The live bus carries {valid, sof, data[7:0], addr[12:0]}, 23 wires. ``sof`` marks the first
+sample after the core reset.
+
+History controller and history RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM is wrapped by ``history_ram``, which holds the macro and its port-0 and port-1 capture registers. Sample
+address a lies in word a[12:2], byte a[1:0]. Word bits [10:9] select the SRAM and bits [8:0] the row.
+
+The controller captures the live bus and, while capture is enabled, packs each sample into byte a[1:0] of the pack
+register. When byte 3 is filled, the word moves to a one-word write buffer and the pack register starts the next word.
+The write buffer is written through port 0 in the next cycle that port 0 is free. ``FILL`` counts the captured
+samples. Pointers carry a lap bit above the address (14 bits for samples, 12 for words), which tells the writer's
+word from the oldest word in the same slot.
+
+Port 0 serves the writer and the replay. The writer goes first, except when the replay's next read is the slot that
+the write buffer is about to overwrite and that slot still holds samples the replay needs. The read then goes first
+and the write waits one cycle, which the pack register allows because the next word needs at least four more samples.
+This is the full-history case: a replay that starts at ``FILL`` = 8,192 begins in the writer's own slot.
+
+The SRAMs return read data after the falling edge, so a read started at a rising edge is captured in the wrapper's
+register at the next rising edge and used in the cycle after. That half cycle is the memory's access time and is
+budgeted in the constraints as an ordinary path.
+
+Replay. The controller keeps the replay pointer rp (14 bits). At start, rp = wr - N with N = min(``FILL``, 8,192).
+It reads the word at rp into a four-sample buffer and sends samples from it, one at a time, paced by a credit counter
+that adds the smallest of the four steps every cycle and sends when the credit reaches 32,768. A sample whose word is
+still in the pack register or the write buffer is read from there. The first sample carries ``sof``. The sample after
+which rp equals the writer's pointer carries ``last``, and the replay ends. If a word write would overwrite the word
+that rp points into before it has been read, the replay stops and sends ``last`` with no sample, which tells the
+islands to restart on live samples, and the overrun event is raised.
+
+The replay bus carries {valid, sof, last, data[7:0], addr[12:0]}, 24 wires.
+
+Rewind engine
+~~~~~~~~~~~~~
+
+It accepts a request, checks its first word against the held range of the interface page, and then reads one word per
+free cycle on port 1 of the selected SRAM while its output skid buffer has room. Port-1 read data is captured in the
+wrapper in the north or south channel and returns to the engine up the SRAM block's east side. Its word pointer has a
+lap bit like the writer's, so a stream that reaches the writer's word waits there, and one that the writer laps is
+ended with ``rwd_err``.
+
+Resampler island
+~~~~~~~~~~~~~~~~
+
+There is one island above each partition. It contains the partition's reset register, the capture registers of the
+live and replay buses, a hand-over buffer, the resampler and a two-entry output queue.
+
+Modes. The island is idle while the search is off. Enabling the search puts it in live mode, and the next live sample
+restarts its stream. The first replay sample (``sof`` on the replay bus) puts it in replay mode. In replay mode it
+takes only replay samples, and keeps the newest four live samples in the hand-over buffer. When the replay sample
+marked ``last`` (address X) has been taken, it returns to live mode and discards buffered samples whose address is
+not after X. If the oldest kept sample is X+1, or none is kept, it continues without a restart, otherwise it restarts.
+A ``last`` with no sample puts it back in live mode with a restart.
+
+Resampler. The step s is the configured ``HYP_STEP``. The state is the previous input sample p and a 17-bit position
+q, in 1/32,768 of a sample after p. A restarting sample only sets p to it and q to 0, and marks the next point as the
+stream's first (``sof``). Every other input sample x, with address a, produces up to two points:
+
+- while q < 32,768, a point at phase f = q[14:11] with value p + floor((x - p) * f / 16) and tag {a, f}, after which
+  q = q + s,
+- then q = q - 32,768 and p = x.
+
+A step of at least 31,457 gives at most two points per input, and a step of at most 34,078 gives none for some inputs.
+
+Queue. Points enter a two-entry queue that drains one per cycle into the partition's stream registers. If a point
+would not fit, the island drops both the queue and the point, counts an overflow, and restarts from its next input.
+
+The stream to the partition is {valid, sof, data[7:0], tag[16:0]}, 27 wires, plus ``rst_n``.
+
+Correlator partition
+~~~~~~~~~~~~~~~~~~~~
+
+Each bin k slices the sample with its own offset, keeps the soft values in a delay line and correlates the sync word
+at every sample, so all eight timing phases of a symbol are tested:
+
+1. offset_k = ``OFFSET_BASE`` + k ``OFFSET_STEP``; soft_k = clamp(floor((x - offset_k) ``DEV_GAIN`` / 16), -7, +7).
+2. soft_k enters a 249-entry delay line d_k, clock-gated by the sample valid. d_k[j] is the soft value j samples ago.
+3. score_k = sum over j < L of (``SYNC_WORD``\ [j] ? +d_k[8j] : -d_k[8j]), a 9-bit signed value.
+4. The local best is the highest score_k, the lowest k on a tie, and leaves with the sample's tag.
+
+Results are withheld until 8(L-1)+1 samples have entered since the last ``sof``. Delay-line flops have no reset,
+because no result reads an entry older than that. The result bus carries {valid, bin[2:0], score[8:0], tag[16:0]},
+30 wires.
+
+Winner select
+~~~~~~~~~~~~~
+
+It captures the four result buses, picks the cycle's best result (highest score, then lowest hypothesis), compares it
+with the threshold and with the locked result, and loads the lock register, which drives the lock pins, all in one
+cycle after the capture. The window rules are those of the interface page. It keeps the locked fields for the
+registers.
+
+Register block
+~~~~~~~~~~~~~~
+
+The AXI4-Lite slave, the configuration registers, the status and interrupt logic, and the toggle senders and receivers
+of the crossings. It runs on ``reg_clk`` and lies in the west region beside the AXI pins.
+
+Latency
+-------
+
+Counted in core cycles from the completing sample on the pins to ``lock_valid`` on the pins:
+
+========================================================  ======
+Stage                                                      Cycles
+========================================================  ======
+Input station                                              1
+Live bus capture in the island                             1
+Resampler and output queue                                 2
+Partition: input register, slicer, delay line, two adder   8
+stages, two max stages, output register
+Result capture in the winner select                        1
+Running best and threshold into the lock register          1
+Total                                                      14
+========================================================  ======
+
+The budget is 18 cycles. A second point from the same input sample waits one cycle in the queue, giving 15. Every
+station added on any bus must be added to all four partitions and entered here.
+
+Reference model
+---------------
+
+``model/sync_model.py`` is a bit-accurate model of the resamplers, slicers, correlation, local best, window rules and
+history addressing. It works on sample streams, not on cycles. ``model/make_cases.py`` writes the stimulus and the
+expected lock results of every testbench case into ``tests/cases``.
