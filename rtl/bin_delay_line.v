@@ -3,7 +3,7 @@ module bin_delay_line (
     input  wire         clk,
     input  wire         scan_en,
     input  wire         shift,
-    input  wire [3:0]   soft,
+    input  wire [3:0]   soft_value,
     output wire [127:0] taps
 );
 
@@ -22,7 +22,7 @@ module bin_delay_line (
     reg [4*DEPTH-1:0] line;
 
     always @(posedge line_clk) begin
-        line <= {line[4*DEPTH-5:0], soft};
+        line <= {line[4*DEPTH-5:0], soft_value};
     end
 
     // Every eighth entry

@@ -23,12 +23,12 @@ module sync_correlation (
     endgenerate
 
     // Group sums of eight taps
-    reg [27:0] group_sums;
+    wire [27:0] group_sums;
 
     genvar group;
     generate
         for (group = 0; group < 4; group = group + 1) begin : g_group
-            wire [27:0] term_wide;
+            wire [55:0] term_wide;
             genvar member;
             for (member = 0; member < 8; member = member + 1) begin : g_member
                 wire [3:0] term = terms[32*group + 4*member +: 4];
@@ -42,9 +42,11 @@ module sync_correlation (
                            + term_wide[41:35]
                            + term_wide[48:42]
                            + term_wide[55:49];
+            reg [6:0] partial;
             always @(posedge clk) begin
-                group_sums[7*group +: 7] <= sum;
+                partial <= sum;
             end
+            assign group_sums[7*group +: 7] = partial;
         end
     endgenerate
 
