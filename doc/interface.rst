@@ -66,8 +66,10 @@ the window, or both of those are equal and its hypothesis number is lower. The w
 lies 0 to 8 samples after the first strobe's address (one nominal symbol plus the strobe's own sample). The window
 closes, and the search disarms, at the first result whose address lies 12 to 4,095 samples after the first strobe's
 address. Results 9 to 11 samples after it are ignored. The gap of three samples covers the largest difference in
-delay between partitions, so the outcome does not depend on the order in which the partitions report. After that no
-strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search.
+delay between partitions, so the outcome does not depend on the order in which the partitions report. Results that
+arrive in the same cycle are taken in address order, and at one address the lower hypothesis first. After the window
+closes no strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search. An
+``ARM`` that arrives while a window is open is ignored.
 
 Every strobe appears at most 18 core cycles after its completing sample was on ``smp_data``. The design gives 14
 cycles, or 15 when the sample's resampler produced two points from one input.
@@ -149,10 +151,12 @@ irq                 out  reg_clk    Interrupt: any enabled sticky status bit is 
 ==================  ===  =========  ================================================================
 
 The slave holds one write and one read at a time. The write address and the write data are taken independently, in
-either order or together, and the write takes effect in the cycle after it holds both. Its response follows in the
-next cycle. A read is answered in the cycle after its address is taken. When a read and a write of the same register
-take effect in the same cycle, the read returns the value from before the write. Ready signals are 0 during the
-register reset, so no transfer is accepted while the logic behind the port is in reset.
+either order or together. If the later of the two handshakes is in cycle h, the register changes at the end of cycle
+h+1, and the new value and ``s_axi_bvalid`` both appear in cycle h+2. A second write may be taken while a response
+waits for ``s_axi_bready``, and then waits itself until that response is taken. A read is answered in the cycle after
+its address is taken. A read whose address is taken in cycle h+1 returns the value from before the write, and a read
+taken later returns the new value. Address bits [1:0] are ignored. All ready and valid outputs and ``irq`` are 0
+during the register reset, so no transfer is accepted while the logic behind the port is in reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -203,8 +207,8 @@ Capture. Setting ``CAPTURE_EN`` clears ``FILL`` and writes every later accepted 
 counts the samples written and stops at 8,192. Clearing ``CAPTURE_EN`` stops writing and keeps the history and
 ``FILL``. The history can be captured while the search is off, which is how the receiver sniffs.
 
-Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples, from the next accepted
-sample. A score is produced only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score
+Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples, from the first sample
+accepted after the write takes effect. A score is produced only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score
 spans a start. Clearing ``SEARCH_EN`` stops the search, cancels a running replay and disarms.
 
 Commands. ``ARM`` arms the search again after a lock window has closed, and starts no window by itself. ``REPLAY``

@@ -114,7 +114,8 @@ restarts its stream. The first replay sample (``sof`` on the replay bus) puts it
 takes only replay samples, and keeps the newest four live samples in the hand-over buffer. When the replay sample
 marked ``last`` (address X) has been taken, it returns to live mode and discards buffered samples whose address is
 not after X. If the oldest kept sample is X+1, or none is kept, it continues without a restart, otherwise it restarts.
-A ``last`` with no sample puts it back in live mode with a restart.
+A ``last`` with no sample puts it back in live mode with a restart. In every mode the island also restarts on any
+input whose address does not follow the previous input's, so no score ever spans a gap in the addresses.
 
 Resampler. The step s is the configured ``HYP_STEP``. The state is the previous input sample p and a 17-bit position
 q, in 1/32,768 of a sample after p. A restarting sample only sets p to it and q to 0, and marks the next point as the
@@ -127,7 +128,8 @@ stream's first (``sof``). Every other input sample x, with address a, produces u
 A step of at least 31,457 gives at most two points per input, and a step of at most 34,078 gives none for some inputs.
 
 Queue. Points enter a two-entry queue that drains one per cycle into the partition's stream registers. If a point
-would not fit, the island drops both the queue and the point, counts an overflow, and restarts from its next input.
+would not fit, the island outputs nothing in that cycle, drops the queue and the cycle's points, counts an overflow,
+and restarts from its next input. A restart after a hand-over gap is not counted as an overflow.
 
 The stream to the partition is {valid, sof, data[7:0], tag[16:0]}, 27 wires, plus ``rst_n``.
 

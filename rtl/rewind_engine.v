@@ -1,0 +1,319 @@
+// Rewind read port toward the packet handler. An accepted request has its first word checked
+// against the held range, then its words are read on port 1 of the history SRAMs while the
+// four-entry output queue has room, waiting at the writer's word until that word is committed.
+// A request that cannot be served is ended by an error beat after the beat already presented.
+module rewind_engine (
+    input  wire        core_clk,
+    input  wire        core_rst_n_sync,
+
+    input  wire        rwd_req_valid,
+    output wire        rwd_req_ready,
+    input  wire [10:0] rwd_req_addr,
+    input  wire [10:0] rwd_req_len,
+
+    output reg         rwd_valid,
+    input  wire        rwd_ready,
+    output reg  [31:0] rwd_data,
+    output reg         rwd_last,
+    output reg         rwd_err,
+
+    input  wire        rewind_abort,
+    input  wire        capture_en,
+    input  wire [13:0] fill,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [12:0] write_addr,
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire [11:0] wr_word_ptr,
+    input  wire [1:0]  wr_fill_k,
+
+    output reg  [3:0]  ram_p1_en,
+    output reg  [8:0]  ram_p1_addr,
+    input  wire [31:0] ram_p1_rdata0,
+    input  wire [31:0] ram_p1_rdata1,
+    input  wire [31:0] ram_p1_rdata2,
+    input  wire [31:0] ram_p1_rdata3,
+
+    output wire        rewind_busy,
+    output reg         rewind_error
+);
+
+    // local copies of the writer view and the controls
+    reg        abort_request;
+    reg [3:0]  capture_history;
+    reg [11:0] view_word;
+    reg [1:0]  view_k;
+    reg [13:0] view_fill;
+
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            abort_request   <= 1'b0;
+            capture_history <= 4'd0;
+            view_word       <= 12'd0;
+            view_k          <= 2'd0;
+            view_fill       <= 14'd0;
+        end else begin
+            abort_request   <= rewind_abort;
+            capture_history <= {capture_history[2:0], capture_en};
+            view_word       <= wr_word_ptr;
+            view_k          <= wr_fill_k;
+            view_fill       <= fill;
+        end
+    end
+
+    // A capture restart moves the writer. Its view reaches this copy two cycles after the
+    // engine sees the rise, so checks wait until then. Capture counts as disabled only after
+    // four cycles off, by when a finished word has left the controller's write buffer.
+    wire capture_rise;
+    wire view_stale;
+    wire capture_gone;
+
+    assign capture_rise = capture_history[0] & ~capture_history[1];
+    assign view_stale   = capture_rise | (capture_history[1] & ~capture_history[2]);
+    assign capture_gone = (capture_history == 4'd0);
+
+    // request state
+    reg        accept_open;
+    reg        checking;
+    reg        streaming;
+    reg        error_sent;
+    reg [11:0] word_ptr;
+    reg [10:0] remaining;
+
+    wire accept;
+
+    // ready drops with the core reset itself, so it is 1 in the first cycle after the reset
+    assign rwd_req_ready = accept_open & core_rst_n_sync;
+    assign accept        = rwd_req_valid & accept_open;
+    assign rewind_busy   = ~accept_open;
+
+    // first-word check against the held range
+    wire [11:0] check_difference;
+    wire [10:0] check_distance;
+    wire        check_writer;
+    wire        check_held;
+    wire        check_lap;
+
+    assign check_difference = {1'b0, view_word[10:0]} - {1'b0, word_ptr[10:0]};
+    assign check_distance   = check_difference[10:0];
+    assign check_writer     = (check_distance == 11'd0);
+    assign check_held       = ~check_writer & ({1'b0, check_distance, view_k} <= view_fill);
+    assign check_lap        = view_word[11] ^ check_difference[11];
+
+    // stream position against the writer
+    wire [11:0] distance;
+    wire        at_writer;
+    wire        lapped;
+    wire        readable;
+
+    assign distance  = view_word - word_ptr;
+    assign at_writer = (distance == 12'd0);
+    assign lapped    = distance[11] & ((distance[10:0] != 11'd0) | (view_k != 2'd0));
+    assign readable  = ~at_writer & ~lapped;
+
+    // early ends
+    wire fail_check;
+    wire fail_stream;
+    wire fail_abort;
+    wire fail;
+
+    assign fail_check  = checking & ~view_stale & ~check_held & ~check_writer;
+    assign fail_stream = streaming & (capture_rise | lapped | (at_writer & capture_gone));
+    assign fail_abort  = abort_request & ~accept_open & ~error_sent & ~(rwd_valid & rwd_last);
+    assign fail        = fail_check | fail_stream | fail_abort;
+
+    // read pipeline: port-1 register, macro access, capture in the wrapper
+    reg [2:0] read_valid;
+    reg [2:0] read_last;
+    reg [1:0] read_bank_1;
+    reg [1:0] read_bank_2;
+    reg [1:0] read_bank_3;
+
+    // queue room, counting reads in flight and this cycle's pop
+    wire       pop;
+    wire [2:0] queued;
+    wire [2:0] in_flight;
+    wire [2:0] occupancy;
+    wire       room;
+    wire       issue;
+    wire       issue_last;
+
+    reg        entry_valid_1;
+    reg        entry_valid_2;
+    reg        entry_valid_3;
+
+    assign pop        = rwd_valid & rwd_ready;
+    assign queued     = {2'd0, rwd_valid} + {2'd0, entry_valid_1} + {2'd0, entry_valid_2} + {2'd0, entry_valid_3};
+    assign in_flight  = {2'd0, read_valid[0]} + {2'd0, read_valid[1]} + {2'd0, read_valid[2]};
+    assign occupancy  = queued + in_flight;
+    assign room       = (occupancy < 3'd4) | ((occupancy == 3'd4) & pop);
+    assign issue      = streaming & ~fail & readable & room;
+    assign issue_last = issue & (remaining == 11'd0);
+
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            accept_open  <= 1'b1;
+            checking     <= 1'b0;
+            streaming    <= 1'b0;
+            error_sent   <= 1'b0;
+            word_ptr     <= 12'd0;
+            remaining    <= 11'd0;
+            rewind_error <= 1'b0;
+        end else begin
+            rewind_error <= fail;
+
+            if (accept) begin
+                accept_open    <= 1'b0;
+                checking       <= 1'b1;
+                error_sent     <= 1'b0;
+                word_ptr[10:0] <= rwd_req_addr;
+                remaining      <= rwd_req_len;
+            end else if (pop & rwd_last) begin
+                accept_open <= 1'b1;
+            end
+
+            if (fail) begin
+                checking   <= 1'b0;
+                streaming  <= 1'b0;
+                error_sent <= 1'b1;
+            end else if (checking & ~view_stale) begin
+                checking      <= 1'b0;
+                streaming     <= 1'b1;
+                word_ptr[11]  <= check_lap;
+            end else if (issue) begin
+                word_ptr  <= word_ptr + 12'd1;
+                remaining <= remaining - 11'd1;
+                streaming <= ~issue_last;
+            end
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            ram_p1_en   <= 4'd0;
+            ram_p1_addr <= 9'd0;
+            read_valid  <= 3'd0;
+            read_last   <= 3'd0;
+            read_bank_1 <= 2'd0;
+            read_bank_2 <= 2'd0;
+            read_bank_3 <= 2'd0;
+        end else begin
+            ram_p1_en <= issue ? (4'b0001 << word_ptr[10:9]) : 4'd0;
+            if (issue) begin
+                ram_p1_addr <= word_ptr[8:0];
+            end
+            read_valid  <= fail ? 3'd0 : {read_valid[1:0], issue};
+            read_last   <= {read_last[1:0], issue_last};
+            read_bank_1 <= word_ptr[10:9];
+            read_bank_2 <= read_bank_1;
+            read_bank_3 <= read_bank_2;
+        end
+    end
+
+    reg [31:0] ram_word;
+
+    always @(*) begin
+        case (read_bank_3)
+            2'd0:    ram_word = ram_p1_rdata0;
+            2'd1:    ram_word = ram_p1_rdata1;
+            2'd2:    ram_word = ram_p1_rdata2;
+            default: ram_word = ram_p1_rdata3;
+        endcase
+    end
+
+    // output queue, entry 0 drives the port
+    reg [31:0] entry_data_1;
+    reg [31:0] entry_data_2;
+    reg [31:0] entry_data_3;
+    reg        entry_last_1;
+    reg        entry_last_2;
+    reg        entry_last_3;
+    reg        entry_err_1;
+    reg        entry_err_2;
+    reg        entry_err_3;
+
+    wire        push;
+    wire [33:0] push_entry;
+
+    // the error beat replaces any word still in flight
+    assign push       = fail | read_valid[2];
+    assign push_entry = fail ? {32'd0, 1'b1, 1'b1} : {ram_word, read_last[2], 1'b0};
+
+    reg [3:0]  next_valid;
+    reg [33:0] next_entry_0;
+    reg [33:0] next_entry_1;
+    reg [33:0] next_entry_2;
+    reg [33:0] next_entry_3;
+
+    always @(*) begin
+        if (pop) begin
+            next_valid   = {1'b0, entry_valid_3, entry_valid_2, entry_valid_1};
+            next_entry_0 = {entry_data_1, entry_last_1, entry_err_1};
+            next_entry_1 = {entry_data_2, entry_last_2, entry_err_2};
+            next_entry_2 = {entry_data_3, entry_last_3, entry_err_3};
+            next_entry_3 = {entry_data_3, entry_last_3, entry_err_3};
+        end else begin
+            next_valid   = {entry_valid_3, entry_valid_2, entry_valid_1, rwd_valid};
+            next_entry_0 = {rwd_data, rwd_last, rwd_err};
+            next_entry_1 = {entry_data_1, entry_last_1, entry_err_1};
+            next_entry_2 = {entry_data_2, entry_last_2, entry_err_2};
+            next_entry_3 = {entry_data_3, entry_last_3, entry_err_3};
+        end
+
+        // only the presented beat survives an early end
+        if (fail) begin
+            next_valid = {3'b000, next_valid[0] & ~pop};
+        end
+
+        if (push) begin
+            if (!next_valid[0]) begin
+                next_valid[0] = 1'b1;
+                next_entry_0  = push_entry;
+            end else if (!next_valid[1]) begin
+                next_valid[1] = 1'b1;
+                next_entry_1  = push_entry;
+            end else if (!next_valid[2]) begin
+                next_valid[2] = 1'b1;
+                next_entry_2  = push_entry;
+            end else begin
+                next_valid[3] = 1'b1;
+                next_entry_3  = push_entry;
+            end
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            rwd_valid     <= 1'b0;
+            rwd_data      <= 32'd0;
+            rwd_last      <= 1'b0;
+            rwd_err       <= 1'b0;
+            entry_valid_1 <= 1'b0;
+            entry_valid_2 <= 1'b0;
+            entry_valid_3 <= 1'b0;
+        end else begin
+            rwd_valid     <= next_valid[0];
+            entry_valid_1 <= next_valid[1];
+            entry_valid_2 <= next_valid[2];
+            entry_valid_3 <= next_valid[3];
+            if ((~rwd_valid | pop) & next_valid[0]) begin
+                rwd_data <= next_entry_0[33:2];
+                rwd_last <= next_entry_0[1];
+                rwd_err  <= next_entry_0[0];
+            end
+        end
+    end
+
+    // queued beats behind the port are qualified by their valid bits and need no reset
+    always @(posedge core_clk) begin
+        entry_data_1 <= next_entry_1[33:2];
+        entry_last_1 <= next_entry_1[1];
+        entry_err_1  <= next_entry_1[0];
+        entry_data_2 <= next_entry_2[33:2];
+        entry_last_2 <= next_entry_2[1];
+        entry_err_2  <= next_entry_2[0];
+        entry_data_3 <= next_entry_3[33:2];
+        entry_last_3 <= next_entry_3[1];
+        entry_err_3  <= next_entry_3[0];
+    end
+
+endmodule

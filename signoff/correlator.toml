@@ -1,0 +1,22 @@
+# Correlator partition, hardened once and placed four times.
+include = "signoff/correlator.limits.toml"
+design = "designs/correlator.json"
+
+[files]
+synth = "build/correlator/1_synth.v"
+odb = "build/correlator/6_final.odb"
+gds = "build/correlator/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/correlator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/correlator_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"

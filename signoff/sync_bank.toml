@@ -1,0 +1,46 @@
+# Correlator bank top level, around four hardened correlator partitions and four SRAMs.
+include = "signoff/sync_bank.limits.toml"
+design = "designs/sync_bank.json"
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/sync_bank/1_synth.v"
+odb = "build/sync_bank/6_final.odb"
+gds = "build/sync_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sync_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sync_bank_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "correlator"
+lef = "build/correlator/correlator.lef"
+gds = "build/correlator/6_final.gds"
+lib = { slow = "build/correlator/correlator_ss_100C_1v60.lib", typical = "build/correlator/correlator_tt_025C_1v80.lib", fast = "build/correlator/correlator_ff_n40C_1v95.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+# Reset pins into the two reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from the chip's reset controller, each into its own two-flop synchronizer"
+
+# In shift mode scan_mode bypasses the synchronizers, so the tester drives every reset directly.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode = 1 selects the reset pin around the synchronizer; the tester holds it static during shift"

@@ -1,0 +1,1764 @@
+// Self-checking top-level testbench of sync_bank
+`timescale 1ns/1ps
+
+module sync_bank_tb;
+
+  // register map
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] COMMAND = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] IRQ_ENABLE = 8'h0C;
+  localparam logic [7:0] THRESHOLD = 8'h10;
+  localparam logic [7:0] SYNC_WORD = 8'h14;
+  localparam logic [7:0] SYNC_LEN = 8'h18;
+  localparam logic [7:0] HYP_STEP0 = 8'h20;
+  localparam logic [7:0] HYP_SLICE0 = 8'h30;
+  localparam logic [7:0] FILL = 8'h40;
+  localparam logic [7:0] WRITE_ADDR = 8'h44;
+  localparam logic [7:0] LOCK_POS = 8'h48;
+  localparam logic [7:0] LOCK_SCORE = 8'h4C;
+  localparam logic [7:0] OVERFLOWS = 8'h50;
+
+  localparam int CAPTURE_EN = 1;
+  localparam int SEARCH_EN = 2;
+  localparam int ARM = 1;
+  localparam int REPLAY = 2;
+  localparam int REWIND_ABORT = 4;
+  localparam int ST_LOCK = 1 << 0;
+  localparam int ST_REPLAY_DONE = 1 << 1;
+  localparam int ST_REPLAY_OVERRUN = 1 << 2;
+  localparam int ST_OVERFLOW = 1 << 3;
+  localparam int ST_REWIND_ERR = 1 << 4;
+  localparam int ST_ARMED = 1 << 8;
+  localparam int ST_REPLAY_BUSY = 1 << 9;
+  localparam int ST_REWIND_BUSY = 1 << 10;
+  localparam int ST_CORE_RESET = 1 << 11;
+
+  // case file layout
+  localparam int CFG_WORDS = 64 * 9;
+  localparam int SMP_WORDS = 32768;
+  localparam int LOCK_WORDS = 512;
+  localparam int ARM_AFTER = 16'h100;
+  localparam int F_FINAL = 1;
+  localparam int F_FIRST = 2;
+  localparam int F_EXACT = 4;
+
+  localparam int RECORD = 1 << 18;
+
+  // ports
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic smp_valid;
+  logic [7:0] smp_data;
+  wire lock_valid;
+  wire [1:0] lock_hyp;
+  wire [2:0] lock_bin;
+  wire [8:0] lock_score;
+  wire [12:0] lock_addr;
+  wire [3:0] lock_phase;
+  logic rwd_req_valid;
+  wire rwd_req_ready;
+  logic [10:0] rwd_req_addr;
+  logic [10:0] rwd_req_len;
+  wire rwd_valid;
+  logic rwd_ready;
+  wire [31:0] rwd_data;
+  wire rwd_last;
+  wire rwd_err;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [7:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  logic [7:0] s_axi_araddr;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire irq;
+
+  sync_bank dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .lock_valid(lock_valid),
+    .lock_hyp(lock_hyp),
+    .lock_bin(lock_bin),
+    .lock_score(lock_score),
+    .lock_addr(lock_addr),
+    .lock_phase(lock_phase),
+    .rwd_req_valid(rwd_req_valid),
+    .rwd_req_ready(rwd_req_ready),
+    .rwd_req_addr(rwd_req_addr),
+    .rwd_req_len(rwd_req_len),
+    .rwd_valid(rwd_valid),
+    .rwd_ready(rwd_ready),
+    .rwd_data(rwd_data),
+    .rwd_last(rwd_last),
+    .rwd_err(rwd_err),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in('0),
+    .scan_out()
+  );
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // bench state
+
+  typedef struct {
+    longint cycle;
+    int hyp;
+    int bin;
+    int score;
+    int addr;
+    int phase;
+  } strobe_t;
+
+  typedef enum int {RW_FULL, RW_ERR_FIRST, RW_ERR_LATER, RW_ANY} rewind_mode_t;
+
+  real period_ns;
+  longint cyc;
+  event drive_ev;
+  event sample_ev;
+  string test_name;
+  int errors;
+  longint watchdog_cycles;
+
+  logic [31:0] cfg_mem [0:CFG_WORDS-1];
+  logic [15:0] smp_mem [0:SMP_WORDS-1];
+  logic [63:0] lock_mem [0:LOCK_WORDS-1];
+  string case_name;
+
+  longint last_b_edge;
+  longint last_ar_edge;
+  longint last_aw_edge;
+  longint last_w_edge;
+  int axi_timeout;
+
+  byte smp_value [0:RECORD-1];
+  bit smp_taken [0:RECORD-1];
+  longint smp_time [0:8191];
+  longint smp_abs_time [0:RECORD-1];
+  int abs_count;
+  int fill_count;
+  bit capture_on;
+  bit core_in_reset;
+  bit core_in_reset_settled;
+  bit reg_in_reset;
+  int arm_flags;
+  int arms_done;
+  int irq_mask;
+  bit sending;
+
+  strobe_t strobes[$];
+  strobe_t last_strobe;
+  bit measure_latency;
+  int worst_latency;
+  int latency_count;
+  bit lock_seen_since_reset;
+  longint irq_rise_cycle;
+  logic irq_previous;
+
+  bit rq_active;
+  bit rq_presenting;
+  int rq_id;
+  int rq_first_abs;
+  int rq_len;
+  int rq_beats;
+  rewind_mode_t rq_mode;
+  int rq_result;
+  int rq_done_count;
+  longint rq_accept_edge;
+  longint rq_last_edge;
+  bit rq_stall;
+  bit rq_hold;
+  logic [15:0] stall_lfsr;
+  logic previous_valid;
+  logic previous_ready;
+  logic [33:0] previous_beat;
+  longint beat_seen_cycle;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // clocks and bench time
+
+  // Both clocks change in one time step, so a reg_clk flop sees the core values from before the shared edge.
+  initial begin
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    cyc = 0;
+    period_ns = 13.333;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
+    #(period_ns / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      reg_clk = ~reg_clk;
+      cyc = cyc + 1;
+      #(period_ns / 4.0);
+      ->drive_ev;
+      #(period_ns / 4.0);
+      core_clk = 1'b0;
+      #(period_ns / 4.0);
+      ->sample_ev;
+      #(period_ns / 4.0);
+    end
+  end
+
+  initial begin
+    watchdog_cycles = 3000000;
+    @(drive_ev);
+    while (cyc < watchdog_cycles) @(drive_ev);
+    fail($sformatf("watchdog: run still going at cycle %0d", cyc));
+    finish_run();
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cyc, $time);
+    if (errors >= 20) finish_run();
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) fail(message);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(drive_ev);
+  endtask
+
+  // drive point right after a reg_clk rising edge, and sample point right before one
+  task automatic reg_drive_point();
+    do @(drive_ev); while (reg_clk !== 1'b1);
+  endtask
+
+  task automatic reg_sample_point();
+    do @(sample_ev); while (reg_clk !== 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // case files
+
+  task automatic load_case(input string name);
+    string path;
+    case_name = name;
+    for (int i = 0; i < CFG_WORDS; i++) cfg_mem[i] = 32'hFFFF_FFFF;
+    path = {"tests/cases/", name, ".cfg"};
+    $readmemh(path, cfg_mem);
+    path = {"tests/cases/", name, ".smp"};
+    $readmemh(path, smp_mem);
+    path = {"tests/cases/", name, ".lock"};
+    $readmemh(path, lock_mem);
+    if (cfg_mem[0] == 32'hFFFF_FFFF || cfg_mem[0] == 0 || cfg_mem[1] > SMP_WORDS || cfg_mem[2] > LOCK_WORDS) begin
+      fail({"case ", name, " did not load"});
+      finish_run();
+    end
+  endtask
+
+  function automatic int seg_word(input int segment, input int index);
+    return int'(cfg_mem[64 * (segment + 1) + index]);
+  endfunction
+
+  function automatic int seg_start(input int segment);
+    return seg_word(segment, 11);
+  endfunction
+
+  function automatic int seg_count(input int segment);
+    return seg_word(segment, 12);
+  endfunction
+
+  function automatic int seg_param(input int segment, input int index);
+    return seg_word(segment, 16 + index);
+  endfunction
+
+  function automatic int seg_threshold(input int segment);
+    int value;
+    value = seg_word(segment, 0) & 'h1FF;
+    return value >= 256 ? value - 512 : value;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  task automatic axi_write_ex(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              input int aw_delay, input int w_delay);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    int step;
+    aw_done = 0;
+    w_done = 0;
+    b_done = 0;
+    step = 0;
+    while (!b_done) begin
+      reg_drive_point();
+      s_axi_awvalid = !aw_done && step >= aw_delay;
+      s_axi_awaddr = addr;
+      s_axi_wvalid = !w_done && step >= w_delay;
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+      s_axi_bready = 1'b1;
+      reg_sample_point();
+      if (s_axi_bvalid === 1'b1) begin
+        check(aw_done && w_done, $sformatf("write 0x%02x: bvalid before the write was taken", addr));
+        check(s_axi_bresp === 2'b00, $sformatf("write 0x%02x: bresp %b", addr, s_axi_bresp));
+        b_done = 1;
+        last_b_edge = cyc + 1;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_done = 1;
+        last_aw_edge = cyc + 1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        w_done = 1;
+        last_w_edge = cyc + 1;
+      end
+      step++;
+      if (step > axi_timeout) begin
+        fail($sformatf("write 0x%02x: no response", addr));
+        b_done = 1;
+      end
+    end
+    reg_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [7:0] addr, input logic [31:0] data);
+    axi_write_ex(addr, data, 4'hF, 0, 0);
+  endtask
+
+  task automatic axi_read_ex(input logic [7:0] addr, input int ar_delay, output logic [31:0] data);
+    bit ar_done;
+    bit r_done;
+    int step;
+    ar_done = 0;
+    r_done = 0;
+    step = 0;
+    data = 'x;
+    while (!r_done) begin
+      reg_drive_point();
+      s_axi_arvalid = !ar_done && step >= ar_delay;
+      s_axi_araddr = addr;
+      s_axi_rready = 1'b1;
+      reg_sample_point();
+      if (s_axi_rvalid === 1'b1) begin
+        check(ar_done, $sformatf("read 0x%02x: rvalid before the address was taken", addr));
+        check(s_axi_rresp === 2'b00, $sformatf("read 0x%02x: rresp %b", addr, s_axi_rresp));
+        check(!$isunknown(s_axi_rdata), $sformatf("read 0x%02x: unknown data", addr));
+        data = s_axi_rdata;
+        r_done = 1;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done = 1;
+        last_ar_edge = cyc + 1;
+      end
+      step++;
+      if (step > axi_timeout) begin
+        fail($sformatf("read 0x%02x: no response", addr));
+        r_done = 1;
+      end
+    end
+    reg_drive_point();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [7:0] addr, output logic [31:0] data);
+    axi_read_ex(addr, 0, data);
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, addr, data,
+                     value, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // sample input and the bench's record of it
+
+  function automatic void record_sample(input logic [7:0] value);
+    if (core_in_reset) return;
+    if (abs_count >= RECORD) begin
+      fail("sample record full");
+      return;
+    end
+    smp_value[abs_count] = value;
+    smp_taken[abs_count] = capture_on;
+    smp_time[abs_count % 8192] = cyc;
+    smp_abs_time[abs_count] = cyc;
+    if (capture_on && fill_count < 8192) fill_count++;
+    abs_count++;
+  endfunction
+
+  // Presents one sample at a drive point; the following rising edge takes it.
+  function automatic void present(input logic [7:0] value);
+    smp_valid = 1'b1;
+    smp_data = value;
+    record_sample(value);
+  endfunction
+
+  // spacing 0 is the demodulator's 4 Msps (75 cycles per 4 samples), otherwise cycles per sample
+  task automatic send(input int first, input int count, input int spacing);
+    int gap;
+    for (int i = 0; i < count; i++) begin
+      gap = spacing == 0 ? (i % 4 == 3 ? 18 : 19) : spacing;
+      @(drive_ev);
+      present(smp_mem[first + i][7:0]);
+      if ((smp_mem[first + i] & ARM_AFTER) != 0) arm_flags++;
+      for (int j = 1; j < gap; j++) begin
+        @(drive_ev);
+        smp_valid = 1'b0;
+      end
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+  endtask
+
+  task automatic send_value(input logic [7:0] value, input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      @(drive_ev);
+      present(value);
+      for (int j = 1; j < spacing; j++) begin
+        @(drive_ev);
+        smp_valid = 1'b0;
+      end
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+  endtask
+
+  function automatic int write_addr();
+    return abs_count % 8192;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // lock output monitor
+
+  function automatic int signed9(input logic [8:0] value);
+    return value[8] ? int'(value) - 512 : int'(value);
+  endfunction
+
+  always @(sample_ev) begin
+    strobe_t strobe;
+    int latency;
+    if (core_rst_n === 1'b0) lock_seen_since_reset = 0;
+    if (cyc > 4 && core_rst_n === 1'b1
+        && $isunknown({lock_valid, lock_hyp, lock_bin, lock_score, lock_addr, lock_phase}))
+      fail("unknown value on the lock outputs");
+    if (core_in_reset_settled) begin
+      if ({lock_valid, lock_hyp, lock_bin, lock_score, lock_addr, lock_phase} !== '0)
+        fail("lock outputs not 0 during the core reset");
+    end else if (lock_valid === 1'b1) begin
+      strobe.cycle = cyc;
+      strobe.hyp = lock_hyp;
+      strobe.bin = lock_bin;
+      strobe.score = signed9(lock_score);
+      strobe.addr = lock_addr;
+      strobe.phase = lock_phase;
+      strobes.push_back(strobe);
+      last_strobe = strobe;
+      lock_seen_since_reset = 1;
+      if (measure_latency) begin
+        latency = int'(cyc - smp_time[strobe.addr]);
+        latency_count++;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > 18 || latency < 1)
+          fail($sformatf("lock latency %0d cycles for address %0d, the limit is 18", latency, strobe.addr));
+      end
+    end else if (!lock_seen_since_reset) begin
+      if ({lock_hyp, lock_bin, lock_score, lock_addr, lock_phase} !== '0)
+        fail("lock outputs not 0 after the core reset before the first strobe");
+    end else begin
+      if (lock_hyp !== 2'(last_strobe.hyp) || lock_bin !== 3'(last_strobe.bin)
+          || signed9(lock_score) != last_strobe.score || lock_addr !== 13'(last_strobe.addr)
+          || lock_phase !== 4'(last_strobe.phase))
+        fail("lock fields changed without a strobe");
+    end
+  end
+
+  // interrupt edges
+
+  always @(sample_ev) begin
+    if (irq === 1'b1 && irq_previous !== 1'b1) irq_rise_cycle = cyc;
+    irq_previous = irq;
+  end
+
+  task automatic wait_irq_rise(input longint after, input int limit, output longint at);
+    longint start;
+    start = cyc;
+    at = -1;
+    while (cyc - start < limit) begin
+      @(sample_ev);
+      if (irq === 1'b1 && irq_rise_cycle > after) begin
+        at = irq_rise_cycle;
+        return;
+      end
+    end
+    fail("irq did not rise");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // resets
+
+  // The pin falls and rises between edges. The logic leaves reset at the second edge after the rise, so these
+  // return one drive point early and the caller's next drive point presents to the first running edge.
+  task automatic core_reset_begin();
+    @(drive_ev);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    smp_valid = 1'b0;
+    rwd_req_valid = 1'b0;
+    @(drive_ev);
+    core_in_reset_settled = 1'b1;
+  endtask
+
+  task automatic core_reset_end();
+    @(drive_ev);
+    core_rst_n = 1'b1;
+    @(drive_ev);
+    core_in_reset = 1'b0;
+    core_in_reset_settled = 1'b0;
+    abs_count = 0;
+    fill_count = 0;
+    rewind_abandon();
+  endtask
+
+  task automatic reg_reset_begin();
+    reg_drive_point();
+    reg_rst_n = 1'b0;
+    reg_in_reset = 1'b1;
+    capture_on = 1'b0;
+    irq_mask = 0;
+  endtask
+
+  task automatic reg_reset_end();
+    reg_drive_point();
+    reg_rst_n = 1'b1;
+    reg_drive_point();
+    reg_in_reset = 1'b0;
+  endtask
+
+  // ready signals low through the register reset
+  always @(sample_ev) begin
+    if (reg_in_reset && reg_rst_n === 1'b0 && reg_clk === 1'b0 && cyc > 4) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI ready during the register reset");
+      if (irq !== 1'b0) fail("irq during the register reset");
+    end
+    if (core_in_reset_settled && core_rst_n === 1'b0) begin
+      if (rwd_valid !== 1'b0 || rwd_req_ready !== 1'b0) fail("rewind port active during the core reset");
+    end
+  end
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reg_in_reset = 1'b1;
+    smp_valid = 1'b0;
+    smp_data = 8'h00;
+    rwd_req_valid = 1'b0;
+    rwd_req_addr = '0;
+    rwd_req_len = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    capture_on = 1'b0;
+    cycles(6);
+    core_in_reset_settled = 1'b1;
+    reg_reset_end();
+    core_reset_end();
+    cycles(2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // configuration
+
+  task automatic configure(input int segment);
+    axi_write(THRESHOLD, seg_word(segment, 0));
+    axi_write(SYNC_WORD, seg_word(segment, 1));
+    axi_write(SYNC_LEN, seg_word(segment, 2));
+    for (int hyp = 0; hyp < 4; hyp++) begin
+      axi_write(HYP_STEP0 + 8'(4 * hyp), seg_word(segment, 3 + hyp));
+      axi_write(HYP_SLICE0 + 8'(4 * hyp), seg_word(segment, 7 + hyp));
+    end
+    expect_reg(THRESHOLD, 'h1FF, seg_word(segment, 0), "configuration");
+    expect_reg(SYNC_WORD, '1, seg_word(segment, 1), "configuration");
+    expect_reg(SYNC_LEN, 'h1F, seg_word(segment, 2), "configuration");
+    for (int hyp = 0; hyp < 4; hyp++) begin
+      expect_reg(HYP_STEP0 + 8'(4 * hyp), 'hFFFF, seg_word(segment, 3 + hyp), "configuration");
+      expect_reg(HYP_SLICE0 + 8'(4 * hyp), 'hFFFF3F, seg_word(segment, 7 + hyp), "configuration");
+    end
+  endtask
+
+  // A CTRL write is followed by a quiet gap, so no sample meets the change in the core.
+  task automatic set_ctrl(input bit capture, input bit search);
+    axi_write(CTRL, (search ? SEARCH_EN : 0) | (capture ? CAPTURE_EN : 0));
+    cycles(8);
+    if (capture && !capture_on) fill_count = 0;
+    capture_on = capture;
+  endtask
+
+  task automatic set_irq_enable(input int mask);
+    axi_write(IRQ_ENABLE, mask);
+    irq_mask = mask;
+  endtask
+
+  task automatic command(input int bits);
+    axi_write(COMMAND, bits);
+  endtask
+
+  task automatic wait_status(input int mask, input int limit, input string what);
+    logic [31:0] data;
+    longint start;
+    start = cyc;
+    forever begin
+      axi_read(STATUS, data);
+      if ((data & mask) == mask) return;
+      if (cyc - start > limit) begin
+        fail({what, ": status bit never set"});
+        return;
+      end
+      cycles(16);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // rewind port
+
+  // Result codes: 1 all words delivered, 2 ended with rwd_err, 3 a data mismatch or a protocol error.
+  function automatic void rewind_abandon();
+    rq_active = 0;
+    rq_presenting = 0;
+  endfunction
+
+  function automatic bit word_held(input int word, output int first_abs, output bit writer);
+    int writer_word;
+    int written;
+    int gap;
+    writer_word = (abs_count >> 2) % 2048;
+    written = abs_count & 3;
+    gap = (writer_word - word + 2048) % 2048;
+    first_abs = (abs_count >> 2) - gap;
+    writer = gap == 0;
+    return gap >= 1 && 4 * gap + written <= fill_count;
+  endfunction
+
+  initial begin
+    rwd_ready = 1'b0;
+    stall_lfsr = 16'hACE1;
+    forever begin
+      @(drive_ev);
+      stall_lfsr = {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+      rwd_ready = rq_hold ? 1'b0 : (rq_stall ? stall_lfsr[0] : 1'b1);
+    end
+  end
+
+  always @(sample_ev) begin
+    logic [31:0] expected;
+    int abs_word;
+    if (core_rst_n !== 1'b1 || core_in_reset) begin
+      previous_valid = 1'b0;
+    end else begin
+      if (rwd_valid === 1'b1 && (previous_valid !== 1'b1 || previous_ready === 1'b1)) beat_seen_cycle = cyc;
+      if (previous_valid === 1'b1 && previous_ready !== 1'b1) begin
+        if (rwd_valid !== 1'b1 || {rwd_last, rwd_err, rwd_data} !== previous_beat)
+          fail("rewind beat changed or dropped before it was taken");
+      end
+      if (rwd_valid === 1'b1 && rwd_ready === 1'b1) begin
+        if (!rq_active) begin
+          fail("rewind beat without an active request");
+        end else if (rwd_err === 1'b1) begin
+          if (rwd_last !== 1'b1 || rwd_data !== '0) fail("error beat without rwd_last or with data");
+          if (rq_mode == RW_FULL) fail($sformatf("rewind ended with rwd_err after %0d of %0d words", rq_beats,
+                                                 rq_len + 1));
+          if (rq_mode == RW_ERR_FIRST && rq_beats != 0) fail("rewind error came after data");
+          rq_result = 2;
+          rq_active = 0;
+          rq_last_edge = cyc + 1;
+          rq_done_count++;
+        end else begin
+          abs_word = rq_first_abs + rq_beats;
+          if (rq_mode == RW_ERR_FIRST) fail("rewind delivered a word where an error was expected");
+          if (4 * abs_word + 3 >= abs_count || abs_word < 0) begin
+            fail($sformatf("rewind delivered word %0d before it was complete", abs_word % 2048));
+            rq_result = 3;
+          end else begin
+            for (int byte_index = 0; byte_index < 4; byte_index++)
+              expected[8 * byte_index +: 8] = smp_value[4 * abs_word + byte_index];
+            if (!(smp_taken[4 * abs_word] && smp_taken[4 * abs_word + 3]))
+              fail($sformatf("rewind delivered word %0d, which was not captured", abs_word % 2048));
+            if (rwd_data !== expected) begin
+              fail($sformatf("rewind word %0d reads 0x%08x, expected 0x%08x", abs_word % 2048, rwd_data,
+                             expected));
+              rq_result = 3;
+            end
+            if (beat_seen_cycle <= smp_abs_time[4 * abs_word + 3] + 1)
+              fail($sformatf("rewind word %0d presented at cycle %0d, its last sample was taken at %0d",
+                             abs_word % 2048, beat_seen_cycle, smp_abs_time[4 * abs_word + 3] + 1));
+          end
+          if ((rwd_last === 1'b1) != (rq_beats == rq_len))
+            fail($sformatf("rwd_last %b on beat %0d of %0d", rwd_last, rq_beats, rq_len + 1));
+          rq_beats++;
+          if (rwd_last === 1'b1) begin
+            if (rq_result == 0) rq_result = 1;
+            rq_active = 0;
+            rq_last_edge = cyc + 1;
+            rq_done_count++;
+          end
+        end
+      end
+      previous_valid = rwd_valid;
+      previous_ready = rwd_ready;
+      previous_beat = {rwd_last, rwd_err, rwd_data};
+    end
+  end
+
+  // Presents a request until it is taken. The mode follows from the held range unless forced.
+  task automatic rewind_request(input int word, input int length, input int forced_mode);
+    int first_abs;
+    bit writer;
+    bit held;
+    longint start;
+    wait (!rq_presenting);
+    rq_presenting = 1;
+    @(drive_ev);
+    rwd_req_valid = 1'b1;
+    rwd_req_addr = 11'(word);
+    rwd_req_len = 11'(length);
+    start = cyc;
+    forever begin
+      @(sample_ev);
+      if (rwd_req_ready === 1'b1 && !core_in_reset) begin
+        if (rq_active || rq_last_edge >= cyc + 1)
+          fail("rewind request taken before the last beat of the previous one was taken");
+        rq_id++;
+        held = word_held(word, first_abs, writer);
+        rq_first_abs = first_abs;
+        rq_len = length;
+        rq_beats = 0;
+        rq_result = 0;
+        rq_accept_edge = cyc + 1;
+        if (forced_mode >= 0) rq_mode = rewind_mode_t'(forced_mode);
+        else if (held || (writer && capture_on)) rq_mode = RW_FULL;
+        else rq_mode = RW_ERR_FIRST;
+        rq_active = 1;
+        break;
+      end
+      if (cyc - start > 20000) begin
+        fail("rewind request never taken");
+        break;
+      end
+    end
+    @(drive_ev);
+    rwd_req_valid = 1'b0;
+    rq_presenting = 0;
+  endtask
+
+  task automatic rewind_wait(input int limit, input int expected_result, input string what);
+    longint start;
+    start = cyc;
+    while (rq_active && cyc - start < limit) @(drive_ev);
+    if (rq_active) fail({what, ": rewind stream did not end"});
+    else if (expected_result != 0 && rq_result != expected_result)
+      fail($sformatf("%s: rewind result %0d, expected %0d", what, rq_result, expected_result));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // expected locks
+
+  function automatic int entry_window(input int index);
+    return int'(lock_mem[index][39:32]);
+  endfunction
+
+  function automatic int entry_flags(input int index);
+    return int'(lock_mem[index][42:40]);
+  endfunction
+
+  function automatic bit entry_matches(input int index, input int base, input strobe_t strobe);
+    logic [63:0] entry;
+    int score;
+    entry = lock_mem[index];
+    score = int'(entry[25:17]);
+    if (score >= 256) score -= 512;
+    return strobe.hyp == int'(entry[30:29]) && strobe.bin == int'(entry[28:26]) && strobe.score == score
+           && strobe.phase == int'(entry[16:13]) && strobe.addr == (base + int'(entry[12:0])) % 8192;
+  endfunction
+
+  function automatic string entry_text(input int index, input int base);
+    logic [63:0] entry;
+    int score;
+    entry = lock_mem[index];
+    score = int'(entry[25:17]);
+    if (score >= 256) score -= 512;
+    return $sformatf("hyp %0d bin %0d score %0d addr %0d phase %0d", entry[30:29], entry[28:26], score,
+                     (base + int'(entry[12:0])) % 8192, entry[16:13]);
+  endfunction
+
+  function automatic string strobe_text(input strobe_t strobe);
+    return $sformatf("hyp %0d bin %0d score %0d addr %0d phase %0d (cycle %0d)", strobe.hyp, strobe.bin,
+                     strobe.score, strobe.addr, strobe.phase, strobe.cycle);
+  endfunction
+
+  function automatic int distance(input int addr, input int anchor);
+    return (addr - anchor + 8192) % 8192;
+  endfunction
+
+  // Splits strobes[from:to) into windows by address: a strobe more than 8 samples after the anchor opens the next.
+  function automatic int split_windows(input int from, input int to, output int starts[$]);
+    int anchor;
+    starts.delete();
+    for (int i = from; i < to; i++) begin
+      if (starts.size() == 0 || distance(strobes[i].addr, anchor) > 8) begin
+        starts.push_back(i);
+        anchor = strobes[i].addr;
+      end
+    end
+    starts.push_back(to);
+    return starts.size() - 1;
+  endfunction
+
+  function automatic bit beats(input strobe_t candidate, input strobe_t locked, input int anchor);
+    if (candidate.score != locked.score) return candidate.score > locked.score;
+    if (distance(candidate.addr, anchor) != distance(locked.addr, anchor))
+      return distance(candidate.addr, anchor) < distance(locked.addr, anchor);
+    return candidate.hyp < locked.hyp;
+  endfunction
+
+  // Compares observed strobes[from:to) with expected window `window` of segment `segment`.
+  function automatic bit window_check(input int segment, input int base, input int window, input int from,
+                                      input int to, input bit report, input string what);
+    int first_entry;
+    int count;
+    int entries[$];
+    bit exact;
+    bit ok;
+    int final_index;
+    first_entry = seg_word(segment, 13);
+    count = seg_word(segment, 14);
+    exact = 0;
+    final_index = -1;
+    for (int i = first_entry; i < first_entry + count; i++) begin
+      if (entry_window(i) == window) begin
+        entries.push_back(i);
+        if ((entry_flags(i) & F_EXACT) != 0) exact = 1;
+        if ((entry_flags(i) & F_FINAL) != 0) final_index = i;
+      end
+    end
+    ok = 1;
+    if (entries.size() == 0 || final_index < 0) begin
+      if (report) fail($sformatf("%s: no expected window %0d in segment %0d", what, window, segment));
+      return 0;
+    end
+    if (exact) begin
+      if (to - from != entries.size()) ok = 0;
+      for (int i = 0; ok && i < entries.size(); i++)
+        if (!entry_matches(entries[i], base, strobes[from + i])) ok = 0;
+    end else begin
+      bit first_ok;
+      first_ok = 0;
+      if (to <= from) ok = 0;
+      for (int i = 0; ok && i < entries.size(); i++)
+        if ((entry_flags(entries[i]) & F_FIRST) != 0 && entry_matches(entries[i], base, strobes[from]))
+          first_ok = 1;
+      if (!first_ok) ok = 0;
+      if (ok && !entry_matches(final_index, base, strobes[to - 1])) ok = 0;
+      for (int i = from + 1; ok && i < to; i++)
+        if (!beats(strobes[i], strobes[i - 1], strobes[from].addr)) ok = 0;
+    end
+    if (!ok && report) begin
+      fail($sformatf("%s: window %0d does not match the model", what, window));
+      for (int i = 0; i < entries.size(); i++)
+        $display("  expected %s%s%s", entry_text(entries[i], base),
+                 (entry_flags(entries[i]) & F_FIRST) != 0 ? " [first]" : "",
+                 (entry_flags(entries[i]) & F_FINAL) != 0 ? " [final]" : "");
+      for (int i = from; i < to; i++) $display("  seen     %s", strobe_text(strobes[i]));
+    end
+    return ok;
+  endfunction
+
+  // Checks that strobes[from:end) form windows first_window.. of the segment, one observed window each.
+  task automatic check_windows(input int segment, input int base, input int first_window, input int count,
+                               input int from, input string what);
+    int starts[$];
+    int seen;
+    seen = split_windows(from, strobes.size(), starts);
+    if (seen != count) begin
+      fail($sformatf("%s: %0d lock windows seen, %0d expected", what, seen, count));
+      for (int i = from; i < strobes.size(); i++) $display("  seen     %s", strobe_text(strobes[i]));
+      for (int w = 0; w < count; w++) void'(window_check(segment, base, first_window + w, 0, 0, 0, what));
+    end
+    for (int w = 0; w < seen && w < count; w++)
+      void'(window_check(segment, base, first_window + w, starts[w], starts[w + 1], 1, what));
+  endtask
+
+  task automatic check_final_registers(input string what);
+    logic [31:0] position;
+    logic [31:0] score;
+    axi_read(LOCK_POS, position);
+    axi_read(LOCK_SCORE, score);
+    if (position[12:0] != 13'(last_strobe.addr) || position[19:16] != 4'(last_strobe.phase)
+        || position[25:24] != 2'(last_strobe.hyp) || position[30:28] != 3'(last_strobe.bin)
+        || signed9(score[8:0]) != last_strobe.score)
+      fail($sformatf("%s: LOCK_POS 0x%08x LOCK_SCORE 0x%08x differ from the last strobe %s", what, position,
+                     score, strobe_text(last_strobe)));
+  endtask
+
+  task automatic expect_no_strobe(input int from, input string what);
+    if (strobes.size() != from) begin
+      fail($sformatf("%s: unexpected lock strobe", what));
+      for (int i = from; i < strobes.size(); i++) $display("  seen     %s", strobe_text(strobes[i]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // shared sequences
+
+  task automatic send_async(input int first, input int count, input int spacing);
+    sending = 1;
+    fork
+      begin
+        send(first, count, spacing);
+        sending = 0;
+      end
+    join_none
+    @(drive_ev);
+  endtask
+
+  // After a window closes: the sticky LOCK bit and irq are set, W1C clears both, ARM re-arms.
+  task automatic arm_sequence(input string what);
+    logic [31:0] status;
+    axi_read(STATUS, status);
+    if ((status & (ST_LOCK | ST_ARMED)) != ST_LOCK)
+      fail($sformatf("%s: STATUS 0x%08x before ARM, expected LOCK set and ARMED clear", what, status));
+    check(irq === 1'b1 || (irq_mask & ST_LOCK) == 0, {what, ": irq not set by the lock"});
+    axi_write(STATUS, ST_LOCK);
+    axi_read(STATUS, status);
+    check((status & ST_LOCK) == 0, {what, ": LOCK not cleared by W1C"});
+    check(irq === ((status & irq_mask & 'h1F) != 0), {what, ": irq does not follow STATUS after W1C"});
+    command(ARM);
+    axi_read(STATUS, status);
+    check((status & ST_ARMED) != 0, {what, ": ARM did not arm"});
+  endtask
+
+  task automatic send_with_arms(input int first, input int count, input int spacing, input string what);
+    send_async(first, count, spacing);
+    while (sending || arms_done < arm_flags) begin
+      if (arms_done < arm_flags) begin
+        arms_done++;
+        arm_sequence(what);
+      end else begin
+        @(drive_ev);
+      end
+    end
+  endtask
+
+  task automatic clear_status();
+    axi_write(STATUS, 'h1F);
+  endtask
+
+  task automatic wait_sending();
+    while (sending) @(drive_ev);
+  endtask
+
+  // Pads with uncaptured samples so that the next segment starts on a word boundary.
+  task automatic align_word();
+    set_ctrl(0, 0);
+    if (abs_count % 4 != 0) send_value(8'h00, 4 - abs_count % 4, 2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // sustained workload: full replay with every step at 31,457
+
+  task automatic test_workload();
+    longint b_edge;
+    longint done;
+    load_case("workload");
+    reset_all();
+    configure(0);
+    set_irq_enable(ST_REPLAY_DONE);
+    set_ctrl(1, 0);
+    send(seg_start(0), seg_count(0), 1);
+    cycles(8);
+    expect_reg(FILL, 'h3FFF, 8192, "workload capture");
+    expect_reg(WRITE_ADDR, 'h1FFF, write_addr(), "workload capture");
+    expect_no_strobe(0, "capture with the search off");
+    set_ctrl(1, 1);
+    expect_reg(FILL, 'h3FFF, 8192, "search enable keeps the history");
+    command(REPLAY);
+    b_edge = last_b_edge;
+    wait_irq_rise(b_edge - 1, 20000, done);
+    if (done > 0) $display("FIGURE replay_cycles %0d", done - b_edge);
+    expect_reg(STATUS, ST_REPLAY_DONE | ST_REPLAY_BUSY | ST_REPLAY_OVERRUN, ST_REPLAY_DONE, "replay done");
+    cycles(60);
+    check_windows(0, 0, 0, 1, 0, "workload replay");
+    check_final_registers("workload");
+    expect_reg(OVERFLOWS, '1, 0, "paced replay never overflows");
+    expect_reg(STATUS, ST_OVERFLOW, 0, "paced replay never overflows");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // live search over every hypothesis and bin at 4 Msps, with a rewind from each lock
+
+  task automatic test_live();
+    int handled;
+    int anchor;
+    int windows;
+    int offsets;
+    int writer_waits;
+    int parities;
+    int first_abs;
+    bit writer;
+    int word;
+    load_case("live");
+    reset_all();
+    configure(0);
+    set_irq_enable(ST_LOCK);
+    set_ctrl(1, 1);
+    measure_latency = 1;
+    rq_stall = 1;
+    handled = 0;
+    windows = 0;
+    offsets = 0;
+    writer_waits = 0;
+    parities = 0;
+    send_async(seg_start(0), seg_count(0), 0);
+    while (sending || arms_done < arm_flags || handled < strobes.size()) begin
+      if (handled < strobes.size()) begin
+        if (windows == 0 || distance(strobes[handled].addr, anchor) > 8) begin
+          anchor = strobes[handled].addr;
+          windows++;
+          parities |= 1 << (strobes[handled].cycle % 2);
+          offsets |= 1 << (anchor % 4);
+          word = anchor >> 2;
+          void'(word_held(word, first_abs, writer));
+          if (writer) writer_waits++;
+          if (rq_active) fail("previous rewind still streaming at the next lock");
+          fork
+            rewind_request(word, 3, RW_FULL);
+          join_none
+        end
+        handled++;
+      end else if (arms_done < arm_flags) begin
+        arms_done++;
+        arm_sequence("live");
+      end else begin
+        @(drive_ev);
+      end
+    end
+    cycles(300);
+    measure_latency = 0;
+    check_windows(0, 0, 0, seg_param(0, 0), 0, "live");
+    check(rq_done_count == windows, $sformatf("%0d rewinds completed for %0d locks", rq_done_count, windows));
+    check(offsets == 'hF, $sformatf("rewinds from lock offsets 0x%0x, all four needed", offsets));
+    check(writer_waits >= 3, $sformatf("only %0d rewinds started at the writer's word", writer_waits));
+    check(parities == 3, "locks did not fall on both core edge parities");
+    check(latency_count > 0, "no latency measured");
+    $display("FIGURE lock_latency_cycles %0d", worst_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // replays
+
+  task automatic test_replay();
+    int history;
+    int tail;
+    int base;
+    int from;
+    int starts[$];
+    longint b_edge;
+    longint done;
+    longint span;
+    int shift;
+    int seg_abs;
+    bit matched;
+    load_case("replay");
+    reset_all();
+    axi_timeout = 200;
+
+    // sniff with the search off, wake up, replay
+    configure(0);
+    set_ctrl(1, 0);
+    history = seg_param(0, 0);
+    tail = seg_param(0, 1);
+    base = write_addr();
+    send(seg_start(0), history, 1);
+    cycles(8);
+    expect_no_strobe(0, "sniff with the search off");
+    expect_reg(FILL, 'h3FFF, history, "sniff fill");
+    set_ctrl(1, 1);
+    expect_reg(FILL, 'h3FFF, history, "search enable keeps the history");
+    from = strobes.size();
+    command(REPLAY);
+    send_async(seg_start(0) + history, tail, 0);
+    b_edge = cyc;
+    while (strobes.size() == from && cyc - b_edge < 4000) @(drive_ev);
+    cycles(40);
+    expect_reg(STATUS, ST_ARMED | ST_LOCK, ST_LOCK, "window of the word before wake-up");
+    command(ARM);
+    wait_sending();
+    cycles(100);
+    check_windows(0, base, 0, 2, from, "sniff, wake-up and hand-over");
+    expect_reg(STATUS, ST_REPLAY_DONE | ST_REPLAY_BUSY | ST_REPLAY_OVERRUN, ST_REPLAY_DONE, "wake-up replay");
+
+    // replay at fill 2,000 over a full stale history
+    set_ctrl(0, 0);
+    configure(1);
+    clear_status();
+    set_ctrl(1, 0);
+    base = write_addr();
+    send(seg_start(1), seg_param(1, 0), 1);
+    set_ctrl(0, 0);
+    set_ctrl(1, 0);
+    expect_reg(FILL, 'h3FFF, 0, "capture enable clears the fill");
+    send(seg_start(1) + seg_param(1, 0), seg_param(1, 1), 1);
+    cycles(8);
+    expect_reg(FILL, 'h3FFF, seg_param(1, 1), "fill 2,000");
+    set_ctrl(1, 1);
+    from = strobes.size();
+    command(REPLAY);
+    wait_status(ST_REPLAY_DONE, 6000, "replay at fill 2,000");
+    cycles(60);
+    check_windows(1, base, 0, 1, from, "replay at fill 2,000");
+
+    // hand-over: calibrate the replay length, then place live samples around its end
+    set_ctrl(0, 0);
+    configure(2);
+    clear_status();
+    set_irq_enable(ST_REPLAY_DONE);
+    history = seg_param(2, 0);
+    tail = seg_param(2, 1);
+    set_ctrl(1, 0);
+    send(seg_start(2), history, 1);
+    set_ctrl(1, 1);
+    from = strobes.size();
+    command(REPLAY);
+    b_edge = last_b_edge;
+    wait_irq_rise(b_edge - 1, 4000, done);
+    span = done - b_edge;
+    cycles(30);
+    expect_no_strobe(from, "hand-over history alone");
+    for (int offset = -12; offset <= 2; offset++) begin
+      clear_status();
+      set_ctrl(0, 0);
+      set_ctrl(1, 0);
+      base = write_addr();
+      send(seg_start(2), history, 1);
+      set_ctrl(1, 1);
+      from = strobes.size();
+      command(REPLAY);
+      b_edge = last_b_edge;
+      while (cyc < b_edge + span + offset - 1) @(drive_ev);
+      send(seg_start(2) + history, tail, 2);
+      cycles(60);
+      check_windows(2, base, 0, 1, from, $sformatf("hand-over, live input from %0d cycles after the replay's end",
+                                                  offset));
+    end
+
+    // full history: a live sample completes the writer's word as the replay starts in that slot
+    set_ctrl(0, 0);
+    configure(3);
+    clear_status();
+    align_word();
+    set_ctrl(1, 0);
+    base = write_addr();
+    seg_abs = abs_count;
+    send(seg_start(3), seg_param(3, 0), 1);
+    cycles(8);
+    expect_reg(FILL, 'h3FFF, 8192, "full history");
+    set_ctrl(1, 1);
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        send_value(8'h9C, 3, 3);
+        cycles(20);
+        command(ARM);
+      end
+      check(abs_count % 4 == 3, "full history: writer's word not at three samples");
+      shift = abs_count - 8192 - (seg_abs + seg_param(3, 1));
+      from = strobes.size();
+      clear_status();
+      command(REPLAY);
+      b_edge = last_b_edge;
+      while (cyc < b_edge + 2 * round) @(drive_ev);
+      send_value(8'h9C, 1, 1);
+      wait_status(ST_REPLAY_DONE, 12000, "full history replay");
+      cycles(60);
+      if (split_windows(from, strobes.size(), starts) != 1) begin
+        fail($sformatf("full history round %0d: %0d windows seen, 1 expected", round, starts.size() - 1));
+        for (int i = from; i < strobes.size(); i++) $display("  seen     %s", strobe_text(strobes[i]));
+      end else begin
+        matched = window_check(3, base, shift, starts[0], starts[1], 0, "");
+        if (!matched) matched = window_check(3, base, shift + 1, starts[0], starts[1], 0, "");
+        if (!matched) begin
+          void'(window_check(3, base, shift, starts[0], starts[1], 1, "full history replay"));
+          void'(window_check(3, base, shift + 1, starts[0], starts[1], 1, "full history replay, one later"));
+        end
+      end
+      expect_reg(STATUS, ST_REPLAY_OVERRUN, 0, "full history replay");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // rewind port
+
+  task automatic test_rewind();
+    int next;
+    int writer_word;
+    int first_id;
+    load_case("rewind");
+    reset_all();
+    set_irq_enable(ST_REWIND_ERR);
+    set_ctrl(1, 0);
+    send(0, 3000, 1);
+    next = 3000;
+    cycles(8);
+
+    // held words
+    writer_word = write_addr() >> 2;
+    rewind_request((writer_word - 100) % 2048, 9, -1);
+    check(rq_mode == RW_FULL, "held words classed as not held");
+    rewind_wait(2000, 1, "held words");
+
+    // two requests back to back, the second presented mid-stream, with stalls
+    rq_stall = 1;
+    rewind_request((writer_word - 600) % 2048, 40, -1);
+    while (rq_beats < 5 && rq_active) @(drive_ev);
+    check(rq_active, "first stream ended early");
+    first_id = rq_id;
+    fork
+      rewind_request((writer_word - 300) % 2048, 5, -1);
+    join_none
+    while (rq_id == first_id && cyc < 400000) @(drive_ev);
+    rewind_wait(2000, 1, "second request");
+    rq_stall = 0;
+
+    // first word ahead of the writer, and one word older than the fill
+    rewind_request((writer_word + 5) % 2048, 3, -1);
+    check(rq_mode == RW_ERR_FIRST, "word ahead of the writer classed as held");
+    rewind_wait(200, 2, "word ahead of the writer");
+    expect_reg(STATUS, ST_REWIND_ERR, ST_REWIND_ERR, "rewind error status");
+    check(irq === 1'b1, "irq not set by the rewind error");
+    axi_write(STATUS, ST_REWIND_ERR);
+    expect_reg(STATUS, ST_REWIND_ERR, 0, "rewind error W1C");
+    check(irq === 1'b0, "irq still set after W1C");
+    rewind_request(((abs_count - fill_count) / 4 - 1 + 2048) % 2048, 1, -1);
+    check(rq_mode == RW_ERR_FIRST, "word older than the fill classed as held");
+    rewind_wait(200, 2, "word older than the fill");
+    clear_status();
+
+    // the writer's word: waits until each word is complete
+    writer_word = write_addr() >> 2;
+    rewind_request(writer_word, 2, -1);
+    check(rq_mode == RW_FULL, "writer's word not accepted");
+    send(next, 16, 5);
+    next += 16;
+    rewind_wait(500, 1, "writer's word");
+
+    // abort while waiting at the writer after the samples stop
+    writer_word = write_addr() >> 2;
+    rewind_request(writer_word, 4, RW_ERR_LATER);
+    send(next, 4 - abs_count % 4 + 2, 3);
+    next += 6;
+    cycles(80);
+    check(rq_active, "stream did not wait at the writer");
+    expect_reg(STATUS, ST_REWIND_BUSY, ST_REWIND_BUSY, "rewind waiting");
+    command(REWIND_ABORT);
+    rewind_wait(200, 2, "abort at the writer");
+    check(rq_beats == 1, $sformatf("abort after %0d words, 1 expected", rq_beats));
+    expect_reg(STATUS, ST_REWIND_ERR | ST_REWIND_BUSY, ST_REWIND_ERR, "abort status");
+    clear_status();
+
+    // capture off: held words still stream, the writer's word ends at once
+    set_ctrl(0, 0);
+    writer_word = write_addr() >> 2;
+    rewind_request((writer_word - 10) % 2048, 3, -1);
+    rewind_wait(300, 1, "held words with capture off");
+    rewind_request(writer_word, 1, -1);
+    check(rq_mode == RW_ERR_FIRST, "writer's word with capture off");
+    rewind_wait(300, 2, "writer's word with capture off");
+    clear_status();
+
+    // a stream that catches up with the writer, with stalls
+    set_ctrl(1, 0);
+    send(next, 400, 1);
+    next += 400;
+    writer_word = write_addr() >> 2;
+    rq_stall = 1;
+    rewind_request((writer_word - 3) % 2048, 8, -1);
+    send(next, 40, 4);
+    next += 40;
+    rewind_wait(800, 1, "catch-up with the writer");
+    rq_stall = 0;
+
+    // the writer overwrites a held-back request
+    send(next, 8300, 1);
+    next += 8300;
+    cycles(8);
+    writer_word = write_addr() >> 2;
+    rq_hold = 1;
+    rewind_request((writer_word + 1) % 2048, 63, RW_ERR_LATER);
+    send(next, 300, 1);
+    next += 300;
+    rq_hold = 0;
+    rewind_wait(2000, 2, "overwritten request");
+    expect_reg(STATUS, ST_REWIND_ERR, ST_REWIND_ERR, "overwrite status");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // resets of one domain
+
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [31:0] position;
+    logic [31:0] fill_before;
+    int from;
+    int base;
+    longint start;
+    load_case("reset");
+    reset_all();
+    axi_timeout = 400;
+    configure(0);
+    set_irq_enable('h1F);
+
+    // stale history, then live traffic with a rewind in flight
+    set_ctrl(1, 0);
+    send(seg_start(0), seg_count(0), 1);
+    set_ctrl(1, 1);
+    clear_status();
+    send_async(seg_start(1), seg_count(1), 0);
+    cycles(600);
+    rq_hold = 1;
+    rewind_request(((write_addr() >> 2) - 100) % 2048, 60, RW_ANY);
+    cycles(400);
+
+    // core reset alone: commands written now are dropped
+    core_reset_begin();
+    expect_reg(STATUS, ST_CORE_RESET, ST_CORE_RESET, "during the core reset");
+    expect_reg(FILL, '1, 0, "during the core reset");
+    expect_reg(WRITE_ADDR, '1, 0, "during the core reset");
+    expect_reg(CTRL, '1, CAPTURE_EN | SEARCH_EN, "registers kept through the core reset");
+    command(REPLAY | REWIND_ABORT | ARM);
+    wait_sending();
+    rq_hold = 0;
+    cycles(4);
+    from = strobes.size();
+    core_reset_end();
+
+    // first cycle after it: a sample and a rewind request of the writer's word
+    fork
+      send_async(seg_start(2), seg_count(2), 3);
+      rewind_request(0, 1, RW_FULL);
+    join
+    cycles(30);
+    expect_reg(STATUS, ST_REPLAY_DONE | ST_REWIND_ERR | ST_CORE_RESET, 0, "a command from the core reset ran");
+    command(REPLAY);
+    wait_status(ST_REPLAY_DONE, 2000, "replay in the first cycles after the core reset");
+    wait_sending();
+    cycles(60);
+    rewind_wait(100, 1, "rewind of word 0 after the core reset");
+    check_windows(2, 0, 0, 1, from, "live search after the core reset");
+    expect_reg(FILL, 'h3FFF, seg_count(2), "fill after the core reset");
+
+    // replay of everything since the core reset: no stale word
+    arm_sequence("after the core reset");
+    clear_status();
+    from = strobes.size();
+    command(REPLAY);
+    wait_status(ST_REPLAY_DONE, 2000, "replay after the core reset");
+    cycles(60);
+    check_windows(2, 0, 1, 1, from, "replay after the core reset");
+    check_final_registers("after the core reset");
+
+    // register reset alone in mid-traffic, with a rewind and a read in flight
+    arm_sequence("before the register reset");
+    axi_read(LOCK_POS, position);
+    from = strobes.size();
+    send_async(seg_start(3), seg_count(3), 0);
+    cycles(300);
+    rq_stall = 1;
+    rewind_request(((write_addr() >> 2) - 40) % 2048, 30, RW_FULL);
+    reg_reset_begin();
+    cycles(20);
+    fork
+      begin
+        axi_read_ex(THRESHOLD, 0, data);
+        check(data == 'h0A0, $sformatf("THRESHOLD 0x%0x after the register reset", data));
+      end
+      begin
+        reg_reset_end();
+      end
+    join
+    set_irq_enable('h1F);
+    expect_reg(CTRL, '1, 0, "register reset");
+    expect_reg(STATUS, 'h1F, 0, "register reset clears the sticky bits");
+    check(irq === 1'b0, "irq after the register reset");
+    expect_reg(SYNC_LEN, '1, 31, "register reset");
+    expect_reg(HYP_STEP0, '1, 'h8000, "register reset");
+    expect_reg(HYP_SLICE0 + 8'h0C, '1, 'h10, "register reset");
+    expect_reg(LOCK_POS, '1, position, "lock fields kept through the register reset");
+    start = abs_count;
+    axi_read(WRITE_ADDR, data);
+    check(data >= start % 8192 && data <= abs_count % 8192,
+          $sformatf("WRITE_ADDR %0d after the register reset, bench counts %0d", data, abs_count % 8192));
+    axi_read(FILL, fill_before);
+    cycles(200);
+    expect_reg(FILL, '1, fill_before, "fill frozen with capture off");
+    rewind_wait(3000, 1, "rewind through the register reset");
+    rq_stall = 0;
+    wait_sending();
+    cycles(60);
+    expect_no_strobe(from, "search after the register reset");
+
+    // replay just after a register reset finds a word captured before it
+    configure(4);
+    set_ctrl(1, 0);
+    base = write_addr();
+    send(seg_start(4), seg_count(4), 1);
+    cycles(10);
+    reg_reset_begin();
+    cycles(10);
+    reg_reset_end();
+    configure(4);
+    set_ctrl(0, 1);
+    expect_reg(FILL, 'h3FFF, seg_count(4), "fill kept through the register reset");
+    from = strobes.size();
+    command(REPLAY);
+    rewind_request(((write_addr() >> 2) - 8) % 2048, 3, RW_FULL);
+    wait_status(ST_REPLAY_DONE, 2000, "replay after the register reset");
+    cycles(60);
+    rewind_wait(200, 1, "rewind after the register reset");
+    check_windows(4, base, 0, 1, from, "replay after the register reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // overflow and replay overrun at one sample per clock
+
+  task automatic test_overrun();
+    logic [31:0] data;
+    int base;
+    int from;
+    load_case("overrun");
+    reset_all();
+    configure(0);
+    set_irq_enable(ST_OVERFLOW);
+    set_ctrl(1, 1);
+    send(seg_start(0), seg_count(0), 1);
+    cycles(60);
+    check_windows(0, 0, 0, 1, 0, "one sample per clock");
+    axi_read(OVERFLOWS, data);
+    check(data[7:0] != 0, "no overflow counted at step 31,457 and one sample per clock");
+    check(data[31:8] == 0, $sformatf("overflow counted at a step of 32,768 or more: OVERFLOWS 0x%08x", data));
+    expect_reg(STATUS, ST_OVERFLOW, ST_OVERFLOW, "overflow status");
+    check(irq === 1'b1, "irq not set by the overflow");
+
+    set_ctrl(0, 0);
+    configure(1);
+    clear_status();
+    set_irq_enable(ST_REPLAY_OVERRUN);
+    set_ctrl(1, 0);
+    base = write_addr();
+    send(seg_start(1), seg_param(1, 0), 1);
+    cycles(8);
+    expect_reg(FILL, 'h3FFF, 8192, "overrun history");
+    set_ctrl(1, 1);
+    from = strobes.size();
+    command(REPLAY);
+    send(seg_start(1) + seg_param(1, 0), seg_param(1, 1), 1);
+    cycles(60);
+    expect_reg(STATUS, ST_REPLAY_OVERRUN | ST_REPLAY_BUSY, ST_REPLAY_OVERRUN, "replay overrun");
+    check(irq === 1'b1, "irq not set by the overrun");
+    check_windows(1, base, 0, 1, from, "live search after the overrun");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // window rules, ties, re-arm, sync length
+
+  task automatic test_window();
+    int second;
+    int base;
+    int from;
+    int latency;
+    int delay;
+    int index;
+    longint first_cycle;
+    longint predicted;
+    load_case("window");
+    reset_all();
+    set_irq_enable(ST_LOCK);
+    measure_latency = 1;
+
+    // ties, and two single-strobe locks on opposite core edge parities
+    configure(0);
+    set_ctrl(1, 1);
+    second = seg_param(0, 0);
+    base = write_addr();
+    send_with_arms(seg_start(0), second, 3, "ties");
+    check(strobes.size() >= 1, "ties: no lock");
+    if (strobes.size() >= 1) begin
+      first_cycle = strobes[0].cycle;
+      latency = int'(strobes[0].cycle - smp_time[strobes[0].addr]);
+      index = -1;
+      for (int i = seg_word(0, 13); i < seg_word(0, 13) + seg_word(0, 14); i++)
+        if (entry_window(i) == 1) index = int'(lock_mem[i][12:0]);
+      predicted = cyc + 1 + 3 * (index - second) + latency;
+      delay = (predicted % 2) == (first_cycle % 2) ? 1 : 0;
+      cycles(delay);
+    end
+    send(seg_start(0) + second, seg_count(0) - second, 3);
+    cycles(40);
+    check_windows(0, base, 0, 2, 0, "ties");
+    if (strobes.size() >= 2) check(strobes[0].cycle % 2 != strobes[strobes.size() - 1].cycle % 2,
+                                   "second tie lock not on the other core edge parity");
+    expect_reg(STATUS, ST_LOCK, ST_LOCK, "lock on the second parity");
+    check(irq === 1'b1, "irq not set by the lock on the second parity");
+    axi_write(STATUS, ST_LOCK);
+
+    // a better lock one sample later; a closed window that only ARM reopens
+    set_ctrl(0, 0);
+    configure(1);
+    set_ctrl(1, 1);
+    base = write_addr();
+    from = strobes.size();
+    send_with_arms(seg_start(1), seg_param(1, 0), 3, "improvement");
+    cycles(40);
+    expect_reg(STATUS, ST_ARMED, 0, "window closed");
+    send_with_arms(seg_start(1) + seg_param(1, 0), seg_count(1) - seg_param(1, 0), 3, "re-arm");
+    cycles(40);
+    check_windows(1, base, 0, 2, from, "improvement and re-arm");
+    check_final_registers("improvement");
+
+    // sync length 16 and 32
+    for (int segment = 2; segment < 4; segment++) begin
+      set_ctrl(0, 0);
+      configure(segment);
+      set_ctrl(1, 1);
+      base = write_addr();
+      from = strobes.size();
+      send(seg_start(segment), seg_count(segment), 3);
+      cycles(40);
+      check_windows(segment, base, 0, 1, from, $sformatf("sync length %0d", seg_param(segment, 0)));
+      check_final_registers($sformatf("sync length %0d", seg_param(segment, 0)));
+    end
+    measure_latency = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // register port
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] old;
+    longint read_edge;
+    int steps [7];
+    int stored [7];
+    int lengths [6];
+    reset_all();
+
+    // reset values
+    expect_reg(CTRL, '1, 0, "reset value");
+    expect_reg(COMMAND, '1, 0, "reset value");
+    expect_reg(STATUS, '1, 0, "reset value");
+    expect_reg(IRQ_ENABLE, '1, 0, "reset value");
+    expect_reg(THRESHOLD, '1, 'h0A0, "reset value");
+    expect_reg(SYNC_WORD, '1, 0, "reset value");
+    expect_reg(SYNC_LEN, '1, 31, "reset value");
+    for (int hyp = 0; hyp < 4; hyp++) begin
+      expect_reg(HYP_STEP0 + 8'(4 * hyp), '1, 'h8000, "reset value");
+      expect_reg(HYP_SLICE0 + 8'(4 * hyp), '1, 'h10, "reset value");
+    end
+    expect_reg(FILL, '1, 0, "reset value");
+    expect_reg(WRITE_ADDR, '1, 0, "reset value");
+    expect_reg(LOCK_POS, '1, 0, "reset value");
+    expect_reg(LOCK_SCORE, '1, 0, "reset value");
+    expect_reg(OVERFLOWS, '1, 0, "reset value");
+    expect_reg(8'h1C, '1, 0, "unmapped");
+    expect_reg(8'h54, '1, 0, "unmapped");
+    expect_reg(8'hFC, '1, 0, "unmapped");
+
+    // address and data in either order or together
+    axi_write_ex(SYNC_WORD, 32'h1234_5678, 4'hF, 0, 3);
+    expect_reg(SYNC_WORD, '1, 32'h1234_5678, "address before data");
+    axi_write_ex(SYNC_WORD, 32'h9ABC_DEF0, 4'hF, 3, 0);
+    expect_reg(SYNC_WORD, '1, 32'h9ABC_DEF0, "data before address");
+    axi_write_ex(SYNC_WORD, 32'h0F0F_F0F0, 4'hF, 0, 0);
+    expect_reg(SYNC_WORD, '1, 32'h0F0F_F0F0, "address and data together");
+    axi_write_ex(SYNC_WORD, 32'hAAAA_AAAA, 4'b0101, 0, 0);
+    expect_reg(SYNC_WORD, '1, 32'h0FAA_F0AA, "byte strobes");
+    axi_write_ex(HYP_SLICE0 + 8'h04, 32'h00FF_FF3F, 4'b0010, 0, 0);
+    expect_reg(HYP_SLICE0 + 8'h04, '1, 32'h0000_FF10, "byte strobes");
+
+    // a read and a write of one register taken at the same edge return the old value
+    axi_write(THRESHOLD, 'h0A0);
+    fork
+      axi_write_ex(THRESHOLD, 'h055, 4'hF, 0, 0);
+      begin
+        axi_read_ex(THRESHOLD, 0, data);
+        read_edge = last_ar_edge;
+      end
+    join
+    if (read_edge != last_w_edge || read_edge != last_aw_edge)
+      fail("read and write of one register were not taken at the same edge");
+    else check(data == 'h0A0, $sformatf("same-edge read returned 0x%0x, expected the old value 0x0a0", data));
+    expect_reg(THRESHOLD, '1, 'h055, "write with a same-edge read");
+
+    // saturation
+    steps = '{0, 31456, 31457, 32768, 34078, 34079, 'hFFFF};
+    stored = '{31457, 31457, 31457, 32768, 34078, 34078, 34078};
+    for (int i = 0; i < 7; i++) begin
+      axi_write(HYP_STEP0 + 8'h08, steps[i]);
+      expect_reg(HYP_STEP0 + 8'h08, 'hFFFF, stored[i], $sformatf("HYP_STEP write of %0d", steps[i]));
+    end
+    lengths = '{0, 7, 14, 15, 16, 31};
+    for (int i = 0; i < 6; i++) begin
+      axi_write(SYNC_LEN, lengths[i]);
+      expect_reg(SYNC_LEN, 'h1F, lengths[i] < 15 ? 15 : lengths[i], $sformatf("SYNC_LEN write of %0d",
+                                                                                lengths[i]));
+    end
+    axi_write(THRESHOLD, 'h1FF);
+    expect_reg(THRESHOLD, 'h1FF, 'h1FF, "negative threshold");
+
+    // configuration is ignored while the search is on
+    axi_write(THRESHOLD, 'h0C0);
+    axi_write(SYNC_WORD, 'h1ACF_FC1D);
+    axi_write(SYNC_LEN, 20);
+    axi_write(HYP_STEP0 + 8'h08, 'h8000);
+    axi_write(HYP_SLICE0 + 8'h0C, 'h0003_0010);
+    set_ctrl(0, 1);
+    axi_write(THRESHOLD, 'h077);
+    axi_write(SYNC_WORD, 'h5555_5555);
+    axi_write(SYNC_LEN, 25);
+    axi_write(HYP_STEP0 + 8'h08, 33000);
+    axi_write(HYP_SLICE0 + 8'h0C, 'h0001_0203);
+    expect_reg(THRESHOLD, '1, 'h0C0, "write while searching");
+    expect_reg(SYNC_WORD, '1, 'h1ACF_FC1D, "write while searching");
+    expect_reg(SYNC_LEN, '1, 20, "write while searching");
+    expect_reg(HYP_STEP0 + 8'h08, '1, 'h8000, "write while searching");
+    expect_reg(HYP_SLICE0 + 8'h0C, '1, 'h0003_0010, "write while searching");
+    set_irq_enable('h1F);
+    expect_reg(IRQ_ENABLE, '1, 'h1F, "IRQ_ENABLE while searching");
+    set_irq_enable(0);
+    set_ctrl(0, 0);
+    axi_write(THRESHOLD, 'h077);
+    expect_reg(THRESHOLD, '1, 'h077, "write after the search stops");
+
+    // sticky bits: replay done (fill 0), rewind error, overflow; W1C one at a time
+    axi_write(HYP_STEP0, 31457);
+    set_ctrl(0, 1);
+    command(REPLAY);
+    wait_status(ST_REPLAY_DONE, 400, "replay with an empty history");
+    rewind_request(100, 0, -1);
+    rewind_wait(200, 2, "rewind with an empty history");
+    send_value(8'h10, 400, 1);
+    cycles(20);
+    expect_reg(STATUS, 'h1F, ST_REPLAY_DONE | ST_REWIND_ERR | ST_OVERFLOW, "sticky bits");
+    expect_reg(COMMAND, '1, 0, "COMMAND reads 0");
+    check(irq === 1'b0, "irq with no enable");
+    set_irq_enable(ST_OVERFLOW | ST_REPLAY_DONE);
+    cycles(4);
+    check(irq === 1'b1, "irq with enabled bits set");
+    axi_write_ex(STATUS, ST_REPLAY_DONE | 'hF00, 4'h0, 0, 0);
+    expect_reg(STATUS, 'h1F, ST_REWIND_ERR | ST_OVERFLOW, "W1C of REPLAY_DONE with no byte strobes");
+    check(irq === 1'b1, "irq with OVERFLOW still set");
+    axi_write(STATUS, 0);
+    expect_reg(STATUS, 'h1F, ST_REWIND_ERR | ST_OVERFLOW, "write of zeros");
+    axi_write(STATUS, ST_OVERFLOW);
+    cycles(4);
+    check(irq === 1'b0, "irq after the enabled bits were cleared");
+    axi_write(STATUS, ST_REWIND_ERR);
+    expect_reg(STATUS, 'h1F, 0, "all sticky bits cleared");
+
+    // unmapped writes change nothing
+    axi_write(8'h1C, '1);
+    axi_write(8'h54, '1);
+    expect_reg(8'h1C, '1, 0, "unmapped");
+    expect_reg(THRESHOLD, '1, 'h077, "after unmapped writes");
+    expect_reg(SYNC_LEN, '1, 20, "after unmapped writes");
+    expect_reg(IRQ_ENABLE, '1, ST_OVERFLOW | ST_REPLAY_DONE, "after unmapped writes");
+  endtask
+
+  initial begin
+    errors = 0;
+    axi_timeout = 64;
+    measure_latency = 0;
+    worst_latency = 0;
+    latency_count = 0;
+    rq_stall = 0;
+    rq_hold = 0;
+    rq_active = 0;
+    rq_presenting = 0;
+    rq_done_count = 0;
+    abs_count = 0;
+    fill_count = 0;
+    capture_on = 0;
+    arm_flags = 0;
+    core_in_reset = 1;
+    core_in_reset_settled = 1;
+    reg_in_reset = 1;
+    rq_id = 0;
+    rq_last_edge = -1;
+    arms_done = 0;
+    sending = 0;
+    irq_rise_cycle = -1;
+    irq_mask = 0;
+    lock_seen_since_reset = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    case (test_name)
+      "workload": test_workload();
+      "live": test_live();
+      "replay": test_replay();
+      "rewind": test_rewind();
+      "reset": test_reset();
+      "overrun": test_overrun();
+      "window": test_window();
+      "axi": test_axi();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
