@@ -1,0 +1,1 @@
+# Correlator partition ECO steps (none yet)

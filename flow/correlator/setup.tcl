@@ -1,0 +1,51 @@
+# Correlator partition settings by stage
+
+set top correlator
+set thread_count 4
+
+# Synthesis
+set flatten 1
+set black_box_files {}
+set synth_liberty {}
+# ABC times only the gates between registers. It leaves out clock-to-Q, setup, uncertainty, the 5%
+# derate and wires, about a quarter of the 13.333 ns period, so it gets a 10 ns target.
+set abc_delay_ps 10000
+
+# Floorplan
+# The core follows the cell area at placement: the synthesised area times the growth measured from
+# synthesis to the first placement (taps, port and repair buffers), over the target utilisation, at 650:800.
+set target_utilisation 0.50
+set placement_growth 1.05
+set core_aspect [expr {650.0 / 800.0}]
+set core_margin {5.52 5.44}
+
+# Pins, all on the north edge, west to east in this order
+set pin_layer met2
+set pin_tracks 6
+set pin_groups {
+    {res_*}
+    {core_clk rst_n}
+    {smp_*}
+    {cfg_*}
+    {scan_*}
+}
+set pin_group_start {0.04 0.50 0.53 0.62 0.90}
+
+# Routing layers
+set min_routing_layer met1
+set min_clock_layer met3
+set max_routing_layer met4
+
+# Macros and their views by corner
+set macro_lef {}
+set macro_liberty {}
+
+# Power grid
+set supply_pin_layer met4
+set strap_width 1.6
+set strap_pitch 80.0
+
+# Placement
+set place_density 0.62
+set routability_driven 1
+set unstitched_scan {}

@@ -1,0 +1,290 @@
+# Helpers for the openroad stage scripts
+
+source flow/lib/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set block_name $::env(BLOCK)
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+# Technology, cells and macros, with Liberty for one corner
+proc read_kit {{corner ""}} {
+    global tech_lef cell_lef macro_lef macro_liberty slow_corner thread_count
+    if {$corner eq ""} {
+        set corner $slow_corner
+    }
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach file $macro_lef {
+        read_lef $file
+    }
+    read_liberty [cell_liberty $corner]
+    if {[dict exists $macro_liberty $corner]} {
+        foreach file [dict get $macro_liberty $corner] {
+            read_liberty $file
+        }
+    }
+    set_thread_count $thread_count
+}
+
+proc open_netlist {} {
+    read_verilog $::build/1_synth.v
+    link_design $::top
+    set_dont_use $::dont_use_cells
+}
+
+proc open_stage {name} {
+    read_db $::build/$name.odb
+    set_dont_use $::dont_use_cells
+}
+
+# Constraints of a mode
+# A constraint that matches nothing is an error here, although STA only warns about it.
+proc read_constraints {{mode func}} {
+    set sdc constraints/${::block_name}_$mode.sdc
+    if {![file exists $sdc]} {
+        error "constraints: $sdc is missing"
+    }
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "constraints: $sdc: $message"
+    }
+    set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
+    if {[llength $unmatched]} {
+        error "constraints: $sdc names [llength $unmatched] objects that match nothing"
+    }
+}
+
+# Every endpoint constrained, every register clocked, no loop
+# Inputs without an input delay pass: the asynchronous resets are bounded by set_max_delay instead.
+# Endpoints named in unstitched_scan (scan outputs with no arc until the chains are stitched) pass too.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set problems {}
+    set excused 0
+    set heading ""
+    foreach line [split "$log\nWarning: end" \n] {
+        if {[regexp {^Warning: (.*)$} $line -> warning]} {
+            if {$heading ne "" && !$listed} {
+                lappend problems $heading
+            }
+            set heading $warning
+            set listed 0
+            continue
+        }
+        if {$heading eq "" || ![regexp {^\s+(\S+)$} $line -> object]} continue
+        set listed 1
+        set known 0
+        foreach pattern $::unstitched_scan {
+            if {[string match "*unconstrained endpoints*" $heading] && [string match $pattern $object]} {
+                set known 1
+            }
+        }
+        if {$known} {
+            incr excused
+        } else {
+            lappend problems "$heading $object"
+        }
+    }
+    if {[llength $problems]} {
+        error "check_setup: [llength $problems] problems, first [lrange $problems 0 4]"
+    }
+    puts "check_setup clean, $excused unstitched scan endpoints left to scan insertion"
+}
+
+# Wire parasitics from the kit, and the layers that routing may use
+proc set_routing_rc {} {
+    global platform_dir min_routing_layer min_clock_layer max_routing_layer
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+
+# Supply pins of all cells, taps and buffers included
+proc connect_supplies {} {
+    global power_net ground_net
+    add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1|VDD)$} -power
+    add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1|VSS)$} -ground
+    global_connect
+}
+
+# Database and one line of figures for the stage
+proc write_stage {name {timing 0}} {
+    write_db $::build/$name.odb
+    report_stage $name $timing
+}
+
+proc report_stage {name {timing 0}} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set cells 0
+    set taps 0
+    set cell_area 0.0
+    set tap_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getName] eq $::tap_cell} {
+            incr taps
+            set tap_area [expr {$tap_area + $area}]
+        } else {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set used [expr {$cell_area + $tap_area + $macro_area}]
+    set line [format "%s %s: cells %d (%.0f um2), taps %d, macros %.0f um2, utilisation %.1f%%" \
+        $::block_name $name $cells $cell_area $taps $macro_area [expr {100 * $used / $core_area}]]
+    if {$timing} {
+        append line [format ", wns %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+    }
+    puts $line
+    set report [open $::build/reports/$name.txt w]
+    puts $report $line
+    close $report
+}
+
+# Pins along one die edge, a given number of the layer's tracks apart
+proc place_pin_row {ports edge start tracks_apart layer} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set depth [expr {max(4 * $width, 1.0)}]
+    set tracks [$block findTrackGrid $tech_layer]
+    if {$edge in {north south}} {
+        lassign [$tracks getGridPatternX 0] origin count step
+    } else {
+        lassign [$tracks getGridPatternY 0] origin count step
+    }
+    set origin [ord::dbu_to_microns $origin]
+    set step [ord::dbu_to_microns $step]
+    set position [expr {$origin + round(($start - $origin) / $step) * $step}]
+    set pitch [expr {$tracks_apart * $step}]
+    foreach port $ports {
+        set inset [expr {$depth / 2}]
+        switch $edge {
+            north { set location [list $position [expr {[ord::dbu_to_microns [$die yMax]] - $inset}]] }
+            south { set location [list $position [expr {[ord::dbu_to_microns [$die yMin]] + $inset}]] }
+            west  { set location [list [expr {[ord::dbu_to_microns [$die xMin]] + $inset}] $position] }
+            east  { set location [list [expr {[ord::dbu_to_microns [$die xMax]] - $inset}] $position] }
+        }
+        if {$edge in {north south}} {
+            set size [list $width $depth]
+        } else {
+            set size [list $depth $width]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+    return $position
+}
+
+# Instances of a master, in name order
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Ports whose names match any of the patterns, in bus order
+proc ports_matching {patterns} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Supplies: every cell's supply pins on a net, and each net reaching the grid
+# Before detailed placement only the grid, taps and macros can be judged on the grid (floorplanning).
+proc check_supplies {{stage floorplanning}} {
+    global power_net ground_net
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "supplies: [llength $loose] supply pins on no net, first [lrange $loose 0 4]"
+    }
+    foreach net [list $power_net $ground_net] {
+        if {$stage eq "floorplanning"} {
+            check_power_grid -net $net -floorplanning
+        } else {
+            check_power_grid -net $net
+        }
+    }
+    puts "supplies connected"
+}
+
+# Macros: inside the core, on the placement grid, apart from each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set site [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid || ([$box xMin] - [$core xMin]) % $site} {
+            lappend faults "$name is off the site grid"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+        lappend macros $inst
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {; }]"
+    }
+    puts "macros legal: [llength $macros]"
+}
+
+# Global route as a congestion estimate, not kept
+proc report_congestion {name} {
+    utl::teeStringBegin
+    global_route -allow_congestion -congestion_iterations 10 -verbose
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> usage overflow]} {
+        set line "$::block_name $name: global route usage $usage, overflow $overflow"
+    } else {
+        set line "$::block_name $name: global route overflow not reported"
+    }
+    puts $line
+    set report [open $::build/reports/$name.txt a]
+    puts $report $line
+    close $report
+}

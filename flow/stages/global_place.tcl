@@ -1,0 +1,25 @@
+# Global placement
+source flow/lib/openroad.tcl
+
+read_kit
+open_stage 2_pdn
+read_constraints func
+set_routing_rc
+
+# Port buffers
+# Every port that switches gets a buffer of its own next to the pin.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+connect_supplies
+
+if {$routability_driven} {
+    global_placement -timing_driven -routability_driven -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
+
+# Timing-driven placement adds buffers of its own, which need their supplies too
+connect_supplies
+
+estimate_parasitics -placement
+check_constraints
+write_stage 3_global_place 1

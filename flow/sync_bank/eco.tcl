@@ -1,0 +1,1 @@
+# Top-level ECO steps (none yet)

@@ -1,0 +1,79 @@
+# Top-level settings by stage
+
+set top sync_bank
+set thread_count 4
+set build_root [file dirname $::env(BUILD_DIR)]
+set partition correlator
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Synthesis
+# The partition is a black box here, and the SRAM comes from its run-time view.
+set flatten 0
+set black_box_files {rtl/correlator.v}
+set synth_liberty [list $build_root/sram/$sram.lib]
+set abc_delay_ps 10000
+
+# Floorplan
+# The core holds the top's cells, SRAMs and partitions at the target utilisation, as a 4:1 strip. The
+# cells grow by the taps and buffers measured at the first placement; taps alone add about a third,
+# since the rows outside the macros are long and sparsely used.
+set target_utilisation 0.46
+set placement_growth 1.40
+set core_aspect 0.25
+set core_margin {10.12 10.88}
+
+# Partition row on the south edge, west to east from about 0.5 mm
+set partition_start 500.0
+set partition_channel 20.24
+
+# SRAM block east of the row: a column gap of 60 um and rows about 200 um apart. A top edge 0.8 um
+# above a multiple of 6.9 um routed where others overflowed, so both rows' top edges follow that grid.
+set sram_column_gap 60.26
+set sram_row_gap 200.0
+set sram_south_channel 60.0
+set sram_east_channel 30.36
+set sram_edge_grid 6.9
+set sram_edge_offset 0.8
+set macro_halo 4.0
+
+# Pins by edge: each group starts at its fraction of the edge (from the west, or from the south on the
+# west edge) or after the group before it.
+set pin_tracks 4
+set pin_rows {
+    south met2 0.01 {smp_* lock_*}
+    north met2 0.82 {rwd_*}
+    west  met3 0.20 {scan_*}
+    west  met3 0.55 {core_clk core_rst_n reg_clk reg_rst_n}
+    west  met3 0.60 {s_axi_* irq}
+}
+
+# Routing layers
+set min_routing_layer met1
+set min_clock_layer met3
+set max_routing_layer met5
+
+# Macros and their views by corner
+# The SRAM has a typical view only, which serves every corner.
+set macro_lef [list $build_root/sram/$sram.lef $build_root/$partition/$partition.lef]
+set macro_liberty {}
+foreach corner $corners {
+    dict set macro_liberty $corner [list $build_root/sram/$sram.lib $build_root/$partition/${partition}_$corner.lib]
+}
+
+# Power grid
+set rail_strap_width 1.6
+set rail_strap_pitch 80.0
+set row_strap_width 10.0
+set row_straps 7
+set band_strap_width 3.2
+set band_straps 5
+
+# Placement
+# Global placement here is timing driven only. Its routability mode spreads each net's demand over
+# the macros, whose tiles have no capacity below met5, and then inflates cells for congestion that
+# the global router doesn't find.
+set place_density 0.60
+set routability_driven 0
+
+# Scan outputs fed by the partitions have no timing arc until the chains are stitched.
+set unstitched_scan {scan_out*}
