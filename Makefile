@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 4
 SESSION = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global_place place abstract check-floorplan ci-place ci-checks FORCE
+.PHONY: synth floorplan pdn global_place place abstract check-floorplan ci-place ci-checks ci cases cases-check FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -126,5 +126,17 @@ ci-place:
 	$(MAKE) --no-print-directory BLOCK=$(PARTITION) ci-checks
 ci-checks:
 	$(call run_openroad,ci_checks,ci_checks,SOURCE=3_global_place)
+
+# Testbench cases from the reference model
+cases:
+	python3 model/make_cases.py --out tests/cases
+cases-check:
+	@rm -rf $(BUILD_ROOT)/cases && mkdir -p $(BUILD_ROOT)/cases
+	python3 model/make_cases.py --out $(BUILD_ROOT)/cases
+	diff -r tests/cases $(BUILD_ROOT)/cases
+
+# Every landing
+ci:
+	scripts/ci.sh
 
 FORCE:
