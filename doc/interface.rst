@@ -103,7 +103,7 @@ the plan left to a register that the packet handler cannot read.
 ``rwd_valid`` is 1, the beat and its fields stay until ``rwd_ready`` is 1.
 
 Word w is *held* when all four of its samples were captured since capture was last enabled and it has not been
-overwritten. With W the word that the writer is filling (next sample address divided by four), k the number of its
+overwritten. With W the word that the writer is filling (next captured sample's address divided by four), k the number of its
 samples already written (0 to 3), and d = (W - w) mod 2,048, word w is held when d is at least 1 and 4d + k is at most
 ``FILL``. When d is 0 the request points at the writer's word. The stream then waits until that word is complete and
 written, and delivers it from the cycle after the write. A stream that catches up with the writer also waits in this
@@ -117,7 +117,9 @@ words already delivered, and sets ``STATUS.REWIND_ERR``, when:
 - it waits at the writer's word while capture is disabled, or
 - the ``REWIND_ABORT`` command arrives. A beat already presented is completed first.
 
-A core reset ends a stream at once, with no last beat. ``rwd_valid`` and ``rwd_req_ready`` are 0 during the reset.
+The first word is checked against a copy of the writer's position that is up to four cycles old, and a request
+taken in the first two cycles after capture is enabled waits for the new position. A core reset ends a stream at once,
+with no last beat. ``rwd_valid`` and ``rwd_req_ready`` are 0 during the reset.
 
 Register port
 -------------
@@ -205,7 +207,10 @@ Operation
 
 Capture. Setting ``CAPTURE_EN`` clears ``FILL`` and writes every later accepted sample into the history. ``FILL``
 counts the samples written and stops at 8,192. Clearing ``CAPTURE_EN`` stops writing and keeps the history and
-``FILL``. The history can be captured while the search is off, which is how the receiver sniffs.
+``FILL``. The held samples are then the ``FILL`` samples before the last one captured, while ``WRITE_ADDR`` keeps
+counting accepted samples. The history can be captured while the search is off, which is how the receiver sniffs.
+Setting ``CAPTURE_EN`` again discards the history, and an active rewind request then ends with the ``rwd_err``
+beat.
 
 Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples, from the first sample
 accepted after the write takes effect. A score is produced only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score
@@ -216,16 +221,17 @@ starts a replay when the search is on and no replay is running, and is ignored o
 active rewind request as described above and is ignored when none is active. A command written while the core domain
 is in reset is dropped.
 
-Replay. A replay sends the N = min(``FILL``, 8,192) held samples, oldest first, from address ``WRITE_ADDR`` - N, to
-every hypothesis at full clock rate, paced so that the hypothesis with the smallest step receives at most one point
+Replay. A replay sends the N = min(``FILL``, 8,192) held samples, oldest first, to every hypothesis at full clock rate, paced so that the hypothesis with the smallest step receives at most one point
 per cycle. Every hypothesis restarts on the first replayed sample. Samples that arrive during the replay are captured
 as usual, and the replay continues through them until it has sent the newest sample. Each hypothesis then continues on
 the live samples from the next address, without a restart, so a sync word that straddles the end of the replay is
 still found. ``REPLAY_DONE`` is set when the newest sample has been sent. With N = 0 it is set at once. A full replay
-of 8,192 samples takes at most 8,600 cycles with every step at 31,457.
+of 8,192 samples with no live input takes at most 8,600 cycles with every step at 31,457. Live samples that arrive
+during the replay lengthen it by the time needed to send them as well.
 
-If the writer overwrites a sample that the replay has not yet sent, which needs a live rate above the replay rate, the
-replay stops, ``REPLAY_OVERRUN`` is set, and every hypothesis restarts on the live samples.
+If the writer overwrites a history word that the replay has not yet read, which needs a live rate above the replay
+rate, the replay stops, ``REPLAY_OVERRUN`` is set, and every hypothesis restarts on the live samples. Re-enabling
+capture during a replay ends it in the same way, because it discards the history.
 
 Overflow. Each hypothesis has a queue of two resampled points. At a live rate of one sample per cycle a step below
 32,768 gives more points than the partition accepts. When the queue would overflow, the hypothesis drops its stream,

@@ -188,6 +188,7 @@ module history_controller (
 
     // replay state
     reg        first_sample;
+    reg        overrun_seen;
     reg [13:0] rp;
     reg [11:0] fp;
     reg [1:0]  lead;
@@ -212,7 +213,7 @@ module history_controller (
     assign fetch_ahead = (fp == writer_word + 12'd1);
     assign fetch_copy  = wbuf_full & (fp == wbuf_word);
     assign fetch_ram   = ~fetch_live & ~fetch_ahead & ~fetch_copy;
-    assign fetch_want  = replay_busy & search_on & ~restart & ~lead[1] & ~fetch_ahead;
+    assign fetch_want  = replay_busy & search_on & ~restart & ~overrun_seen & ~lead[1] & ~fetch_ahead;
     assign read_want   = fetch_want & fetch_ram;
 
     // port-0 arbitration
@@ -262,8 +263,18 @@ module history_controller (
     assign start_ptr     = wr_ptr - replay_length;
     assign cancel        = replay_busy & ~search_on;
 
-    // A capture restart discards the history that the replay was reading
-    assign stop_overrun  = replay_busy & search_on & (overrun | restart);
+    // An overrun is acted on in the next cycle, so that the sample sent in the cycle of the
+    // write still goes out and the sender does not wait on the arbitration. A capture restart
+    // ends the replay the same way, because it discards the history that the replay was reading.
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            overrun_seen <= 1'b0;
+        end else begin
+            overrun_seen <= replay_busy & (overrun | restart);
+        end
+    end
+
+    assign stop_overrun  = replay_busy & search_on & overrun_seen;
     assign stop          = cancel | stop_overrun | send_last;
 
     // read pipeline: port-0 register, macro access, capture in the wrapper
@@ -329,7 +340,7 @@ module history_controller (
                                     slot_valid_0;
     assign send_byte  = send_word[8 * send_lane +: 8];
     assign token      = credit[15];
-    assign send       = replay_busy & search_on & ~stop_overrun & token & send_mask[send_lane];
+    assign send       = replay_busy & search_on & ~overrun_seen & token & send_mask[send_lane];
     assign word_leave = send & (send_lane == 2'd3);
 
     // the sample after which rp meets the writer ends the replay
@@ -365,7 +376,7 @@ module history_controller (
             fetch_mask  = 4'hF;
             fetch_snoop = 1'b0;
         end else begin
-            fetch_data  = 32'd0;
+            fetch_data  = wbuf_data;
             fetch_mask  = 4'd0;
             fetch_snoop = 1'b0;
         end
@@ -373,6 +384,8 @@ module history_controller (
 
     wire fill_slot_0;
     wire fill_slot_1;
+    wire copy_slot_0;
+    wire copy_slot_1;
     wire return_0;
     wire return_1;
     wire snoop_0;
@@ -382,6 +395,8 @@ module history_controller (
 
     assign fill_slot_0 = fetch & ~fp[0];
     assign fill_slot_1 = fetch & fp[0];
+    assign copy_slot_0 = fetch_want & ~fetch_ram & ~fp[0];
+    assign copy_slot_1 = fetch_want & ~fetch_ram & fp[0];
     assign return_0    = read_valid[2] & ~read_slot[2];
     assign return_1    = read_valid[2] & read_slot[2];
     assign snoop_0     = slot_snoop_0 & take;
@@ -391,7 +406,7 @@ module history_controller (
 
     // slot data is qualified by the valid bits and needs no reset
     always @(posedge core_clk) begin
-        if (fill_slot_0) begin
+        if (copy_slot_0) begin
             slot_data_0 <= fetch_data;
         end else if (return_0) begin
             slot_data_0 <= ram_word;
@@ -399,7 +414,7 @@ module history_controller (
             slot_data_0[8 * lane +: 8] <= cap_data;
         end
 
-        if (fill_slot_1) begin
+        if (copy_slot_1) begin
             slot_data_1 <= fetch_data;
         end else if (return_1) begin
             slot_data_1 <= ram_word;

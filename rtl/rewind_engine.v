@@ -234,9 +234,10 @@ module rewind_engine (
     wire        push;
     wire [33:0] push_entry;
 
-    // the error beat replaces any word still in flight
-    assign push       = fail | read_valid[2];
-    assign push_entry = fail ? {32'd0, 1'b1, 1'b1} : {ram_word, read_last[2], 1'b0};
+    // The error beat is queued in the cycle after the early end, where reads in flight have
+    // already been dropped, so the wide queue controls stay off the stream checks.
+    assign push       = rewind_error | read_valid[2];
+    assign push_entry = rewind_error ? {32'd0, 1'b1, 1'b1} : {ram_word, read_last[2], 1'b0};
 
     reg [3:0]  next_valid;
     reg [33:0] next_entry_0;
@@ -260,7 +261,7 @@ module rewind_engine (
         end
 
         // only the presented beat survives an early end
-        if (fail) begin
+        if (rewind_error) begin
             next_valid = {3'b000, next_valid[0] & ~pop};
         end
 
