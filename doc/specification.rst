@@ -189,3 +189,121 @@ Reference model
 ``model/sync_model.py`` is a bit-accurate model of the resamplers, slicers, correlation, local best, window rules and
 history addressing. It works on sample streams, not on cycles. ``model/make_cases.py`` writes the stimulus and the
 expected lock results of every testbench case into ``tests/cases``.
+
+Floorplan
+---------
+
+The outline follows from the cell area and the utilisation targets, and the flow computes it when it builds the
+floorplan, so it moves with the netlist. The figures here are those of the first placement of both levels (run
+records ``runs/README.rst``).
+
+Partition. The core is the synthesized cell area times 1.05 (taps, port and repair buffers at the first placement),
+divided by the target utilisation of 50%, at the planned 650:800 aspect. With 184,000 um2 of cells at six bins this
+gives a die of 701.0 x 571.2 um, smaller than the 800 x 650 um first guess, which assumed 15,000 cells of a larger
+mean size. The first placement reached 49.7%. All pins are on the north edge, on met2, west to east in the order of
+the bus plan: the result bus at the west end, because it turns west to the winner select, then clock and reset in
+the middle, the stream, the configuration, and the scan pins at the east end.
+
+Top. The core is (top cells x 1.40 + SRAMs + partitions) / 0.46 at a 4:1 aspect. The factor 1.40 covers the taps,
+which add about a third because the rows outside the macros are long and sparsely used. This gives a die of
+5,066.0 x 1,286.6 um, a ratio of 3.94.
+
+=========================  =====================================================================================
+Region                     Contents
+=========================  =====================================================================================
+West, x below 500 um       Clock and reset entry, register block, scan pins, input station and winner select
+                           beside the sample and lock pins in the south-west corner
+Partition row              ``u_correlator_0`` to ``_3`` on the south edge from x = 500 um, 701.0 um wide with
+                           20.24 um channels (under the 30 um limit), ending at x = 3,365 um
+Bus band                   Above the row, 693 um high: live, replay, result, configuration, reset and scan buses,
+                           the four resampler islands (each above its partition) and repeaters
+SRAM block                 East of the row from x = 3,599 um: 2 x 2 SRAMs with a 60.26 um column gap and 200 um
+                           between rows, bottom row MX and top row R0, so that every port-0 pin faces the middle
+                           channel. Each top edge lies 0.8 um above a multiple of 6.9 um, which routed cleanly where
+                           other offsets overflowed on this kit.
+Middle channel             Port-0 stations and the history controller at its west mouth
+North and south channels   Port-1 capture registers, the rewind engine in the north-east, and the rewind pins in
+                           the east fifth of the north edge
+=========================  =====================================================================================
+
+Narrow channels (between partitions, in the SRAM column gap and east of the SRAMs) carry soft placement blockages,
+so that global placement leaves them to wires and repair buffers. Met5 over each partition is blocked for signals and
+carries only the top's power straps.
+
+Pins by edge: ``smp_*`` and ``lock_*`` from 1% of the south edge (the west fifth), ``rwd_*`` from 82% of the north
+edge (the east fifth), and the scan, clock, reset and AXI4-Lite pins on the west edge.
+
+Bus plan
+--------
+
+At 75 MHz a repeated met3 wire costs about 0.3 to 0.5 ns per mm at the slow corner, so every bus crosses the strip
+in one cycle, and the stations are only the launch and capture registers at each end. Every result bus has the same
+stations, so every hypothesis sees the same latency. No bus uses a feedthrough: a feedthrough would exist in all four
+partitions, and the band has room for every bus.
+
+=============  ==============  ==============================================  ===========================  ========================  ==========
+Bus            Width           Route                                           Stations                     Repeaters                 Layers
+=============  ==============  ==============================================  ===========================  ========================  ==========
+live           23              Input station up the west region, east along    Input station, each island   Placed by repair about    met3 along,
+                               the band to the islands and the controller      and the controller           every 0.6 to 0.8 mm       met2/met4
+                                                                                                                                      across
+replay         24              Controller west along the band to the islands   Controller, each island      As the live bus           As above
+stream         27 + reset      Island straight down to the partition's north   Island output register,      None                      met2, met4
+               per partition   pins                                            partition input register
+result         30 per          Partition north pins up into the band, west,    Partition output register,   As the live bus           met3, met2
+               partition       down to the winner select                       winner capture register
+configuration  37 shared,      Register block east along the band              ``reg_clk`` launch,          As needed for slew        met3
+               22 per          (island steps, partition configuration)         partition or island capture
+               partition,
+               16 per island
+scan           8 per           West edge pins east along the band to the       None (shift at 20 MHz)       As needed for slew        met3
+               partition       partitions' north pins
+=============  ==============  ==============================================  ===========================  ========================  ==========
+
+The band's worst cut is above ``u_correlator_0``, where about 450 wires cross: 120 result, 189 configuration, 23 live,
+24 replay, about 60 status and overflow lines between the core units and the register block, and 32 scan. The band is
+693 um high, which holds about 1,000 met3 tracks at a pitch of 0.68 um, so the cut needs under half of one layer.
+The first global route of the placed top used 5.8% of its resources with no overflow.
+
+Partition port budgets
+----------------------
+
+One set of budgets holds for all four placements, because the partition is hardened once. It is set by the far
+cases: the result bus of ``u_correlator_3``, about 3.3 mm of wire to the winner select in the south-west, and the
+configuration inputs of the same partition, about 3.5 mm from the register block.
+
+====================  ========  ========================================================================
+Ports                 Budget    Derivation
+====================  ========  ========================================================================
+``smp_*``, ``rst_n``  8.0 ns    Island register 0.1 to 0.6 mm above the pins: clock-to-output 1.0 ns and
+                      input     0.5 ns of wire leave 6.5 ns of margin at the top
+``cfg_*``             8.0 ns    Up to 3.5 mm from the register block: 1.0 + 1.8 ns of repeated wire
+                      input
+``res_*``             8.0 ns    Up to 3.3 mm to the winner select: 1.7 ns of repeated wire and 0.3 ns of
+                      output    setup
+====================  ========  ========================================================================
+
+Inside the partition each port has a register next to its pin, so 13.333 - 8.0 - 0.4 ns (uncertainty) leaves
+4.9 ns for a flop and a pin buffer. The budgets count from the mean clock arrival at the partition's registers, and
+flat timing of the routed levels checks them at all four placements.
+
+Clocks, power and scan
+----------------------
+
+The core clock runs from its west pin on a buffered trunk along the band, with a tap for each partition and island
+and one for the SRAM block. The partitions' port registers, the top's stations and the SRAM clock pins are balanced
+on it. ``reg_clk`` stays in the west region and is balanced to the core taps there.
+
+The top's supplies are fed at the west and east ends of its met5 straps, where the chip's ring meets the strip. The
+IR budget of 3% per rail is shared as 1% in the partition and 2% at the top. Over the partition row met5 is the only
+feed into the partitions. The platform's default straps (1.6 um at a 27.2 um pitch, about 38 um of met5 per net
+across the row) dropped an estimated 43 mV (2.4%) at mid-strip at the replay workload, and the drop scales with the
+inverse of the width. The row therefore gets seven 10 um straps per net (70 um), for about 24 mV (1.3%). The band
+and the SRAM block get five 3.2 um straps per net, which leaves tracks to the buses. The partition has met1 rails
+and 1.6 um met4 straps at an 80 um pitch, which are its supply pins. The SRAMs are taken at 4 mW each for analysis,
+an estimate, because the macro has no power model.
+
+Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
+bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are
+``sky130_fd_sc_hd__sdlclkp_4`` behind the ``clock_gate`` wrapper, with ``scan_en`` as the test enable. The reset
+synchronizers are bypassed by ``scan_mode``.
