@@ -66,6 +66,10 @@ class Config:
 
     def registers(self):
         """Register values in map order: THRESHOLD, SYNC_WORD, SYNC_LEN, HYP_STEP0..3, HYP_SLICE0..3."""
+        if saturate_length(self.sync_len - 1) != self.sync_len - 1:
+            raise ValueError("sync length %d outside 16 to 32" % self.sync_len)
+        if any(saturate_step(step) != step for step in self.steps):
+            raise ValueError("resampler step outside 31,457 to 34,078")
         words = [self.threshold & 0x1FF, self.sync_word, self.sync_len - 1]
         words += [step & 0xFFFF for step in self.steps]
         words += [self.slice_word(hyp) for hyp in range(HYPOTHESES)]
@@ -79,13 +83,11 @@ class Resampler:
         self.step = step
         self.previous = 0
         self.position = 0
-        self.started = False
         self.first = False
 
     def restart(self, sample):
         self.previous = sample
         self.position = 0
-        self.started = True
         self.first = True
 
     def feed(self, sample, addr):
@@ -108,6 +110,8 @@ class Correlator:
     def __init__(self, config, hyp, num_bins):
         gain, base, step = config.slices[hyp]
         self.gain = gain & 0x3F
+        base = signed(base, 8)
+        step = signed(step, 8)
         self.offsets = [base + k * step for k in range(num_bins)]
         self.length = config.sync_len
         self.signs = [1 if (config.sync_word >> j) & 1 else -1 for j in range(self.length)]
@@ -196,10 +200,6 @@ class Bank:
         self.hypotheses = [Hypothesis(config, hyp, num_bins) for hyp in range(HYPOTHESES)]
         self.running = [False] * HYPOTHESES
 
-    def restart(self, hyps=None):
-        for hyp in (range(HYPOTHESES) if hyps is None else hyps):
-            self.running[hyp] = False
-
     def feed(self, sample, addr, index):
         results = []
         for hyp, hypothesis in enumerate(self.hypotheses):
@@ -279,30 +279,37 @@ class WinnerSelect:
             return distance(result.addr, anchor) < distance(locked.addr, anchor)
         return result.hyp < locked.hyp
 
+    def take(self, result):
+        """One result; returns True when it changes the lock."""
+        if self.locked is None:
+            if result.score >= self.threshold:
+                self.locked = result
+                self.anchor = result.addr
+                return True
+            return False
+        offset = distance(result.addr, self.anchor)
+        if CLOSE_MIN <= offset <= CLOSE_MAX:
+            self.disarm()
+            return False
+        if offset <= WINDOW and self.beats(result):
+            self.locked = result
+            return True
+        return False
+
     def cycle(self, results):
-        """One cycle of the winner select: the cycle's best result against the threshold and the lock."""
+        """One cycle of the winner select: its results in address order, the lower hypothesis first at one
+        address, and at most one strobe with the lock as it stands at the end of the cycle."""
         if not self.armed or not results:
             return None
-        best = max(results, key=lambda result: (result.score, -result.hyp))
-        if self.locked is None:
-            if best.score >= self.threshold:
-                self.locked = best
-                self.anchor = best.addr
-                self.strobes.append(best)
-                return best
-            return None
-        for result in results:
-            if CLOSE_MIN <= distance(result.addr, self.anchor) <= CLOSE_MAX:
-                self.disarm()
-                return None
-        if distance(best.addr, self.anchor) <= WINDOW and self.beats(best):
-            self.locked = best
-            self.strobes.append(best)
-            return best
-        return None
-
-    def single(self, result):
-        return self.cycle([result])
+        strobe = None
+        for result in sorted(results, key=lambda result: (result.index, result.order, result.hyp)):
+            if not self.armed:
+                break
+            if self.take(result):
+                strobe = result
+        if strobe is not None:
+            self.strobes.append(strobe)
+        return strobe
 
 
 def live_cycles(results):
@@ -337,23 +344,6 @@ def window_outcome(threshold, results, arm_at=None):
     if current:
         windows.append(current)
     return windows
-
-
-def first_and_final(threshold, results):
-    """First strobe and final lock of the first window under the interface rules, order free."""
-    limit = signed(threshold, 9)
-    ordered = sorted(results, key=lambda result: (result.index, result.order, result.hyp))
-    first = None
-    for result in ordered:
-        if result.score >= limit:
-            first = result
-            break
-    if first is None:
-        return None, None
-    window = [result for result in results if distance(result.addr, first.addr) <= WINDOW]
-    final = max(window, key=lambda result: (result.score, -distance(result.addr, first.addr), -result.hyp,
-                                            -result.bin))
-    return first, final
 
 
 def robust_window(threshold, results, lag=3):

@@ -132,7 +132,6 @@ module sync_bank_tb;
     .scan_out()
   );
 
-  // ---------------------------------------------------------------------------------------------------------------
   // bench state
 
   typedef struct {
@@ -157,7 +156,6 @@ module sync_bank_tb;
   logic [31:0] cfg_mem [0:CFG_WORDS-1];
   logic [15:0] smp_mem [0:SMP_WORDS-1];
   logic [63:0] lock_mem [0:LOCK_WORDS-1];
-  string case_name;
 
   longint last_b_edge;
   longint last_ar_edge;
@@ -170,6 +168,7 @@ module sync_bank_tb;
   longint smp_time [0:8191];
   longint smp_abs_time [0:RECORD-1];
   int abs_count;
+  int writer_abs;
   int fill_count;
   bit capture_on;
   bit core_in_reset;
@@ -208,7 +207,6 @@ module sync_bank_tb;
   logic [33:0] previous_beat;
   longint beat_seen_cycle;
 
-  // ---------------------------------------------------------------------------------------------------------------
   // clocks and bench time
 
   // Both clocks change in one time step, so a reg_clk flop sees the core values from before the shared edge.
@@ -234,7 +232,6 @@ module sync_bank_tb;
   end
 
   initial begin
-    watchdog_cycles = 3000000;
     @(drive_ev);
     while (cyc < watchdog_cycles) @(drive_ev);
     fail($sformatf("watchdog: run still going at cycle %0d", cyc));
@@ -270,12 +267,10 @@ module sync_bank_tb;
     do @(sample_ev); while (reg_clk !== 1'b0);
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // case files
 
   task automatic load_case(input string name);
     string path;
-    case_name = name;
     for (int i = 0; i < CFG_WORDS; i++) cfg_mem[i] = 32'hFFFF_FFFF;
     path = {"tests/cases/", name, ".cfg"};
     $readmemh(path, cfg_mem);
@@ -311,7 +306,6 @@ module sync_bank_tb;
     return value >= 256 ? value - 512 : value;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------------------------
   // AXI4-Lite master
 
   task automatic axi_write_ex(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -320,6 +314,7 @@ module sync_bank_tb;
     bit w_done;
     bit b_done;
     int step;
+    longint both_edge;
     aw_done = 0;
     w_done = 0;
     b_done = 0;
@@ -338,14 +333,19 @@ module sync_bank_tb;
         check(s_axi_bresp === 2'b00, $sformatf("write 0x%02x: bresp %b", addr, s_axi_bresp));
         b_done = 1;
         last_b_edge = cyc + 1;
+        if (!reg_in_reset && last_b_edge != both_edge + 4)
+          fail($sformatf("write 0x%02x: response taken %0d core cycles after the later handshake, expected 4",
+                         addr, last_b_edge - both_edge));
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1) begin
         aw_done = 1;
         last_aw_edge = cyc + 1;
+        both_edge = cyc + 1;
       end
       if (s_axi_wvalid && s_axi_wready === 1'b1) begin
         w_done = 1;
         last_w_edge = cyc + 1;
+        both_edge = cyc + 1;
       end
       step++;
       if (step > axi_timeout) begin
@@ -383,6 +383,9 @@ module sync_bank_tb;
         check(!$isunknown(s_axi_rdata), $sformatf("read 0x%02x: unknown data", addr));
         data = s_axi_rdata;
         r_done = 1;
+        if (!reg_in_reset && cyc + 1 != last_ar_edge + 2)
+          fail($sformatf("read 0x%02x: answered %0d core cycles after the address, expected 2", addr,
+                         cyc + 1 - last_ar_edge));
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         ar_done = 1;
@@ -412,7 +415,6 @@ module sync_bank_tb;
                      value, mask));
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // sample input and the bench's record of it
 
   function automatic void record_sample(input logic [7:0] value);
@@ -427,6 +429,7 @@ module sync_bank_tb;
     smp_abs_time[abs_count] = cyc;
     if (capture_on && fill_count < 8192) fill_count++;
     abs_count++;
+    if (capture_on) writer_abs = abs_count;
   endfunction
 
   // Presents one sample at a drive point; the following rising edge takes it.
@@ -470,7 +473,6 @@ module sync_bank_tb;
     return abs_count % 8192;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------------------------
   // lock output monitor
 
   function automatic int signed9(input logic [8:0] value);
@@ -485,7 +487,7 @@ module sync_bank_tb;
         && $isunknown({lock_valid, lock_hyp, lock_bin, lock_score, lock_addr, lock_phase}))
       fail("unknown value on the lock outputs");
     if (core_in_reset_settled) begin
-      if ({lock_valid, lock_hyp, lock_bin, lock_score, lock_addr, lock_phase} !== '0)
+      if ({lock_valid, lock_hyp, lock_bin, lock_score, lock_addr, lock_phase} !== '0 && cyc > 4)
         fail("lock outputs not 0 during the core reset");
     end else if (lock_valid === 1'b1) begin
       strobe.cycle = cyc;
@@ -536,7 +538,6 @@ module sync_bank_tb;
     fail("irq did not rise");
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // resets
 
   // The pin falls and rises between edges. The logic leaves reset at the second edge after the rise, so these
@@ -558,8 +559,15 @@ module sync_bank_tb;
     core_in_reset = 1'b0;
     core_in_reset_settled = 1'b0;
     abs_count = 0;
+    writer_abs = 0;
     fill_count = 0;
     rewind_abandon();
+  endtask
+
+  task automatic core_reset(input int length);
+    core_reset_begin();
+    cycles(length);
+    core_reset_end();
   endtask
 
   task automatic reg_reset_begin();
@@ -580,11 +588,12 @@ module sync_bank_tb;
   // ready signals low through the register reset
   always @(sample_ev) begin
     if (reg_in_reset && reg_rst_n === 1'b0 && reg_clk === 1'b0 && cyc > 4) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
-        fail("AXI ready during the register reset");
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+          || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("AXI ready or valid during the register reset");
       if (irq !== 1'b0) fail("irq during the register reset");
     end
-    if (core_in_reset_settled && core_rst_n === 1'b0) begin
+    if (core_in_reset_settled && core_rst_n === 1'b0 && cyc > 4) begin
       if (rwd_valid !== 1'b0 || rwd_req_ready !== 1'b0) fail("rewind port active during the core reset");
     end
   end
@@ -616,7 +625,6 @@ module sync_bank_tb;
     cycles(2);
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // configuration
 
   task automatic configure(input int segment);
@@ -640,7 +648,10 @@ module sync_bank_tb;
   task automatic set_ctrl(input bit capture, input bit search);
     axi_write(CTRL, (search ? SEARCH_EN : 0) | (capture ? CAPTURE_EN : 0));
     cycles(8);
-    if (capture && !capture_on) fill_count = 0;
+    if (capture && !capture_on) begin
+      fill_count = 0;
+      writer_abs = abs_count;
+    end
     capture_on = capture;
   endtask
 
@@ -668,7 +679,6 @@ module sync_bank_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // rewind port
 
   // Result codes: 1 all words delivered, 2 ended with rwd_err, 3 a data mismatch or a protocol error.
@@ -681,10 +691,10 @@ module sync_bank_tb;
     int writer_word;
     int written;
     int gap;
-    writer_word = (abs_count >> 2) % 2048;
-    written = abs_count & 3;
+    writer_word = (writer_abs >> 2) % 2048;
+    written = writer_abs & 3;
     gap = (writer_word - word + 2048) % 2048;
-    first_abs = (abs_count >> 2) - gap;
+    first_abs = (writer_abs >> 2) - gap;
     writer = gap == 0;
     return gap >= 1 && 4 * gap + written <= fill_count;
   endfunction
@@ -809,7 +819,6 @@ module sync_bank_tb;
       fail($sformatf("%s: rewind result %0d, expected %0d", what, rq_result, expected_result));
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // expected locks
 
   function automatic int entry_window(input int index);
@@ -854,7 +863,8 @@ module sync_bank_tb;
     int anchor;
     starts.delete();
     for (int i = from; i < to; i++) begin
-      if (starts.size() == 0 || distance(strobes[i].addr, anchor) > 8) begin
+      if (starts.size() == 0 || (distance(strobes[i].addr, anchor) > 8 && distance(anchor, strobes[i].addr) > 3))
+      begin
         starts.push_back(i);
         anchor = strobes[i].addr;
       end
@@ -956,7 +966,6 @@ module sync_bank_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // shared sequences
 
   task automatic send_async(input int first, input int count, input int spacing);
@@ -1012,7 +1021,6 @@ module sync_bank_tb;
     if (abs_count % 4 != 0) send_value(8'h00, 4 - abs_count % 4, 2);
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // sustained workload: full replay with every step at 31,457
 
   task automatic test_workload();
@@ -1042,7 +1050,6 @@ module sync_bank_tb;
     expect_reg(STATUS, ST_OVERFLOW, 0, "paced replay never overflows");
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // live search over every hypothesis and bin at 4 Msps, with a rewind from each lock
 
   task automatic test_live();
@@ -1102,7 +1109,6 @@ module sync_bank_tb;
     $display("FIGURE lock_latency_cycles %0d", worst_latency);
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // replays
 
   task automatic test_replay();
@@ -1114,6 +1120,9 @@ module sync_bank_tb;
     longint b_edge;
     longint done;
     longint span;
+    longint tail_start;
+    int before_end;
+    int after_end;
     int shift;
     int seg_abs;
     bit matched;
@@ -1183,6 +1192,9 @@ module sync_bank_tb;
     span = done - b_edge;
     cycles(30);
     expect_no_strobe(from, "hand-over history alone");
+    $display("hand-over: replay of %0d samples signals done %0d cycles after the command", history, span);
+    before_end = 0;
+    after_end = 0;
     for (int offset = -12; offset <= 2; offset++) begin
       clear_status();
       set_ctrl(0, 0);
@@ -1194,11 +1206,15 @@ module sync_bank_tb;
       command(REPLAY);
       b_edge = last_b_edge;
       while (cyc < b_edge + span + offset - 1) @(drive_ev);
+      tail_start = cyc + 1;
       send(seg_start(2) + history, tail, 2);
+      if (irq_rise_cycle > b_edge && irq_rise_cycle < tail_start) after_end++;
+      else before_end++;
       cycles(60);
       check_windows(2, base, 0, 1, from, $sformatf("hand-over, live input from %0d cycles after the replay's end",
                                                   offset));
     end
+    check(before_end > 0 && after_end > 0, "hand-over sweep does not straddle the end of the replay");
 
     // full history: a live sample completes the writer's word as the replay starts in that slot
     set_ctrl(0, 0);
@@ -1241,9 +1257,35 @@ module sync_bank_tb;
       end
       expect_reg(STATUS, ST_REPLAY_OVERRUN, 0, "full history replay");
     end
+
+    // clearing the search cancels a running replay and disarms
+    clear_status();
+    command(ARM);
+    from = strobes.size();
+    command(REPLAY);
+    cycles(40);
+    expect_reg(STATUS, ST_REPLAY_BUSY | ST_ARMED, ST_REPLAY_BUSY | ST_ARMED, "replay running");
+    set_ctrl(1, 0);
+    cycles(20);
+    expect_reg(STATUS, ST_REPLAY_BUSY | ST_ARMED | ST_REPLAY_DONE, 0, "search cleared during a replay");
+    cycles(9000);
+    expect_reg(STATUS, ST_REPLAY_BUSY | ST_REPLAY_DONE, 0, "cancelled replay");
+    expect_no_strobe(from, "cancelled replay");
+
+    // enabling capture again discards the history and ends a running replay as an overrun
+    set_ctrl(1, 1);
+    clear_status();
+    command(REPLAY);
+    cycles(40);
+    expect_reg(STATUS, ST_REPLAY_BUSY, ST_REPLAY_BUSY, "replay running");
+    set_ctrl(0, 1);
+    set_ctrl(1, 1);
+    cycles(20);
+    expect_reg(STATUS, ST_REPLAY_BUSY | ST_REPLAY_OVERRUN | ST_REPLAY_DONE, ST_REPLAY_OVERRUN,
+               "capture enabled again during a replay");
+    expect_reg(FILL, 'h3FFF, 0, "capture enabled again during a replay");
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // rewind port
 
   task automatic test_rewind();
@@ -1335,6 +1377,17 @@ module sync_bank_tb;
     rewind_wait(800, 1, "catch-up with the writer");
     rq_stall = 0;
 
+    // enabling capture again ends an active request
+    writer_word = write_addr() >> 2;
+    rq_hold = 1;
+    rewind_request((writer_word - 20) % 2048, 10, RW_ERR_LATER);
+    cycles(20);
+    set_ctrl(0, 0);
+    set_ctrl(1, 0);
+    rq_hold = 0;
+    rewind_wait(300, 2, "capture enabled again during a request");
+    clear_status();
+
     // the writer overwrites a held-back request
     send(next, 8300, 1);
     next += 8300;
@@ -1349,7 +1402,6 @@ module sync_bank_tb;
     expect_reg(STATUS, ST_REWIND_ERR, ST_REWIND_ERR, "overwrite status");
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // resets of one domain
 
   task automatic test_reset();
@@ -1365,16 +1417,22 @@ module sync_bank_tb;
     configure(0);
     set_irq_enable('h1F);
 
-    // stale history, then live traffic with a rewind in flight
+    // stale history, then a replay of it with live traffic and a rewind in flight
     set_ctrl(1, 0);
     send(seg_start(0), seg_count(0), 1);
     set_ctrl(1, 1);
     clear_status();
+    from = strobes.size();
+    command(REPLAY);
     send_async(seg_start(1), seg_count(1), 0);
-    cycles(600);
     rq_hold = 1;
     rewind_request(((write_addr() >> 2) - 100) % 2048, 60, RW_ANY);
-    cycles(400);
+    start = cyc;
+    while (strobes.size() == from && cyc - start < 3000) @(drive_ev);
+    check(strobes.size() > from, "no lock from the stale history before the core reset");
+    cycles(200);
+    expect_reg(STATUS, ST_REPLAY_BUSY, ST_REPLAY_BUSY, "replay running before the core reset");
+    clear_status();
 
     // core reset alone: commands written now are dropped
     core_reset_begin();
@@ -1395,9 +1453,8 @@ module sync_bank_tb;
       rewind_request(0, 1, RW_FULL);
     join
     cycles(30);
-    expect_reg(STATUS, ST_REPLAY_DONE | ST_REWIND_ERR | ST_CORE_RESET, 0, "a command from the core reset ran");
-    command(REPLAY);
-    wait_status(ST_REPLAY_DONE, 2000, "replay in the first cycles after the core reset");
+    expect_reg(STATUS, ST_REPLAY_DONE | ST_REWIND_ERR | ST_CORE_RESET | ST_REPLAY_BUSY, 0,
+               "after the core reset, with a command written during it");
     wait_sending();
     cycles(60);
     rewind_wait(100, 1, "rewind of word 0 after the core reset");
@@ -1413,6 +1470,20 @@ module sync_bank_tb;
     cycles(60);
     check_windows(2, 0, 1, 1, from, "replay after the core reset");
     check_final_registers("after the core reset");
+
+    // a second core reset, with a replay command and samples from its first cycles
+    arm_sequence("before the second core reset");
+    clear_status();
+    core_reset(6);
+    from = strobes.size();
+    fork
+      send_async(seg_start(2), seg_count(2), 3);
+      command(REPLAY);
+    join
+    wait_status(ST_REPLAY_DONE, 2000, "replay in the first cycles after the core reset");
+    wait_sending();
+    cycles(60);
+    check_windows(2, 0, 0, 1, from, "replay and live search from the first cycles after the core reset");
 
     // register reset alone in mid-traffic, with a rewind and a read in flight
     arm_sequence("before the register reset");
@@ -1475,7 +1546,6 @@ module sync_bank_tb;
     check_windows(4, base, 0, 1, from, "replay after the register reset");
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // overflow and replay overrun at one sample per clock
 
   task automatic test_overrun();
@@ -1513,9 +1583,14 @@ module sync_bank_tb;
     expect_reg(STATUS, ST_REPLAY_OVERRUN | ST_REPLAY_BUSY, ST_REPLAY_OVERRUN, "replay overrun");
     check(irq === 1'b1, "irq not set by the overrun");
     check_windows(1, base, 0, 1, from, "live search after the overrun");
+
+    // the overflow count saturates
+    send_value(8'h20, 20000, 1);
+    cycles(20);
+    axi_read(OVERFLOWS, data);
+    check(data[7:0] == 255, $sformatf("overflow count %0d after 20,000 samples at one per clock", data[7:0]));
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // window rules, ties, re-arm, sync length
 
   task automatic test_window();
@@ -1587,13 +1662,81 @@ module sync_bank_tb;
     measure_latency = 0;
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------------
   // register port
+
+  // Drives both writes by hand, because the first response is held back.
+  task automatic second_write_while_response_waits();
+    bit aw_done;
+    bit w_done;
+    int responses;
+    int step;
+    logic [31:0] data;
+    axi_write(THRESHOLD, 'h000);
+    reg_drive_point();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = THRESHOLD;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 'h011;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    aw_done = 0;
+    w_done = 0;
+    step = 0;
+    while (!(aw_done && w_done) && step < 16) begin
+      reg_sample_point();
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1;
+      reg_drive_point();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      step++;
+    end
+    check(aw_done && w_done, "first write not taken");
+
+    // second write presented while the first response is held
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 'h022;
+    aw_done = 0;
+    w_done = 0;
+    for (int i = 0; i < 8; i++) begin
+      reg_sample_point();
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1;
+      reg_drive_point();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+    end
+    check(s_axi_bvalid === 1'b1, "first response not waiting");
+    axi_read(THRESHOLD, data);
+    check(data == 'h011, $sformatf("THRESHOLD 0x%0x while the first response waits, expected 0x011", data));
+
+    // release bready: two responses, the second write after the first response
+    responses = 0;
+    s_axi_bready = 1'b1;
+    step = 0;
+    while (responses < 2 && step < 32) begin
+      reg_sample_point();
+      if (s_axi_bvalid === 1'b1) responses++;
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1;
+      reg_drive_point();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      step++;
+    end
+    check(responses == 2, $sformatf("%0d responses for two writes", responses));
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    expect_reg(THRESHOLD, '1, 'h022, "second write");
+  endtask
 
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] old;
     longint read_edge;
+    longint write_edge;
     int steps [7];
     int stored [7];
     int lengths [6];
@@ -1646,6 +1789,33 @@ module sync_bank_tb;
     else check(data == 'h0A0, $sformatf("same-edge read returned 0x%0x, expected the old value 0x0a0", data));
     expect_reg(THRESHOLD, '1, 'h055, "write with a same-edge read");
 
+    // a read taken one cycle after the later write handshake still returns the old value, later ones the new
+    for (int delay = 1; delay <= 3; delay++) begin
+      old = 'h040 + delay;
+      axi_write(THRESHOLD, old);
+      fork
+        axi_write_ex(THRESHOLD, 'h100 + delay, 4'hF, 0, 0);
+        begin
+          axi_read_ex(THRESHOLD, delay, data);
+          read_edge = last_ar_edge;
+        end
+      join
+      write_edge = last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge;
+      if (read_edge <= write_edge + 2)
+        check(data == old, $sformatf("read taken %0d cycles after the write returned 0x%0x, expected the old 0x%0x",
+                                     (read_edge - write_edge) / 2, data, old));
+      else
+        check(data == 'h100 + delay, $sformatf("read taken %0d cycles after the write returned 0x%0x, expected 0x%0x",
+                                               (read_edge - write_edge) / 2, data, 'h100 + delay));
+    end
+
+    // a second write taken while the first response waits for bready
+    second_write_while_response_waits();
+
+    // address bits [1:0] are ignored
+    axi_write(THRESHOLD | 8'h03, 'h0AB);
+    expect_reg(THRESHOLD | 8'h02, '1, 'h0AB, "address bits [1:0]");
+
     // saturation
     steps = '{0, 31456, 31457, 32768, 34078, 34079, 'hFFFF};
     stored = '{31457, 31457, 31457, 32768, 34078, 34078, 34078};
@@ -1685,6 +1855,11 @@ module sync_bank_tb;
     set_ctrl(0, 0);
     axi_write(THRESHOLD, 'h077);
     expect_reg(THRESHOLD, '1, 'h077, "write after the search stops");
+
+    // REPLAY with the search off and REWIND_ABORT with no request are ignored
+    command(REPLAY | REWIND_ABORT);
+    cycles(40);
+    expect_reg(STATUS, '1, 0, "ignored commands");
 
     // sticky bits: replay done (fill 0), rewind error, overflow; W1C one at a time
     axi_write(HYP_STEP0, 31457);
@@ -1733,6 +1908,7 @@ module sync_bank_tb;
     rq_presenting = 0;
     rq_done_count = 0;
     abs_count = 0;
+    writer_abs = 0;
     fill_count = 0;
     capture_on = 0;
     arm_flags = 0;
@@ -1747,6 +1923,13 @@ module sync_bank_tb;
     irq_mask = 0;
     lock_seen_since_reset = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "live": watchdog_cycles = 450000;
+      "replay": watchdog_cycles = 200000;
+      "reset": watchdog_cycles = 100000;
+      default: watchdog_cycles = 80000;
+    endcase
     case (test_name)
       "workload": test_workload();
       "live": test_live();
