@@ -41,6 +41,7 @@ for tool in signoff yosys openroad sta verilator iverilog python3 make; do
 done
 
 step cases make cases-check
+step xcheck make xcheck
 step function-sync_bank signoff_step signoff/sync_bank.toml --only lock,design,bench,coverage,mutants
 step function-correlator signoff_step signoff/correlator.toml --only lock,design,bench,mutants
 step place-correlator make ci-place
