@@ -10,29 +10,29 @@ it.
 =====  ========  =============================================  ==============================================  ==========================
 Case   Severity  Failing case                                   Fix                                             Covered by
 =====  ========  =============================================  ==============================================  ==========================
-R1     high      A replay of 8,560 cycles at 4 Msps leaves 456  The replay catches up through the samples        test=handover
+R1     high      A replay of 8,560 cycles at 4 Msps leaves 456  The replay catches up through the samples        test=replay
                  live samples unsearched, so a sync word        written since it started, and each island
                  ending just after a sniff wake-up is lost      continues on live samples with no restart
-R2     medium    A one-cycle lock strobe on an odd core edge    Core events cross as toggles that never flip    test=registers
+R2     medium    A one-cycle lock strobe on an odd core edge    Core events cross as toggles that never flip    test=live
                  is missed by ``reg_clk`` and no status or      in two consecutive core cycles, and set sticky
                  ``irq`` is set                                 bits
-R3     medium    A rewind after a live lock asks for the word   The stream waits at the writer's word, pointers test=rewind
-                 still being packed, which an 11-bit address    carry a lap bit, and a word is read only from
-                 cannot tell from the oldest word               the cycle after its write
+R3     medium    A rewind after a live lock asks for the word   The stream waits at the writer's word, the      test=live
+                 still being packed, which an 11-bit address    pointers carry a lap bit, and a word is read
+                 cannot tell from the oldest word               only from the cycle after its write
 R4     medium    A replay after a short sniff sends words that  Replay min(FILL, 8,192) samples from the write  test=replay
                  were never written                             address minus that count
-R5     medium    ``SYNC_LEN`` cannot hold L = 32 in five bits   The register holds L - 1, from 15 to 31, and    test=live_all
+R5     medium    ``SYNC_LEN`` cannot hold L = 32 in five bits   The register holds L - 1, from 15 to 31, and    test=window
                                                                 the bit order of the word is fixed
-R6     high      The writer overruns a replay at one sample     The replay stops with ``REPLAY_OVERRUN`` and    test=replay
+R6     high      The writer overruns a replay at one sample     The replay stops with ``REPLAY_OVERRUN`` and    test=overrun
                  per clock and sends new samples as history     every hypothesis restarts on live samples
-R7     high      A replay or rewind just after a reset reads    As R4, and a rewind outside the held range      test=resets
+R7     high      A replay or rewind just after a reset reads    As R4, and a rewind outside the held range      test=reset
                  unwritten or pre-reset words                   ends at once with ``rwd_err``
-R8     high      A reset of one domain alone starts a replay    Reset states cross as levels, toggle receivers  test=resets
+R8     high      A reset of one domain alone starts a replay    Reset states cross as levels, toggle receivers  test=reset
                  or changes configuration between clock edges   reload during either reset, and register flops
                                                                 that feed the core reset synchronously
 R9     high      A rewind stream never ends, so the next        ``rwd_req_len`` and ``rwd_last``, and a new     test=rewind
                  request deadlocks or loses words               request only after the last beat is taken
-R10    medium    One sample per clock at step 0.96 overflows    On overflow the island restarts its stream and  test=overflow
+R10    medium    One sample per clock at step 0.96 overflows    On overflow the island restarts its stream and  test=overrun
                  the island queue and scores span the gap       counts, and the limit rate is specified
 R11    high      Met5 fed at the strip's ends drops 2.4% at     Met5 over the partition row sized from the      top power grid run
                  mid-strip, over the top's 2% share             workload current, end feeds as sources
@@ -49,10 +49,10 @@ R15    medium    The locked cell ceilings are twice the         Not changed, bec
 S1     high      With L = 32 the phase before the true peak     A lock window of one symbol: every later        test=window
                  scores 192 and locks, and the true 224 one     result that beats the locked one strobes again
                  sample later is ignored                        with its fields
-S2     high      Enabling the bank clears the history, so a     Separate ``CAPTURE_EN`` and ``SEARCH_EN``.      test=handover
+S2     high      Enabling the bank clears the history, so a     Separate ``CAPTURE_EN`` and ``SEARCH_EN``.      test=replay
                  replay after a sniff wake-up sends nothing     ``FILL`` clears only on core reset and when
                                                                 capture starts
-S3     medium    A live sample that reaches the islands in the  The replay bus marks the last sample, and each  test=handover
+S3     medium    A live sample that reaches the islands in the  The replay bus marks the last sample, and each  test=replay
                  cycle the replay ends is dropped, or the       island keeps the newest four live samples and
                  island waits a whole lap                       continues from the one after the marked sample
 S4     medium    A full replay starts in the writer's own slot  Lap bits on both pointers, and the replay's     test=replay
