@@ -404,6 +404,21 @@ module history_controller (
     assign free_0      = stop | (word_leave & ~send_slot);
     assign free_1      = stop | (word_leave & send_slot);
 
+    // slot words with the snooped sample merged in
+    // The byte is chosen by lane rather than by a variable part-select on the left-hand side.
+    // Yosys turns that write into a shift by a negative offset, which Verilator gets wrong.
+    wire [31:0] snoop_word_0;
+    wire [31:0] snoop_word_1;
+
+    assign snoop_word_0 = {(lane == 2'd3) ? cap_data : slot_data_0[31:24],
+                           (lane == 2'd2) ? cap_data : slot_data_0[23:16],
+                           (lane == 2'd1) ? cap_data : slot_data_0[15:8],
+                           (lane == 2'd0) ? cap_data : slot_data_0[7:0]};
+    assign snoop_word_1 = {(lane == 2'd3) ? cap_data : slot_data_1[31:24],
+                           (lane == 2'd2) ? cap_data : slot_data_1[23:16],
+                           (lane == 2'd1) ? cap_data : slot_data_1[15:8],
+                           (lane == 2'd0) ? cap_data : slot_data_1[7:0]};
+
     // slot data is qualified by the valid bits and needs no reset
     always @(posedge core_clk) begin
         if (copy_slot_0) begin
@@ -411,7 +426,7 @@ module history_controller (
         end else if (return_0) begin
             slot_data_0 <= ram_word;
         end else if (snoop_0) begin
-            slot_data_0[8 * lane +: 8] <= cap_data;
+            slot_data_0 <= snoop_word_0;
         end
 
         if (copy_slot_1) begin
@@ -419,7 +434,7 @@ module history_controller (
         end else if (return_1) begin
             slot_data_1 <= ram_word;
         end else if (snoop_1) begin
-            slot_data_1[8 * lane +: 8] <= cap_data;
+            slot_data_1 <= snoop_word_1;
         end
     end
 
