@@ -151,10 +151,13 @@ because no result reads an entry older than that. The result bus carries {valid,
 Winner select
 ~~~~~~~~~~~~~
 
-It captures the four result buses, picks the cycle's best result (highest score, then lowest hypothesis), compares it
-with the threshold and with the locked result, and loads the lock register, which drives the lock pins, all in one
-cycle after the capture. The window rules are those of the interface page. It keeps the locked fields for the
-registers.
+It captures the four result buses and loads the lock register, which drives the lock pins, one cycle later. The
+window rules are those of the interface page. To fit the cycle after the capture, everything that does not depend
+on the window or the locked result is worked out ahead of the capture registers and stored with the results: the
+threshold compare and, for each pair of results, address order, score order and the near (0 to 8) and far (12 to
+4,095) address tests. Addresses are compared as a block of 16 and a 4-bit offset, so only the block order needs a
+carry chain. This puts about 5 ns of logic behind the result pins, which the partition's 8.0 ns output budget
+allows with the bus wire. The lock register keeps the locked fields for the registers.
 
 Register block
 ~~~~~~~~~~~~~~
