@@ -1,4 +1,4 @@
-# Niverville-SYNC implementation flow: make BLOCK=correlator place, make BLOCK=sync_bank place
+# Niverville-SYNC implementation flow: make BLOCK=correlator final, then make BLOCK=sync_bank final
 
 BLOCK ?= correlator
 PARTITION = correlator
@@ -14,13 +14,19 @@ OPENROAD = openroad -no_init -exit -threads 4
 SESSION = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global_place place abstract check-floorplan ci-place ci-checks ci cases cases-check FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route route final gds views abstract picture \
+	check-floorplan ci-place ci-checks ci cases cases-check signoff FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 global_place: $(BUILD)/3_global_place.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes, never on file dates alone: the build folder
@@ -29,25 +35,40 @@ KIT = flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl
 SESSION_TCL = $(KIT) flow/lib/openroad.tcl
 SDC = constraints/$(BLOCK)_func.sdc /opt/signoff/sdc.tcl
 SYNTH_INPUTS = $(KIT) flow/stages/synth.tcl rtl/*.v rtl/*.vh
-FLOORPLAN_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl
+FLOORPLAN_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl
 PDN_INPUTS = $(SESSION_TCL) flow/stages/pdn.tcl flow/$(BLOCK)/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_place.tcl
+GLOBAL_PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/global_place.tcl flow/$(BLOCK)/scan.tcl
 PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/place.tcl
+CTS_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl
+GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl
+ROUTE_INPUTS = $(SESSION_TCL) flow/stages/route.tcl
+FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
+GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
 
-content_hash = $(shell sha256sum $(sort $(wildcard $(1))) /dev/null | sha256sum | cut -c1-32)
+# The partition's views come from its routed database. ABSTRACT_SOURCE=3_place gives views with the same
+# outline and pins from the placed one, so that the top's floorplan can be judged without routing the partition.
+ABSTRACT_SOURCE ?= 6_final
+
+# A stamp also holds its stage's settings from the command line, such as the views' source.
+content_hash = $(shell (sha256sum $(sort $(wildcard $(1))) /dev/null; echo "$(2)") | sha256sum | cut -c1-32)
 
 define stamp_rule
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@echo $(call content_hash,$(2)) | cmp -s - $$@ || echo $(call content_hash,$(2)) > $$@
+	@echo $(call content_hash,$(2),$(3)) | cmp -s - $$@ || echo $(call content_hash,$(2),$(3)) > $$@
 endef
 $(eval $(call stamp_rule,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp_rule,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp_rule,pdn,$(PDN_INPUTS)))
 $(eval $(call stamp_rule,global_place,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stamp_rule,place,$(PLACE_INPUTS)))
-$(eval $(call stamp_rule,abstract,$(ABSTRACT_INPUTS)))
+$(eval $(call stamp_rule,cts,$(CTS_INPUTS)))
+$(eval $(call stamp_rule,global_route,$(GLOBAL_ROUTE_INPUTS)))
+$(eval $(call stamp_rule,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp_rule,final,$(FINAL_INPUTS)))
+$(eval $(call stamp_rule,gds,$(GDS_INPUTS)))
+$(eval $(call stamp_rule,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE)))
 
 # One openroad session: script, log name, extra environment
 define run_openroad
@@ -106,9 +127,49 @@ $(BUILD)/3_global_place.odb: $(STAMPS)/global_place $(BUILD)/2_pdn.odb
 $(BUILD)/3_place.odb: $(STAMPS)/place $(BUILD)/3_global_place.odb
 	$(call run_openroad,place,3_place)
 
-# Abstract views of the partition, one session a corner
-# The views come from the placed database until the partition is routed.
-ABSTRACT_SOURCE = 3_place
+# Clock tree, routing and the final database
+$(BUILD)/4_cts.odb: $(STAMPS)/cts $(BUILD)/3_place.odb
+	$(call run_openroad,cts,4_cts)
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route $(BUILD)/4_cts.odb
+	$(call run_openroad,global_route,5_1_global_route)
+$(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_global_route.odb
+	$(call run_openroad,route,5_2_route)
+$(BUILD)/6_final.odb: $(STAMPS)/final $(BUILD)/5_2_route.odb
+	$(call run_openroad,final,6_final)
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef): $(BUILD)/6_final.odb ;
+
+# GDS, streamed by KLayout from the DEF with the kit's cell layouts and the macros' own
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+STREAM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+STREAM_GDS = $(CELL_GDS)
+ifneq ($(BLOCK),$(PARTITION))
+STREAM_LEF += $(BUILD_ROOT)/sram/$(SRAM).lef $(BUILD_ROOT)/$(PARTITION)/$(PARTITION).lef
+STREAM_GDS += $(SRAM_KIT)/gds/$(SRAM).gds $(BUILD_ROOT)/$(PARTITION)/6_final.gds
+endif
+$(BUILD)/6_final.gds: $(STAMPS)/gds $(BUILD)/6_final.def $(STREAM_GDS)
+	@echo "$(BLOCK): 6_final.gds"
+	@start=$$(date +%s); \
+	if klayout -zz -rd design=$(BLOCK) -rd def_file=$(BUILD)/6_final.def -rd tech="$(KLAYOUT_TECH)" \
+		-rd lef_files="$(STREAM_LEF)" -rd gds_files="$(STREAM_GDS)" -rd out=$@ \
+		-r flow/stages/stream.py > $(BUILD)/logs/6_final_gds.log 2>&1; then \
+		echo "6_final_gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtime.txt; \
+		tail -n 1 $(BUILD)/logs/6_final_gds.log; \
+	else \
+		rm -f $@; tail -n 20 $(BUILD)/logs/6_final_gds.log; echo "$(BLOCK): 6_final.gds failed"; exit 1; \
+	fi
+
+# Layout picture for the run records
+picture: $(BUILD)/6_final.gds
+	klayout -zz -rd gds=$< -rd out=runs/$(BLOCK).png -r flow/stages/picture.py
+
+# Abstract views of the partition, one session a corner, and the rest of its hand-off
+views: abstract $(BUILD)/$(BLOCK).v $(BUILD)/$(BLOCK).sdc $(BUILD)/6_final.gds \
+	$(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef)
+$(BUILD)/$(BLOCK).v: $(BUILD)/6_final.v
+	cp $< $@
+$(BUILD)/$(BLOCK).sdc: constraints/$(BLOCK)_func.sdc
+	cp $< $@
 abstract: $(BUILD)/$(BLOCK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).lib)
 $(BUILD)/$(BLOCK).lef: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
 	$(call run_openroad,abstract,abstract_lef,VIEW=lef SOURCE=$(ABSTRACT_SOURCE))
@@ -138,5 +199,23 @@ cases-check:
 # Every landing
 ci:
 	scripts/ci.sh
+
+# The project's own checks beside sign-off
+include scripts/checks.mk
+
+# Every level to GDS, then sign-off of the partition and the top, and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory BLOCK=$(PARTITION) final views
+	$(MAKE) --no-print-directory BLOCK=sync_bank final gds
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/sync_bank.toml || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(PARTITION) scan-check || status=1; \
+	$(MAKE) --no-print-directory BLOCK=sync_bank scan-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory ir-sum || status=1; \
+	exit $$status
 
 FORCE:

@@ -17,6 +17,7 @@ set targets {
     sync_bank  {utilisation 0.46 top_layer met5 supply_layer met5}
 }
 set utilisation_band 0.04
+set routable_utilisation 0.68
 set chain_limit 2000
 set channel_limit 30.0
 set items {utilisation keepouts pins macros layers scan}
@@ -74,16 +75,29 @@ proc by_x {a b} {
 set partitions [lsort -command by_x $partitions]
 
 # Utilisation
+# The target is the starting utilisation, held before the clock tree. Once the tree, repair buffers, decap
+# and fill are in, the figure without decap and fill is reported against the routability limit instead.
 set cell_area 0.0
+set tree_built 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in [concat $decap_cells $fill_cells]} continue
+    if {[string match clkbuf_* [$inst getName]]} {
+        set tree_built 1
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
 set goal [dict get $target utilisation]
-result utilisation [expr {abs($utilisation - $goal) <= $utilisation_band && $target_utilisation == $goal}] \
-    [format "%.1f%% of the core, target %.0f%% +- %.0f, flow setting %.0f%%" \
-        [expr {100 * $utilisation}] [expr {100 * $goal}] [expr {100 * $utilisation_band}] [expr {100 * $target_utilisation}]]
+if {$tree_built} {
+    result utilisation [expr {$utilisation <= $routable_utilisation && $target_utilisation == $goal}] \
+        [format "%.1f%% of the core after the clock tree and repair, limit %.0f%%; target %.0f%% before the tree" \
+            [expr {100 * $utilisation}] [expr {100 * $routable_utilisation}] [expr {100 * $goal}]]
+} else {
+    result utilisation [expr {abs($utilisation - $goal) <= $utilisation_band && $target_utilisation == $goal}] \
+        [format "%.1f%% of the core, target %.0f%% +- %.0f, flow setting %.0f%%" \
+            [expr {100 * $utilisation}] [expr {100 * $goal}] [expr {100 * $utilisation_band}] [expr {100 * $target_utilisation}]]
+}
 
 # Keep-outs
 # Every channel between neighbouring macros needs a placement blockage, and every partition a met5
@@ -280,59 +294,221 @@ foreach net [$block getNets] {
 if {$highest != [layer_number $supply_layer]} {
     lappend faults "supply grid reaches routing level $highest, not $supply_layer"
 }
+# Signal wires are read with the wire decoder, which tracks the layer through vias; each segment between two
+# points on met5 is held clear of the partitions.
 set signal_wires 0
-set shape [odb::dbShape]
+set decoder [odb::new_dbWireDecoder]
+set top_level [layer_number $top_layer]
+set decoded [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
+    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    for {set id 0} {$id < [$wire count]} {incr id} {
-        $wire getShape $id $shape
-        if {[$shape isVia]} continue
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > [layer_number $top_layer]} {
-            lappend faults "[$net getName] routed above $top_layer"
+    $decoder begin $wire
+    set previous ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode ni $decoded} continue
+        set layer [$decoder getLayer]
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set previous ""
+            incr signal_wires
         }
-        if {[$layer getName] eq "met5"} {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            lappend faults "[$net getName] routed on [$layer getName]"
+        }
+        if {$opcode ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} continue
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[$layer getName] eq "met5" && $previous ne ""} {
+            lassign $previous x1 y1
+            lassign $point x2 y2
             foreach partition $partitions {
                 set box [$partition getBBox]
-                if {[$shape xMin] < [$box xMax] && [$box xMin] < [$shape xMax] && [$shape yMin] < [$box yMax] && [$box yMin] < [$shape yMax]} {
+                if {min($x1, $x2) < [$box xMax] && [$box xMin] < max($x1, $x2) && min($y1, $y2) < [$box yMax] && [$box yMin] < max($y1, $y2)} {
                     lappend faults "[$net getName] on met5 over [$partition getName]"
                 }
             }
         }
-        incr signal_wires
+        set previous $point
     }
 }
 result layers [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "signals up to $top_layer ($signal_wires wire shapes so far), supply grid up to $supply_layer"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "signals up to $top_layer ($signal_wires wire paths), supply grid up to $supply_layer"}]
 
 # Scan
-# Chains are stitched later, so the declared scan ports are held to the flop count.
-set flops 0
+# Every flop must be a scan flop with its enable on scan_en. Once stitched, each chain is traced from its
+# scan input through buffers, delay cells and lockup latches to its scan output; a partition on the way
+# passes from its scan_in pin to the scan_out pin of the same index. Before stitching only the counts are held.
+source flow/lib/scan.tcl
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|dlybuf)\w*$} [[$inst getMaster] getName]]
+}
+proc buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+proc net_source_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+# The next chain element after a net: {flop INST}, {latch INST}, {macro ITERM} or {port NAME}
+proc chain_step {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] getName] eq $::lockup_latch && $pin eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list macro $iterm]
+            } elseif {[is_buffer $inst]} {
+                lappend nets [buffer_output $inst]
+            }
+        }
+    }
+    return $found
+}
+set plain 0
+set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
-        incr flops
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+        incr plain
+    } elseif {[regexp {^sky130_fd_sc_hd__se?df} $master]} {
+        lappend flops $inst
     }
 }
-set chains_in [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] scan_in*]]
-set chains_out [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] scan_out*]]
 set faults {}
-if {$chains_in != $chains_out} {
-    lappend faults "$chains_in scan inputs against $chains_out scan outputs"
+if {$plain} {
+    lappend faults "$plain flops without scan"
 }
-set own_chains $chains_in
+set stitched 0
+set enables {}
+foreach inst $flops {
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+        incr stitched
+    }
+    set net [[$inst findITerm SCE] getNet]
+    if {![dict exists $enables $net]} {
+        dict set enables $net [net_source_port $net]
+    }
+    if {[dict get $enables $net] ne "scan_en"} {
+        lappend faults "[$inst getName] has its scan enable off scan_en"
+    }
+}
+set in_ports [lsort -dictionary [lmap term [$block getBTerms] {expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]}}]]
+set out_ports [lsort -dictionary [lmap term [$block getBTerms] {expr {[string match scan_out* [$term getName]] ? [$term getName] : [continue]}}]]
+if {[llength $in_ports] != [llength $out_ports]} {
+    lappend faults "[llength $in_ports] scan inputs against [llength $out_ports] scan outputs"
+}
+set partition_chains 0
 if {[llength $partitions]} {
     set partition_chains [llength [lsearch -all -glob [lmap mterm [[[lindex $partitions 0] getMaster] getMTerms] {$mterm getName}] scan_in*]]
-    set own_chains [expr {$chains_in - [llength $partitions] * $partition_chains}]
-    if {$own_chains != 2} {
-        lappend faults "$chains_in scan chains, not 4 x $partition_chains for the partitions and 2 of the top's own"
+}
+set own_chains [expr {[llength $in_ports] - [llength $partitions] * $partition_chains}]
+if {[llength $partitions] && $own_chains != 2} {
+    lappend faults "[llength $in_ports] scan chains, not 4 x $partition_chains for the partitions and 2 of the top's own"
+}
+if {[llength $flops] > $chain_limit * $own_chains} {
+    lappend faults "[llength $flops] flops in $own_chains chains is over $chain_limit a chain"
+}
+set lengths {}
+if {$stitched == 0} {
+    set summary "[llength $flops] scan flops for $own_chains chains of at most $chain_limit, not stitched yet"
+} else {
+    set visited {}
+    set latches 0
+    foreach in_port $in_ports out_port $out_ports {
+        set net [[$block findBTerm $in_port] getNet]
+        set count 0
+        set previous ""
+        set ended ""
+        while {$ended eq ""} {
+            set next [chain_step $net]
+            if {[llength $next] != 1} {
+                set ended "branches into [llength $next] after $count flops"
+                break
+            }
+            lassign [lindex $next 0] kind object
+            switch $kind {
+                port {
+                    set ended [expr {$object eq $out_port ? "ok" : "ends on $object"}]
+                }
+                flop {
+                    if {[dict exists $visited $object]} {
+                        set ended "loops at [$object getName]"
+                        break
+                    }
+                    dict set visited $object 1
+                    set clock [clock_root [[$object findITerm CLK] getNet]]
+                    if {$previous ne "" && $clock ne $previous} {
+                        lappend faults "$in_port changes clock at [$object getName] without a lockup latch"
+                    }
+                    set previous $clock
+                    incr count
+                    set net [[$object findITerm Q] getNet]
+                }
+                latch {
+                    incr latches
+                    set previous ""
+                    set net [[$object findITerm Q] getNet]
+                }
+                macro {
+                    set index [string map {scan_in scan_out} [[$object getMTerm] getName]]
+                    set previous ""
+                    set net [[[$object getInst] findITerm $index] getNet]
+                }
+            }
+        }
+        if {$ended ne "ok"} {
+            lappend faults "$in_port $ended"
+        }
+        if {$count > $chain_limit} {
+            lappend faults "$in_port holds $count flops"
+        }
+        if {$count} {
+            lappend lengths $count
+        }
+    }
+    if {[dict size $visited] != [llength $flops]} {
+        lappend faults "[expr {[llength $flops] - [dict size $visited]}] scan flops on no chain"
+    }
+    set summary "[llength $flops] flops in [llength $lengths] chains of [join $lengths {, }], $latches lockup latches"
+    if {[llength $partitions]} {
+        append summary ", [expr {[llength $in_ports] - $own_chains}] more through the partitions"
     }
 }
-if {$flops > $chain_limit * $own_chains} {
-    lappend faults "$flops flops in $own_chains chains is over $chain_limit a chain"
-}
-result scan [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [join $faults {; }] : "$flops flops in $own_chains chains of at most $chain_limit, [expr {$chains_in - $own_chains}] more through the partitions"}]
+result scan [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : $summary}]
 
 exit [expr {$failures ? 1 : 0}]

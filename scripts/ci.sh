@@ -42,15 +42,15 @@ done
 
 step cases make cases-check
 step xcheck make xcheck
-step function-sync_bank signoff_step signoff/sync_bank.toml --only lock,design,bench,coverage,mutants
-step function-correlator signoff_step signoff/correlator.toml --only lock,design,bench,mutants
+step function-sync_bank signoff_step signoff/sync_bank.toml --only lock,design,bench,coverage,mutants -j 12
+step function-correlator signoff_step signoff/correlator.toml --only lock,design,bench,mutants -j 12
 step place-correlator make ci-place
 step early-correlator signoff_step signoff/correlator.toml --early build/correlator/3_global_place.odb
 step synth-sync_bank make BLOCK=sync_bank synth
-step early-sync_bank signoff_step signoff/sync_bank.toml --early build/sync_bank/1_synth.v
 step floorplan-correlator make BLOCK=correlator check-floorplan DB=build/correlator/3_global_place.odb
-step pdn-sync_bank make BLOCK=sync_bank pdn
-step floorplan-sync_bank make BLOCK=sync_bank check-floorplan DB=build/sync_bank/2_pdn.odb
+step pdn-sync_bank make BLOCK=sync_bank pdn ABSTRACT_SOURCE=3_place
+step early-sync_bank signoff_step signoff/sync_bank.toml --early build/sync_bank/1_synth.v
+step floorplan-sync_bank make BLOCK=sync_bank check-floorplan DB=build/sync_bank/2_pdn.odb ABSTRACT_SOURCE=3_place
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -2,10 +2,14 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator.json"
 
+# The flow's build folder; another can be named with -D build=PATH.
+[vars]
+build = "build"
+
 [files]
-synth = "build/correlator/1_synth.v"
-odb = "build/correlator/6_final.odb"
-gds = "build/correlator/6_final.gds"
+synth = "$build/correlator/1_synth.v"
+odb = "$build/correlator/6_final.odb"
+gds = "$build/correlator/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +18,18 @@ sdc = ["constraints/correlator_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/correlator_shift.sdc"]
+
+# The partition is tested where it stands, by the top's bench, which needs the SRAM's model.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+
+# The partition's reset is synchronous, so scan_mode has no reset to bypass here. The port stays, so that
+# every partition has the scan interface that the top's scan plan counts on.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's reset is synchronous and needs no scan bypass; the port completes the common scan interface"
 
 [[inserted]]
 hold = { scan_en = 0 }

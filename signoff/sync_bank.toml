@@ -3,10 +3,15 @@ include = "signoff/sync_bank.limits.toml"
 design = "designs/sync_bank.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The flow's build folder and the folder of the partition's sign-off run; others can be named with -D.
+[vars]
+build = "build"
+signoff = "build/signoff"
+
 [files]
-synth = "build/sync_bank/1_synth.v"
-odb = "build/sync_bank/6_final.odb"
-gds = "build/sync_bank/6_final.gds"
+synth = "$build/sync_bank/1_synth.v"
+odb = "$build/sync_bank/6_final.odb"
+gds = "$build/sync_bank/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,14 +25,15 @@ sdc = ["constraints/sync_bank_shift.sdc"]
 # 0.04 ns transition limit that no cell meets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = { typical = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+lef = "$build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "$build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 
 [[macro]]
 name = "correlator"
-lef = "build/correlator/correlator.lef"
-gds = "build/correlator/6_final.gds"
-lib = { slow = "build/correlator/correlator_ss_100C_1v60.lib", typical = "build/correlator/correlator_tt_025C_1v80.lib", fast = "build/correlator/correlator_ff_n40C_1v95.lib" }
+lef = "$build/correlator/correlator.lef"
+gds = "$build/correlator/6_final.gds"
+lib = { slow = "$build/correlator/correlator_ss_100C_1v60.lib", typical = "$build/correlator/correlator_tt_025C_1v80.lib", fast = "$build/correlator/correlator_ff_n40C_1v95.lib" }
+report = "$signoff/correlator/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,5 @@
-# Correlator partition clock tree (next stage of the flow)
-# The tree will be built from core_clk at the middle of the north edge. Its sinks are the six bins'
-# clock gates (249 x 4 delay-line flops each) and about 700 free-running flops, with the port registers
-# balanced for the port budgets. After the tree the SDC is read again with clock_tree_built set.
+# Correlator partition clock tree
+# core_clk enters at the middle of the north edge. Its sinks are the six bins' clock gates, each with
+# 996 delay-line flops below it, and about 700 free-running flops, which hold the port registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets

@@ -11,6 +11,12 @@ set synth_liberty {}
 # derate and wires, about a quarter of the 13.333 ns period, so it gets a 10 ns target.
 set abc_delay_ps 10000
 
+# Scan
+# Chains are serpentines through bands of six rows.
+set scan_enable_port scan_en
+set scan_chain_limit 2000
+set scan_band 16.32
+
 # Floorplan
 # The core follows the cell area at placement: the synthesised area times the growth measured from
 # synthesis to the first placement (taps, port and repair buffers), over the target utilisation, at 650:800.
@@ -49,3 +55,18 @@ set strap_pitch 80.0
 set place_density 0.62
 set routability_driven 1
 set unstitched_scan {}
+
+# Clock tree and timing repair
+# Setup is repaired at the slow corner and hold at the fast one, in one session with both. The hold
+# margin covers the difference between the flow's estimate and sign-off's extraction.
+set repair_corners {ss_100C_1v60 ff_n40C_1v95}
+set setup_margin 0.10
+set hold_margin 0.12
+set hold_buffer_percent 20
+
+# Global route
+# Layer adjustments leave room on met1 and met2 for pin access, which halves detailed routing time.
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+
+# Detailed route
+set route_iterations 64

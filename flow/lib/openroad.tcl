@@ -6,21 +6,33 @@ set block_name $::env(BLOCK)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
-# Technology, cells and macros, with Liberty for one corner
-proc read_kit {{corner ""}} {
+# Technology, cells and macros, with Liberty for one corner or several
+# With several corners each is a corner of its own in STA, and wire RC follows it (set_routing_rc).
+proc read_kit {{corners ""}} {
     global tech_lef cell_lef macro_lef macro_liberty slow_corner thread_count
-    if {$corner eq ""} {
-        set corner $slow_corner
+    if {$corners eq ""} {
+        set corners $slow_corner
     }
+    set ::session_corners $corners
     read_lef $tech_lef
     read_lef $cell_lef
     foreach file $macro_lef {
         read_lef $file
     }
-    read_liberty [cell_liberty $corner]
-    if {[dict exists $macro_liberty $corner]} {
-        foreach file [dict get $macro_liberty $corner] {
-            read_liberty $file
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set files [list [cell_liberty $corner]]
+        if {[dict exists $macro_liberty $corner]} {
+            lappend files {*}[dict get $macro_liberty $corner]
+        }
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
         }
     }
     set_thread_count $thread_count
@@ -95,10 +107,26 @@ proc check_constraints {} {
     puts "check_setup clean, $excused unstitched scan endpoints left to scan insertion"
 }
 
-# Wire parasitics from the kit, and the layers that routing may use
+# Wire parasitics by corner, and the layers that routing may use
+# Every corner takes the resistance and capacitance of kit.tcl's layer_rc, and the platform's file serves for
+# its vias. Signal wires are estimated on met2 and clock wires on met4.
 proc set_routing_rc {} {
-    global platform_dir min_routing_layer min_clock_layer max_routing_layer
+    global platform_dir min_routing_layer min_clock_layer max_routing_layer layer_rc
     source $platform_dir/setRC.tcl
+    set file [open $platform_dir/setRC.tcl]
+    set text [read $file]
+    close $file
+    set several [expr {[llength $::session_corners] > 1}]
+    foreach corner $::session_corners {
+        set scope [expr {$several ? [list -corner $corner] : {}}]
+        foreach {match layer capacitance resistance} \
+                [regexp -all -inline {set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $text] {
+            lassign [dict get $layer_rc $corner $layer] corner_resistance scale
+            set_layer_rc {*}$scope -layer $layer -resistance $corner_resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc {*}$scope -signal -layer met2
+        set_wire_rc {*}$scope -clock -layer met4
+    }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
@@ -122,9 +150,11 @@ proc report_stage {name {timing 0}} {
     set core_area [expr {[$core dx] * [$core dy] / 1e6}]
     set cells 0
     set taps 0
+    set fillers 0
     set cell_area 0.0
     set tap_area 0.0
     set macro_area 0.0
+    set filler_masters [concat $::decap_cells $::fill_cells]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -133,6 +163,8 @@ proc report_stage {name {timing 0}} {
         } elseif {[$master getName] eq $::tap_cell} {
             incr taps
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[$master getName] in $filler_masters} {
+            incr fillers
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]
@@ -141,13 +173,45 @@ proc report_stage {name {timing 0}} {
     set used [expr {$cell_area + $tap_area + $macro_area}]
     set line [format "%s %s: cells %d (%.0f um2), taps %d, macros %.0f um2, utilisation %.1f%%" \
         $::block_name $name $cells $cell_area $taps $macro_area [expr {100 * $used / $core_area}]]
-    if {$timing} {
+    if {$fillers} {
+        append line ", $fillers decap and fill cells"
+    }
+    if {$timing && [llength $::session_corners] == 1} {
         append line [format ", wns %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+    } elseif {$timing} {
+        foreach corner $::session_corners {
+            append line [format ", %s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+                [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+                [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        }
     }
     puts $line
     set report [open $::build/reports/$name.txt w]
     puts $report $line
     close $report
+    if {$timing} {
+        file delete $::build/reports/${name}_paths.txt
+        foreach corner $::session_corners {
+            set scope [expr {[llength $::session_corners] > 1 ? [list -corner $corner] : {}}]
+            foreach side {max min} {
+                report_checks -path_delay $side {*}[expr {[llength $scope] ? [list -scenes $corner] : {}}] \
+                    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
+                    >> $::build/reports/${name}_paths.txt
+            }
+        }
+    }
+}
+
+# Clock tree figures: skew at each corner, and the registers' clock arrivals
+# report_clock_latency mixes the corners (earliest at the fast one, latest at the slow one), so arrivals
+# are reported a corner at a time instead.
+proc report_clock_tree {name} {
+    file delete $::build/reports/$name.txt
+    foreach corner $::session_corners {
+        set scope [expr {[llength $::session_corners] > 1 ? [list -scenes $corner] : {}}]
+        report_clock_skew -setup {*}$scope -digits 3 >> $::build/reports/$name.txt
+    }
+    report_clock_arrivals $name
 }
 
 # Pins along one die edge, a given number of the layer's tracks apart
@@ -286,5 +350,35 @@ proc report_congestion {name} {
     puts $line
     set report [open $::build/reports/$name.txt a]
     puts $report $line
+    close $report
+}
+
+# Register clock arrivals at each corner: mean, earliest and latest, as sign-off measures them for the port
+# budgets (the SDC's at_mean_arrival), with the latest register named
+proc report_clock_arrivals {name} {
+    set lines {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set by_corner {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend by_corner $corner [list $time [sta::get_full_name $pin]]
+            }
+        }
+        dict for {corner times} $by_corner {
+            set sorted [lsort -real -index 0 $times]
+            set values [lmap item $times {lindex $item 0}]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            lassign [lindex $sorted 0] earliest
+            lassign [lindex $sorted end] latest latest_pin
+            lappend lines [format "%s %s %s: %d registers, mean %.3f ns, earliest %.3f, latest %.3f (%s)" \
+                $::block_name $clock $corner [llength $values] [expr {$mean * 1e9}] [expr {$earliest * 1e9}] \
+                [expr {$latest * 1e9}] $latest_pin]
+        }
+    }
+    set report [open $::build/reports/$name.txt a]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
     close $report
 }

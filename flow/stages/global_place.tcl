@@ -1,5 +1,6 @@
-# Global placement
+# Global placement and scan stitching
 source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
 
 read_kit
 open_stage 2_pdn
@@ -17,7 +18,10 @@ if {$routability_driven} {
     global_placement -timing_driven -density $place_density
 }
 
-# Timing-driven placement adds buffers of its own, which need their supplies too
+# Scan chains by location
+source flow/$block_name/scan.tcl
+
+# Timing-driven placement and scan add cells of their own, which need their supplies too
 connect_supplies
 
 estimate_parasitics -placement

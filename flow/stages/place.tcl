@@ -11,8 +11,8 @@ repair_design
 connect_supplies
 
 # Legalisation
-# conb_1 next to some cells breaks the kit's npc.2 rule, so it gets a site of room on each side.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Cells that break the kit's npc.2 rule beside some neighbours get a site of room on each side.
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,227 @@
-# Top clock trees (next stage of the flow)
-# core_clk enters on the west edge and runs east along the band on a buffered trunk, with a tap for
-# each partition and island and one for the SRAM block. The partitions' port registers, the top's
-# stations and the SRAM clock pins are balanced on it; the SRAM clock pins are hung on the register
-# tree after the build, since the tree builder otherwise clocks them early on a macro tree of their own.
-# reg_clk stays in the west region and is balanced to the core taps there. After the trees the SDC is
-# read again with clock_tree_built set.
+# Top clock trees
+# core_clk runs from its west pin on a trunk of buffers along the middle of the bus band, with a station for
+# the west region, one above each partition and one at the SRAM block. Each station drives a tap, whose
+# registers get a tree of their own, and its partition's clock pin through a buffer of its own. The taps are
+# then delayed to the latest of them, and so is reg_clk, which stays in the west region. Each partition pin
+# is delayed until the partition's registers, at the clock tree latency of its timing view, meet the same
+# arrival.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set partitions [instances_of $partition]
+set srams [instances_of $sram]
+
+# SRAM clock pins
+# They leave the net until the tree is built and then join its nearest leaf, because the tree builder would
+# put them on a macro tree of their own and clock them about 1.5 ns before the registers.
+set sram_pins {}
+foreach inst $srams {
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        lappend sram_pins $iterm
+    }
+}
+
+# Stations, west to east
+set band_y [expr {([[[lindex $partitions 0] getBBox] yMax] + [$core yMax]) / 2}]
+set first_box [[lindex $partitions 0] getBBox]
+set last_box [[lindex $partitions end] getBBox]
+set channel [ord::microns_to_dbu $partition_channel]
+set stations [list west [expr {([$core xMin] + [$first_box xMin]) / 2}] [$core xMin] [$first_box xMin]]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend stations [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {[$box xMin] - $channel / 2}] [expr {[$box xMax] + $channel / 2}]
+}
+set sram_west [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]]
+lappend stations srams [expr {$sram_west - [ord::microns_to_dbu $sram_station_inset]}] \
+    [expr {[$last_box xMax] + $channel / 2}] [$core xMax]
+
+# Trunk and taps
+set clock_port [[$block findBTerm core_clk] getNet]
+set sinks [lmap iterm [$clock_port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk_master [$db findMaster $clock_root_buffer]
+set source $clock_port
+set tap_nets {}
+set tap_of {}
+foreach {name x west east} $stations {
+    set trunk [odb::dbInst_create $block $trunk_master clock_trunk_$name]
+    [$trunk findITerm A] connect $source
+    set source [odb::dbNet_create $block clock_trunk_$name]
+    [$trunk findITerm X] connect $source
+    $trunk setLocation $x $band_y
+    $trunk setPlacementStatus PLACED
+
+    set tap [odb::dbInst_create $block $trunk_master clock_tap_$name]
+    [$tap findITerm A] connect $source
+    set tap_net [odb::dbNet_create $block clock_tap_$name]
+    [$tap findITerm X] connect $tap_net
+    $tap setLocation $x [expr {$band_y - [ord::microns_to_dbu $row_height]}]
+    $tap setPlacementStatus PLACED
+    lappend tap_nets $tap_net
+
+    # Registers by x, and the partition clock pin on the trunk itself
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre < $west || $centre >= $east} continue
+        $iterm disconnect
+        if {[[$inst getMaster] isBlock]} {
+            set pin_buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clock_pin_$name]
+            [$pin_buffer findITerm A] connect $source
+            set pin_net [odb::dbNet_create $block clock_pin_$name]
+            [$pin_buffer findITerm X] connect $pin_net
+            $iterm connect $pin_net
+            $pin_buffer setLocation $x [expr {$band_y - 2 * [ord::microns_to_dbu $row_height]}]
+            $pin_buffer setPlacementStatus PLACED
+        } else {
+            $iterm connect $tap_net
+            dict set tap_of [$inst getName] $name
+        }
+    }
+}
+foreach iterm $sinks {
+    if {[$iterm getNet] eq $clock_port} {
+        error "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies on no station"
+    }
+}
+
+set register_clock [[$block findBTerm reg_clk] getNet]
+foreach iterm [$register_clock getITerms] {
+    if {[$iterm isInputSignal]} {
+        dict set tap_of [[$iterm getInst] getName] reg_clk
+    }
+}
+
+# The tree's nets get no wider rule: with one, incremental global routing on a tap's root net stopped with
+# a heap underflow (GRT-0183) during repair.
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$register_clock getName]] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# SRAM clock pins
+# Each pin gets a leaf buffer of its own beside it, on the same parent net as the nearest leaf buffer of the
+# register tree, so that it is clocked at the depth of the registers around it.
+set leaves {}
+foreach net [$block getNets] {
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $tap_of [[$iterm getInst] getName]]
+                && [dict get $tap_of [[$iterm getInst] getName]] ne "reg_clk"} {
+            incr registers
+        }
+    }
+    if {$registers && $driver ne "" && [string match sky130_fd_sc_hd__clkbuf* [[$driver getMaster] getName]]} {
+        set box [$driver getBBox]
+        lappend leaves [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $driver $distance]
+        }
+    }
+    set name [string map {/ _} clock_leaf_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
+    [$buffer findITerm A] connect [[[lindex $best 0] findITerm A] getNet]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s/%s beside the leaf of %s, %.0f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [[lindex $best 0] getName] [ord::dbu_to_microns [lindex $best 1]]]
+}
+
+# Balance
+# Each tap's registers, and each partition's registers at its view's clock tree latency, are brought to the
+# latest mean arrival at the slow corner by clock buffers ahead of the tap or pin buffer (for reg_clk, ahead
+# of its root). This goes in rounds, since each stage's delay depends on its load.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+proc view_latency {corner} {
+    set file [open [lsearch -inline [dict get $::macro_liberty $corner] *$::partition*]]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach side {min max} {
+        set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            error "clock: the partition's view at $corner has no ${side}_clock_tree_path"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+proc arrivals {tap_of partitions corner} {
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set name [sta::get_full_name [$pin instance]]
+            if {![dict exists $tap_of $name] || ![dict exists $corners $corner]} continue
+            dict lappend sums [dict get $tap_of $name] [dict get $corners $corner]
+        }
+    }
+    set means [dict map {tap times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}}]
+    set latency [view_latency $corner]
+    foreach inst $partitions {
+        set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
+        set pin [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
+        dict set means pin_[$inst getName] [expr {$pin * 1e9 + $latency}]
+    }
+    return $means
+}
+for {set round 0} {$round < 3} {incr round} {
+    set means [arrivals $tap_of $partitions $slow_corner]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {tap mean} $means {
+        set stages [expr {int(round(($target - $mean) / $clock_delay_stage_ns))}]
+        if {$stages <= 0} continue
+        if {$tap eq "reg_clk"} {
+            set head [lindex [lmap iterm [$register_clock getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        } elseif {[string match pin_* $tap]} {
+            set head [[$block findInst clock_$tap] findITerm A]
+        } else {
+            set head [[$block findInst clock_tap_$tap] findITerm A]
+        }
+        set box [[$head getInst] getBBox]
+        set x [ord::dbu_to_microns [$box xMin]]
+        set y [ord::dbu_to_microns [$box yMin]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name clock_delay_${tap}_[incr ::clock_delay_count]
+            insert_buffer -buffer_cell $clock_delay_buffer -net [[$head getNet] getName] \
+                -load_pins [list [[$head getInst] getName]/[[$head getMTerm] getName]] \
+                -location [list $x $y] -buffer_name $name -net_name $name
+        }
+        incr added $stages
+    }
+    puts "clock: balance round $round, target [format %.3f $target] ns, $added delay stages added"
+    if {!$added} break
+    estimate_parasitics -placement
+}
+
+# Arrivals by tap and at each partition's registers
+foreach corner $session_corners {
+    dict for {tap mean} [arrivals $tap_of $partitions $corner] {
+        puts [format "clock: %s %s mean arrival %.3f ns" $corner $tap $mean]
+    }
+    foreach iterm $sram_pins {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+        set pin [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
+        puts [format "clock: %s %s arrival %.3f ns" $corner $name [expr {$pin * 1e9}]]
+    }
+}

@@ -13,6 +13,12 @@ set black_box_files {rtl/correlator.v}
 set synth_liberty [list $build_root/sram/$sram.lib]
 set abc_delay_ps 10000
 
+# Scan
+# The first stages of the reset synchronizers are kept next to their second stages in the chains.
+set scan_enable_port scan_en
+set scan_chain_limit 2000
+set reset_synchronizers {u_clock_reset_control/u_core_reset u_clock_reset_control/u_reg_reset}
+
 # Floorplan
 # The core holds the top's cells, SRAMs and partitions at the target utilisation, as a 4:1 strip. The
 # cells grow by the taps and buffers measured at the first placement; taps alone add about a third,
@@ -75,5 +81,24 @@ set band_straps 5
 set place_density 0.60
 set routability_driven 0
 
-# Scan outputs fed by the partitions have no timing arc until the chains are stitched.
-set unstitched_scan {scan_out*}
+# Every scan output has its arcs, since the chains are stitched in global placement.
+set unstitched_scan {}
+
+# Clock trees and timing repair
+# The SRAM station stands at the west mouth of the SRAM block's middle channel, beside the history
+# controller. Taps are balanced with clkbuf_8 stages of about 0.22 ns each at the slow corner.
+set sram_station_inset 40.0
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_delay_stage_ns 0.22
+set repair_corners {ss_100C_1v60 ff_n40C_1v95}
+set setup_margin 0.10
+set hold_margin 0.12
+set hold_buffer_percent 20
+
+# Global route
+# Layer adjustments leave room on met1 and met2 for pin access.
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+
+# Detailed route
+set route_iterations 64

@@ -1,0 +1,40 @@
+# Global route, repair on its parasitics, and antenna repair
+source flow/lib/openroad.tcl
+
+read_kit $repair_corners
+open_stage 4_cts
+set ::clock_tree_built 1
+read_constraints func
+set_routing_rc
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# Each repair moves cells, so the moved nets are routed again before the next estimate.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+connect_supplies
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+connect_supplies
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+connect_supplies
+check_placement -verbose
+check_antennas -report_file $build/reports/5_1_antennas.txt
+
+estimate_parasitics -global_routing
+write_stage 5_1_global_route 1

@@ -1,0 +1,32 @@
+# Decap and detailed route
+source flow/lib/openroad.tcl
+
+read_kit
+open_stage 5_1_global_route
+set_routing_rc
+
+# Decap cells go in before routing, since after it their li1 can break spacing to the router's wires. The
+# placer fills the largest first, so one- and two-site fill cells take what is left.
+filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
+connect_supplies
+check_placement -verbose
+
+set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+write_db $build/5_2_route_unrepaired.odb
+
+# Antennas left by the router
+# Their diodes need room, so the one- and two-site fill cells come out first (decap cells stay) and the
+# final stage fills what is left. The padding holds for the diodes' legalisation only, since decap and fill
+# cells may abut the padded cells.
+set_placement_padding -masters $padded_cells -left 1 -right 1
+set rounds 0
+while {[check_antennas -report_file $build/reports/5_2_antennas.txt] && $rounds < 2} {
+    remove_fillers
+    repair_antennas $diode_cell -ratio_margin 30
+    connect_supplies
+    detailed_route {*}$route_args
+    incr rounds
+}
+
+write_stage 5_2_route
