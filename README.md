@@ -7,26 +7,35 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Top level, placed](runs/sync_bank.png)
+![Correlator partition, routed](runs/correlator.png)
 
-**Status: not signed off.** Both levels are synthesized, floorplanned, power-gridded and placed at 13.333 ns. Clock
-trees, routing, GDS and the full sign-off runs are the next work. What is open is listed in `signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off runs pass timing at
+every corner and mode, routing, antenna, LVS, power, IR drop, bench and gate-level simulation, with three `npc.2`
+DRC markers open. The top level has been placed, clock-tree built and globally routed with no overflow, and its first
+detailed route was still running when these figures were taken (commit of this README). Nothing at the top level has
+had a sign-off run beyond the function checks and the early constraint runs. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60 | 13.333 ns, 0.4 ns uncertainty, 5% OCV | partition +0.58 ns, top -0.84 ns at placement | runs/README.rst, placement runs |
-| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, commit 85bc087 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, commit 85bc087 |
-| Partition utilisation | 50% | 49.7% at placement | placement run |
-| Top utilisation | 46% | 46.3% at placement | placement run |
-| Outline | 4:1 strip | 5,066.0 x 1,286.6 um (3.94:1) | placement run |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.554 ns, extracted | correlator-route-5 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.097 ns, extracted | correlator-route-5 |
+| Core clock, top | as the partition | setup -0.518 ns at global route (estimate) | top run of 2026-12-21, `runs/README.rst` |
+| Hold, top | as the partition | +0.066 ns at global route (estimate) | as above |
+| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, commit 1737b87 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, commit 1737b87 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-route-5 |
+| Top utilisation | 46% at the start | 46.1% at floorplan | top run of 2026-12-21 |
+| Outline | 4:1 strip | top 5,066 x 1,287 um; partition 771.9 x 633.8 um | floorplan |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 72,578 (4 x 14,143 partition + 16,006 top), taps aside | placement runs |
-| Scan chains | at most 2,000 flops | 1,665 a chain in the partition (4 chains), not yet stitched | trial synthesis |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
-| Hold at ff_n40C_1v95 | 50 ps uncertainty | not measured yet | |
+| Placed cells | about 70,000 | 82,519: 4 x 16,416 partition (routed) + 16,855 top (after clock tree), taps and fill aside | correlator-route-4, top clock-tree stage |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,665; top chains not stitched yet | correlator-place-2, `make scan-check` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition passes sign-off's 1%; top not analysed | sign-off run correlator |
+| Top's own cells | about 10,000 (estimate) | 14,395 synthesized; the four resampler islands are about 2,000 each | top synthesis |
+
+Figures at the top that include the SRAMs rest on the macro's typical timing view with a 10% derate, so they are
+estimates.
 
 ## Using the repository
 
@@ -41,8 +50,10 @@ their targets. It ends with a line `ci: N passed, M failed`.
 
 | Command | Result |
 |---|---|
-| `make BLOCK=correlator place` | partition through detailed placement in `build/correlator` |
-| `make BLOCK=sync_bank place` | top through detailed placement, with the partition's views |
+| `make BLOCK=correlator final views` | partition to a routed database, GDS and hand-off views in `build/correlator` |
+| `make BLOCK=sync_bank final gds` | top to a routed database and GDS, on the partition's views |
+| `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
+| `make xcheck`, `scan-check`, `flat-timing`, `clock-report`, `ir-sum` | the project's own checks |
 | `make cases` | bench cases in `tests/cases` from `model/make_cases.py` |
 | `make check-floorplan BLOCK=...` | floorplan and scan targets on a placed database |
 
