@@ -219,3 +219,8 @@ signoff:
 	exit $$status
 
 FORCE:
+
+# Picture of a placed or clock-tree database, before the level has a GDS
+PICTURE_DB ?= $(BUILD)/4_cts.odb
+placed-picture:
+	QT_QPA_PLATFORM=offscreen DB=$(PICTURE_DB) OUT=runs/$(BLOCK).png $(OPENROAD:-exit=) -gui flow/stages/placed_picture.tcl

@@ -7,7 +7,7 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Correlator partition, routed](runs/correlator.png)
+![Top level after the clock tree: partitions on the south edge, the SRAM block to the east](runs/sync_bank.png)
 
 **Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off runs pass timing at
 every corner and mode, routing, antenna, LVS, power, IR drop, bench and gate-level simulation, with three `npc.2`
