@@ -11,8 +11,9 @@ resampler, winner, rewind and register logic.
 
 **Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off runs pass timing at
 every corner and mode, routing, antenna, LVS, power, IR drop, bench and gate-level simulation, with three `npc.2`
-DRC markers open. The top level has been placed, clock-tree built and globally routed with no overflow, and its first
-detailed route was still running when these figures were taken (commit of this README). Nothing at the top level has
+DRC markers open. The top level has been placed, clock-tree built and globally routed with no overflow. Its first detailed
+route converged to zero router violations, and its antenna round and final stage were still running when these
+figures were taken, so the top has no GDS yet. Nothing at the top level has
 had a sign-off run beyond the function checks and the early constraint runs. Open items stand in `signoff/pending`.
 
 ## Targets and results
