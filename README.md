@@ -9,9 +9,10 @@ resampler, winner, rewind and register logic.
 
 ![Top level after the clock tree: partitions on the south edge, the SRAM block to the east](runs/sync_bank.png)
 
-**Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off runs pass timing at
-every corner and mode, routing, antenna, LVS, power, IR drop, bench and gate-level simulation, with three `npc.2`
-DRC markers open. The top level has been placed, clock-tree built and globally routed with no overflow. Its first detailed
+**Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off run passed every
+check but drc (three `npc.2` markers), including timing at every corner and mode, routing, antenna, LVS, power, IR
+drop, bench and gate-level simulation. The final stage now clears those markers, and drc passes on the fixed layout
+(run correlator-final-1), but the run on that layout could not build the bench, so a full run is still owed. The top level has been placed, clock-tree built and globally routed with no overflow. Its first detailed
 route converged to zero router violations, and its antenna round and final stage were still running when these
 figures were taken, so the top has no GDS yet. Nothing at the top level has
 had a sign-off run beyond the function checks and the early constraint runs. Open items stand in `signoff/pending`.
