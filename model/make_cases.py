@@ -50,9 +50,9 @@ def packet_bits(rng, word, length, preamble=8, payload=4):
     return bits
 
 
-def packet(rng, step, offset, word=WORD32, length=32, preamble=8, payload=4):
+def packet(rng, step, offset, word=WORD32, length=32, preamble=8, payload=4, deviation=DEVIATION, noise=NOISE):
     bits = packet_bits(rng, word, length, preamble, payload)
-    return model.fsk(bits, step, offset, DEVIATION, NOISE, rng, lead=rng.random())
+    return model.fsk(bits, step, offset, deviation, noise, rng, lead=rng.random())
 
 
 def data_symbols(rng, count, step, offset):
@@ -162,15 +162,17 @@ def quiet(results, threshold, low, high):
     return all(not (low <= result.index <= high and result.score >= limit) for result in results)
 
 
-def live_search(results, threshold, arm_delay, arm_gap, stop=None):
-    """Windows of a live search, with an ARM arm_gap samples after each close taking effect arm_delay later."""
+def live_search(results, threshold, arm_delay, arm_gap, stop=None, groups=None):
+    """Windows of a live search, with an ARM arm_gap samples after each close taking effect arm_delay later.
+
+    groups gives the results of each cycle in cycle order, when they do not arrive as at the demodulator's rate."""
     select = WinnerSelect(threshold)
     select.arm()
     windows = []
     arms = []
     pending = None
     current = []
-    for group in live_cycles(results):
+    for group in live_cycles(results) if groups is None else groups:
         index = group[0].index
         if stop is not None and index >= stop:
             break
@@ -198,6 +200,118 @@ class CaseError(Exception):
 def require(condition, message):
     if not condition:
         raise CaseError(message)
+
+
+# island queue timing
+
+def queue_departures(config, samples, cycles):
+    """Cycle in which each resampled point leaves its island's queue, as {(hyp, index, order): cycle}.
+
+    Sample i arrives in cycles[i], every hypothesis restarts on sample 0, and a queue sends one point a cycle."""
+    leaves = {}
+    for hyp in range(model.HYPOTHESES):
+        resampler = model.Resampler(config.steps[hyp])
+        resampler.restart(samples[0])
+        last = None
+        for index in range(1, len(samples)):
+            for order, _ in enumerate(resampler.feed(samples[index], index % model.HISTORY)):
+                cycle = cycles[index] if last is None else max(cycles[index], last + 1)
+                require(cycle - cycles[index] <= 2, "queue of hypothesis %d would overflow" % hyp)
+                leaves[(hyp, index, order)] = cycle
+                last = cycle
+    return leaves
+
+
+def timed_cycles(results, leaves):
+    """Results grouped by the cycle in which they reach the winner select."""
+    groups = {}
+    for result in results:
+        groups.setdefault(leaves[(result.hyp, result.index, result.order)], []).append(result)
+    return [groups[cycle] for cycle in sorted(groups)]
+
+
+def overflow_count(step, cycles):
+    """Overflows of one hypothesis's queue over inputs arriving in the given cycles, from a restart, and the
+    input of the first overflow.
+
+    A queue holds two points beside the one it sends in the cycle, and an overflow drops the queue and makes
+    the next input a restart, which gives no point."""
+    resampler = model.Resampler(step)
+    held = 0
+    overflows = 0
+    first = None
+    restart = True
+    previous = None
+    for index, cycle in enumerate(cycles):
+        if previous is not None:
+            held = max(held - (cycle - previous - 1), 0)
+        previous = cycle
+        if restart:
+            resampler.restart(0)
+            restart = False
+            made = 0
+        else:
+            made = len(resampler.feed(0, 0))
+        if held + made > 3:
+            overflows += 1
+            if first is None:
+                first = index
+            held = 0
+            restart = True
+        else:
+            held = max(held + made - 1, 0)
+    return overflows, first
+
+
+def burst_sequence(config, num_bins, rng, targets, make, accept, arm_gap, arm_delay, settle, timing=None,
+                   attempts=64, lead=300):
+    """Idle and then one burst per target, each burst giving at most one lock window, which accept approves.
+
+    make(target, attempt) gives a burst's samples. accept(target, windows, results, groups) sees the windows
+    of the burst alone, with the results of each cycle when timing is given. An ARM arm_gap samples after
+    each close takes effect arm_delay later, and no result from just before it to settle samples after its
+    effect reaches the threshold. timing(samples) gives each sample's cycle when the samples do not arrive
+    at the demodulator's rate. Returns the stream, the windows and the ARM points."""
+    stream = Stream(config, num_bins)
+    stream.extend(idle(rng, lead))
+    windows = []
+    arms = []
+    for target in targets:
+        found = None
+        for attempt in range(attempts):
+            trial = stream.clone()
+            start = len(trial.samples)
+            trial.extend(make(target, attempt))
+            new = [result for result in trial.results if result.index >= start]
+            groups = None
+            if timing is not None:
+                groups = timed_cycles(new, queue_departures(config, trial.samples, timing(trial.samples)))
+            found_windows, found_arms = live_search(new, config.threshold, arm_delay, arm_gap, groups=groups)
+            if len(found_windows) > 1 or not accept(target, found_windows, new, groups):
+                continue
+            if found_windows:
+                if not found_arms:
+                    continue
+                arm = found_arms[0]
+                if not quiet(new, config.threshold, arm - 2, arm + arm_delay + settle):
+                    continue
+                if len(trial.samples) < arm + arm_delay + settle:
+                    continue
+            elif not quiet(new, config.threshold, start, len(trial.samples)):
+                continue
+            found = trial, found_windows, found_arms[:1]
+            break
+        require(found is not None, "no burst found for %r" % (target,))
+        stream, burst_windows, burst_arms = found
+        windows += burst_windows
+        arms += burst_arms
+    groups = None
+    if timing is not None:
+        groups = timed_cycles(stream.results, queue_departures(config, stream.samples, timing(stream.samples)))
+    check, _ = live_search(stream.results, config.threshold, arm_delay, arm_gap, groups=groups)
+    require([[strobe.key() for strobe in window] for window in check]
+            == [[strobe.key() for strobe in window] for window in windows], "bursts do not add up")
+    return stream, windows, arms
 
 
 # live search over every hypothesis and bin
@@ -384,6 +498,20 @@ def case_replay(num_bins, attempt=0):
         strobe.addr = (strobe.addr + column + shift) % model.HISTORY
         case.expect(strobe, shift, EXACT | FIRST | FINAL, 0)
     case.close()
+
+    # replay start with live samples at one per clock: the first replayed sample is the first tap of the lock
+    history = rect(model.word_bits(WORD32, 32), offset, [DEVIATION] * 8) + idle(rng, 12, offset)
+    live = idle(rng, 48, offset)
+    require(len(history) % 4 == 0, "replay start history length")
+    segment = case.segment(config, {0: len(history), 1: len(live)})
+    case.add(history + live)
+    stream = history + live
+    results = model.correlate(config, stream, 0, len(stream), num_bins)
+    windows = model.window_outcome(config.threshold, results)
+    require(len(windows) == 1 and len(windows[0]) == 1, "replay start window")
+    require(windows[0][0].index == 249 and windows[0][0].score == 6 * 32, "replay start strobe")
+    case.expect_exact(windows, 0)
+    case.close()
     return case
 
 
@@ -526,6 +654,41 @@ def case_overrun(num_bins, attempt=0):
     require(len(keys) == 1, "overrun case lock depends on the restart")
     case.expect_exact(expected, 0)
     case.close()
+
+    # each hypothesis in turn with the smallest step: two cycles a sample, then one a clock, at which only
+    # that hypothesis overflows, at the rate its queue gives, while each of the others locks on a word
+    arm_gap = 16
+    arm_delay = 60
+    for fast in range(4):
+        steps = [model.STEP_ONE, 33500, model.STEP_MAX]
+        steps.insert(fast, model.STEP_MIN)
+        config = standard_config(num_bins, steps=steps)
+        others = [hyp for hyp in range(4) if hyp != fast]
+        slow = idle(rng, 300)
+        fast_part = idle(rng, 200)
+        for hyp in others:
+            fast_part += packet(rng, steps[hyp], bin_offset(num_bins, 2 * fast + hyp)) + idle(rng, 240)
+        samples = slow + fast_part
+        cycles = [2 * index for index in range(len(slow))]
+        cycles += [2 * len(slow) + 1 + index for index in range(len(fast_part))]
+        overflows, first_overflow = overflow_count(model.STEP_MIN, cycles)
+        require(first_overflow > len(slow), "overflow at two cycles a sample")
+        require(overflows < 128, "rotation overflow count")
+        results = model.correlate(config, samples, 0, len(samples), num_bins, hyps=others)
+        windows, arms = live_search(results, config.threshold, arm_delay, arm_gap)
+        require([(window[-1].hyp, window[-1].bin) for window in windows]
+                == [(hyp, (2 * fast + hyp) % num_bins) for hyp in others], "rotation locks, fast %d" % fast)
+        require(all(quiet(results, config.threshold, arm - 2, arm + 2 * arm_delay) for arm in arms),
+                "rotation re-arm points")
+        require(len(samples) > arms[-1] + 2 * arm_delay, "rotation tail")
+        before = model.correlate(config, samples[:first_overflow], 0, first_overflow, num_bins, hyps=[fast])
+        require(quiet(before, config.threshold, 0, first_overflow), "hypothesis %d locks before it overflows" % fast)
+        segment = case.segment(config, {0: len(slow), 1: overflows, 2: fast, 3: len(windows)})
+        case.add(samples)
+        for index in arms:
+            case.flag(index, ARM_AFTER)
+        case.expect_exact(windows, 0)
+        case.close()
     return case
 
 
@@ -603,7 +766,223 @@ def case_window(num_bins, attempt=0):
     return case
 
 
-CASES = [case_live, case_workload, case_replay, case_rewind, case_reset, case_overrun, case_window]
+# every hypothesis and bin for both signs of every tap, and at the shortest sync word
+
+def case_taps(num_bins, attempt=0):
+    rng = random.Random(808 + 1000 * attempt)
+    case = Case("taps")
+    spacing, base = bin_plan(num_bins)
+    arm_gap = 16
+    arm_delay = 24
+    settle = 24
+    # word, length, threshold, gain of each hypothesis, bin offsets base and step
+    plans = [
+        (WORD32, 32, 150, [GAIN] * 4, base, spacing),
+        (~WORD32 & 0xFFFFFFFF, 32, 150, [12] * 4, -base, -spacing),
+        (WORD16, 16, 75, [10] * 4, base, spacing),
+    ]
+    for word, length, threshold, gains, bin_base, bin_step in plans:
+        config = Config(threshold=threshold, sync_word=word, sync_len=length, steps=SPREAD,
+                        slices=[(gain, bin_base, bin_step) for gain in gains])
+        targets = [(hyp, bin_) for hyp in range(4) for bin_ in range(num_bins)]
+
+        def make(target, attempt, word=word, length=length, gains=gains, bin_base=bin_base, bin_step=bin_step):
+            hyp, bin_ = target
+            deviation = 96.0 / gains[hyp]
+            burst = idle(rng, 40 + attempt % 16)
+            burst += packet(rng, SPREAD[hyp], bin_base + bin_ * bin_step, word=word, length=length,
+                            deviation=deviation, noise=max(0.5, deviation / 16))
+            return burst + idle(rng, 60)
+
+        def accept(target, windows, results, groups):
+            return len(windows) == 1 and (windows[0][-1].hyp, windows[0][-1].bin) == target
+
+        segment = case.segment(config)
+        stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make, accept, arm_gap, arm_delay,
+                                               settle)
+        case.add(stream.samples)
+        for index in arms:
+            case.flag(index, ARM_AFTER)
+        case.expect_exact(windows, 0)
+        segment["params"][0] = len(windows)
+        segment["params"][1] = length
+        case.close()
+    return case
+
+
+# window edges, thresholds at a score, a negative threshold, one sample per clock and a restart after a lock
+
+def rect_word(word, offset, magnitudes, edge=7):
+    """Noise-free symbols of eight equal samples: preamble, the sync word with one magnitude per symbol, suffix."""
+    bits = [1, 0] * 4 + model.word_bits(word, 32) + [1, 1, 0, 1]
+    levels = [edge] * 8 + list(magnitudes) + [edge] * 4
+    samples = []
+    for bit, level in zip(bits, levels):
+        samples += [offset + (level if bit else -level)] * 8
+    return samples
+
+
+def word_magnitudes(score):
+    """Magnitudes of the 32 symbols whose soft values add up to score at gain 16."""
+    magnitudes = [7] * 32
+    deficit = 224 - score
+    index = 0
+    while deficit > 0:
+        cut = min(3, deficit)
+        magnitudes[(5 * index) % 32] -= cut
+        deficit -= cut
+        index += 1
+    return magnitudes
+
+
+def case_edges(num_bins, attempt=0):
+    rng = random.Random(909 + 1000 * attempt)
+    case = Case("edges")
+    spacing, base = bin_plan(num_bins)
+
+    # window edges: first strobe at every offset in a block of 16, last at 7 or 8 samples from another
+    # hypothesis, and for even offsets a better result 9 to 11 samples after the first, which is ignored
+    steps = [model.STEP_MIN, model.STEP_ONE, model.STEP_MAX, 33000]
+    config = standard_config(num_bins, threshold=130, steps=steps)
+    found_offset = {}
+
+    def make_edge(target, attempt):
+        shift = 0
+        if attempt % 2 == 1 and target in found_offset:
+            shift = (target - found_offset[target]) % 16
+        burst = idle(rng, 40 + shift + (attempt // 2) % 8)
+        burst += packet(rng, steps[rng.randrange(3)], bin_offset(num_bins, rng.randrange(num_bins)))
+        return burst + idle(rng, 60)
+
+    def accept_edge(target, windows, results, groups):
+        if len(windows) != 1:
+            return False
+        first = windows[0][0]
+        last = windows[0][-1]
+        found_offset[target] = first.addr % 16
+        if first.addr % 16 != target or model.distance(last.addr, first.addr) not in (7, 8):
+            return False
+        if last.hyp == first.hyp:
+            return False
+        if target % 2 == 0:
+            return any(9 <= model.distance(result.addr, first.addr) <= 11 and result.score > last.score
+                       for result in results)
+        return True
+
+    segment = case.segment(config)
+    stream, windows, arms = burst_sequence(config, num_bins, rng, list(range(16)), make_edge, accept_edge, 16, 12,
+                                           16, attempts=200)
+    case.add(stream.samples)
+    for index in arms:
+        case.flag(index, ARM_AFTER)
+    case.expect_exact(windows, 0)
+    segment["params"][0] = len(windows)
+    case.close()
+
+    # thresholds one below, at and one above the score of a word for each hypothesis, which has only one
+    # bin, since every bin has the same offset
+    threshold = 200
+    levels = [-90, -30, 30, 90]
+    config = Config(threshold=threshold, sync_word=WORD32, sync_len=32, steps=[model.STEP_ONE] * 4,
+                    slices=[(16, level, 0) for level in levels])
+    targets = [(hyp, score) for hyp in range(4) for score in (threshold + 1, threshold, threshold - 1)]
+
+    def make_level(target, attempt):
+        hyp, score = target
+        return idle(rng, 40) + rect_word(WORD32, levels[hyp], word_magnitudes(score)) + idle(rng, 60)
+
+    def accept_level(target, windows, results, groups):
+        hyp, score = target
+        if score < threshold:
+            return not windows
+        return len(windows) == 1 and [(s.hyp, s.bin, s.score) for s in windows[0]] == [(hyp, 0, score)]
+
+    segment = case.segment(config)
+    stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make_level, accept_level, 16, 12, 16)
+    case.add(stream.samples)
+    for index in arms:
+        case.flag(index, ARM_AFTER)
+    case.expect_exact(windows, 0)
+    segment["params"][0] = len(windows)
+    case.close()
+
+    # negative threshold: the first result after the warm-up opens the window. Hypothesis 0 has every bin
+    # offset beyond the sample range, so its soft values stay at -7.
+    config = Config(threshold=-100, sync_word=WORD32, sync_len=32,
+                    steps=[model.STEP_MIN, model.STEP_MIN, model.STEP_ONE, model.STEP_MAX],
+                    slices=[(16, 127, 97)] + [(GAIN, base, spacing)] * 3)
+    samples = idle(rng, 400)
+    segment = case.segment(config)
+    case.add(samples)
+    results = model.correlate(config, samples, 0, len(samples), num_bins)
+    windows, _ = live_search(results, config.threshold, 0, 10 ** 6)
+    require(len(windows) == 1 and windows[0][0].hyp in (0, 1), "negative threshold window")
+    require(all(r.score == -42 for r in results if r.hyp == 0), "hypothesis 0 not saturated")
+    case.expect_exact(windows, 0)
+    case.close()
+
+    # one sample per clock: hypothesis 3 sends each point a cycle late, so its result meets the next address
+    # of the others, and a lower hypothesis one sample later joins and beats the result that opens the window
+    steps = [model.STEP_ONE, 33300, model.STEP_MAX, model.STEP_ONE - 1]
+    config = Config(threshold=150, sync_word=WORD32, sync_len=32, steps=steps,
+                    slices=[(GAIN, base, spacing)] * 3 + [(GAIN, base + 4, spacing)])
+
+    def make_clock(target, attempt):
+        rate = [model.STEP_ONE, 33300, model.STEP_ONE][rng.randrange(3)]
+        burst = idle(rng, 40 + attempt % 16)
+        burst += packet(rng, rate, bin_offset(num_bins, rng.randrange(num_bins)))
+        return burst + idle(rng, 200)
+
+    def accept_clock(target, windows, results, groups):
+        if len(windows) != 1:
+            return False
+        limit = config.threshold
+        for group in groups:
+            ordered = sorted(group, key=lambda result: (result.index, result.order, result.hyp))
+            qualified = [result for result in ordered if result.score >= limit]
+            if not qualified:
+                continue
+            opener = qualified[0]
+            first = windows[0][0]
+            return (opener.hyp == 3 and first.hyp < 3 and first in group and first.addr != opener.addr
+                    and first.addr // 16 == opener.addr // 16)
+        return False
+
+    segment = case.segment(config)
+    stream, windows, arms = burst_sequence(config, num_bins, rng, list(range(4)), make_clock, accept_clock, 16, 60,
+                                           60, timing=lambda samples: list(range(len(samples))), attempts=400)
+    case.add(stream.samples)
+    for index in arms:
+        case.flag(index, ARM_AFTER)
+    case.expect_exact(windows, 0)
+    segment["params"][0] = len(windows)
+    case.close()
+
+    # restart after a lock: the input stops at the locked sample, the search is cleared and set, and no
+    # result from before the restart may lock again
+    config = standard_config(num_bins)
+    first_part = idle(rng, 300) + packet(rng, SPREAD[1], bin_offset(num_bins, 2)) + idle(rng, 60)
+    results = model.correlate(config, first_part, 0, len(first_part), num_bins)
+    windows, _ = live_search(results, config.threshold, 0, 10 ** 6)
+    require(len(windows) == 1, "restart case window")
+    first_part = first_part[:windows[0][-1].index + 1]
+    results = model.correlate(config, first_part, 0, len(first_part), num_bins)
+    open_windows, _ = live_search(results, config.threshold, 0, 10 ** 6)
+    require([s.key() for s in open_windows[0]] == [s.key() for s in windows[0]], "restart case cut")
+    second_part = idle(rng, 300) + packet(rng, SPREAD[2], bin_offset(num_bins, 4)) + idle(rng, 60)
+    results = model.correlate(config, second_part, 0, len(second_part), num_bins)
+    later, _ = live_search(results, config.threshold, 0, 10 ** 6)
+    require(len(later) == 1, "restart case second window")
+    segment = case.segment(config, {0: len(first_part)})
+    case.add(first_part + second_part)
+    case.expect_exact(open_windows, 0)
+    case.expect_exact(later, 0, first_window=1)
+    case.close()
+    return case
+
+
+CASES = [case_live, case_workload, case_replay, case_rewind, case_reset, case_overrun, case_window, case_taps,
+         case_edges]
 
 
 def main():

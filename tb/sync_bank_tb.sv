@@ -1107,6 +1107,31 @@ module sync_bank_tb;
     check(parities == 3, "locks did not fall on both core edge parities");
     check(latency_count > 0, "no latency measured");
     $display("FIGURE lock_latency_cycles %0d", worst_latency);
+    test_taps();
+  endtask
+
+  // Every hypothesis and bin again at two cycles a sample, with the sync word, with its complement at
+  // another gain and the bins in reverse order, and with the shortest sync word. Each tap of each bin is
+  // then seen with both signs.
+  task automatic test_taps();
+    int base;
+    int from;
+    string what;
+    load_case("taps");
+    set_ctrl(0, 0);
+    measure_latency = 1;
+    for (int segment = 0; segment < 3; segment++) begin
+      what = $sformatf("taps, sync word 0x%08x of length %0d", seg_word(segment, 1), seg_param(segment, 1));
+      configure(segment);
+      set_ctrl(0, 1);
+      base = write_addr();
+      from = strobes.size();
+      send_with_arms(seg_start(segment), seg_count(segment), 2, what);
+      cycles(60);
+      check_windows(segment, base, 0, seg_param(segment, 0), from, what);
+      set_ctrl(0, 0);
+    end
+    measure_latency = 0;
   endtask
 
   // replays
@@ -1207,13 +1232,16 @@ module sync_bank_tb;
       b_edge = last_b_edge;
       while (cyc < b_edge + span + offset - 1) @(drive_ev);
       tail_start = cyc + 1;
+      measure_latency = 1;
       send(seg_start(2) + history, tail, 2);
       if (irq_rise_cycle > b_edge && irq_rise_cycle < tail_start) after_end++;
       else before_end++;
       cycles(60);
+      measure_latency = 0;
       check_windows(2, base, 0, 1, from, $sformatf("hand-over, live input from %0d cycles after the replay's end",
                                                   offset));
     end
+    $display("hand-over: worst lock latency %0d cycles", worst_latency);
     check(before_end > 0 && after_end > 0, "hand-over sweep does not straddle the end of the replay");
 
     // full history: a live sample completes the writer's word as the replay starts in that slot
@@ -1284,6 +1312,34 @@ module sync_bank_tb;
     expect_reg(STATUS, ST_REPLAY_BUSY | ST_REPLAY_OVERRUN | ST_REPLAY_DONE, ST_REPLAY_OVERRUN,
                "capture enabled again during a replay");
     expect_reg(FILL, 'h3FFF, 0, "capture enabled again during a replay");
+
+    // replay started during live input at one sample per clock, oldest sample at each place in two words
+    // and used as the first tap of the lock
+    set_ctrl(0, 0);
+    configure(4);
+    for (int place = 0; place < 8; place++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        set_ctrl(0, 0);
+        if (abs_count % 8 != place) send_value(8'h00, (place - abs_count % 8 + 8) % 8, 2);
+        set_ctrl(1, 0);
+        base = write_addr();
+        send(seg_start(4), seg_param(4, 0), 1);
+        set_ctrl(1, 1);
+        clear_status();
+        from = strobes.size();
+        fork
+          send(seg_start(4) + seg_param(4, 0), seg_param(4, 1), 1);
+          begin
+            cycles(8 + delay);
+            command(REPLAY);
+          end
+        join
+        wait_status(ST_REPLAY_DONE, 2000, "replay start");
+        cycles(40);
+        check_windows(4, base, 0, 1, from, $sformatf("replay from place %0d, REPLAY written %0d cycles into live input",
+                                                    place, 8 + delay));
+      end
+    end
   endtask
 
   // rewind port
@@ -1584,7 +1640,40 @@ module sync_bank_tb;
     check(irq === 1'b1, "irq not set by the overrun");
     check_windows(1, base, 0, 1, from, "live search after the overrun");
 
+    // each hypothesis in turn with the smallest step, which at one sample per clock overflows exactly as
+    // often as its queue gives, while each of the others locks
+    for (int segment = 2; segment < 6; segment++) begin
+      logic [31:0] earlier;
+      int fast;
+      int counted;
+      int expected;
+      fast = seg_param(segment, 2);
+      set_ctrl(0, 0);
+      configure(segment);
+      clear_status();
+      axi_read(OVERFLOWS, earlier);
+      set_ctrl(0, 1);
+      base = write_addr();
+      from = strobes.size();
+      send(seg_start(segment), seg_param(segment, 0), 2);
+      send_with_arms(seg_start(segment) + seg_param(segment, 0), seg_count(segment) - seg_param(segment, 0), 1,
+                     $sformatf("hypothesis %0d overflowing", fast));
+      cycles(60);
+      check_windows(segment, base, 0, seg_param(segment, 3), from, $sformatf("hypothesis %0d overflowing", fast));
+      axi_read(OVERFLOWS, data);
+      for (int hyp = 0; hyp < 4; hyp++) begin
+        counted = int'(data[8 * hyp +: 8]) - int'(earlier[8 * hyp +: 8]);
+        expected = hyp == fast ? seg_param(segment, 1) : 0;
+        check(counted == expected, $sformatf("hypothesis %0d at the smallest step: %0d overflows of %0d, %0d expected",
+                                             fast, counted, hyp, expected));
+      end
+      expect_reg(STATUS, ST_OVERFLOW, ST_OVERFLOW, "overflow status");
+    end
+
     // the overflow count saturates
+    set_ctrl(0, 0);
+    configure(0);
+    set_ctrl(0, 1);
     send_value(8'h20, 20000, 1);
     cycles(20);
     axi_read(OVERFLOWS, data);
@@ -1659,7 +1748,84 @@ module sync_bank_tb;
       check_windows(segment, base, 0, 1, from, $sformatf("sync length %0d", seg_param(segment, 0)));
       check_final_registers($sformatf("sync length %0d", seg_param(segment, 0)));
     end
+    test_edges();
     measure_latency = 0;
+  endtask
+
+  // Pads with samples that the search and the history do not take, so that the next segment starts at an
+  // address that is a multiple of the given block.
+  task automatic align_block(input int block);
+    set_ctrl(0, 0);
+    if (abs_count % block != 0) send_value(8'h00, block - abs_count % block, 2);
+  endtask
+
+  // window edges and thresholds
+  task automatic test_edges();
+    int base;
+    int from;
+    string what;
+    load_case("edges");
+
+    // First strobes at every offset in a block of 16, each followed by a better result 7 or 8 samples
+    // later from another hypothesis. Then thresholds one below, at and one above a word's score.
+    for (int segment = 0; segment < 2; segment++) begin
+      what = segment == 0 ? "window edges" : "threshold at the score";
+      align_block(16);
+      configure(segment);
+      set_ctrl(0, 1);
+      base = write_addr();
+      from = strobes.size();
+      send_with_arms(seg_start(segment), seg_count(segment), 3, what);
+      cycles(60);
+      check_windows(segment, base, 0, seg_param(segment, 0), from, what);
+    end
+
+    // negative threshold, first results after the warm-up lock
+    set_ctrl(0, 0);
+    configure(2);
+    set_ctrl(0, 1);
+    base = write_addr();
+    from = strobes.size();
+    send(seg_start(2), seg_count(2), 3);
+    cycles(60);
+    check_windows(2, base, 0, 1, from, "negative threshold");
+    expect_reg(STATUS, ST_ARMED | ST_LOCK, ST_LOCK, "negative threshold");
+    axi_write(STATUS, ST_LOCK);
+
+    // one sample per clock, results of two addresses in one cycle
+    set_ctrl(0, 0);
+    configure(3);
+    set_ctrl(0, 1);
+    base = write_addr();
+    from = strobes.size();
+    send_with_arms(seg_start(3), seg_count(3), 1, "one sample per clock");
+    cycles(60);
+    check_windows(3, base, 0, seg_param(3, 0), from, "one sample per clock");
+
+    // The input stops at the locked sample, which leaves the window open until the search is cleared.
+    // No result from before the search is set again may lock.
+    set_ctrl(0, 0);
+    configure(4);
+    clear_status();
+    set_ctrl(0, 1);
+    base = write_addr();
+    from = strobes.size();
+    send(seg_start(4), seg_param(4, 0), 3);
+    cycles(60);
+    check_windows(4, base, 0, 1, from, "input stopped at the lock");
+    expect_reg(STATUS, ST_ARMED | ST_LOCK, ST_ARMED | ST_LOCK, "window open with the input stopped");
+    clear_status();
+    from = strobes.size();
+    set_ctrl(0, 0);
+    expect_reg(STATUS, ST_ARMED, 0, "search cleared with a window open");
+    set_ctrl(0, 1);
+    cycles(200);
+    expect_no_strobe(from, "search set again after a lock");
+    expect_reg(STATUS, ST_ARMED | ST_LOCK, ST_ARMED, "search set again after a lock");
+    base = write_addr();
+    send(seg_start(4) + seg_param(4, 0), seg_count(4) - seg_param(4, 0), 3);
+    cycles(60);
+    check_windows(4, base, 1, 1, from, "lock after the restart");
   endtask
 
   // register port
@@ -1740,6 +1906,9 @@ module sync_bank_tb;
     int steps [7];
     int stored [7];
     int lengths [6];
+    logic [7:0] config_addr [11];
+    logic [31:0] config_kept [11];
+    logic [31:0] config_ignored [11];
     reset_all();
 
     // reset values
@@ -1832,23 +2001,17 @@ module sync_bank_tb;
     axi_write(THRESHOLD, 'h1FF);
     expect_reg(THRESHOLD, 'h1FF, 'h1FF, "negative threshold");
 
-    // configuration is ignored while the search is on
-    axi_write(THRESHOLD, 'h0C0);
-    axi_write(SYNC_WORD, 'h1ACF_FC1D);
-    axi_write(SYNC_LEN, 20);
-    axi_write(HYP_STEP0 + 8'h08, 'h8000);
-    axi_write(HYP_SLICE0 + 8'h0C, 'h0003_0010);
+    // every configuration register ignores writes while the search is on
+    config_addr = '{THRESHOLD, SYNC_WORD, SYNC_LEN, HYP_STEP0, HYP_STEP0 + 8'h04, HYP_STEP0 + 8'h08,
+                    HYP_STEP0 + 8'h0C, HYP_SLICE0, HYP_SLICE0 + 8'h04, HYP_SLICE0 + 8'h08, HYP_SLICE0 + 8'h0C};
+    config_kept = '{'h0C0, 'h1ACF_FC1D, 20, 32000, 33333, 'h8000, 34000, 'h0021_F80B, 'h00E0_2A3C, 'h0007_9C12,
+                    'h0003_0010};
+    config_ignored = '{'h077, 'h5555_5555, 25, 33000, 31500, 33000, 32768, 'h00DE_0734, 'h0011_D503, 'h0038_6321,
+                       'h0001_0203};
+    for (int i = 0; i < 11; i++) axi_write(config_addr[i], config_kept[i]);
     set_ctrl(0, 1);
-    axi_write(THRESHOLD, 'h077);
-    axi_write(SYNC_WORD, 'h5555_5555);
-    axi_write(SYNC_LEN, 25);
-    axi_write(HYP_STEP0 + 8'h08, 33000);
-    axi_write(HYP_SLICE0 + 8'h0C, 'h0001_0203);
-    expect_reg(THRESHOLD, '1, 'h0C0, "write while searching");
-    expect_reg(SYNC_WORD, '1, 'h1ACF_FC1D, "write while searching");
-    expect_reg(SYNC_LEN, '1, 20, "write while searching");
-    expect_reg(HYP_STEP0 + 8'h08, '1, 'h8000, "write while searching");
-    expect_reg(HYP_SLICE0 + 8'h0C, '1, 'h0003_0010, "write while searching");
+    for (int i = 0; i < 11; i++) axi_write(config_addr[i], config_ignored[i]);
+    for (int i = 0; i < 11; i++) expect_reg(config_addr[i], '1, config_kept[i], "write while searching");
     set_irq_enable('h1F);
     expect_reg(IRQ_ENABLE, '1, 'h1F, "IRQ_ENABLE while searching");
     set_irq_enable(0);
@@ -1926,7 +2089,8 @@ module sync_bank_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "live": watchdog_cycles = 450000;
-      "replay": watchdog_cycles = 200000;
+      "replay": watchdog_cycles = 300000;
+      "window": watchdog_cycles = 160000;
       "reset": watchdog_cycles = 100000;
       default: watchdog_cycles = 80000;
     endcase
