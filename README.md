@@ -12,9 +12,9 @@ resampler, winner, rewind and register logic.
 **Status: not signed off.** The partition is routed to GDS at 13.333 ns. Its first full sign-off run passed every
 check but drc (three `npc.2` markers), including timing at every corner and mode, routing, antenna, LVS, power, IR
 drop, bench and gate-level simulation. The final stage now clears those markers, and drc passes on the fixed layout
-(run correlator-final-1), but the run on that layout could not build the bench, so a full run is still owed. The top level has been placed, clock-tree built and globally routed with no overflow. Its first detailed
-route converged to zero router violations, and its antenna round and final stage were still running when these
-figures were taken, so the top has no GDS yet. Nothing at the top level has
+(run correlator-final-1), but the run on that layout could not build the bench, so a full run is still owed. The top level is routed (run sync_bank-route-1): zero router violations, and on the flow's own extracted
+timing setup -0.545 ns at ss and hold -1.408 ns at ss and -0.529 ns at ff, which are not yet diagnosed. Its GDS and
+first full sign-off run are the next work. Nothing at the top level has
 had a sign-off run beyond the function checks and the early constraint runs. Open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -23,8 +23,8 @@ had a sign-off run beyond the function checks and the early constraint runs. Ope
 |---|---|---|---|
 | Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.554 ns, extracted | correlator-route-5 |
 | Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.097 ns, extracted | correlator-route-5 |
-| Core clock, top | as the partition | setup -0.518 ns at global route (estimate) | top run of 2026-12-21, `runs/README.rst` |
-| Hold, top | as the partition | +0.066 ns at global route (estimate) | as above |
+| Core clock, top | as the partition | setup -0.545 ns, flow's extracted timing | sync_bank-route-1 |
+| Hold, top | as the partition | -1.408 ns at ss, -0.529 ns at ff, flow's extracted timing | sync_bank-route-1 |
 | Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, commit 1737b87 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, commit 1737b87 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-route-5 |
