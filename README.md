@@ -32,7 +32,7 @@ had a sign-off run beyond the function checks and the early constraint runs. Ope
 | Outline | 4:1 strip | top 5,066 x 1,287 um; partition 771.9 x 633.8 um | floorplan |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
 | Placed cells | about 70,000 | 82,519: 4 x 16,416 partition (routed) + 16,855 top (after clock tree), taps and fill aside | correlator-route-4, top clock-tree stage |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,665; top chains not stitched yet | correlator-place-2, `make scan-check` |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,665; top 2 chains of 1,353 | correlator-place-2, sync_bank-route-1 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition passes sign-off's 1%; top not analysed | sign-off run correlator |
 | Top's own cells | about 10,000 (estimate) | 14,395 synthesized; the four resampler islands are about 2,000 each | top synthesis |
 
