@@ -49,7 +49,7 @@ CTS_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl
 GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl
 ROUTE_INPUTS = $(SESSION_TCL) flow/stages/route.tcl
 FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
-ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/eco.tcl
+ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
 
@@ -145,8 +145,28 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_global_route.odb
 $(BUILD)/6_final.odb: $(STAMPS)/final $(BUILD)/5_2_route.odb
 	$(call run_openroad,final,6_final)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef): $(BUILD)/6_final.odb ;
+# The ECO edits in one session and routes in others: a route session that meets a pin without an access
+# point writes 7_eco_retry.odb and ends with status 3, and the next session starts from that database.
+ECO_ROUTE_SESSIONS = 10
 $(BUILD)/7_eco.odb: $(STAMPS)/eco $(BUILD)/6_final.odb
-	$(call run_openroad,eco,7_eco)
+	@rm -f $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_retry.odb $(BUILD)/logs/7_eco_route_*.log
+	$(call run_openroad,eco,7_eco_edit)
+	@if [ -f $(BUILD)/7_eco_edit.odb ]; then \
+		input=7_eco_edit; session=1; start=$$(date +%s); \
+		while :; do \
+			echo "$(BLOCK): 7_eco_route session $$session"; \
+			$(SESSION) ECO_INPUT=$$input $(OPENROAD) flow/stages/eco_route.tcl > $(BUILD)/logs/7_eco_route_$$session.log 2>&1; \
+			status=$$?; \
+			if [ $$status -eq 0 ]; then break; fi; \
+			if [ $$status -ne 3 ] || [ $$session -ge $(ECO_ROUTE_SESSIONS) ]; then \
+				tail -n 20 $(BUILD)/logs/7_eco_route_$$session.log; \
+				echo "$(BLOCK): 7_eco_route failed, see $(BUILD)/logs/7_eco_route_$$session.log"; exit 1; \
+			fi; \
+			input=7_eco_retry; session=$$((session + 1)); \
+		done; \
+		echo "7_eco_route $$(( $$(date +%s) - start )) s, $$session sessions" >> $(BUILD)/reports/runtime.txt; \
+	fi
+	@tail -n 1 $(BUILD)/reports/7_eco.txt
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(foreach corner,$(CORNERS),$(BUILD)/7_eco_$(corner).spef): $(BUILD)/7_eco.odb ;
 
 # GDS, streamed by KLayout from the DEF with the kit's cell layouts and the macros' own

@@ -32,9 +32,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Scan chains
-set_input_delay -max 10.0 {*}$outside [get_ports {scan_in*}]
+# The tester takes 10 ns of the period at the top's scan pins, and the top's wiring from its west edge to a
+# partition's scan pins takes up to 3.7 mm more (5.4 ns at ss on the first routed top's repeaters), so a
+# partition's scan pins take 20 ns of the 50 ns period.
+set_input_delay -max 20.0 {*}$outside [get_ports {scan_in*}]
 set_input_delay -min 0.0 {*}$outside [get_ports {scan_in*}]
-set_output_delay -max 10.0 {*}$outside [get_ports {scan_out*}]
+set_output_delay -max 20.0 {*}$outside [get_ports {scan_out*}]
 set_output_delay -min 0.0 {*}$outside [get_ports {scan_out*}]
 
 # Functional ports keep their functional budgets

@@ -286,6 +286,9 @@ Ports                 Budget    Derivation
                       input
 ``res_*``             8.0 ns    Up to 3.3 mm to the winner select: 1.7 ns of repeated wire and 0.3 ns of
                       output    setup
+``scan_*``            20.0 ns   Shift only (50 ns): the tester's 10 ns at the top's west-edge pins and up
+                      in, out   to 3.7 mm of the top's wiring, 5.4 ns at ss on the first routed top's
+                                repeaters (run sync_bank-route-2)
 ====================  ========  ========================================================================
 
 Inside the partition each port has a register next to its pin, so 13.333 - 8.0 - 0.4 ns (uncertainty) leaves

@@ -46,9 +46,9 @@ output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# Tester timing in shift.
+# Scan pins in shift: the tester's 10 ns at the top's pins and up to 3.7 mm of the top's wiring.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

@@ -1,64 +1,37 @@
-# Timing and antenna ECO on the final database
-# The final block is extracted at the repair corners and timed as sign-off times it. Where setup or hold
-# misses remain, a slack lies inside the ECO's margins, or a net still breaks an antenna rule, one round
-# repairs them: the decap and fill cells around each new or resized cell, and around each gate of an antenna
-# net, make room, every other cell stays where it is, the nets whose pins changed or moved lose their wires,
-# the router joins them again with the rest of the wiring kept, and the antenna nets get diodes in the room
-# made beside their gates. The holes are filled with fill cells. A block with none of these passes through
-# unchanged.
-# Writes 7_eco.odb, .def, .v and a SPEF for each corner.
+# Timing ECO on the final database: the edit session
+# The final block is timed on its extracted parasitics at every corner. Where setup or hold misses remain, a
+# slack lies inside the ECO's margins, a net breaks a slew, capacitance or antenna rule, or a clock net of the
+# tree spans too far, one round repairs them: the decap and fill cells around each new or resized cell, and
+# around each gate of an antenna net, make room, every other cell stays where it is, and the nets whose pins
+# changed or moved lose their wires and get new global routes. The result, 7_eco_edit.odb, is routed by
+# flow/stages/eco_route.tcl in sessions of its own. A block that needs none of this passes through unchanged
+# as 7_eco.odb with its SPEFs.
 source flow/lib/openroad.tcl
+source flow/lib/eco.tcl
 
 # The ECO's own margins: small, since the slacks are on extracted parasitics already.
-set eco_setup_margin 0.05
+# Setup takes more: a round whose estimate stood at +0.052 ns came out at +0.025 ns once extracted.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 # Room cleared around each new or resized cell, in um across and in rows up and down
 set eco_clearance 12.0
 set eco_rows 2
+# A net of the tree builder's whose pins span more than this (half perimeter, um) is split in two. The first
+# routed top had one of 1,767 um, whose far leaves took a slow edge into their buffers: 161 ps at the
+# registers behind them, over the 150 ps clock slew limit.
+set clock_net_span_limit 1200.0
+# Inputs held constant by case analysis in every mode, which get repeaters of their own
+set constant_ports {scan_mode}
+set repeater_cell sky130_fd_sc_hd__buf_8
+set repeater_group_um 400.0
+# The SDC's slew limit, and the margin under it that the ECO's own repair of violating nets works to
+set max_slew 1.5
+set eco_slew_margin 0.15
 
-read_kit $repair_corners
+# Every corner: the typical one has hold misses of its own.
+read_kit $corners
 open_stage 6_final
 set block [ord::get_db_block]
-
-# Extraction changes the database's wires (it drops the router's patches, and the detailed router then meets
-# wires it cannot read), so the round starts from the final stage's own parasitics and extracts only after
-# the result is written.
-define_process_corner -ext_model_index 0 X
-proc extract {tag corners} {
-    foreach corner $corners {
-        extract_parasitics -ext_model_file [extraction_rules $corner]
-        write_spef $::build/${tag}_$corner.spef
-    }
-}
-proc time_on {tag} {
-    foreach corner $::session_corners {
-        read_spef -corner $corner $::build/${tag}_$corner.spef
-    }
-    set ::clock_tree_built 1
-    read_constraints func
-    foreach corner $::session_corners {
-        read_spef -corner $corner $::build/${tag}_$corner.spef
-    }
-}
-proc slack_line {} {
-    set line ""
-    foreach corner $::session_corners {
-        append line [format " %s setup %.3f (tns %.3f) hold %.3f (tns %.3f)" $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-    append line [format ", %d slew and %d capacitance violations" [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count]]
-    return $line
-}
-proc worst {side} {
-    return [tcl::mathfunc::min {*}[lmap corner $::session_corners {worst_slack -$side -corner $corner}]]
-}
-proc write_outputs {} {
-    write_db $::build/7_eco.odb
-    write_def $::build/7_eco.def
-    write_verilog $::build/7_eco.v
-}
 
 time_on 6_final
 set before [slack_line]
@@ -66,30 +39,6 @@ puts "eco: before$before"
 set report [open $build/reports/7_eco.txt w]
 puts $report "$block_name 7_eco: before$before"
 
-# Gates of nets that break an antenna rule, from the checker's report
-proc antenna_gates {report} {
-    set gates {}
-    set file [open $report]
-    set net ""
-    set pins {}
-    set violated 0
-    foreach line [split "[read $file]\nNet: end" \n] {
-        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-            if {$net ne "" && $violated} {
-                lappend gates {*}$pins
-            }
-            set net $name
-            set pins {}
-            set violated 0
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst]} {
-            lappend pins $inst
-        } elseif {[string match "*VIOLATED*" $line]} {
-            set violated 1
-        }
-    }
-    close $file
-    return [lsort -unique $gates]
-}
 set antennas_before [check_antennas -report_file $build/reports/7_eco_antennas_before.txt]
 set antenna_insts {}
 foreach name [antenna_gates $build/reports/7_eco_antennas_before.txt] {
@@ -105,11 +54,64 @@ set timing_met [expr {[worst max] >= $eco_setup_margin && [worst min] >= $eco_ho
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "$block_name 7_eco: before, $electrical slew and capacitance violations"
 
-if {$timing_met && !$antennas_before && !$electrical} {
+# Clock nets of the tree builder that span too far, with their loads split in two groups by x (two-means)
+proc long_clock_nets {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set loads {}
+        set box {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads [list $iterm $x $y]
+            }
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            }
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        lassign $box x0 y0 x1 y1
+        set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+        if {$span > $limit} {
+            lappend found [list $net $driver $loads $span]
+        }
+    }
+    return $found
+}
+proc two_groups {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set centres [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    for {set round 0} {$round < 20} {incr round} {
+        set groups {{} {}}
+        foreach load $loads {
+            set x [lindex $load 1]
+            set side [expr {abs($x - [lindex $centres 0]) <= abs($x - [lindex $centres 1]) ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $load]]
+        }
+        set moved [lmap group $groups {
+            expr {[llength $group] ? [tcl::mathfunc::round [expr {([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]]) / double([llength $group])}]] : 0}
+        }]
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    return $groups
+}
+set clock_splits [long_clock_nets $clock_net_span_limit]
+
+if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits]} {
     # Nothing to repair: the final database and its parasitics pass through.
     puts $report "$block_name 7_eco: no repair needed"
     close $report
-    write_outputs
+    write_db $build/7_eco.odb
+    write_def $build/7_eco.def
+    write_verilog $build/7_eco.v
     # file copy keeps the source's date, which would leave each SPEF older than 7_eco.odb; the flat checks
     # refuse such a SPEF, so each copy takes the time of the copy.
     foreach corner $corners {
@@ -141,11 +143,258 @@ puts "eco: $final_fill fill cells of the final stage taken out"
 
 set_routing_rc
 global_route -start_incremental
+
+set split_nets {}
+# Each long clock net keeps the group of loads nearer its driver; a copy of the driver, fed from the same
+# net and placed at the other group's centre, takes that group. Both halves keep the tree's depth.
+foreach split $clock_splits {
+    lassign $split net driver loads span
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [two_groups $loads] west east
+    set west_x [expr {[tcl::mathop::+ {*}[lmap l $west {lindex $l 1}]] / double([llength $west])}]
+    set east_x [expr {[tcl::mathop::+ {*}[lmap l $east {lindex $l 1}]] / double([llength $east])}]
+    set far [expr {abs($dx - $west_x) <= abs($dx - $east_x) ? $east : $west}]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 1}]] / double([llength $far]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 2}]] / double([llength $far]))}]
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input_net [$iterm getNet]
+            set input_pin [[$iterm getMTerm] getName]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_pin [[$iterm getMTerm] getName]
+        }
+    }
+    if {$input_net eq ""} {
+        error "eco: clock driver [$inst getName] has no input net"
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $input_pin] connect $input_net
+    [$copy findITerm $output_pin] connect $copy_net
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+    $copy setPlacementStatus PLACED
+    # The split net keeps its driver and the rest of its loads, whose cells don't move: its old wires
+    # still reach the loads that left, so it is routed again too.
+    lappend split_nets $net
+    set line [format "%s 7_eco: clock net %s (%.0f um) split, %d loads to %s at (%.1f, %.1f)" $block_name \
+        [$net getName] $span [llength $far] [$copy getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    puts $line
+    puts $report $line
+}
+
+# An input held constant by case analysis in every mode (scan_mode) is left alone by repair, but its slew
+# is judged: the first routed top's scan_mode ran 3.7 mm from the west edge to the four partitions with
+# 27 antenna diodes and no buffer (8.5 ns at the slow corner). It gets a chain of repeaters, one for each
+# group of loads along x; each diode goes with the group it stands in. (Destroying the diodes instead made
+# repair_antennas crash later: it names new diodes by a count, and a name already taken gave it no cell.)
+proc repeat_constant_port {port master group_um} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads {}
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+            incr diodes
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups {}
+    set group {}
+    set group_start 0
+    foreach load $loads {
+        set x [lindex $load 1]
+        if {[llength $group] && $x - $group_start > [ord::microns_to_dbu $group_um]} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} {
+            set group_start $x
+        }
+        lappend group $load
+    }
+    lappend groups $group
+    set cell [[ord::get_db] findMaster $master]
+    set feed $net
+    set index 0
+    foreach group $groups {
+        set cx [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]] / double([llength $group]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 2}]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create $block $cell ${port}_repeater_$index]
+        set out [odb::dbNet_create $block ${port}_repeated_$index]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $out
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        $buffer setLocation [expr {$cx - [$cell getWidth] / 2}] $cy
+        $buffer setPlacementStatus PLACED
+        set feed $out
+        incr index
+    }
+    return [list $net [llength $groups] $diodes]
+}
+set repeated_nets {}
+foreach port $constant_ports {
+    lassign [repeat_constant_port $port $repeater_cell $repeater_group_um] net repeaters diodes
+    lappend repeated_nets $net
+    set line "$block_name 7_eco: $port gets $repeaters repeaters for its loads, $diodes antenna diodes among them"
+    puts $line
+    puts $report $line
+}
+
+# The partitions' scan pins: the buffers of placement repair between them and the top's scan ports are
+# buf_4 and smaller, about 1.1 ns a stage at ss over the band's 3.7 mm, which put up to 5.4 ns of wire behind
+# the tester's 10 ns (flat timing of the first routed top, budgets in shift). Each such buffer takes the
+# repeater cell's size.
+proc scan_path_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
+            set net [$iterm getNet]
+            set upstream [string match scan_in* $pin]
+            while {$net ne "NULL"} {
+                set next "NULL"
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$cell getMaster] getName]]} continue
+                    if {$upstream && [$other isOutputSignal]} {
+                        lappend found $cell
+                        set next [[$cell findITerm A] getNet]
+                    } elseif {!$upstream && [$other isInputSignal]} {
+                        lappend found $cell
+                        set next [[$cell findITerm X] getNet]
+                    }
+                }
+                set net $next
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set upsized 0
+foreach inst [scan_path_buffers] {
+    if {[regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$inst getMaster] getName] -> size] && $size < 8} {
+        $inst swapMaster [[ord::get_db] findMaster $repeater_cell]
+        incr upsized
+    }
+}
+set line "$block_name 7_eco: $upsized buffers between the partitions' scan pins and the scan ports upsized"
+puts $line
+puts $report $line
+
 repair_design -verbose
-if {!$timing_met} {
+set line "$block_name 7_eco: after repair_design (new nets unextracted),[slack_line]"
+puts $line
+puts $report $line
+
+# Nets that repair_design leaves over a slew or capacitance limit, or within the ECO's slew margin of it
+# (a first round left 9 pins at 1.50 to 1.53 ns once routed): in the first routed top these were
+# buffers of placement repair driving long nets with many antenna diodes, a222oi_1 gates and SRAM outputs
+# (31 fF of 28). A buffer smaller than the repeater cell takes the repeater cell's size; any other driver
+# gets a repeater beside it that takes all its loads.
+proc violating_nets {slew_limit} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    set_max_transition $slew_limit [current_design]
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set_max_transition $::max_slew [current_design]
+    set log [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $log \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        } else {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco: electrical report names $name, which is neither a pin nor a port"
+            }
+            set net [$bterm getNet]
+        }
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+set strengthened 0
+set buffered 0
+foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        puts $report "$block_name 7_eco: [$net getName] is driven by a port and left as it is"
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master -> size] && $size < 8} {
+        $inst swapMaster [[ord::get_db] findMaster $repeater_cell]
+        incr strengthened
+        continue
+    }
+    set cell [[ord::get_db] findMaster $repeater_cell]
+    set buffer [odb::dbInst_create $block $cell eco_repeater_$buffered]
+    set out [odb::dbNet_create $block eco_repeated_$buffered]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            $iterm disconnect
+            $iterm connect $out
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [$driver getAvgXY] ok x y
+    if {[[$inst getMaster] isBlock]} {
+        # Beside a macro's pin the repeater stands outside the macro's halo, across the nearest edge; on the
+        # pin itself the room cleared for it lay inside the halo, and legalisation took it 190 um away.
+        set box [$inst getBBox]
+        set gap [ord::microns_to_dbu [expr {$macro_halo + 2 * $row_height}]]
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend repeated_nets $net
+    incr buffered
+}
+set line "$block_name 7_eco: after the drivers of violating nets were strengthened ($strengthened) or buffered ($buffered),[slack_line]"
+puts $line
+puts $report $line
+if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $hold_buffer_percent -verbose
 }
+set line "$block_name 7_eco: after repair_timing (new nets unextracted),[slack_line]"
+puts $line
+puts $report $line
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/7_eco_electrical.txt
 
 # New and resized cells, and the decap and fill cells around them
 set touched {}
@@ -224,6 +473,9 @@ foreach net [$block getNets] {
         dict set changed [$net getName] $net
     }
 }
+foreach net [concat $split_nets $repeated_nets] {
+    dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -234,63 +486,5 @@ set line "$block_name 7_eco: $new_cells new cells, $resized resized, $moved move
 puts $line
 puts $report $line
 global_route -end_incremental
-
-# Detailed route of the changed nets, with the antenna rounds of the route stage, then fill
-# The router can stop on a pin of an untouched net that its old wires leave without an access point
-# (DRT-1231). That net loses its wires too, and the router starts again, up to ten times.
-set route_args [list -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-proc route_changed {} {
-    global route_args report
-    for {set attempt 0} {$attempt < 10} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-            error "eco: detailed_route: $message"
-        }
-        set iterm [[ord::get_db_block] findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: detailed_route stopped at $pin, which is on no net"
-        }
-        set net [$iterm getNet]
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        # reconnecting the pin marks the net for the incremental global route
-        $iterm disconnect
-        $iterm connect $net
-        global_route -end_incremental
-        puts $report "eco: $pin had no access point; net [$net getName] routed again"
-    }
-    error "eco: detailed_route stopped ten times on pins without access points"
-}
-route_changed
-set rounds 0
-while {[check_antennas -report_file $build/reports/7_eco_antennas.txt] && $rounds < $antenna_rounds} {
-    repair_antennas $diode_cell -ratio_margin 30
-    connect_supplies
-    route_changed
-    incr rounds
-}
-set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
-filler_placement -prefix FILL_ $fill_cells
-connect_supplies
-check_placement -verbose
-check_supplies placed
-write_outputs
-
-# Parasitics and timing after the round
-extract 7_eco $corners
-time_on 7_eco
-set after [slack_line]
-set markers 0
-if {[file exists $build/reports/7_eco_drc.rpt]} {
-    set file [open $build/reports/7_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-}
-puts "eco: after$after"
-puts $report "$block_name 7_eco: after$after, router markers $markers, antenna violations $antennas"
 close $report
+write_db $build/7_eco_edit.odb
