@@ -20,6 +20,8 @@ set eco_rows 2
 # routed top had one of 1,767 um, whose far leaves took a slow edge into their buffers: 161 ps at the
 # registers behind them, over the 150 ps clock slew limit.
 set clock_net_span_limit 1200.0
+# A register clock pin further than this (um, x plus y) from its leaf buffer moves to a nearer leaf.
+set clock_sink_limit 200.0
 # Inputs held constant by case analysis in every mode, which get repeaters of their own
 set constant_ports {scan_mode}
 set repeater_cell sky130_fd_sc_hd__buf_8
@@ -103,9 +105,53 @@ proc two_groups {loads} {
     }
     return $groups
 }
+# Register clock pins far from their leaf buffer move to a nearer leaf of the same tree. The first routed top
+# had one register 290 um from its leaf, whose net then ran slow enough (157 ps at tt) to break the 150 ps
+# clock slew limit at that register alone.
+proc far_clock_sinks {limit} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                regsub {^clknet_leaf_\d+_} [$net getName] {} tree
+                dict lappend leaves $tree [list $net $x $y]
+            }
+        }
+    }
+    set moves {}
+    dict for {tree drivers} $leaves {
+        foreach driver $drivers {
+            lassign $driver net dx dy
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                set far [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$far <= [ord::microns_to_dbu $limit]} continue
+                set best $net
+                set best_distance $far
+                foreach other $drivers {
+                    lassign $other other_net ox oy
+                    set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                    if {$distance < $best_distance} {
+                        set best $other_net
+                        set best_distance $distance
+                    }
+                }
+                if {$best ne $net} {
+                    lappend moves [list $iterm $net $best $far $best_distance]
+                }
+            }
+        }
+    }
+    return $moves
+}
 set clock_splits [long_clock_nets $clock_net_span_limit]
+set sink_moves [llength [far_clock_sinks $clock_sink_limit]]
 
-if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits]} {
+if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits] && !$sink_moves} {
     # Nothing to repair: the final database and its parasitics pass through.
     puts $report "$block_name 7_eco: no repair needed"
     close $report
@@ -145,6 +191,16 @@ set_routing_rc
 global_route -start_incremental
 
 set split_nets {}
+foreach move [far_clock_sinks $clock_sink_limit] {
+    lassign $move iterm from to far near
+    $iterm disconnect
+    $iterm connect $to
+    lappend split_nets $from $to
+    set line [format "%s 7_eco: clock pin %s moves from %s (%.0f um) to %s (%.0f um)" $block_name [$iterm getName] \
+        [$from getName] [ord::dbu_to_microns $far] [$to getName] [ord::dbu_to_microns $near]]
+    puts $line
+    puts $report $line
+}
 # Each long clock net keeps the group of loads nearer its driver; a copy of the driver, fed from the same
 # net and placed at the other group's centre, takes that group. Both halves keep the tree's depth.
 foreach split $clock_splits {
