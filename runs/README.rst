@@ -22,10 +22,13 @@ correlator-final-1  correlator  sign-off pass  +0.556    0         +0.095    0  
 sync_bank-cts-3     sync_bank   clock tree     -0.169    -1.048    +0.113    not run   not run     17,061 cells, 46.5%
 sync_bank-route-1   sync_bank   GDS            -0.463 *  -6.8 *    -0.525 *  0         see record  21,236 cells, 46.6%
 sync_bank-route-2   sync_bank   final          -0.608    -1.391    +0.049    0         0 (router)  21,299 cells, 46.7%
+sync_bank-eco-1 C   sync_bank   sign-off       +0.022 *  0         +0.115 *  0         0 (drc)     see record
+sync_bank-eco-1 E   sync_bank   sign-off open  +0.085 *  0         +0.115 *  0         0 (drc)     204,020 um2 of cells
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
-Figures marked * are sign-off's own, on a layout whose clock nets carried their drivers' names, so that the SPEF
-lost part of the clock tree's parasitics; they say little about the layout (see the record).
+Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
+drivers' names, so that the SPEF lost part of the clock tree's parasitics; they say little about that layout (see the
+record).
 
 RTL freeze
 ----------
@@ -47,3 +50,4 @@ Records
 - ``sync_bank-route-1.rst``: the first routed top, its naming fault and the balance measured on global routes.
 - ``sync_bank-route-2.rst``: the rewind engine's distance register, the SRAM clock chains, the second routed top
   and its timing ECO.
+- ``sync_bank-eco-1.rst``: the timing ECO on the routed top in rounds A to F, and the sign-off runs of C and E.

@@ -7,20 +7,16 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Routed top level (run sync_bank-route-2, before the ECO): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
+![Top level after its timing ECO (run sync_bank-eco-1, round E): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
 
-**Status: the partition is signed off; the top level is not.** `signoff run` passes on the partition
-(`SIGNOFF PASS correlator: 27 passed`, runs correlator-final-1 and sync_bank-route-2, the second on the bench of the
-frozen RTL). The top level is routed to GDS on the partition's views (run sync_bank-route-2), and its sign-off run on
-that routed database fails on slack (setup -0.611 ns at ss in the winner select, hold -0.119 ns at ss on `scan_en`
-paths into `reg_clk` registers), electrical (slew and capacitance at antenna diodes and long nets), clock slew at
-`reg_clk` registers (161 ps of 150 at tt) and five antenna nets. It passes equivalence, the bench and gate
-simulation, coverage, mutants, routing, DRC, LVS, IR drop and the rest; the two configuration faults that it found
-(structure, crossings) are fixed and pass on their own, and levels passes on its own against the partition's run
-on the frozen RTL (the full run had read the partition's earlier report). Each miss is a row of `signoff/pending`. The timing ECO stage
-`7_eco` repairs setup, hold, slew and capacitance on the flow's timing estimate; its routed result has not been
-judged yet (run sync_bank-route-2), so the top's last stage does not yet give a layout for sign-off, and nothing at
-the top is signed off.
+**Status: the partition is signed off; the top level passes all but two sign-off items.** `signoff run` passes on
+the partition (`SIGNOFF PASS correlator: 28 passed`, with the scan pins' 20 ns shift budget of this commit's
+configuration). The top level, routed on the partition's views and repaired by its timing ECO (stage `7_eco`, run
+sync_bank-eco-1, round E, built by commit 49d92ee), ends `SIGNOFF OPEN sync_bank: 28 passed; open: antenna,
+electrical`: setup +0.085 ns and hold +0.115 ns (sign-off), DRC, LVS, IR drop, clocks, levels and the rest pass. The
+two open items are rows of `signoff/pending`: one antenna net (a 710 um met5 run into a flop's D pin, ratio 11,661 of
+7,660) and one SRAM output at 28.19 fF of 27.56. The ECO stage of this commit (round F) repairs both kinds, but its
+result had not been signed off when this commit was made, so nothing at the top is signed off.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -31,8 +27,8 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.556 ns (sign-off) | correlator-final-1 |
 | Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.095 ns (sign-off) | correlator-final-1 |
-| Core clock, top | as the partition | setup -0.611 ns at ss (sign-off of the routed database, 3 endpoints) | sync_bank-route-2 |
-| Hold, top | as the partition | -0.119 ns at ss, -0.031 ns at tt, met at ff (sign-off of the routed database) | sync_bank-route-2 |
+| Core clock, top | as the partition | setup +0.085 ns (sign-off, after the ECO) | sync_bank-eco-1 E |
+| Hold, top | as the partition | +0.115 ns (sign-off, after the ECO) | sync_bank-eco-1 E |
 | Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, sign-off run correlator-final-1 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off run correlator-final-1 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-final-1 |
@@ -41,12 +37,13 @@ reason from a report, a review or a failing test.
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
 | Placed cells | about 70,000 | 86,879: 4 x 16,395 partition + 21,299 top, taps, decap and fill aside | correlator-final-1, sync_bank-route-2 |
 | Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,387 and 1,388 | scan-check, sync_bank-route-2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018%, top 0.99% VDD and 0.98% VSS (sign-off) | correlator-final-1, sync_bank-route-2 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018%, top 0.99% VDD and 0.98% VSS (sign-off); ir passes after the ECO | correlator-final-1, sync_bank-route-2, sync_bank-eco-1 E |
 | Top's own cells | about 10,000 (estimate) | 14,424 synthesized; the four resampler islands are about 2,000 each | top synthesis of sync_bank-route-2 |
 
 Commits: the partition's layout is that of correlator-final-1 (recorded at commit 185dd4e) and was signed off again
-on the frozen RTL (commit 219dc13); the top's routed database of sync_bank-route-2 is what commit 7ca9e66 builds
-(`make BLOCK=sync_bank final`). Figures at the top that include the SRAMs rest on the macro's typical timing view
+on the frozen RTL (commit 219dc13) and with the 20 ns scan budget (commit 559bf4a); the top's routed database of
+sync_bank-route-2 is what commit 7ca9e66 builds (`make BLOCK=sync_bank final`), and its ECO round E is what commit
+49d92ee builds (`make BLOCK=sync_bank gds`). Figures at the top that include the SRAMs rest on the macro's typical timing view
 with a 10% derate, so they are estimates.
 
 ### Outline at the utilisation targets
@@ -74,7 +71,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make BLOCK=correlator final views` | partition to a routed database, GDS and hand-off views in `build/correlator` |
 | `make BLOCK=sync_bank final` | top to a routed database (`6_final`), on the partition's views |
-| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
+| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
 | `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
 | `make xcheck`, `scan-check`, `flat-timing`, `clock-report`, `ir-sum` | the project's own checks |
 | `make cases` | bench cases in `tests/cases` from `model/make_cases.py` |
@@ -86,17 +83,17 @@ last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run sync_bank-route-2, on
-the partition's final database and the top's routed database before the ECO (`TOP_STAGE=6_final`,
-`SCAN_SOURCE=build/pnr/sync_bank/6_final.v`).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from round E of run
+sync_bank-eco-1, on the partition's final database and the top's ECO result (`BUILD_ROOT=build/pnr`, `TOP_STAGE`
+and `SCAN_SOURCE` at their defaults, `7_eco`).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
 | Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 29,411 flops with the partitions' |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | fails: setup -0.608 ns at ss; hold -0.251 ns at ss (TNS -11.3), -0.001 ns at ff, -0.210 ns in shift at ss; partition port budgets: 25 of 32 items fail, mostly the 0 ns output hold budget (worst -0.292 ns at `u_correlator_3/res_tag[1]`) and in shift the `scan_in` and `scan_out` setup budgets |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: `core_clk` registers 5.835 to 6.605 ns at ss, `reg_clk` 6.902 to 7.236 ns, SRAM pins 6.245 to 6.546 ns |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.018% + 0.994% = 1.012%, VSS 0.016% + 0.982% = 0.999%; utilisation 49.3% and 46.1% |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | fails 16 of 48 items. Setup and hold pass in both modes (WNS +0.087 ns at ss; hold +0.348 ns at ss, +0.067 ns at ff). The scan budgets pass at all four placements. Every failing item is a partition's `res_*` outputs: the 0 ns output hold budget misses by up to 0.299 ns at ss (`u_correlator_3/res_tag[1]`), since the top's capture registers are clocked up to 0.3 ns after the partition's mean, and `u_correlator_3/res_tag[14]` misses its 8 ns setup budget by 0.055 ns |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: `core_clk` registers 5.837 to 6.621 ns at ss, `reg_clk` 6.407 to 6.799 ns, SRAM pins 6.246 to 6.538 ns |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes on the sign-off reports of round E and the partition: VDD 0.018% + 0.994% = 1.012%, VSS 0.016% + 0.982% = 0.999%; utilisation 49.3% and 46.1% |
 
 ## Layout of the repository
 
