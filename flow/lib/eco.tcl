@@ -64,6 +64,24 @@ proc antenna_gates {report} {
     return [lsort -unique $gates]
 }
 
+# Gate pins (inst/pin) that break an antenna rule, from the checker's report
+proc antenna_gate_pins {report} {
+    set pins {}
+    set file [open $report]
+    set pin ""
+    foreach line [split "[read $file]\nNet: end" \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^Net:} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
 # Router markers in a detailed route report
 proc router_markers {report} {
     if {![file exists $report]} {

@@ -29,6 +29,9 @@ set repeater_group_um 400.0
 # The SDC's slew limit, and the margin under it that the ECO's own repair of violating nets works to
 set max_slew 1.5
 set eco_slew_margin 0.15
+# The SRAM view's max_capacitance on dout0 and dout1 (pF), and the ECO's margin under it
+set sram_output_cap_limit 0.02756
+set eco_cap_margin 0.10
 
 # Every corner: the typical one has hold misses of its own.
 read_kit $corners
@@ -373,6 +376,23 @@ proc violating_nets {slew_limit} {
     report_check_types -max_slew -max_capacitance -violators -digits 3
     set_max_transition $::max_slew [current_design]
     set log [utl::teeStringEnd]
+    # The SRAM outputs get the margin too, by their loads: sign-off's extraction read one of them at 28.2 fF
+    # of 27.56 where the flow's read it under the limit. STA takes no tighter limit on a macro's pin.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            utl::teeStringBegin
+            report_net -digits 5 [[$iterm getNet] getName]
+            set text [utl::teeStringEnd]
+            if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+                error "eco: no total capacitance in the report of [[$iterm getNet] getName]"
+            }
+            if {$load > (1.0 - $::eco_cap_margin) * $::sram_output_cap_limit} {
+                append log "\n[$iterm getName] $load (VIOLATED)"
+            }
+        }
+    }
     set nets {}
     foreach line [split $log \n] {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue

@@ -10,6 +10,9 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 
+# The buffer that takes over a gate's long wire where diodes could not mend its antenna
+set antenna_buffer_cell sky130_fd_sc_hd__buf_8
+
 read_kit $corners
 open_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -33,8 +36,24 @@ proc route_or_restart {} {
     if {[$net getWire] eq "NULL"} {
         error "eco: detailed_route stopped at $pin, whose net [$net getName] has no wires to take away"
     }
-    odb::dbWire_destroy [$net getWire]
-    puts $report "$::block_name 7_eco: $pin had no access point; net [$net getName] loses its wires and a new session routes"
+    # The stops come on one kind of pin (RESET_B of the reset flops, three of them in one round), so every net
+    # on that pin of that cell loses its wires, and the next session finds access points for all of them.
+    set master [[$iterm getInst] getMaster]
+    set mterm [[$iterm getMTerm] getName]
+    set nets [dict create [$net getName] $net]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set other [[$inst findITerm $mterm] getNet]
+        if {$other ne "NULL" && [$other getWire] ne "NULL"} {
+            dict set nets [$other getName] $other
+        }
+    }
+    dict for {name other} $nets {
+        if {[$other getWire] ne "NULL"} {
+            odb::dbWire_destroy [$other getWire]
+        }
+    }
+    puts $report "$::block_name 7_eco: $pin had no access point; net [$net getName] and [expr {[dict size $nets] - 1}] other nets on [$master getName]/$mterm lose their wires and a new session routes"
     close $report
     write_db $build/7_eco_retry.odb
     exit 3
@@ -50,6 +69,71 @@ while {[check_antennas -report_file $build/reports/7_eco_antennas.txt] && $round
     incr rounds
 }
 set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
+# A net that the rounds leave is one whose diodes could not stand below the violating layer beside the gate
+# (round E left one: met5 side area 11,661 of 7,660 at a flop's D pin). A buffer beside each such gate takes
+# the long wire onto its own larger gate, and the gate keeps a short net; the router joins both.
+if {$antennas} {
+    set gates {}
+    foreach name [antenna_gate_pins $build/reports/7_eco_antennas.txt] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend gates $iterm
+    }
+    global_route -start_incremental
+    # Room beside each gate, as the edit session makes it: decap cells within 12 um and two rows come out.
+    set spacers [concat $decap_cells $fill_cells]
+    set boxes [lmap iterm $gates {
+        set box [[$iterm getInst] getBBox]
+        set across [ord::microns_to_dbu 12.0]
+        set rows [expr {2 * [ord::microns_to_dbu $row_height]}]
+        list [expr {[$box xMin] - $across}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $across}] [expr {[$box yMax] + $rows}]
+    }]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $spacers} continue
+        set box [$inst getBBox]
+        foreach clear $boxes {
+            lassign $clear x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+    set cell [[ord::get_db] findMaster $antenna_buffer_cell]
+    set index 0
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach iterm $gates {
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $cell eco_antenna_buffer_$index]
+        set out [odb::dbNet_create $block eco_antenna_net_$index]
+        $iterm disconnect
+        $iterm connect $out
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        lassign [$iterm getAvgXY] ok x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts $report "$block_name 7_eco: antenna left at [$iterm getName]; buffer [$buffer getName] takes net [$net getName]"
+        incr index
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+    global_route -end_incremental
+    route_or_restart
+    set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
+}
 # The padding held for the diodes' legalisation only: fill cells have no npc and may abut the padded cells,
 # as in the final stage, where check_placement would otherwise count each such pair.
 set_placement_padding -masters $padded_cells -left 0 -right 0
