@@ -29,10 +29,10 @@ D      slew margin of 0.15 ns for the ECO's own         stopped for E before its
        setup margin 0.15 ns
 E      register clock pins over 200 um from their       signed off in full: SIGNOFF OPEN, 28 passed; open: one
        leaf move to a nearer leaf                       antenna net and one SRAM output at 28.19 fF of 27.56
-F      the SRAM outputs get the capacitance margin;     not judged when this record was written
-       a gate that the antenna rounds leave gets a
-       buffer; a DRT-1231 stop unroutes every net on
-       that pin of that cell
+F      the SRAM outputs get the capacitance margin;     flow's extraction: 0 antenna nets, 0 router markers,
+       a gate that the antenna rounds leave gets a      setup +0.073 ns at ss, 0 slew pins, 2 SRAM outputs over
+       buffer; a DRT-1231 stop unroutes every net on    (31.3 and 30.3 fF of 27.56); its sign-off run had not
+       that pin of that cell                            ended when this record was written
 =====  ===============================================  ==========================================================
 
 Routing the changed nets only (A)
@@ -149,3 +149,21 @@ The project's own checks on round E (``BUILD_ROOT=build/pnr``): scan-check, cloc
 flat-timing passes setup and hold (WNS +0.087 ns at ss, hold +0.348 ns at ss and +0.067 ns at ff, shift met) and
 fails the same 16 budget items as on round C, all on the ``res_*`` outputs. The clock report puts ``reg_clk``'s
 registers at 6.407 to 6.799 ns at ss, against 6.902 to 7.236 ns before the ECO.
+
+Round F
+-------
+
+``make BLOCK=sync_bank BUILD_ROOT=build/pnr gds`` at commit d940a52 ran round F in two sessions: the one stop
+(``_3521_/RESET_B``) now took the wires of all 19 nets on ``sdfrtp_4/RESET_B``, and the second session routed to the
+end. Its three antenna rounds left one net, and the buffer beside its gate cleared it::
+
+    sync_bank 7_eco: 76 new cells, 194 resized, 0 moved, 5113 decap and fill cells cleared, 482 nets routed again
+    sync_bank 7_eco: antenna left at place5524/A; buffer eco_antenna_buffer_0 takes net net5525
+    sync_bank 7_eco: after ss_100C_1v60 setup 0.073 (tns 0.000) hold 0.453 (tns 0.000) tt_025C_1v80 setup 3.093
+        (tns 0.000) hold 0.220 (tns 0.000) ff_n40C_1v95 setup 4.198 (tns 0.000) hold 0.116 (tns 0.000), 0 slew and
+        2 capacitance violations, router markers 0, antenna violations 0
+
+The two capacitance pins are SRAM outputs that the margin had not flagged before routing::
+
+    u_history_ram_2/u_sram/dout1[21]        0.0276    0.0313   -0.0037 (VIOLATED)
+    u_history_ram_3/u_sram/dout0[19]        0.0276    0.0303   -0.0028 (VIOLATED)

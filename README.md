@@ -15,8 +15,9 @@ configuration). The top level, routed on the partition's views and repaired by i
 sync_bank-eco-1, round E, built by commit 49d92ee), ends `SIGNOFF OPEN sync_bank: 28 passed; open: antenna,
 electrical`: setup +0.085 ns and hold +0.115 ns (sign-off), DRC, LVS, IR drop, clocks, levels and the rest pass. The
 two open items are rows of `signoff/pending`: one antenna net (a 710 um met5 run into a flop's D pin, ratio 11,661 of
-7,660) and one SRAM output at 28.19 fF of 27.56. The ECO stage of this commit (round F) repairs both kinds, but its
-result had not been signed off when this commit was made, so nothing at the top is signed off.
+7,660) and one SRAM output at 28.19 fF of 27.56. The ECO stage of this commit (round F) clears the antenna net and
+that output, but on the flow's own extraction leaves two other SRAM outputs over (31.3 and 30.3 fF); its sign-off
+run had not ended when this commit was made. Nothing at the top is signed off.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
 reason from a report, a review or a failing test.
