@@ -24,6 +24,7 @@ sync_bank-route-1   sync_bank   GDS            -0.463 *  -6.8 *    -0.525 *  0  
 sync_bank-route-2   sync_bank   final          -0.608    -1.391    +0.049    0         0 (router)  21,299 cells, 46.7%
 sync_bank-eco-1 C   sync_bank   sign-off       +0.022 *  0         +0.115 *  0         0 (drc)     see record
 sync_bank-eco-1 E   sync_bank   sign-off open  +0.085 *  0         +0.115 *  0         0 (drc)     204,020 um2 of cells
+sync_bank-eco-1 F   sync_bank   sign-off open  +0.071 *  0         +0.115 *  0         0 (drc)     204,450 um2 of cells
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their

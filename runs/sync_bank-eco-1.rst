@@ -32,7 +32,8 @@ E      register clock pins over 200 um from their       signed off in full: SIGN
 F      the SRAM outputs get the capacitance margin;     flow's extraction: 0 antenna nets, 0 router markers,
        a gate that the antenna rounds leave gets a      setup +0.073 ns at ss, 0 slew pins, 2 SRAM outputs over
        buffer; a DRT-1231 stop unroutes every net on    (31.3 and 30.3 fF of 27.56); its sign-off run had not
-       that pin of that cell                            ended when this record was written
+       that pin of that cell                            ended when this record was written; signed off in
+                                                        full: open only on those two outputs
 =====  ===============================================  ==========================================================
 
 Routing the changed nets only (A)
@@ -167,3 +168,11 @@ The two capacitance pins are SRAM outputs that the margin had not flagged before
 
     u_history_ram_2/u_sram/dout1[21]        0.0276    0.0313   -0.0037 (VIOLATED)
     u_history_ram_3/u_sram/dout0[19]        0.0276    0.0303   -0.0028 (VIOLATED)
+
+``signoff run signoff/sync_bank.toml -D build=build/pnr -D signoff=build/pnr/signoff -j 10 --record`` on round F::
+
+    figures: bench_replay_cycles=8540 bench_lock_latency_cycles=15 synth_cells=14424 die_area_um2=7.3545e+06 core_area_um2=7.2101e+06 cell_area_um2=2.0445e+05 wire_length_um=2.0092e+06 power_mw=136.13 period_ns=13.333 setup_slack_ns=0.070955 hold_slack_ns=0.11525 timed_endpoints=18050 exceptions=6 excepted_endpoints=14 max_delays_ns=5
+    SIGNOFF OPEN sync_bank: 29 passed; open: electrical
+
+Antenna, slack, clocks, DRC, LVS and the rest pass; the two SRAM outputs read 31.27 and 30.34 fF at ss (30.07 and
+30.06 fF at tt) and stand as the one row of ``signoff/pending``. runs/signoff.csv now holds round F's figures.

@@ -7,17 +7,14 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Top level after its timing ECO (run sync_bank-eco-1, round E): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
+![Top level after its timing ECO (run sync_bank-eco-1, round F): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
 
-**Status: the partition is signed off; the top level passes all but two sign-off items.** `signoff run` passes on
+**Status: the partition is signed off; the top level passes all but one sign-off item.** `signoff run` passes on
 the partition (`SIGNOFF PASS correlator: 28 passed`, with the scan pins' 20 ns shift budget of this commit's
 configuration). The top level, routed on the partition's views and repaired by its timing ECO (stage `7_eco`, run
-sync_bank-eco-1, round E, built by commit 49d92ee), ends `SIGNOFF OPEN sync_bank: 28 passed; open: antenna,
-electrical`: setup +0.085 ns and hold +0.115 ns (sign-off), DRC, LVS, IR drop, clocks, levels and the rest pass. The
-two open items are rows of `signoff/pending`: one antenna net (a 710 um met5 run into a flop's D pin, ratio 11,661 of
-7,660) and one SRAM output at 28.19 fF of 27.56. The ECO stage of this commit (round F) clears the antenna net and
-that output, but on the flow's own extraction leaves two other SRAM outputs over (31.3 and 30.3 fF); its sign-off
-run had not ended when this commit was made. Nothing at the top is signed off.
+sync_bank-eco-1, round F, built by commit d940a52), ends `SIGNOFF OPEN sync_bank: 29 passed; open: electrical` (not signed off): setup +0.071 ns and hold
++0.115 ns (sign-off); antenna, DRC, LVS, IR drop, clocks, levels and the rest pass. The open item is a row of
+`signoff/pending`: two SRAM outputs at 31.27 and 30.34 fF of 27.56. Nothing at the top is signed off.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -28,8 +25,8 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.556 ns (sign-off) | correlator-final-1 |
 | Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.095 ns (sign-off) | correlator-final-1 |
-| Core clock, top | as the partition | setup +0.085 ns (sign-off, after the ECO) | sync_bank-eco-1 E |
-| Hold, top | as the partition | +0.115 ns (sign-off, after the ECO) | sync_bank-eco-1 E |
+| Core clock, top | as the partition | setup +0.071 ns (sign-off, after the ECO) | sync_bank-eco-1 F |
+| Hold, top | as the partition | +0.115 ns (sign-off, after the ECO) | sync_bank-eco-1 F |
 | Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, sign-off run correlator-final-1 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off run correlator-final-1 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-final-1 |
@@ -43,8 +40,9 @@ reason from a report, a review or a failing test.
 
 Commits: the partition's layout is that of correlator-final-1 (recorded at commit 185dd4e) and was signed off again
 on the frozen RTL (commit 219dc13) and with the 20 ns scan budget (commit 559bf4a); the top's routed database of
-sync_bank-route-2 is what commit 7ca9e66 builds (`make BLOCK=sync_bank final`), and its ECO round E is what commit
-49d92ee builds (`make BLOCK=sync_bank gds`). Figures at the top that include the SRAMs rest on the macro's typical timing view
+sync_bank-route-2 is what commit 7ca9e66 builds (`make BLOCK=sync_bank final`), its ECO round E is what commit
+49d92ee builds, and round F what commit d940a52 builds (`make BLOCK=sync_bank gds`). The own checks below ran on
+round E. Figures at the top that include the SRAMs rest on the macro's typical timing view
 with a 10% derate, so they are estimates.
 
 ### Outline at the utilisation targets
