@@ -39,47 +39,141 @@ proc worst {side} {
     return [tcl::mathfunc::min {*}[lmap corner $::session_corners {worst_slack -$side -corner $corner}]]
 }
 
-# Gates of nets that break an antenna rule, from the checker's report
-proc antenna_gates {report} {
-    set gates {}
+# The antenna checker's report as a list of {net pin violated}, one entry for each gate pin it lists
+proc antenna_report {report} {
+    if {![file exists $report]} {
+        error "eco: antenna report $report is missing"
+    }
     set file [open $report]
+    set text [read $file]
+    close $file
+    set entries {}
     set net ""
-    set pins {}
-    set violated 0
-    foreach line [split "[read $file]\nNet: end" \n] {
+    set pin ""
+    foreach line [split $text \n] {
         if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-            if {$net ne "" && $violated} {
-                lappend gates {*}$pins
-            }
             set net $name
-            set pins {}
-            set violated 0
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst]} {
-            lappend pins $inst
-        } elseif {[string match "*VIOLATED*" $line]} {
-            set violated 1
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s} $line -> name]} {
+            set pin $name
+            lappend entries [list $net $pin 0]
+        } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
+            lset entries end 2 1
         }
     }
-    close $file
-    return [lsort -unique $gates]
+    return $entries
 }
 
-# Gate pins (inst/pin) that break an antenna rule, from the checker's report
+# Gate pins (inst/pin) that break an antenna rule
 proc antenna_gate_pins {report} {
     set pins {}
-    set file [open $report]
-    set pin ""
-    foreach line [split "[read $file]\nNet: end" \n] {
-        if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {^Net:} $line]} {
-            set pin ""
-        } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
+    foreach entry [antenna_report $report] {
+        lassign $entry net pin violated
+        if {$violated} {
             lappend pins $pin
         }
     }
-    close $file
     return [lsort -unique $pins]
+}
+
+# Instances of every gate on a net that breaks an antenna rule: diodes may go beside any of them
+proc antenna_gates {report} {
+    set entries [antenna_report $report]
+    set nets {}
+    foreach entry $entries {
+        lassign $entry net pin violated
+        if {$violated} {
+            dict set nets $net 1
+        }
+    }
+    set gates {}
+    foreach entry $entries {
+        lassign $entry net pin violated
+        if {[dict exists $nets $net]} {
+            lappend gates [join [lrange [split $pin /] 0 end-1] /]
+        }
+    }
+    return [lsort -unique $gates]
+}
+
+# A buffer of the given master, placed at (x, y) and named name, that takes the loads (iterms) off net onto
+# a new net of its own. Returns the buffer.
+proc insert_repeater {master name net loads x y} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set buffer [odb::dbInst_create $block $cell $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A spot for a cell of the given master beside a macro's pin at (x, y): outside the macro's halo, across
+# the macro's edge nearest the pin. On the pin itself the room cleared for the cell lay inside the halo,
+# and legalisation took it 190 um away.
+proc beside_macro_pin {macro master x y} {
+    set box [$macro getBBox]
+    set cell [[ord::get_db] findMaster $master]
+    set gap [ord::microns_to_dbu [expr {$::macro_halo + 2 * $::row_height}]]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# Room for new cells: the decap and fill cells within across um and rows rows of each instance come out.
+# Returns how many.
+proc clear_spacers {insts across rows} {
+    set block [ord::get_db_block]
+    set spacers [concat $::decap_cells $::fill_cells]
+    set across [ord::microns_to_dbu $across]
+    set rows [expr {$rows * [ord::microns_to_dbu $::row_height]}]
+    set boxes [lmap inst $insts {
+        set box [$inst getBBox]
+        list [expr {[$box xMin] - $across}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $across}] [expr {[$box yMax] + $rows}]
+    }]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $spacers} continue
+        set box [$inst getBBox]
+        foreach clear $boxes {
+            lassign $clear x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    return $cleared
+}
+
+# Legalisation that moves only the given cells: every other placed cell is locked around it.
+proc legalise_only {insts} {
+    set movable {}
+    foreach inst $insts {
+        dict set movable [$inst getName] 1
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $movable [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Router markers in a detailed route report

@@ -29,9 +29,15 @@ set repeater_group_um 400.0
 # The SDC's slew limit, and the margin under it that the ECO's own repair of violating nets works to
 set max_slew 1.5
 set eco_slew_margin 0.15
-# The SRAM view's max_capacitance on dout0 and dout1 (pF), and the ECO's margin under it
+# The SRAM view's max_capacitance on dout0 and dout1 (pF). An SRAM output gets a repeater at its pin when a
+# load stands further than the reach (um, x plus y) from the pin or the net's load passes the fraction of the
+# limit. Round F repaired outputs over 90% of the limit on the final database's parasitics: one that read
+# 22.7 fF (load 128 um away) was routed again in the round and read 30.3 fF, and a repeater that
+# legalisation took 94 um from its pin left 31.3 fF. A buf_4 at the pin fits gaps that a buf_8 doesn't.
 set sram_output_cap_limit 0.02756
-set eco_cap_margin 0.10
+set sram_reach 40.0
+set sram_cap_fraction 0.5
+set sram_repeater_cell sky130_fd_sc_hd__buf_4
 
 # Every corner: the typical one has hold misses of its own.
 read_kit $corners
@@ -152,9 +158,44 @@ proc far_clock_sinks {limit} {
     return $moves
 }
 set clock_splits [long_clock_nets $clock_net_span_limit]
-set sink_moves [llength [far_clock_sinks $clock_sink_limit]]
+set sink_moves [far_clock_sinks $clock_sink_limit]
 
-if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits] && !$sink_moves} {
+# SRAM outputs whose loads stand far from the pin, or whose load passes the fraction of the limit, with
+# the loads and the farthest load's distance (um)
+proc far_sram_outputs {reach fraction} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            utl::teeStringBegin
+            report_net -corner $::slow_corner -digits 5 [$net getName]
+            set text [utl::teeStringEnd]
+            if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+                error "eco: no total capacitance in the report of [$net getName]"
+            }
+            lassign [$iterm getAvgXY] ok px py
+            set loads {}
+            set far 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                lappend loads $other
+                lassign [$other getAvgXY] ok x y
+                set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+            }
+            set far [ord::dbu_to_microns $far]
+            if {[llength $loads] && ($far > $reach || $load > $fraction * $::sram_output_cap_limit)} {
+                lappend found [list $iterm $loads $far $load]
+            }
+        }
+    }
+    return $found
+}
+set sram_outputs [far_sram_outputs $sram_reach $sram_cap_fraction]
+
+if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits] && ![llength $sink_moves]
+        && ![llength $sram_outputs]} {
     # Nothing to repair: the final database and its parasitics pass through.
     puts $report "$block_name 7_eco: no repair needed"
     close $report
@@ -194,7 +235,7 @@ set_routing_rc
 global_route -start_incremental
 
 set split_nets {}
-foreach move [far_clock_sinks $clock_sink_limit] {
+foreach move $sink_moves {
     lassign $move iterm from to far near
     $iterm disconnect
     $iterm connect $to
@@ -284,24 +325,15 @@ proc repeat_constant_port {port master group_um} {
         lappend group $load
     }
     lappend groups $group
-    set cell [[ord::get_db] findMaster $master]
+    set width [[[ord::get_db] findMaster $master] getWidth]
     set feed $net
     set index 0
     foreach group $groups {
         set cx [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]] / double([llength $group]))}]
         set cy [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 2}]] / double([llength $group]))}]
-        set buffer [odb::dbInst_create $block $cell ${port}_repeater_$index]
-        set out [odb::dbNet_create $block ${port}_repeated_$index]
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $out
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $out
-        }
-        $buffer setLocation [expr {$cx - [$cell getWidth] / 2}] $cy
-        $buffer setPlacementStatus PLACED
-        set feed $out
+        set buffer [insert_repeater $master ${port}_repeater_$index $feed [lmap l $group {lindex $l 0}] \
+            [expr {$cx - $width / 2}] $cy]
+        set feed [[$buffer findITerm X] getNet]
         incr index
     }
     return [list $net [llength $groups] $diodes]
@@ -359,6 +391,23 @@ set line "$block_name 7_eco: $upsized buffers between the partitions' scan pins 
 puts $line
 puts $report $line
 
+# Each SRAM output found above gets a repeater beside its pin, outside the halo, that takes all its loads.
+set sram_repeaters {}
+foreach output $sram_outputs {
+    lassign $output iterm loads far load
+    lassign [$iterm getAvgXY] ok x y
+    lassign [beside_macro_pin [$iterm getInst] $sram_repeater_cell $x $y] x y
+    set net [$iterm getNet]
+    lappend sram_repeaters [list [insert_repeater $sram_repeater_cell eco_sram_repeater_[llength $sram_repeaters] \
+        $net $loads $x $y] $iterm]
+    lappend repeated_nets $net
+}
+set line [format "%s 7_eco: %d SRAM outputs get a repeater at the pin (loads up to %.0f um away, up to %.1f fF)" \
+    $block_name [llength $sram_outputs] [tcl::mathfunc::max 0 {*}[lmap o $sram_outputs {lindex $o 2}]] \
+    [expr {1000 * [tcl::mathfunc::max 0 {*}[lmap o $sram_outputs {lindex $o 3}]]}]]
+puts $line
+puts $report $line
+
 repair_design -verbose
 set line "$block_name 7_eco: after repair_design (new nets unextracted),[slack_line]"
 puts $line
@@ -367,8 +416,8 @@ puts $report $line
 # Nets that repair_design leaves over a slew or capacitance limit, or within the ECO's slew margin of it
 # (a first round left 9 pins at 1.50 to 1.53 ns once routed): in the first routed top these were
 # buffers of placement repair driving long nets with many antenna diodes, a222oi_1 gates and SRAM outputs
-# (31 fF of 28). A buffer smaller than the repeater cell takes the repeater cell's size; any other driver
-# gets a repeater beside it that takes all its loads.
+# (31 fF of 28; those now get repeaters of their own, above). A buffer smaller than the repeater cell takes
+# the repeater cell's size; any other driver gets a repeater beside it that takes all its loads.
 proc violating_nets {slew_limit} {
     set block [ord::get_db_block]
     utl::teeStringBegin
@@ -376,23 +425,6 @@ proc violating_nets {slew_limit} {
     report_check_types -max_slew -max_capacitance -violators -digits 3
     set_max_transition $::max_slew [current_design]
     set log [utl::teeStringEnd]
-    # The SRAM outputs get the margin too, by their loads: sign-off's extraction read one of them at 28.2 fF
-    # of 27.56 where the flow's read it under the limit. STA takes no tighter limit on a macro's pin.
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::sram} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            utl::teeStringBegin
-            report_net -digits 5 [[$iterm getNet] getName]
-            set text [utl::teeStringEnd]
-            if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
-                error "eco: no total capacitance in the report of [[$iterm getNet] getName]"
-            }
-            if {$load > (1.0 - $::eco_cap_margin) * $::sram_output_cap_limit} {
-                append log "\n[$iterm getName] $load (VIOLATED)"
-            }
-        }
-    }
     set nets {}
     foreach line [split $log \n] {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
@@ -432,31 +464,17 @@ foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
         incr strengthened
         continue
     }
-    set cell [[ord::get_db] findMaster $repeater_cell]
-    set buffer [odb::dbInst_create $block $cell eco_repeater_$buffered]
-    set out [odb::dbNet_create $block eco_repeated_$buffered]
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            $iterm disconnect
-            $iterm connect $out
-        }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
     lassign [$driver getAvgXY] ok x y
     if {[[$inst getMaster] isBlock]} {
-        # Beside a macro's pin the repeater stands outside the macro's halo, across the nearest edge; on the
-        # pin itself the room cleared for it lay inside the halo, and legalisation took it 190 um away.
-        set box [$inst getBBox]
-        set gap [ord::microns_to_dbu [expr {$macro_halo + 2 * $row_height}]]
-        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+        lassign [beside_macro_pin $inst $repeater_cell $x $y] x y
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lappend loads $iterm
+        }
+    }
+    insert_repeater $repeater_cell eco_repeater_$buffered $net $loads $x $y
     lappend repeated_nets $net
     incr buffered
 }
@@ -482,40 +500,32 @@ foreach inst [$block getInsts] {
         lappend touched $inst
     }
 }
-set across [ord::microns_to_dbu $eco_clearance]
-set rows [expr {$eco_rows * [ord::microns_to_dbu $row_height]}]
-set boxes [lmap inst [concat $touched $antenna_insts] {
-    set box [$inst getBBox]
-    list [expr {[$box xMin] - $across}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $across}] [expr {[$box yMax] + $rows}]
-}]
-set cleared 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $spacers} continue
-    set box [$inst getBBox]
-    foreach clear $boxes {
-        lassign $clear x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            odb::dbInst_destroy $inst
-            incr cleared
-            break
-        }
-    }
-}
+set cleared [clear_spacers [concat $touched $antenna_insts] $eco_clearance $eco_rows]
 
 # Only the new and resized cells move in legalisation.
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst in $touched || [[$inst getMaster] isBlock]} continue
-    if {[$inst getPlacementStatus] in {PLACED}} {
-        lappend held $inst
-        $inst setPlacementStatus LOCKED
+legalise_only $touched
+
+# Where legalisation left each SRAM repeater: one far from its pin brings the long net back to the SRAM.
+set sram_far_repeaters 0
+set sram_repeater_distance 0
+foreach pair $sram_repeaters {
+    lassign $pair buffer iterm
+    lassign [$iterm getAvgXY] ok px py
+    lassign [[$buffer findITerm A] getAvgXY] ok x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
+    set sram_repeater_distance [expr {max($sram_repeater_distance, $distance)}]
+    if {$distance > $sram_reach} {
+        incr sram_far_repeaters
+        set line [format "%s 7_eco: %s stands %.0f um from %s, over the reach of %.0f um" $block_name \
+            [$buffer getName] $distance [$iterm getName] $sram_reach]
+        puts $line
+        puts $report $line
     }
 }
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+set line [format "%s 7_eco: SRAM repeaters legalised, up to %.1f um from their pins, %d over the reach" \
+    $block_name $sram_repeater_distance $sram_far_repeaters]
+puts $line
+puts $report $line
 connect_supplies
 
 # Nets on a new, resized or moved cell are routed again, and so are nets that lost a cell.

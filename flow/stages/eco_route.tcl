@@ -80,55 +80,20 @@ if {$antennas} {
         lappend gates $iterm
     }
     global_route -start_incremental
-    # Room beside each gate, as the edit session makes it: decap cells within 12 um and two rows come out.
-    set spacers [concat $decap_cells $fill_cells]
-    set boxes [lmap iterm $gates {
-        set box [[$iterm getInst] getBBox]
-        set across [ord::microns_to_dbu 12.0]
-        set rows [expr {2 * [ord::microns_to_dbu $row_height]}]
-        list [expr {[$box xMin] - $across}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $across}] [expr {[$box yMax] + $rows}]
-    }]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $spacers} continue
-        set box [$inst getBBox]
-        foreach clear $boxes {
-            lassign $clear x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                odb::dbInst_destroy $inst
-                break
-            }
-        }
-    }
-    set cell [[ord::get_db] findMaster $antenna_buffer_cell]
-    set index 0
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend held $inst
-            $inst setPlacementStatus LOCKED
-        }
-    }
+    # Room beside each gate, as the edit session makes it
+    clear_spacers [lmap iterm $gates {$iterm getInst}] 12.0 2
+    set buffers {}
     foreach iterm $gates {
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block $cell eco_antenna_buffer_$index]
-        set out [odb::dbNet_create $block eco_antenna_net_$index]
-        $iterm disconnect
-        $iterm connect $out
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $out
         lassign [$iterm getAvgXY] ok x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [insert_repeater $antenna_buffer_cell eco_antenna_buffer_[llength $buffers] $net [list $iterm] $x $y]
+        lappend buffers $buffer
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         puts $report "$block_name 7_eco: antenna left at [$iterm getName]; buffer [$buffer getName] takes net [$net getName]"
-        incr index
     }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    legalise_only $buffers
     connect_supplies
     global_route -end_incremental
     route_or_restart

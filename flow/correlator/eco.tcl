@@ -1,1 +1,0 @@
-# Correlator partition ECO steps (none yet)

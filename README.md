@@ -102,7 +102,7 @@ and `SCAN_SOURCE` at their defaults, `7_eco`).
 | `tb/`, `tests/cases/` | Self-checking top-level bench and its generated cases |
 | `model/` | Bit-accurate reference model and case generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow: shared procedures, stage scripts, and setup, floorplan, power grid, clock and ECO files per block |
+| `flow/` | Tcl flow: shared procedures, stage scripts, and setup, floorplan, power grid, scan and clock files per block |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `designs/` | Design descriptions for the sign-off command |
 | `scripts/` | The project's own checks |
