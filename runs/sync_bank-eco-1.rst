@@ -176,3 +176,49 @@ The two capacitance pins are SRAM outputs that the margin had not flagged before
 
 Antenna, slack, clocks, DRC, LVS and the rest pass; the two SRAM outputs read 31.27 and 30.34 fF at ss (30.07 and
 30.06 fF at tt) and stand as the one row of ``signoff/pending``. runs/signoff.csv now holds round F's figures.
+
+Round G, signed off
+-------------------
+
+Round F's two SRAM outputs had been under 90% of the limit on the final database's parasitics, or got a
+repeater that legalisation could not keep beside the pin: ``u_history_ram_3/u_sram/dout0[19]`` read 22.7 fF there,
+with its one load (``wire6393``) 128 um away, and was routed again in the round at 30.3 fF;
+``eco_repeater_54`` on ``u_history_ram_2/u_sram/dout1[21]`` landed 94 um from its pin, since the rows above that
+SRAM's top edge are packed with the SRAM clock chains' ``clkbuf_8`` cells and their gaps (2.3 to 4.1 um after the
+decaps came out) hold no ``buf_8``. On the final database 155 of the 256 SRAM outputs have a load over 30 um from
+the pin. Round G (commit fcb98ec) gives every SRAM output whose farthest load stands over 40 um away, or whose load
+passes half the limit, a ``buf_4`` beside the pin outside the halo, and reports where legalisation left each::
+
+    sync_bank 7_eco: 138 SRAM outputs get a repeater at the pin (loads up to 170 um away, up to 31.1 fF)
+    sync_bank 7_eco: SRAM repeaters legalised, up to 27.2 um from their pins, 0 over the reach
+    sync_bank 7_eco: 175 new cells, 194 resized, 0 moved, 6288 decap and fill cells cleared, 680 nets routed again
+    sync_bank 7_eco: after ss_100C_1v60 setup 0.083 (tns 0.000) hold 0.455 (tns 0.000) tt_025C_1v80 setup 3.092
+        (tns 0.000) hold 0.217 (tns 0.000) ff_n40C_1v95 setup 4.198 (tns 0.000) hold 0.114 (tns 0.000), 0 slew and
+        0 capacitance violations, router markers 0, antenna violations 0
+
+The SRAM read paths had 1.73 ns of setup to spare at ss (round F, ``u_history_ram_1/u_sram/dout1[24]`` to
+``_63_/D``), so the repeaters cost no closure. ``make BLOCK=sync_bank BUILD_ROOT=build/pnr gds`` ran it in two route
+sessions (one DRT-1231 stop on ``_3521_/RESET_B``), 5 minutes of edit and about 60 of routing.
+
+``signoff run signoff/sync_bank.toml -D build=build/pnr -D signoff=build/pnr/signoff -j 8 --record``, with
+``signoff/pending`` empty::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  lvs          11 of 11 items passed, 1400 s
+    PASS  drc          3 of 3 items passed, 2847 s
+    figures: ... cell_area_um2=2.0487e+05 wire_length_um=2.012e+06 power_mw=136.14 period_ns=13.333
+        setup_slack_ns=0.079748 hold_slack_ns=0.11317 timed_endpoints=18050 exceptions=6 excepted_endpoints=14
+    SIGNOFF PASS sync_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst capacitance at ss is now ``u_island_0/u_resampler/_563_/Y`` at 22.81 fF of 24.73, the worst slew an
+antenna diode's pin at 1.441 ns of 1.5; setup +0.080 ns (``s_axi_araddr[7]`` to ``u_axi_slave/_554_/D``), hold
++0.113 ns at ff; IR drop 0.994% (VDD) and 0.982% (VSS) of 2%. The drc group notes that density was not checked.
+
+The project's own checks on round G (``BUILD_ROOT=build/pnr``, ``TOP_STAGE`` and ``SCAN_SOURCE`` at ``7_eco``):
+scan-check on both levels, xcheck, clock-report and ir-sum pass. flat-timing passes setup and hold of the flat
+design in both modes (WNS +0.083 ns at ss; hold +0.348 ns at ss, +0.067 ns at ff) and the input budgets at all
+four placements, and fails the 16 output items: the ``res_*`` outputs' 0 ns hold budget misses by up to 0.304 ns
+at ss and 0.123 ns at ff (``u_correlator_3/res_tag[1]`` at both), on 61 pins at ss and 74 at ff.
+``u_correlator_3/res_tag[14]`` now meets its 8 ns setup budget by 0.008 ns.

@@ -7,14 +7,14 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Top level after its timing ECO (run sync_bank-eco-1, round F): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
+![Top level after its timing ECO (run sync_bank-eco-1, round G): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
 
-**Status: the partition is signed off; the top level passes all but one sign-off item.** `signoff run` passes on
-the partition (`SIGNOFF PASS correlator: 28 passed`, with the scan pins' 20 ns shift budget of this commit's
-configuration). The top level, routed on the partition's views and repaired by its timing ECO (stage `7_eco`, run
-sync_bank-eco-1, round F, built by commit d940a52), ends `SIGNOFF OPEN sync_bank: 29 passed; open: electrical` (not signed off): setup +0.071 ns and hold
-+0.115 ns (sign-off); antenna, DRC, LVS, IR drop, clocks, levels and the rest pass. The open item is a row of
-`signoff/pending`: two SRAM outputs at 31.27 and 30.34 fF of 27.56. Nothing at the top is signed off.
+**Status: both levels are signed off.** `signoff run` passes on the partition (`SIGNOFF PASS correlator: 28 passed`,
+with the scan pins' 20 ns shift budget) and on the top level (`SIGNOFF PASS sync_bank: 30 passed`), routed on the
+partition's views and repaired by its timing ECO (stage `7_eco`, run sync_bank-eco-1, round G, built by commit
+fcb98ec): setup +0.080 ns and hold +0.113 ns (sign-off), with DRC, LVS, antenna, electrical, IR drop, clocks and
+levels passing and `signoff/pending` empty. Of the project's own checks, flat timing still fails on the partitions'
+result outputs' hold budget (see Own checks).
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -25,8 +25,8 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.556 ns (sign-off) | correlator-final-1 |
 | Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.095 ns (sign-off) | correlator-final-1 |
-| Core clock, top | as the partition | setup +0.071 ns (sign-off, after the ECO) | sync_bank-eco-1 F |
-| Hold, top | as the partition | +0.115 ns (sign-off, after the ECO) | sync_bank-eco-1 F |
+| Core clock, top | as the partition | setup +0.080 ns (sign-off, after the ECO) | sync_bank-eco-1 G |
+| Hold, top | as the partition | +0.113 ns (sign-off, after the ECO) | sync_bank-eco-1 G |
 | Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point) | bench `test=live`, sign-off run correlator-final-1 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off run correlator-final-1 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-final-1 |
@@ -35,14 +35,14 @@ reason from a report, a review or a failing test.
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
 | Placed cells | about 70,000 | 86,879: 4 x 16,395 partition + 21,299 top, taps, decap and fill aside | correlator-final-1, sync_bank-route-2 |
 | Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,387 and 1,388 | scan-check, sync_bank-route-2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018%, top 0.99% VDD and 0.98% VSS (sign-off); ir passes after the ECO | correlator-final-1, sync_bank-route-2, sync_bank-eco-1 E |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018%, top 0.994% VDD and 0.982% VSS (sign-off, after the ECO) | correlator-final-1, sync_bank-eco-1 G |
 | Top's own cells | about 10,000 (estimate) | 14,424 synthesized; the four resampler islands are about 2,000 each | top synthesis of sync_bank-route-2 |
 
 Commits: the partition's layout is that of correlator-final-1 (recorded at commit 185dd4e) and was signed off again
 on the frozen RTL (commit 219dc13) and with the 20 ns scan budget (commit 559bf4a); the top's routed database of
 sync_bank-route-2 is what commit 7ca9e66 builds (`make BLOCK=sync_bank final`), its ECO round E is what commit
-49d92ee builds, and round F what commit d940a52 builds (`make BLOCK=sync_bank gds`). The own checks below ran on
-round E. Figures at the top that include the SRAMs rest on the macro's typical timing view
+49d92ee builds, round F what commit d940a52 builds, and round G, the one signed off, what commit fcb98ec builds
+(`make BLOCK=sync_bank gds`). The own checks below ran on round G. Figures at the top that include the SRAMs rest on the macro's typical timing view
 with a 10% derate, so they are estimates.
 
 ### Outline at the utilisation targets
@@ -82,7 +82,7 @@ last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from round E of run
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from round G of run
 sync_bank-eco-1, on the partition's final database and the top's ECO result (`BUILD_ROOT=build/pnr`, `TOP_STAGE`
 and `SCAN_SOURCE` at their defaults, `7_eco`).
 
@@ -90,9 +90,9 @@ and `SCAN_SOURCE` at their defaults, `7_eco`).
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
 | Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 29,411 flops with the partitions' |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | fails 16 of 48 items. Setup and hold pass in both modes (WNS +0.087 ns at ss; hold +0.348 ns at ss, +0.067 ns at ff). The scan budgets pass at all four placements. Every failing item is a partition's `res_*` outputs: the 0 ns output hold budget misses by up to 0.299 ns at ss (`u_correlator_3/res_tag[1]`), since the top's capture registers are clocked up to 0.3 ns after the partition's mean, and `u_correlator_3/res_tag[14]` misses its 8 ns setup budget by 0.055 ns |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: `core_clk` registers 5.837 to 6.621 ns at ss, `reg_clk` 6.407 to 6.799 ns, SRAM pins 6.246 to 6.538 ns |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes on the sign-off reports of round E and the partition: VDD 0.018% + 0.994% = 1.012%, VSS 0.016% + 0.982% = 0.999%; utilisation 49.3% and 46.1% |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | fails 16 of 48 items. Setup and hold pass in both modes (WNS +0.083 ns at ss; hold +0.348 ns at ss, +0.067 ns at ff). The input budgets, scan pins among them, pass at all four placements. Every failing item is a partition's `res_*` outputs: the 0 ns output hold budget misses by up to 0.304 ns at ss and 0.123 ns at ff (`u_correlator_3/res_tag[1]`), on 61 pins at ss and 74 at ff, since the top's registers that capture them are clocked later than the partition's mean register arrival. `u_correlator_3/res_tag[14]` meets its 8 ns setup budget by 0.008 ns |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: `core_clk` registers 5.834 to 6.600 ns at ss, `reg_clk` 6.387 to 6.794 ns, SRAM pins 6.241 to 6.532 ns |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes on the sign-off reports of round G and the partition: VDD 0.018% + 0.994% = 1.012%, VSS 0.016% + 0.982% = 0.999%; utilisation 49.3% and 46.1% |
 
 ## Layout of the repository
 
