@@ -222,3 +222,24 @@ design in both modes (WNS +0.083 ns at ss; hold +0.348 ns at ss, +0.067 ns at ff
 four placements, and fails the 16 output items: the ``res_*`` outputs' 0 ns hold budget misses by up to 0.304 ns
 at ss and 0.123 ns at ff (``u_correlator_3/res_tag[1]`` at both), on 61 pins at ss and 74 at ff.
 ``u_correlator_3/res_tag[14]`` now meets its 8 ns setup budget by 0.008 ns.
+
+Trial H, not landed
+-------------------
+
+A trial on round G's flat-timing misses at the ``res_*`` outputs: round G's ECO plus one step, a ``dlygate4sd3_1``
+(0.97 ns at ss, 0.35 ns at ff in the kit's tables) before the D pin of each top register that captures a partition
+result through buffers alone, run with ``make BLOCK=sync_bank gds`` in a scratch build folder. The step's code is
+not in the repository, and no commit builds this layout::
+
+    sync_bank 7_eco: 120 registers that capture a partition result directly get a delay cell
+    sync_bank 7_eco: 295 new cells, 194 resized, 0 moved, 6818 decap and fill cells cleared, 917 nets routed again
+    sync_bank 7_eco: after ss_100C_1v60 setup -0.017 (tns -0.017) hold 0.455 (tns 0.000) ... ff_n40C_1v95 setup
+        4.178 (tns 0.000) hold 0.114 (tns 0.000), 3 slew and 0 capacitance violations, router markers 0, antenna
+        violations 0
+
+The new nets into the delay cells' small gates took four antenna rounds (52, 11, 5 and 4 nets) and two antenna
+buffers, and the route session ran about three hours. ``make flat-timing`` on it: the output hold budget misses
+fell from 61 pins at ss and 74 at ff to one, ``u_correlator_0/res_valid`` at ff (-0.029 ns, a branch through
+logic), but flat setup missed by 0.017 ns at ss and ``u_correlator_3/res_tag[14]`` its setup budget by 0.095 ns.
+It was not signed off. A next try would put the delay cell only on branches whose budget margin is short, and
+leave the nets behind ``res_tag[14]`` as they are.
