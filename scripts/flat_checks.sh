@@ -14,7 +14,7 @@ partition=correlator
 corners="ss_100C_1v60 ff_n40C_1v95"
 sram=sky130_sram_2kbyte_1rw1r_32x512_8
 sram_liberty=$build_root/sram/$sram.lib
-out=build/checks/flat/$check
+out=${FLAT_OUT:-build/checks/flat}/$check
 cell_liberty=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 fail() {

@@ -36,3 +36,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at RTL freeze: 771.88 x 633.76 um, from 50% utilisation of the partition's cells.
+[[goal]]
+figure = "die_area_um2"
+max = 489187

@@ -98,3 +98,8 @@ max = 8600
 [[goal]]
 figure = "bench_max_lock_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 5,386.14 x 1,365.44 um, from 46% utilisation of cells, partitions and SRAMs.
+[[goal]]
+figure = "die_area_um2"
+max = 7354452

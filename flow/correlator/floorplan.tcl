@@ -1,23 +1,25 @@
 # Correlator partition outline, pins and taps
 
-# Outline from the cell area
+# Outline
+# The outline stays at the figures of the RTL freeze whatever the netlist, because chip integration plans
+# against it. The specification derives it from the target utilisation.
+set die_width 771.88
+set die_height 633.76
+lassign $core_margin margin_x margin_y
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/make_tracks.tcl
+
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set core_area [expr {$cell_area * $placement_growth / $target_utilisation}]
-lassign $core_margin margin_x margin_y
-set core_height [expr {ceil(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform_dir/make_tracks.tcl
-puts [format "outline %.2f x %.2f um, core %.2f x %.2f um for %.0f um2 of synthesised cells" \
-    $die_width $die_height $core_width $core_height $cell_area]
+puts [format "outline %.2f x %.2f um, core %.2f x %.2f um for %.0f um2 of synthesised cells (%.1f%%)" \
+    $die_width $die_height $core_width $core_height $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # Pins on the north edge
 # Groups follow the bus plan from west to east, each starting at its fraction of the edge or after the

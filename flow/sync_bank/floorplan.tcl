@@ -15,7 +15,19 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# Outline from the areas
+# Outline
+# The outline stays at the figures of the RTL freeze whatever the netlist, because chip integration plans
+# against it. The specification derives it from the target utilisation.
+set die_width 5386.14
+set die_height 1365.44
+lassign $core_margin margin_x margin_y
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/make_tracks.tcl
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,16 +39,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilisation}]
-lassign $core_margin margin_x margin_y
-set core_height [expr {ceil(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform_dir/make_tracks.tcl
 puts [format "outline %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" $die_width $die_height $cell_area $macro_area]
 
 # Partition row on the south edge
