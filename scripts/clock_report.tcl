@@ -19,7 +19,7 @@ set sdc constraints/$::env(TOP)_func.sdc
 if {[catch {read_sdc $sdc} message]} {
     stop constraints/$corner "$sdc: $message"
 }
-read_spef $::env(TOP_SPEF)
+read_parasitics
 
 # Clock arrival at a clock pin: late and early, rising
 proc latency {pin} {

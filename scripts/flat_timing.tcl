@@ -23,12 +23,13 @@ if {![llength $faults]} {
 }
 
 # Constraints
-# A load set after the parasitics is timed wrongly until they are read again, so the top's are read again.
+# A load set after the parasitics is timed wrongly until they are read again. Both levels are read again,
+# because the top's SPEF alone strips the wire from every net that crosses a partition pin.
 set sdc constraints/$::env(TOP)_$mode.sdc
 if {[catch {read_sdc $sdc} message]} {
     stop constraints/$item "$sdc: $message"
 }
-read_spef $::env(TOP_SPEF)
+read_parasitics
 
 # Slack
 foreach {check side} {setup max hold min} {

@@ -1,7 +1,6 @@
 # Correlator partition settings by stage
 
 set top correlator
-set thread_count 4
 
 # Synthesis
 set flatten 1
@@ -18,11 +17,7 @@ set scan_chain_limit 2000
 set scan_band 16.32
 
 # Floorplan
-# The core follows the cell area at placement: the synthesised area times the growth measured from
-# synthesis to the first placement (taps, port and repair buffers), over the target utilisation, at 650:800.
-set target_utilisation 0.50
-set placement_growth 1.05
-set core_aspect [expr {650.0 / 800.0}]
+# The outline is fixed in floorplan.tcl at the RTL freeze's figures. These are its margins to the core.
 set core_margin {5.52 5.44}
 
 # Pins, all on the north edge, west to east in this order
@@ -72,3 +67,7 @@ set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 # Each round of antenna repair after it costs another detailed route.
 set route_iterations 64
 set antenna_rounds 2
+
+# Timing views
+# Clock pin slew at each corner, the largest that the top's pin buffers deliver (run partition-views-1)
+set clock_pin_slew {ss_100C_1v60 0.34 tt_025C_1v80 0.20 ff_n40C_1v95 0.14}

@@ -9,7 +9,7 @@ file mkdir $build/reports
 # Technology, cells and macros, with Liberty for one corner or several
 # With several corners each is a corner of its own in STA, and wire RC follows it (set_routing_rc).
 proc read_kit {{corners ""}} {
-    global tech_lef cell_lef macro_lef macro_liberty slow_corner thread_count
+    global tech_lef cell_lef macro_lef macro_liberty slow_corner
     if {$corners eq ""} {
         set corners $slow_corner
     }
@@ -35,7 +35,6 @@ proc read_kit {{corners ""}} {
             }
         }
     }
-    set_thread_count $thread_count
 }
 
 proc open_netlist {} {

@@ -56,6 +56,19 @@ if {$::env(VIEW) eq "lef"} {
         set_routing_rc
         estimate_parasitics -placement
     }
+
+    # Clock pin slew
+    # The view's arcs have no input slew axis, so each clock pin gets the slew that its driver at the level
+    # above delivers. Written from an ideal edge, the partition's clock-to-output arcs and clock tree latency
+    # were 0.14 ns early at ss and 0.04 ns at ff (run partition-views-1).
+    if {[info exists clock_pin_slew]} {
+        foreach clock [all_clocks] {
+            foreach pin [get_property $clock sources] {
+                set_input_transition [dict get $clock_pin_slew $corner] [get_ports [get_full_name $pin]]
+            }
+        }
+    }
+
     set view $build/${block_name}_$corner.lib
     write_timing_model -library_name ${block_name}_$corner -cell_name $top $view.new
     set line "$block_name abstract_$corner: $view from $source"
