@@ -39,8 +39,10 @@ set_input_delay -max 8.0 {*}$outside [get_ports rst_n]
 set_input_delay -min 0.0 {*}$outside [get_ports rst_n]
 
 # Result out
-set_output_delay -max 8.0 {*}$outside [get_ports {res_*}]
-set_output_delay -min 0.0 {*}$outside [get_ports {res_*}]
+# The top's result path has winner-select logic behind up to 3.3 mm of wire, so it takes 9 ns of the period,
+# and the outputs hold 0.2 ns past the mean arrival for the result registers that the top clocks later.
+set_output_delay -max 9.0 {*}$outside [get_ports {res_*}]
+set_output_delay -min -0.20 {*}$outside [get_ports {res_*}]
 
 # Scan
 # No case analysis on scan_en here, so that the flow also repairs hold on the shift paths.

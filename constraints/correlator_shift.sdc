@@ -43,5 +43,5 @@ set_output_delay -min 0.0 {*}$outside [get_ports {scan_out*}]
 # Functional ports keep their functional budgets
 set_input_delay -max 8.0 {*}$outside [get_ports {smp_* cfg_* rst_n}]
 set_input_delay -min 0.0 {*}$outside [get_ports {smp_* cfg_* rst_n}]
-set_output_delay -max 8.0 {*}$outside [get_ports {res_*}]
-set_output_delay -min 0.0 {*}$outside [get_ports {res_*}]
+set_output_delay -max 9.0 {*}$outside [get_ports {res_*}]
+set_output_delay -min -0.20 {*}$outside [get_ports {res_*}]

@@ -198,31 +198,32 @@ expected lock results of every testbench case into ``tests/cases``.
 Floorplan
 ---------
 
-The outline follows from the cell area and the utilisation targets, and the flow computes it when it builds the
-floorplan, so it moves with the netlist. The figures here are those of the first placement of both levels (run
-records ``runs/README.rst``).
+Both outlines are fixed at the figures reported at RTL freeze, and the floorplan scripts give them as numbers, so
+that a netlist change cannot move an outline that chip integration plans against. They were derived from the cell
+area and the utilisation targets as follows.
 
-Partition. The core is the synthesized cell area times 1.05 (taps, port and repair buffers at the first placement),
-divided by the target utilisation of 50%, at the planned 650:800 aspect. With 184,000 um2 of cells at six bins this
-gives a die of 701.0 x 571.2 um, smaller than the 800 x 650 um first guess, which assumed 15,000 cells of a larger
-mean size. The first placement reached 49.7%. All pins are on the north edge, on met2, west to east in the order of
+Partition. The core is the synthesized cell area with scan (225,656 um2) times 1.05 (taps, port and repair buffers
+at the first placement), divided by the target utilisation of 50%, at the planned 650:800 aspect and rounded up to
+whole rows and sites: 760.84 x 622.88 um. With margins of 5.52 and 5.44 um the die is 771.88 x 633.76 um
+(489,187 um2, the specification's limit). All pins are on the north edge, on met2, west to east in the order of
 the bus plan: the result bus at the west end, because it turns west to the winner select, then clock and reset in
 the middle, the stream, the configuration, and the scan pins at the east end.
 
-Top. The core is (top cells x 1.40 + SRAMs + partitions) / 0.46 at a 4:1 aspect. The factor 1.40 covers the taps,
-which add about a third because the rows outside the macros are long and sparsely used. This gives a die of
-5,066.0 x 1,286.6 um, a ratio of 3.94.
+Top. The core is (top cells x 1.40 + SRAMs + partitions) / 0.46 at a 4:1 aspect, with 158,247 um2 of top cells and
+3,094,901 um2 of macros: 5,365.90 x 1,343.68 um. The factor 1.40 covers the taps, which add about a third because
+the rows outside the macros are long and sparsely used. With margins of 10.12 and 10.88 um the die is
+5,386.14 x 1,365.44 um (7,354,452 um2, the specification's limit), a ratio of 3.94.
 
 =========================  =====================================================================================
 Region                     Contents
 =========================  =====================================================================================
 West, x below 500 um       Clock and reset entry, register block, scan pins, input station and winner select
                            beside the sample and lock pins in the south-west corner
-Partition row              ``u_correlator_0`` to ``_3`` on the south edge from x = 500 um, 701.0 um wide with
-                           20.24 um channels (under the 30 um limit), ending at x = 3,365 um
-Bus band                   Above the row, 693 um high: live, replay, result, configuration, reset and scan buses,
+Partition row              ``u_correlator_0`` to ``_3`` on the south edge from x = 500 um, 771.88 um wide with
+                           20.24 um channels (under the 30 um limit), ending at x = 3,648 um
+Bus band                   Above the row, 710 um high: live, replay, result, configuration, reset and scan buses,
                            the four resampler islands (each above its partition) and repeaters
-SRAM block                 East of the row from x = 3,599 um: 2 x 2 SRAMs with a 60.26 um column gap and 200 um
+SRAM block                 East of the row from x = 3,919 um: 2 x 2 SRAMs with a 60.26 um column gap and 198 um
                            between rows, bottom row MX and top row R0, so that every port-0 pin faces the middle
                            channel. Each top edge lies 0.8 um above a multiple of 6.9 um, which routed cleanly where
                            other offsets overflowed on this kit.
@@ -284,16 +285,26 @@ Ports                 Budget    Derivation
                       input     0.5 ns of wire leave 6.5 ns of margin at the top
 ``cfg_*``             8.0 ns    Up to 3.5 mm from the register block: 1.0 + 1.8 ns of repeated wire
                       input
-``res_*``             8.0 ns    Up to 3.3 mm to the winner select: 1.7 ns of repeated wire and 0.3 ns of
-                      output    setup
+``res_*``             9.0 ns    Up to 3.3 mm to the winner select, whose compare logic sits ahead of the
+                      output    capture register: 8.35 ns at the far placement on the first routed top,
+                                where a result reaches its pin about 1.2 ns after the partition's mean
+                                clock arrival at ss
+``res_*``             -0.20 ns  The top balances the partitions' port registers to its own result
+                      output    registers, some of which capture a result through buffers alone: the
+                      hold      margin at 0 ns was 0.085 ns at ss and 0.011 ns at ff on the first routed top
 ``scan_*``            20.0 ns   Shift only (50 ns): the tester's 10 ns at the top's west-edge pins and up
                       in, out   to 3.7 mm of the top's wiring, 5.4 ns at ss on the first routed top's
                                 repeaters (run sync_bank-route-2)
 ====================  ========  ========================================================================
 
 Inside the partition each port has a register next to its pin, so 13.333 - 8.0 - 0.4 ns (uncertainty) leaves
-4.9 ns for a flop and a pin buffer. The budgets count from the mean clock arrival at the partition's registers, and
-flat timing of the routed levels checks them at all four placements.
+4.9 ns for a flop and a pin buffer. The result outputs are the exception. Flat timing of the first routed top
+(ECO round G of sync_bank-eco-1, with both levels' parasitics) found the top's path from ``u_correlator_3``'s
+``res_tag[14]`` 0.35 ns over an 8 ns budget, so the results take 9 ns and leave 3.9 ns inside the partition.
+Every other input and output has a hold budget of 0 ns. The results hold 0.2 ns past the mean, because the same
+run left them only 0.011 ns at ff, and the corrected partition views let the top's tree clock the partitions'
+registers about 0.13 ns (ss) earlier against its own. The budgets count from the mean clock arrival at the
+partition's registers, and flat timing of the routed levels checks them at all four placements.
 
 Clocks, power and scan
 ----------------------

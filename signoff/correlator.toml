@@ -46,6 +46,12 @@ output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# Results: the top's longer result path, and hold past the clock for its later result registers.
+[[timing.port]]
+name = "res_*"
+modes = ["func", "shift"]
+output_ns = [-0.20, 9.0]
+
 # Scan pins in shift: the tester's 10 ns at the top's pins and up to 3.7 mm of the top's wiring.
 [[timing.port]]
 name = "scan_*"
