@@ -124,7 +124,12 @@ What changed
 0.20 ns at tt, 0.14 ns at ff, set in ``flow/correlator/setup.tcl``) before ``write_timing_model``. The views are
 inputs of the top's floorplan, so the top is rebuilt on them, and its clock balance follows the longer latency.
 ``flat_timing.tcl`` and ``clock_report.tcl`` now read both levels' parasitics again after the constraints. The
-partition's result budgets follow from the corrected figures (the specification, Partition port budgets).
+partition's result budgets follow from the corrected figures (the specification, Partition port budgets): the
+results take 9.0 ns and hold 0.2 ns past the mean. Flat timing with both changes, on round G as it stands, passes
+48 of 48 items: ``res_tag[14]`` of ``u_correlator_3`` keeps 0.651 ns of its setup budget at ss, the worst
+result hold margin is 0.211 ns at ff (``u_correlator_2/res_bin[1]``), and the worst input hold margin is
+0.031 ns at ff (``u_correlator_1/smp_data[2]``). The partition itself was built to the old budgets, which its own
+sign-off judges, so it is rebuilt and signed off again on the new ones.
 
 Not checked
 -----------
