@@ -12,8 +12,8 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 YOSYS = yosys -q
-# Runs repeat exactly at a fixed thread count.
-THREADS ?= 4
+# Runs repeat exactly at a fixed thread count, which every session takes from here.
+THREADS ?= 8
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 SESSION = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD)
 
@@ -53,9 +53,9 @@ ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/sta
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
 
-# The partition's views come from its routed database. ABSTRACT_SOURCE=3_place gives views with the same
+# A level's views come from its last stage. ABSTRACT_SOURCE=3_place gives the partition views with the same
 # outline and pins from the placed one, so that the top's floorplan can be judged without routing the partition.
-ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_SOURCE ?= $(LAST)
 
 # A stamp also holds its stage's settings from the command line, such as the views' source.
 content_hash = $(shell (sha256sum $(sort $(wildcard $(1))) /dev/null; echo "$(2)") | sha256sum | cut -c1-32)
@@ -236,16 +236,24 @@ ci:
 
 # The project's own checks beside sign-off
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Every level to GDS, then sign-off of the partition and the top, and the project's own checks
 # Each level's sign-off run goes under BUILD_ROOT/signoff, where the top's run finds the partition's report.
+# The partition's sign-off runs beside the top's flow, which only reads the partition's views.
 SIGNOFF_ARGS = -D build=$(BUILD_ROOT)
+SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory BLOCK=$(PARTITION) final views
-	$(MAKE) --no-print-directory BLOCK=sync_bank final gds
+	@mkdir -p $(BUILD_ROOT)/signoff
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/$(PARTITION) || status=1; \
-	signoff run signoff/sync_bank.toml $(SIGNOFF_ARGS) -D signoff=$(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/signoff/sync_bank || status=1; \
+	( signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(PARTITION) \
+		> $(BUILD_ROOT)/signoff/$(PARTITION).log 2>&1; echo $$? > $(BUILD_ROOT)/signoff/$(PARTITION).status ) & \
+	$(MAKE) --no-print-directory BLOCK=sync_bank final gds || status=1; \
+	wait; \
+	cat $(BUILD_ROOT)/signoff/$(PARTITION).log; \
+	[ "$$(cat $(BUILD_ROOT)/signoff/$(PARTITION).status)" = 0 ] || status=1; \
+	signoff run signoff/sync_bank.toml $(SIGNOFF_ARGS) -j $(THREADS) -D signoff=$(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/signoff/sync_bank || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(PARTITION) scan-check || status=1; \
 	$(MAKE) --no-print-directory BLOCK=sync_bank scan-check || status=1; \

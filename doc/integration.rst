@@ -1,66 +1,250 @@
 Integration notes
 =================
 
-The bank is delivered as a hard block ``sync_bank`` for the strip between the demodulator (south) and the packet
-handler (north). Inside it, the partition ``correlator`` is hardened once and placed four times. This page lists what
-the chip level must provide and what it receives. The ports and registers are defined in the interface page.
+The bank is delivered as one hard block, ``sync_bank``, for the strip between the demodulator (south) and the packet
+handler (north). It holds four placements of the hardened partition ``correlator`` and four
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and uses met1 to met5. This page gives chip integration what it needs to
+place, power, clock, reset and test the block and to time its neighbours against it. The ports and registers are
+defined in the interface page.
 
-Placement and pins
-------------------
-
-The block is a 4:1 strip of about 5.07 x 1.29 mm (the figure moves with the netlist, see the specification's
-floorplan section). It is placed with its south edge against the demodulator and its north edge against the packet
-handler.
-
-==========================  ===============================  ==============================================
-Pins                        Edge                             Neighbour
-==========================  ===============================  ==============================================
-``smp_*``, ``lock_*``       South, west fifth                Demodulator, abutting
-``rwd_*``                   North, east fifth                Packet handler
-``s_axi_*``, ``irq``        West                             Fabric bridge
-clocks, resets, ``scan_*``  West                             Clock controller, reset controller, test
-==========================  ===============================  ==============================================
-
-Signal pins are on met2 (south and north edges) and met3 (west edge). The block routes met1 to met5. Over the
-partitions met5 carries only the block's power straps, so the chip must not route over the partition row on met5.
-
-Clocks and resets
------------------
-
-``reg_clk`` must come from the same divider that produces ``core_clk``'s half-rate phase, with its rising edges
-aligned to every other rising edge of ``core_clk``. The block times the two as one synchronous pair, so any skew
-between them at the pins eats into the 13.333 ns crossings. Both resets are asynchronous and may be applied alone.
-
-Port timing
------------
-
-The port budgets are those of the specification's limits, counted from the mean clock arrival at the block's
-registers.
-
-==================  ================  =========================  ==========================================
-Ports               Clock             Outside delay              Reason
-==================  ================  =========================  ==========================================
-``smp_*``           ``core_clk``      5.3 ns input               The demodulator abuts
-``lock_*``          ``core_clk``      6.0 ns output              The demodulator abuts
-``rwd_*``           ``core_clk``      6.7 ns input and output    Capture flops across the packet handler
-``s_axi_*``         ``reg_clk``       14.5 ns input and output   Distant fabric bridge
-``irq``             ``reg_clk``       14.5 ns output             As the register port
-``scan_*``          both              10 ns in shift mode        Tester
-==================  ================  =========================  ==========================================
-
-Inputs are driven by a ``sky130_fd_sc_hd__buf_2`` and outputs load 10 fF in the block's own timing.
-
-Power
------
-
-The block has one supply pair, ``VPWR`` and ``VGND``, with the SRAMs' ``vccd1`` and ``vssd1`` joined to it. The
-chip's ring must feed the met5 straps at both ends of the strip, west and east. The IR budget is 3% per rail, shared
-as 1% inside the partition and 2% at the top. The SRAMs are counted at 4 mW each, an estimate, because the macro has
-no power model.
+Every figure here comes from the top's ECO round G of run sync_bank-eco-1 (commit fcb98ec builds it) on the
+partition of run correlator-final-1, unless another run is named. Both levels pass sign-off on those databases. When
+a later run replaces them, ``make integration-tables`` regenerates the pin and supply tables, and the figures quoted
+in the text are updated with them.
 
 Hand-off views
 --------------
 
-``make`` builds, for each level, the GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist,
-the SPEF at each corner and the SDC of each mode. The partition's views are what the top is built on. The SRAM has
-only a typical timing view, which carries a 10% derate in the block's timing.
+``make handoff`` builds the views of both levels and copies them, with a manifest, into ``build/handoff``
+(``BUILD_ROOT/handoff``). A stage whose inputs changed since it last ran is run again first, so every file comes from
+the checkout named in the manifest. When every stage is current it takes one to two minutes, most of it in the
+four sessions that write the top's abstract views. None of these files is committed.
+
+=======================  ==============================================================================
+File                     Contents
+=======================  ==============================================================================
+``LEVEL.gds``            Layout of the level's last stage, ``6_final`` for the partition and ``7_eco`` for
+                         the top, whose GDS holds the partition's and the SRAMs' layouts
+``LEVEL.lef``            Abstract with the outline, the pins and an obstruction over the whole die on every
+                         layer up to the level's top routing layer
+``LEVEL_CORNER.lib``     Timing model of the functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                         written from the routed database with its extracted parasitics
+``LEVEL.v``              The stage's netlist, without supply pins
+``LEVEL.pg.v``           The same netlist with supply pins, for LVS
+``LEVEL_CORNER.spef``    The flow's extraction at each corner, with the kit's calibre rules
+``LEVEL_MODE.sdc``       Constraints of the functional and the shift mode
+``manifest.txt``         Size, sha256, stage and source of every file, the commit and whether the tree was
+                         clean, and the tool versions
+=======================  ==============================================================================
+
+Each level's files are in a folder of its own, ``build/handoff/correlator`` and ``build/handoff/sync_bank``. The
+SRAM's own views are the kit's and are not copied.
+
+The SDC files source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off command and defines
+``at_mean_arrival``. That procedure picks the register nearest the mean clock arrival as the reference of every port
+budget, so it needs the block's netlist and parasitics read first and ``::clock_tree_built`` set to 1. Without a
+propagated clock the budgets fall back to the clock edge at the pin. The Liberty views list ``VDD`` and ``VSS`` as
+inputs without arcs, as OpenROAD writes them, and leave out the shift mode.
+
+The manifest's checks compare the ports of the netlists, the LEF and the three Liberty views of each level, and
+``scripts/handoff.sh`` refuses an abstract view that was written from another stage than the one handed off.
+
+Outline and pins
+----------------
+
+The die is 5,386.14 x 1,365.44 um with its south edge against the demodulator. Signal pins are on met2 on the south
+and north edges and on met3 on the west edge, at a pitch of four tracks. The east edge carries supply pins only.
+
+==================================================================  ==========  =====  ================================
+Pins                                                                Edge        Layer  Span of the pin centres
+==================================================================  ==========  =====  ================================
+``lock_*``, then ``smp_*``                                          South       met2   x = 54.05 to 127.65 um
+``rwd_*``                                                           North       met2   x = 4,416.69 to 4,525.25 um
+``scan_en``, ``scan_in``, ``scan_out``, ``scan_mode``               West        met3   y = 273.02 to 373.66 um
+``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``            West        met3   y = 751.06 to 759.22 um
+``irq``, ``s_axi_*``                                                West        met3   y = 819.06 to 1,085.62 um
+``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
+==================================================================  ==========  =====  ================================
+
+The full table below is generated. ``make BUILD_ROOT=build/pnr integration-tables`` writes it again, with the supply
+table of the next section, from the top's database and its sign-off reports.
+
+.. include:: sync_bank_pins.rst
+
+Keep-outs and layers
+--------------------
+
+The LEF obstructs li1 and met1 to met5 over the whole die, so the chip routes nothing across the block and reaches
+it only at its pins. Inside, met5 over the partition row carries only the top's power straps, because the strip's IR
+drop depends on them. The core is inset 10.12 um from the west and east edges and 10.88 um from the south and north
+edges, and that margin holds no cells.
+
+The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
+``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. Where that is a
+``dlygate4sd3_1`` (gate area 0.126 um2, on 63 inputs of the rewind request and the register port) or a ``buf_2``
+(gate area 0.159 um2, diffusion area 0.4455 um2, on two inputs and six outputs), the chip's antenna check with the
+LEF is optimistic and should take the cell's own figures.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and ``vssd1`` and the partitions' met4
+straps are joined to it inside. Each net has twelve met5 straps running the length of the strip, seven 10 um wide
+over the partition row and five 3.2 um wide over the bus band and the SRAM block, and a pin shape at both ends of
+each. The chip's ring must connect to all 24 shapes of each net, west and east.
+
+The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
+from the static IR analysis of the sign-off of ECO round G, run sync_bank-eco-1. It holds every shape at the ideal
+supply. The straps over the partitions carry about three quarters of the current.
+
+.. include:: sync_bank_feeds.rst
+
+The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` on the same sign-off reports
+adds the levels to 1.012% for ``VDD`` (0.018% + 0.994%) and 0.999% for ``VSS`` (0.016% + 0.982%). The drop in the
+chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
+its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. We have not
+analysed a ring that feeds one end only or feeds the ends unequally.
+
+Clocks
+------
+
+``core_clk`` runs at 13.333 ns and ``reg_clk`` at 26.666 ns. Their pins are 5.44 um apart on the west edge. Each
+enters a ``clkbuf_16`` at the pin.
+
+The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
+from the flat clock report of both levels (``make clock-report`` on round G, the partitions' registers included).
+
+========================  ======================  =============================  =============================
+Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
+========================  ======================  =============================  =============================
+``core_clk``              29,105 registers        5.834 to 6.600 ns, mean 6.190  2.178 to 2.482 ns, mean 2.301
+``core_clk``              8 SRAM clock pins       6.241 to 6.532 ns              2.308 to 2.414 ns
+``reg_clk``               315 registers           6.387 to 6.794 ns, mean 6.635  2.294 to 2.434 ns, mean 2.379
+========================  ======================  =============================  =============================
+
+The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival.
+In the sign-off of round G that is 6.008 ns at ss and 2.246 ns at ff for ``core_clk``, and 6.409 ns and 2.291 ns
+for ``reg_clk``. The budgets below hold when the neighbours' port registers are clocked at the same time as those
+reference registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.0 ns of
+insertion delay at ss and 2.25 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns. The Liberty
+views carry this in their arcs. In the ss view,
+for example, which the hand-off writes from round G's database, ``smp_valid`` must be held 3.05 ns after the edge
+at the ``core_clk`` pin, and ``lock_valid`` changes 7.11 to 7.19 ns after it at light load.
+
+``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
+with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
+13.333 ns paths, without synchronizers, and sign-off timed them with the two pins' edges aligned. Skew between the
+pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it. Among the
+endpoints whose worst path crosses between the two clocks, sign-off of round G finds the least hold margin on a path
+from ``reg_clk`` to ``core_clk`` registers, 0.130 ns at ff, and 0.206 ns the other way. The block's worst hold slack
+over all paths is 0.113 ns at ff. We therefore ask for each ``reg_clk`` edge within 0.1 ns of the matching
+``core_clk`` edge at the pins, in either direction. Setup on those crossing paths leaves 4.6 ns or more at ss.
+
+In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 passes from ``reg_clk`` flops to
+``core_clk`` flops through a lockup latch.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each asserts its domain at once and is released
+through a two-flop synchronizer, so the domain leaves reset at the second rising edge of its own clock after the
+pin rises. The pins need no timing relation to the clocks outside the block, and the block bounds each pin's wire to
+its synchronizer at 5.0 ns.
+
+At power-up both resets are asserted, and they may be released in either order. While a domain is in
+reset its ports accept nothing. ``rwd_req_ready``, ``rwd_valid`` and the lock outputs are 0 and samples are dropped
+during the core reset, and every AXI ready and valid output and ``irq`` are 0 during the register reset.
+
+Either reset may also be applied alone, at any time. A core reset alone returns the core to its reset state. Sample
+addresses restart at 0, ``FILL`` is 0, replay and rewind stop (a rewind stream ends with no last beat), the lock
+outputs are 0 and the search is disarmed, while the registers keep their values. When it ends with ``SEARCH_EN``
+still set, the search starts and arms as if just enabled, and with ``CAPTURE_EN`` still set capture restarts with
+``FILL`` at 0. ``STATUS.CORE_RESET`` reads 1 meanwhile. A register reset alone returns every register to its reset
+value, so capture and search stop and the sticky status bits and ``irq`` clear, while the core keeps its history,
+``FILL``, addresses and lock fields. Neither reset issues a command.
+
+With ``scan_mode`` at 1 both synchronizers are bypassed and the pins reset the logic directly, for the tester.
+
+Timing of the neighbours
+------------------------
+
+Each budget is the share of the clock period that the outside path may take, from the reference register's clock
+edge to the pin for an input and from the pin to the capturing register (its setup included) for an output. The
+bank takes the rest less 0.4 ns of uncertainty. Every hold budget is 0 ns, so an input may change at the reference
+edge and an output holds its value until just after it. The bank was signed off with each input driven by a
+``sky130_fd_sc_hd__buf_2`` and each output loaded with 10 fF. A different drive or load is timed with the Liberty
+views.
+
+========================================  ===========  =============  ==================================================
+Ports                                     Clock        Outside share  Neighbour
+========================================  ===========  =============  ==================================================
+``smp_valid``, ``smp_data``               core_clk     5.3 ns         Demodulator, abutting
+``lock_*``                                core_clk     6.0 ns         Demodulator, abutting
+Rewind port inputs and outputs            core_clk     6.7 ns         Packet handler, with its flops across that block
+Register port and ``irq``                 reg_clk      14.5 ns        Fabric bridge, distant
+``scan_en``, ``scan_in``, ``scan_out``    both         2.7 ns         Tester, with 10 ns of the 50 ns period in shift
+``core_rst_n``, ``reg_rst_n``             none         none           Reset controller
+``scan_mode``                             none         static         Held at 0 in operation and at 1 in test
+========================================  ===========  =============  ==================================================
+
+The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
+after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of round G.
+
+Scan
+----
+
+The block has 18 chains, each with its own ``scan_in`` and ``scan_out`` bit on the west edge. The scan check
+(``scripts/scan_check.py``) on the netlists of round G and correlator-final-1 traced them and shifted a pattern
+through each.
+
+==============  ==================================  ==========================================================
+Chains          Flops                               Where
+==============  ==================================  ==========================================================
+0 to 3          1,665, 1,665, 1,665 and 1,664       ``u_correlator_0``, its chains 0 to 3
+4 to 7          as chains 0 to 3                    ``u_correlator_1``
+8 to 11         as chains 0 to 3                    ``u_correlator_2``
+12 to 15        as chains 0 to 3                    ``u_correlator_3``
+16              1,388 and one lockup latch          Top, from the register block on ``reg_clk`` to ``core_clk``
+17              1,387                               Top, ``core_clk``
+==============  ==================================  ==========================================================
+
+For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
+clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,665 shifts fill the
+longest chain. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates are ``sdlclkp_4`` with ``scan_en``
+as the test enable. Only the functional and shift modes are constrained, so capture cycles have not been timed.
+
+What rests on estimates
+-----------------------
+
+The SRAM has only a typical timing view (tt, 1.8 V, 25 C), which serves every corner with a 10% derate either way on
+its delays, set in both SDC files. Every top-level timing figure that includes an SRAM path is an estimate, and so
+are the top's Liberty views at every corner.
+
+The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
+sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
+whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM (sign-off of round
+G), 16.6 mW of the block's 136.1 mW, and the IR drop and the feed currents above rest on it. Each partition counts
+with the 24.2 mW of its own sign-off run (correlator-final-1) rather than the top's activity, and glitch power is left
+out.
+
+Checks run and not run
+----------------------
+
+On the databases behind the hand-off, sign-off passes on both levels (correlator-final-1, 28 checks, and round G of
+sync_bank-eco-1, 30 checks). It covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both
+modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the
+power grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the
+SRAMs as black boxes.
+Its DRC does not check density. Of the project's own checks on round G, ``scan-check``, ``xcheck``,
+``clock-report`` and ``ir-sum`` pass. ``flat-timing`` passes setup and hold of the flat design in both modes and
+misses one budget inside the block, where the partitions' result outputs fall short of their 0 ns hold budget by up to
+0.304 ns at ss, although the flat paths behind them meet hold.
+
+``make handoff`` was run against copies of those databases. It checked that each abstract view came from the stage
+handed off and that the netlists, LEF and Liberty views of each level carry the same ports.
+
+We have not checked the top's LEF and Liberty views against the layout or against flat timing, run the supply
+netlist through LVS (sign-off compared its own export of the same database), compared the hand-off SPEF with
+sign-off's own extraction, timed capture cycles, measured current density, or analysed the block with the chip's
+ring. The crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.
