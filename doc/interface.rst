@@ -254,6 +254,154 @@ A register reset alone returns every register to its reset value, so capture and
 history, ``FILL``, addresses and lock fields. The sticky status bits and ``irq`` are cleared. No reset of either domain
 ever issues a command.
 
+Conflicts and ordering
+----------------------
+
+Two requests can meet on one address or resource, such as a port of a history SRAM, the rewind engine or a sticky
+status bit. The tables give what the bank does in each such case, or say that the order is free. Where a rule is
+already given above, a row only refers to it. The last column names the testbench test (``+test=NAME`` of
+``tb/sync_bank_tb.sv``) that checks the outcome, or says that no run of the testbench checks it.
+
+A write to ``CTRL`` or ``COMMAND`` takes effect at a rising edge of ``reg_clk``, which is also a rising edge of
+``core_clk``. We call that core edge E and number the core edges after it E+1, E+2 and so on. The core acts on an
+``ARM`` command in the core cycle that starts at E+1, and on ``REPLAY`` and ``REWIND_ABORT`` in the cycle that starts
+at E+2. A command *meets* a core event when both fall in that cycle. An ``s_axi_wdata`` word with several command bits
+set gives each command as if it had been written alone, so ``ARM`` acts one cycle ahead of the others.
+
+History and memory ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Test
+   * - A ``CTRL`` write meets a sample at the input
+     - Capture follows ``CAPTURE_EN`` from the sample accepted at edge E. The search follows ``SEARCH_EN`` from the
+       sample accepted at E+1, as under Operation.
+     - None. The testbench leaves a quiet gap after every ``CTRL`` write.
+   * - The writer's port-0 write meets a replay read of the same SRAM slot
+     - The replay reads first and the write waits one cycle, so a replay of a full history that starts in the
+       writer's own slot still sends the oldest word, and ``REPLAY_OVERRUN`` stays 0. Samples not yet written to
+       the SRAM are sent from the history controller's registers.
+     - ``replay`` (full history, a live sample completing the writer's word as the replay starts)
+   * - Live input overwrites a word that the replay has not read
+     - The overrun of the Replay paragraph.
+     - ``overrun``, and ``replay`` for re-enabled capture
+   * - ``REPLAY`` meets live samples, up to one per cycle
+     - N counts the samples accepted up to edge E, and later samples are replayed as under Replay.
+     - ``replay`` (``REPLAY`` written during input at one sample per cycle, at eight start places and four delays)
+   * - A rewind read on port 1 meets the writer
+     - The held range, the wait at the writer's word and the overwrite ending of the Rewind port section apply.
+     - ``rewind`` (writer's word, catch-up with the writer, overwritten request)
+   * - A replay read on port 0 and a rewind read on port 1 address one word in one cycle
+     - Both return the stored word. The order is free.
+     - None aims at it. ``reset`` runs a replay and a rewind stream at once.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Test
+   * - ``REPLAY`` while a replay runs, including the cycle in which it ends or stops
+     - Ignored as under Commands, up to and including the cycle in which the replay ends or stops. ``REPLAY`` in
+       any later cycle starts a replay.
+     - None
+   * - ``REPLAY`` while a rewind stream runs, or a request accepted while a replay runs
+     - The two are independent and the order is free. Neither changes the other's words or timing at the ports.
+     - ``reset`` (replay and request just after a register reset)
+   * - ``REWIND_ABORT`` while a replay runs and no request is active
+     - Ignored. The replay goes on.
+     - ``axi`` checks the abort with no request and no replay. None with a replay.
+   * - ``REWIND_ABORT`` while a request waits or streams
+     - The early end of the Rewind port section.
+     - ``rewind`` (abort while waiting at the writer, after one word)
+   * - ``REWIND_ABORT`` meets the cycle in which a request is accepted
+     - Ignored, and the request runs normally.
+     - None
+   * - ``REWIND_ABORT`` meets the last beat
+     - When the beat with ``rwd_last`` = 1 is on the port in that cycle, taken or not, the abort is ignored and the
+       request ends normally. When the last word has been read but is still queued behind the presented beat, the
+       request ends with the ``rwd_err`` beat after the presented beat, and the queued words are dropped.
+     - None
+   * - ``REWIND_ABORT`` after the request has already failed
+     - Ignored. Exactly one ``rwd_err`` beat is sent.
+     - None
+   * - ``ARM`` while the search is off, while armed with no window open, or in the cycle in which a result
+       closes the window
+     - Ignored in every case. In the closing cycle the window still counts as open (see Lock output), so the
+       search stays disarmed until the next ``ARM``.
+     - None. ``window`` writes ``ARM`` only after the window has closed.
+   * - Clearing ``SEARCH_EN`` meets a result at the winner select
+     - A strobe can still appear at E+1. None appears after it.
+     - None
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Test
+   * - A read and a write of one register close together
+     - The rule of the Register port section.
+     - ``axi``
+   * - A second write while a response waits
+     - The rule of the Register port section.
+     - ``axi``
+   * - A core event sets a sticky ``STATUS`` bit at the same ``reg_clk`` edge as a write of 1 to that bit takes
+       effect
+     - The bit stays set, so the event is not lost. A bit set at an earlier edge is cleared by the write.
+     - None
+   * - A ``STATUS`` read meets a core event
+     - A read whose address is taken in the ``reg_clk`` cycle that ends with the bit being set returns it clear.
+       The next read returns it set.
+     - None
+
+Resets
+~~~~~~
+
+The first cycle after a reset is the cycle that starts at the edge where the domain leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Test
+   * - A sample, a rewind request and a ``COMMAND`` write in the first cycle after the core reset
+     - The sample gets address 0 and is captured when ``CAPTURE_EN`` is 1. ``rwd_req_ready`` is 1 and the request
+       is taken. It waits for the restarted writer, as for a request taken just after capture is enabled. The
+       command acts normally.
+     - ``reset`` (sample and request of word 0 in the first cycle, ``REPLAY`` written in the first register
+       cycles after a second core reset)
+   * - A ``COMMAND`` write during the core reset
+     - Dropped, as under Operation.
+     - ``reset``
+   * - A core reset during a replay or a rewind stream
+     - As under Resets of one domain and Rewind port.
+     - ``reset``
+   * - A read or a write in the first cycle after the register reset
+     - The handshake is taken. A read returns the reset value, and a write takes effect as usual.
+     - ``reset`` (``THRESHOLD`` read presented across the end of the reset, configuration written after it)
+   * - A register reset while a write or a read has been taken but not answered
+     - The transfer ends without a response, and every register takes its reset value.
+     - None
+   * - A core event while the register domain is in reset
+     - Not recorded. The sticky bit stays 0 after the reset.
+     - None
+
 Scan
 ----
 

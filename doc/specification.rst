@@ -188,6 +188,52 @@ Total                                                      14
 The budget is 18 cycles. A second point from the same input sample waits one cycle in the queue, giving 15. Every
 station added on any bus must be added to all four partitions and entered here.
 
+Measured latency
+~~~~~~~~~~~~~~~~
+
+The testbench measures every lock strobe against the cycle in which its completing sample was driven on the pins,
+fails any strobe over 18 cycles, and prints the worst figure of each hypothesis at the end of the run. A hypothesis
+here is one partition (``lock_hyp``) and one offset bin (``lock_bin``), numbered 6 x partition + bin. The ``live``
+run is the one that locks on all 24: its case places a burst for every partition and bin at 4 Msps, and it then
+repeats every partition and bin at two cycles a sample with the ``taps`` case. The figures below cover both parts
+of that run, 351 strobes in all. The station count is the total of the table above.
+
+==========  =========  ===  ========  ==============  =============  =====
+Hypothesis  Partition  Bin  Stations  RTL, test=live  Final netlist  Limit
+==========  =========  ===  ========  ==============  =============  =====
+0           0          0    14        14              not yet run    18
+1           0          1    14        14              not yet run    18
+2           0          2    14        15              not yet run    18
+3           0          3    14        15              not yet run    18
+4           0          4    14        14              not yet run    18
+5           0          5    14        14              not yet run    18
+6           1          0    14        14              not yet run    18
+7           1          1    14        15              not yet run    18
+8           1          2    14        14              not yet run    18
+9           1          3    14        14              not yet run    18
+10          1          4    14        14              not yet run    18
+11          1          5    14        14              not yet run    18
+12          2          0    14        14              not yet run    18
+13          2          1    14        14              not yet run    18
+14          2          2    14        14              not yet run    18
+15          2          3    14        14              not yet run    18
+16          2          4    14        14              not yet run    18
+17          2          5    14        14              not yet run    18
+18          3          0    14        14              not yet run    18
+19          3          1    14        14              not yet run    18
+20          3          2    14        14              not yet run    18
+21          3          3    14        14              not yet run    18
+22          3          4    14        14              not yet run    18
+23          3          5    14        14              not yet run    18
+==========  =========  ===  ========  ==============  =============  =====
+
+The RTL figures come from the Verilator build that sign-off makes of the bench, run with
+``signoff run signoff/sync_bank.toml --only bench``, in its run ``test=live`` (lines ``latency hypothesis N
+partition P bin B worst W cycles``). Three hypotheses reach 15 cycles, the figure given above for a second point from
+one input sample. The ``replay`` run also measures latency across the end of a replay. It locks only partition 0 bin 3
+and partition 1 bin 3, at 14 cycles. The final netlist column will be filled from the gate-level runs of the same
+bench at the full sign-off, which print the same lines.
+
 Reference model
 ---------------
 

@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off, included by the Makefile
 # Each prints one PASS or FAIL line per item and fails when an input is missing.
 
-.PHONY: xcheck scan-check flat-timing clock-report ir-sum
+.PHONY: xcheck scan-check flat-timing clock-report ir-sum bus-plan
 
 # Four-state simulation of the RTL top: no unknown control output after reset
 XCHECK_RTL ?= rtl
@@ -30,3 +30,43 @@ clock-report: $(BUILD_ROOT)/sram/$(SRAM).lib
 # IR drop of both levels added per rail, and both levels' utilisation at the floorplan
 ir-sum:
 	python3 scripts/ir_sum.py --reports $(BUILD_ROOT)/signoff --build-root $(BUILD_ROOT)
+
+# Bus plan figures of the routed top, timed on the same inputs as flat timing, whose reports it also reads
+# FLAT_ESTIMATE=1 takes the netlists and estimated parasitics that flat timing exported from ESTIMATE_STAGE.
+# RUN_NAME and RUN_COMMIT, when given, are printed with the database.
+FLAT_REPORTS ?= $(or $(FLAT_OUT),build/checks/flat)/timing
+BUS_PLAN_OUT ?= $(BUILD_ROOT)/reports/bus_plan
+ifeq ($(FLAT_ESTIMATE),1)
+BUS_PLAN_ODB = $(BUILD_ROOT)/sync_bank/$(ESTIMATE_STAGE).odb
+BUS_PLAN_TOP = $(FLAT_REPORTS)/sync_bank
+BUS_PLAN_PARTITION = $(FLAT_REPORTS)/$(PARTITION)
+BUS_PLAN_SPEF_CORNER =
+else
+BUS_PLAN_ODB = $(BUILD_ROOT)/sync_bank/$(TOP_STAGE).odb
+BUS_PLAN_TOP = $(BUILD_ROOT)/sync_bank/$(TOP_STAGE)
+BUS_PLAN_PARTITION = $(BUILD_ROOT)/$(PARTITION)/$(FLAT_STAGE)
+BUS_PLAN_SPEF_CORNER = _$$corner
+endif
+BUS_PLAN_SESSION = TOP=sync_bank PARTITION=$(PARTITION) OUT=$(BUS_PLAN_OUT) ODB=$(BUS_PLAN_ODB) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
+bus-plan: $(BUILD_ROOT)/sram/$(SRAM).lib
+	@rm -rf $(BUS_PLAN_OUT) && mkdir -p $(BUS_PLAN_OUT)
+	@status=0; \
+	for session in "func ss_100C_1v60" "func ff_n40C_1v95" "shift ss_100C_1v60" "shift ff_n40C_1v95"; do \
+		set -- $$session; mode=$$1; corner=$$2; log=$(BUS_PLAN_OUT)/timing_$${mode}_$$corner.log; \
+		$(BUS_PLAN_SESSION) STEP=timing MODE=$$mode CORNER=$$corner SRAM_LIBERTY=$< \
+			TOP_NETLIST=$(BUS_PLAN_TOP).v TOP_SPEF=$(BUS_PLAN_TOP)$(BUS_PLAN_SPEF_CORNER).spef \
+			PARTITION_NETLIST=$(BUS_PLAN_PARTITION).v PARTITION_SPEF=$(BUS_PLAN_PARTITION)$(BUS_PLAN_SPEF_CORNER).spef \
+			sta -no_init -exit scripts/bus_plan.tcl > $$log 2>&1; \
+		session_status=$$?; \
+		grep -E '^(PASS|FAIL|NOTE) ' $$log; \
+		[ $$session_status -eq 0 ] || status=1; \
+		grep -qE '^FAIL ' $$log || [ $$session_status -eq 0 ] || echo "FAIL session/$$mode/$$corner sta ended with status $$session_status before its report, see $$log"; \
+	done; \
+	log=$(BUS_PLAN_OUT)/layout.log; \
+	$(BUS_PLAN_SESSION) STEP=layout TIMING=$(BUS_PLAN_OUT) FLAT_REPORTS=$(FLAT_REPORTS) RUN_NAME="$(RUN_NAME)" RUN_COMMIT="$(RUN_COMMIT)" \
+		$(OPENROAD) scripts/bus_plan.tcl > $$log 2>&1; \
+	session_status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE) ' $$log; \
+	[ $$session_status -eq 0 ] || status=1; \
+	grep -qE '^FAIL ' $$log || [ $$session_status -eq 0 ] || echo "FAIL session/layout openroad ended with status $$session_status before its report, see $$log"; \
+	exit $$status

@@ -1,5 +1,6 @@
 // Self-checking top-level testbench of sync_bank
 `timescale 1ns/1ps
+`include "correlator_config.vh"
 
 module sync_bank_tb;
 
@@ -44,6 +45,7 @@ module sync_bank_tb;
   localparam int F_EXACT = 4;
 
   localparam int RECORD = 1 << 18;
+  localparam int BINS = `CORRELATOR_NUM_BINS;
 
   // ports
   logic core_clk;
@@ -184,6 +186,8 @@ module sync_bank_tb;
   bit measure_latency;
   int worst_latency;
   int latency_count;
+  int bin_worst_latency [0:3][0:BINS-1];
+  int bin_latency_count [0:3][0:BINS-1];
   bit lock_seen_since_reset;
   longint irq_rise_cycle;
   logic irq_previous;
@@ -248,7 +252,25 @@ module sync_bank_tb;
     if (!condition) fail(message);
   endfunction
 
+  // The bank's hypotheses are numbered by partition (lock_hyp), then bin (lock_bin).
+  function automatic void report_latency();
+    int number;
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        number = BINS * partition + bin;
+        if (bin_latency_count[partition][bin] == 0) begin
+          $display("latency hypothesis %0d partition %0d bin %0d no lock", number, partition, bin);
+        end else begin
+          $display("latency hypothesis %0d partition %0d bin %0d worst %0d cycles over %0d strobe%s", number,
+                   partition, bin, bin_worst_latency[partition][bin], bin_latency_count[partition][bin],
+                   bin_latency_count[partition][bin] == 1 ? "" : "s");
+        end
+      end
+    end
+  endfunction
+
   function automatic void finish_run();
+    if (latency_count > 0) report_latency();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
@@ -503,6 +525,11 @@ module sync_bank_tb;
         latency = int'(cyc - smp_time[strobe.addr]);
         latency_count++;
         if (latency > worst_latency) worst_latency = latency;
+        if (strobe.bin < BINS) begin
+          bin_latency_count[strobe.hyp][strobe.bin]++;
+          if (latency > bin_worst_latency[strobe.hyp][strobe.bin])
+            bin_worst_latency[strobe.hyp][strobe.bin] = latency;
+        end
         if (latency > 18 || latency < 1)
           fail($sformatf("lock latency %0d cycles for address %0d, the limit is 18", latency, strobe.addr));
       end
@@ -2065,6 +2092,12 @@ module sync_bank_tb;
     measure_latency = 0;
     worst_latency = 0;
     latency_count = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        bin_worst_latency[partition][bin] = 0;
+        bin_latency_count[partition][bin] = 0;
+      end
+    end
     rq_stall = 0;
     rq_hold = 0;
     rq_active = 0;
