@@ -27,6 +27,8 @@ sync_bank-eco-1 E   sync_bank   sign-off open  +0.085 *  0         +0.115 *  0  
 sync_bank-eco-1 F   sync_bank   sign-off open  +0.071 *  0         +0.115 *  0         0 (drc)     204,450 um2 of cells
 sync_bank-eco-1 G   sync_bank   sign-off pass  +0.080 *  0         +0.113 *  0         0 (drc)     204,870 um2 of cells
 sync_bank-eco-1 H   sync_bank   ECO (trial)    -0.017    -0.017    +0.114    0         0 (router)  not landed, see record
+clean-signoff-1     correlator  sign-off fail  +0.501 *  0         +0.099 *  0         0 (drc)     258,090 um2 of cells, a8dbf3c
+clean-signoff-1     sync_bank   sign-off fail  -0.130 *  -0.401 *  +0.120 *  0         0 (drc)     207,000 um2 of cells, a8dbf3c
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -53,5 +55,7 @@ Records
 - ``sync_bank-route-1.rst``: the first routed top, its naming fault and the balance measured on global routes.
 - ``sync_bank-route-2.rst``: the rewind engine's distance register, the SRAM clock chains, the second routed top
   and its timing ECO.
+- ``clean-signoff-1.rst``: the first ``make signoff`` from an empty build (commit a8dbf3c), failing on the
+  partition's scan_in[0] port buffer and the top's rewind input path.
 - ``sync_bank-eco-1.rst``: the timing ECO on the routed top in rounds A to G, the sign-off runs of C, E, F and
   G (G passes), and trial H on the partitions' output hold budget, not landed.
