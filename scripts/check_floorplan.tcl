@@ -89,14 +89,22 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
 set goal [dict get $target utilisation]
+# A level whose floorplan sets the outline as numbers has no utilisation setting; its outline was derived
+# from the target, and the measured figure alone is judged.
+if {[info exists target_utilisation]} {
+    set flow_setting [format "flow setting %.0f%%" [expr {100 * $target_utilisation}]]
+} else {
+    set target_utilisation $goal
+    set flow_setting "outline fixed in the floorplan"
+}
 if {$tree_built} {
     result utilisation [expr {$utilisation <= $routable_utilisation && $target_utilisation == $goal}] \
         [format "%.1f%% of the core after the clock tree and repair, limit %.0f%%; target %.0f%% before the tree" \
             [expr {100 * $utilisation}] [expr {100 * $routable_utilisation}] [expr {100 * $goal}]]
 } else {
     result utilisation [expr {abs($utilisation - $goal) <= $utilisation_band && $target_utilisation == $goal}] \
-        [format "%.1f%% of the core, target %.0f%% +- %.0f, flow setting %.0f%%" \
-            [expr {100 * $utilisation}] [expr {100 * $goal}] [expr {100 * $utilisation_band}] [expr {100 * $target_utilisation}]]
+        [format "%.1f%% of the core, target %.0f%% +- %.0f, %s" \
+            [expr {100 * $utilisation}] [expr {100 * $goal}] [expr {100 * $utilisation_band}] $flow_setting]
 }
 
 # Keep-outs

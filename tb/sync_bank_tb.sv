@@ -186,8 +186,11 @@ module sync_bank_tb;
   bit measure_latency;
   int worst_latency;
   int latency_count;
-  int bin_worst_latency [0:3][0:BINS-1];
-  int bin_latency_count [0:3][0:BINS-1];
+  // Per hypothesis, numbered by partition (lock_hyp), then bin (lock_bin). The loops over them run to a
+  // variable, not a constant, so that Verilator keeps them as loops rather than unrolling them.
+  int hypotheses = 4 * BINS;
+  int bin_worst_latency [0:4*BINS-1];
+  int bin_latency_count [0:4*BINS-1];
   bit lock_seen_since_reset;
   longint irq_rise_cycle;
   logic irq_previous;
@@ -242,29 +245,32 @@ module sync_bank_tb;
     finish_run();
   end
 
+  // The twentieth error ends the run. fail() is inlined at each of its many calls, so it only raises an
+  // event, and the one block below ends the run with its reports.
+  event too_many_errors;
   function automatic void fail(input string message);
     errors++;
     $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cyc, $time);
-    if (errors >= 20) finish_run();
+    if (errors >= 20) -> too_many_errors;
   endfunction
+
+  initial begin
+    @(too_many_errors);
+    finish_run();
+  end
 
   function automatic void check(input bit condition, input string message);
     if (!condition) fail(message);
   endfunction
 
-  // The bank's hypotheses are numbered by partition (lock_hyp), then bin (lock_bin).
   function automatic void report_latency();
-    int number;
-    for (int partition = 0; partition < 4; partition++) begin
-      for (int bin = 0; bin < BINS; bin++) begin
-        number = BINS * partition + bin;
-        if (bin_latency_count[partition][bin] == 0) begin
-          $display("latency hypothesis %0d partition %0d bin %0d no lock", number, partition, bin);
-        end else begin
-          $display("latency hypothesis %0d partition %0d bin %0d worst %0d cycles over %0d strobe%s", number,
-                   partition, bin, bin_worst_latency[partition][bin], bin_latency_count[partition][bin],
-                   bin_latency_count[partition][bin] == 1 ? "" : "s");
-        end
+    for (int number = 0; number < hypotheses; number++) begin
+      if (bin_latency_count[number] == 0) begin
+        $display("latency hypothesis %0d partition %0d bin %0d no lock", number, number / BINS, number % BINS);
+      end else begin
+        $display("latency hypothesis %0d partition %0d bin %0d worst %0d cycles over %0d strobe%s", number,
+                 number / BINS, number % BINS, bin_worst_latency[number], bin_latency_count[number],
+                 bin_latency_count[number] == 1 ? "" : "s");
       end
     end
   endfunction
@@ -526,9 +532,9 @@ module sync_bank_tb;
         latency_count++;
         if (latency > worst_latency) worst_latency = latency;
         if (strobe.bin < BINS) begin
-          bin_latency_count[strobe.hyp][strobe.bin]++;
-          if (latency > bin_worst_latency[strobe.hyp][strobe.bin])
-            bin_worst_latency[strobe.hyp][strobe.bin] = latency;
+          bin_latency_count[BINS * strobe.hyp + strobe.bin]++;
+          if (latency > bin_worst_latency[BINS * strobe.hyp + strobe.bin])
+            bin_worst_latency[BINS * strobe.hyp + strobe.bin] = latency;
         end
         if (latency > 18 || latency < 1)
           fail($sformatf("lock latency %0d cycles for address %0d, the limit is 18", latency, strobe.addr));
@@ -2092,11 +2098,9 @@ module sync_bank_tb;
     measure_latency = 0;
     worst_latency = 0;
     latency_count = 0;
-    for (int partition = 0; partition < 4; partition++) begin
-      for (int bin = 0; bin < BINS; bin++) begin
-        bin_worst_latency[partition][bin] = 0;
-        bin_latency_count[partition][bin] = 0;
-      end
+    for (int number = 0; number < hypotheses; number++) begin
+      bin_worst_latency[number] = 0;
+      bin_latency_count[number] = 0;
     end
     rq_stall = 0;
     rq_hold = 0;
