@@ -21,6 +21,7 @@ set site_width 0.46
 set row_height 2.72
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer_cell sky130_fd_sc_hd__buf_4
 
 # Cells whose npc shapes break the kit's npc.2 spacing next to some neighbours (conb_1 beside o21ai_0 or
 # and3_1, and2_0 right of a21boi_0) get a site of room on each side at every legalisation.

@@ -381,3 +381,51 @@ proc report_clock_arrivals {name} {
     }
     close $report
 }
+
+# The buffer that a port has of its own: the only load of an input port's net, or the driver of an output
+# port's net, when that is a buffer. Empty when the port has none.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return ""
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# Every port buffer goes to the core's edge beside its pin, before legalisation, so that the wire from the
+# pin to the buffer is short and the buffer drives the wire into the block. Placement pulls a buffer towards
+# its loads instead, and a far buffer leaves a long port net that only antenna diodes protect.
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set inst [port_buffer $bterm]
+        if {$inst eq ""} continue
+        set pin [$bterm getBBox]
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+        lassign [$inst getLocation] old_x old_y
+        set distance [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts [format "port buffers: %d placed beside their pins, the farthest moved %.1f um" $moved $farthest]
+}

@@ -143,6 +143,19 @@ proc port_tie_pin {port} {
 proc stitch_chain {in_port out_port flops} {
     set block [ord::get_db_block]
     set source [port_input_net $in_port]
+    # A scan input has no load before stitching, so it has no port buffer yet: it gets one of its own, which
+    # the placement flow then puts beside its pin like every other port buffer.
+    set bterm [$block findBTerm $in_port]
+    if {$source eq [$bterm getNet]} {
+        set name [string map {[ _ ] {}} $in_port]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] port_buffer_$name]
+        [$buffer findITerm A] connect $source
+        set source [odb::dbNet_create $block port_buffer_${name}_out]
+        [$buffer findITerm X] connect $source
+        set pin [$bterm getBBox]
+        $buffer setLocation [$pin xMin] [$pin yMin]
+        $buffer setPlacementStatus PLACED
+    }
     set previous_clock ""
     set latches 0
     foreach inst $flops {

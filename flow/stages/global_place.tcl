@@ -9,7 +9,7 @@ set_routing_rc
 
 # Port buffers
 # Every port that switches gets a buffer of its own next to the pin.
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 connect_supplies
 
 if {$routability_driven} {
@@ -23,6 +23,9 @@ source flow/$block_name/scan.tcl
 
 # Timing-driven placement and scan add cells of their own, which need their supplies too
 connect_supplies
+if {$port_buffers_beside_pins} {
+    place_port_buffers
+}
 
 estimate_parasitics -placement
 check_constraints

@@ -53,6 +53,9 @@ set pin_rows {
     west  met3 0.60 {s_axi_* irq}
 }
 
+# Port buffers go beside their pins after global placement.
+set port_buffers_beside_pins 1
+
 # Routing layers
 set min_routing_layer met1
 set min_clock_layer met3
