@@ -147,25 +147,40 @@ $(BUILD)/6_final.odb: $(STAMPS)/final $(BUILD)/5_2_route.odb
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef): $(BUILD)/6_final.odb ;
 # The ECO edits in one session and routes in others: a route session that meets a pin without an access
 # point writes 7_eco_retry.odb and ends with status 3, and the next session starts from that database.
+# A second round starts from the first one's 7_eco.odb; its edit session writes no 7_eco_edit.odb when
+# there is nothing left to repair, and the rounds end there.
+ECO_ROUNDS = 2
 ECO_ROUTE_SESSIONS = 10
 $(BUILD)/7_eco.odb: $(STAMPS)/eco $(BUILD)/6_final.odb
-	@rm -f $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_retry.odb $(BUILD)/logs/7_eco_route_*.log
-	$(call run_openroad,eco,7_eco_edit)
-	@if [ -f $(BUILD)/7_eco_edit.odb ]; then \
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@rm -f $(BUILD)/7_eco.odb $(BUILD)/logs/7_eco_*.log
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		rm -f $(BUILD)/7_eco_edit.odb $(BUILD)/7_eco_retry.odb; \
+		echo "$(BLOCK): 7_eco_edit round $$round"; \
+		start=$$(date +%s); \
+		if ! $(SESSION) ECO_ROUND=$$round $(OPENROAD) flow/stages/eco.tcl > $(BUILD)/logs/7_eco_edit_$$round.log 2>&1; then \
+			tail -n 20 $(BUILD)/logs/7_eco_edit_$$round.log; \
+			echo "$(BLOCK): 7_eco_edit failed, see $(BUILD)/logs/7_eco_edit_$$round.log"; exit 1; \
+		fi; \
+		echo "7_eco_edit_$$round $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtime.txt; \
+		[ -f $(BUILD)/7_eco_edit.odb ] || break; \
 		input=7_eco_edit; session=1; start=$$(date +%s); \
 		while :; do \
-			echo "$(BLOCK): 7_eco_route session $$session"; \
-			$(SESSION) ECO_INPUT=$$input $(OPENROAD) flow/stages/eco_route.tcl > $(BUILD)/logs/7_eco_route_$$session.log 2>&1; \
+			echo "$(BLOCK): 7_eco_route round $$round session $$session"; \
+			$(SESSION) ECO_ROUND=$$round ECO_INPUT=$$input $(OPENROAD) flow/stages/eco_route.tcl \
+				> $(BUILD)/logs/7_eco_route_$${round}_$$session.log 2>&1; \
 			status=$$?; \
 			if [ $$status -eq 0 ]; then break; fi; \
 			if [ $$status -ne 3 ] || [ $$session -ge $(ECO_ROUTE_SESSIONS) ]; then \
-				tail -n 20 $(BUILD)/logs/7_eco_route_$$session.log; \
-				echo "$(BLOCK): 7_eco_route failed, see $(BUILD)/logs/7_eco_route_$$session.log"; exit 1; \
+				tail -n 20 $(BUILD)/logs/7_eco_route_$${round}_$$session.log; \
+				echo "$(BLOCK): 7_eco_route failed, see $(BUILD)/logs/7_eco_route_$${round}_$$session.log"; exit 1; \
 			fi; \
 			input=7_eco_retry; session=$$((session + 1)); \
 		done; \
-		echo "7_eco_route $$(( $$(date +%s) - start )) s, $$session sessions" >> $(BUILD)/reports/runtime.txt; \
-	fi
+		echo "7_eco_route_$$round $$(( $$(date +%s) - start )) s, $$session sessions" >> $(BUILD)/reports/runtime.txt; \
+		tail -n 1 $(BUILD)/reports/7_eco.txt; \
+	done
+	@test -f $(BUILD)/7_eco.odb || { echo "$(BLOCK): no 7_eco.odb after the ECO rounds"; exit 1; }
 	@tail -n 1 $(BUILD)/reports/7_eco.txt
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(foreach corner,$(CORNERS),$(BUILD)/7_eco_$(corner).spef): $(BUILD)/7_eco.odb ;
 

@@ -6,6 +6,8 @@
 # changed or moved lose their wires and get new global routes. The result, 7_eco_edit.odb, is routed by
 # flow/stages/eco_route.tcl in sessions of its own. A block that needs none of this passes through unchanged
 # as 7_eco.odb with its SPEFs.
+# The Makefile runs up to ECO_ROUNDS rounds: the first on the final database, each later one on 7_eco.odb
+# of the round before, which it replaces. A later round that finds nothing to repair changes nothing.
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 
@@ -39,15 +41,21 @@ set sram_reach 40.0
 set sram_cap_fraction 0.5
 set sram_repeater_cell sky130_fd_sc_hd__buf_4
 
+# The round, the database it starts from, and the prefix of the cells it adds (the first round's are eco_*)
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_source [expr {$eco_round == 1 ? "6_final" : "7_eco"}]
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+
 # Every corner: the typical one has hold misses of its own.
 read_kit $corners
-open_stage 6_final
+open_stage $eco_source
 set block [ord::get_db_block]
 
-time_on 6_final
+time_on $eco_source
 set before [slack_line]
-puts "eco: before$before"
-set report [open $build/reports/7_eco.txt w]
+puts "eco: round $eco_round, before$before"
+set report [open $build/reports/7_eco.txt [expr {$eco_round == 1 ? "w" : "a"}]]
+puts $report "$block_name 7_eco: round $eco_round on $eco_source"
 puts $report "$block_name 7_eco: before$before"
 
 set antennas_before [check_antennas -report_file $build/reports/7_eco_antennas_before.txt]
@@ -196,9 +204,13 @@ set sram_outputs [far_sram_outputs $sram_reach $sram_cap_fraction]
 
 if {$timing_met && !$antennas_before && !$electrical && ![llength $clock_splits] && ![llength $sink_moves]
         && ![llength $sram_outputs]} {
-    # Nothing to repair: the final database and its parasitics pass through.
+    # Nothing to repair: the final database and its parasitics pass through, and a later round leaves the
+    # round before it as it stands.
     puts $report "$block_name 7_eco: no repair needed"
     close $report
+    if {$eco_source eq "7_eco"} {
+        exit
+    }
     write_db $build/7_eco.odb
     write_def $build/7_eco.def
     write_verilog $build/7_eco.v
@@ -270,8 +282,9 @@ foreach split $clock_splits {
     if {$input_net eq ""} {
         error "eco: clock driver [$inst getName] has no input net"
     }
-    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    set suffix [expr {$eco_round == 1 ? "_split" : "_split$eco_round"}]
+    set copy [odb::dbInst_create $block $master "[$inst getName]$suffix"]
+    set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
     $copy_net setSigType CLOCK
     [$copy findITerm $input_pin] connect $input_net
     [$copy findITerm $output_pin] connect $copy_net
@@ -338,8 +351,9 @@ proc repeat_constant_port {port master group_um} {
     }
     return [list $net [llength $groups] $diodes]
 }
+# A later round finds each such port driving its first repeater only, and leaves it.
 set repeated_nets {}
-foreach port $constant_ports {
+foreach port [expr {$eco_round == 1 ? $constant_ports : {}}] {
     lassign [repeat_constant_port $port $repeater_cell $repeater_group_um] net repeaters diodes
     lappend repeated_nets $net
     set line "$block_name 7_eco: $port gets $repeaters repeaters for its loads, $diodes antenna diodes among them"
@@ -398,7 +412,7 @@ foreach output $sram_outputs {
     lassign [$iterm getAvgXY] ok x y
     lassign [beside_macro_pin [$iterm getInst] $sram_repeater_cell $x $y] x y
     set net [$iterm getNet]
-    lappend sram_repeaters [list [insert_repeater $sram_repeater_cell eco_sram_repeater_[llength $sram_repeaters] \
+    lappend sram_repeaters [list [insert_repeater $sram_repeater_cell ${eco_prefix}_sram_repeater_[llength $sram_repeaters] \
         $net $loads $x $y] $iterm]
     lappend repeated_nets $net
 }
@@ -474,7 +488,7 @@ foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
             lappend loads $iterm
         }
     }
-    insert_repeater $repeater_cell eco_repeater_$buffered $net $loads $x $y
+    insert_repeater $repeater_cell ${eco_prefix}_repeater_$buffered $net $loads $x $y
     lappend repeated_nets $net
     incr buffered
 }
@@ -562,6 +576,24 @@ foreach net [$block getNets] {
 foreach net [concat $split_nets $repeated_nets] {
     dict set changed [$net getName] $net
 }
+# The nets on the reset flops' asynchronous reset pins are routed again too. In each ECO round the first
+# route session stopped on one such pin of a net that kept its wires (DRT-1231, "does not have access point":
+# u_winner_select/_3521_, u_island_2/u_resampler/_759_, u_island_1/u_resampler/_697_, all sdfrtp_1 RESET_B),
+# although the router's pin access had found access points for every pin (#stdCellPinNoAp = 0) and no cell
+# within 3 um of the pin had moved or changed. A second session, on those nets without their wires, routed
+# clean every time, so the edit session takes their wires away in advance.
+set reset_nets 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdfrtp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net ne "NULL" && ![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] $net
+        incr reset_nets
+    }
+}
+set line "$block_name 7_eco: $reset_nets nets on reset pins (sdfrtp RESET_B) routed again"
+puts $line
+puts $report $line
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -13,6 +13,9 @@ source flow/lib/eco.tcl
 # The buffer that takes over a gate's long wire where diodes could not mend its antenna
 set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+
 read_kit $corners
 open_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -86,7 +89,7 @@ if {$antennas} {
     foreach iterm $gates {
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] ok x y
-        set buffer [insert_repeater $antenna_buffer_cell eco_antenna_buffer_[llength $buffers] $net [list $iterm] $x $y]
+        set buffer [insert_repeater $antenna_buffer_cell ${eco_prefix}_antenna_buffer_[llength $buffers] $net [list $iterm] $x $y]
         lappend buffers $buffer
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
