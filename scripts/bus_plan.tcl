@@ -35,23 +35,8 @@ if {$::env(STEP) eq "timing"} {
     load_flat_design
     check_annotation $item $out/annotation_${mode}_$corner.txt
 
-    # Clock tree, ideal only on placement estimates
-    set faults [tree_faults]
-    if {![llength $faults]} {
-        set ::clock_tree_built 1
-    } elseif {$::env(FLAT_ESTIMATE)} {
-        set ::clock_tree_built 0
-        result clocks/$item 1 "ideal, since there is no tree yet: [lindex $faults 0]"
-    } else {
-        stop clocks/$item "no clock tree: [join $faults {; }]"
-    }
-
-    # Constraints, then both levels' parasitics again, because a load set after them is timed wrongly
-    set sdc constraints/$::env(TOP)_$mode.sdc
-    if {[catch {read_sdc $sdc} message]} {
-        stop constraints/$item "$sdc: $message"
-    }
-    read_parasitics
+    # Clock tree, ideal only on placement estimates; constraints; both levels' parasitics again
+    time_flat_design $item 0
 
     # Widths of the top's own buses, from their declarations
     set rtl rtl/$::env(TOP).v
@@ -274,17 +259,7 @@ if {$::env(STEP) eq "timing"} {
     }
 
     proc sram_pins {patterns} {
-        set pins {}
-        foreach sram $::srams {
-            foreach pattern $patterns {
-                set found [get_pins -quiet $sram/$pattern]
-                if {![llength $found]} {
-                    stop netlist/$::item "$sram has no pin $pattern"
-                }
-                lappend pins {*}$found
-            }
-        }
-        return $pins
+        return [partition_pins $::srams $patterns]
     }
 
     set srams {}

@@ -158,3 +158,28 @@ proc outside_pins {pin} {
     $iterator finish
     return $found
 }
+
+# The clock tree, the mode's constraints, then both levels' parasitics again
+# Placement estimates come before the tree, so they are timed with ideal clocks. A load set after the
+# parasitics is timed wrongly until they are read again, and both levels are read again, because the top's
+# SPEF alone strips the wire from every net that crosses a partition pin. With report_built, a built tree
+# is a passed item of its own.
+proc time_flat_design {item {report_built 1}} {
+    set faults [tree_faults]
+    if {![llength $faults]} {
+        set ::clock_tree_built 1
+        if {$report_built} {
+            result clocks/$item 1 "propagated through the built tree"
+        }
+    } elseif {$::env(FLAT_ESTIMATE)} {
+        set ::clock_tree_built 0
+        result clocks/$item 1 "ideal, since there is no tree yet: [lindex $faults 0]"
+    } else {
+        stop clocks/$item "no clock tree: [join $faults {; }]"
+    }
+    set sdc constraints/$::env(TOP)_$::env(MODE).sdc
+    if {[catch {read_sdc $sdc} message]} {
+        stop constraints/$item "$sdc: $message"
+    }
+    read_parasitics
+}

@@ -9,27 +9,8 @@ set item $mode/$corner
 load_flat_design
 check_annotation $item $out/annotation_${mode}_$corner.txt
 
-# Clock tree
-# Placement estimates come before the tree, so they are timed with ideal clocks.
-set faults [tree_faults]
-if {![llength $faults]} {
-    set ::clock_tree_built 1
-    result clocks/$item 1 "propagated through the built tree"
-} elseif {$::env(FLAT_ESTIMATE)} {
-    set ::clock_tree_built 0
-    result clocks/$item 1 "ideal, since there is no tree yet: [lindex $faults 0]"
-} else {
-    stop clocks/$item "no clock tree: [join $faults {; }]"
-}
-
-# Constraints
-# A load set after the parasitics is timed wrongly until they are read again. Both levels are read again,
-# because the top's SPEF alone strips the wire from every net that crosses a partition pin.
-set sdc constraints/$::env(TOP)_$mode.sdc
-if {[catch {read_sdc $sdc} message]} {
-    stop constraints/$item "$sdc: $message"
-}
-read_parasitics
+# Clock tree, constraints and both levels' parasitics again
+time_flat_design $item
 
 # Slack
 foreach {check side} {setup max hold min} {
