@@ -279,7 +279,11 @@ signoff:
 
 FORCE:
 
-# Picture of a placed or clock-tree database, before the level has a GDS
+# Picture of a placed or routed database without the supply grid, the top's units each in a colour of its own
+# (islands, rewind engine, history controller, register block, winner select); macros show as outlines
 PICTURE_DB ?= $(BUILD)/4_cts.odb
+PICTURE_GROUPS = $(if $(filter sync_bank,$(BLOCK)),u_island_0/* u_island_1/* u_island_2/* u_island_3/* u_rewind_engine/* \
+	u_history_controller/* u_register_block/* u_winner_select/*)
 placed-picture:
-	QT_QPA_PLATFORM=offscreen DB=$(PICTURE_DB) OUT=runs/$(BLOCK).png $(OPENROAD:-exit=) -gui flow/stages/placed_picture.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(PICTURE_DB) OUT=runs/$(BLOCK).png GROUPS="$(PICTURE_GROUPS)" \
+		$(OPENROAD:-exit=) -gui flow/stages/placed_picture.tcl
