@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off, included by the Makefile
 # Each prints one PASS or FAIL line per item and fails when an input is missing.
 
-.PHONY: xcheck scan-check flat-timing clock-report ir-sum bus-plan
+.PHONY: xcheck scan-check flat-timing clock-report ir-sum bus-plan spec-tables
 
 # Four-state simulation of the RTL top: no unknown control output after reset
 XCHECK_RTL ?= rtl
@@ -70,3 +70,9 @@ bus-plan: $(BUILD_ROOT)/sram/$(SRAM).lib
 	[ $$session_status -eq 0 ] || status=1; \
 	grep -qE '^FAIL ' $$log || [ $$session_status -eq 0 ] || echo "FAIL session/layout openroad ended with status $$session_status before its report, see $$log"; \
 	exit $$status
+
+# The specification's as-built tables, after make flat-timing and make bus-plan: RUN_NAME names the run
+spec-tables:
+	@[ -n "$(RUN_NAME)" ] || { echo "spec-tables: RUN_NAME is not set"; exit 1; }
+	python3 scripts/bus_plan_table.py --plan $(BUS_PLAN_OUT) --out doc/bus_plan_built.rst
+	python3 scripts/budget_table.py --flat $(FLAT_REPORTS) --run "$(RUN_NAME)" --out doc/port_budgets_built.rst
