@@ -275,8 +275,14 @@ module sync_bank_tb;
     end
   endfunction
 
-  function automatic void finish_run();
+  // The per-hypothesis report runs when the run ends. In finish_run at the end of the main block, Verilator
+  // took latency_count for the 0 that the block set at its start (other processes count it) and left the
+  // report out.
+  final begin
     if (latency_count > 0) report_latency();
+  end
+
+  function automatic void finish_run();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
