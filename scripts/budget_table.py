@@ -15,6 +15,8 @@ import fnmatch
 import sys
 from pathlib import Path
 
+from rst_table import write_table
+
 SESSIONS = [("func", "ss_100C_1v60"), ("func", "ff_n40C_1v95"), ("shift", "ss_100C_1v60"), ("shift", "ff_n40C_1v95")]
 GROUPS = [
     ("smp_*, rst_n", ["smp_*", "rst_n"]),
@@ -36,16 +38,6 @@ def group_of(port):
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
             return name
     return None
-
-
-def rst_table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
@@ -116,11 +108,8 @@ def main():
         "p0 to p3 are ``u_correlator_0`` to ``u_correlator_3``. A margin is what is left of the budget at the worst",
         "pin of the group at that placement; the budget's use is the budget less the margin for setup, and the",
         "budget plus the margin for hold. Budgets count from the mean clock arrival at the partition's registers.",
-        "",
     ]
-    lines += rst_table(header, rows)
-    args.out.write_text("\n".join(lines) + "\n")
-    print(f"budget_table: {len(rows)} rows to {args.out}")
+    write_table(args.out, lines, header, rows, "budget_table")
 
 
 if __name__ == "__main__":

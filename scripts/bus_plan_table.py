@@ -14,6 +14,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import write_table
+
 COLUMNS = [
     "bus", "instance", "width", "route", "stations", "station_units", "repeaters", "met1_um", "met2_um",
     "met3_um", "met4_um", "met5_um", "over_partitions_um", "feedthroughs",
@@ -23,16 +25,6 @@ COLUMNS = [
 def fail(text):
     print(f"bus_plan_table: {text}", file=sys.stderr)
     sys.exit(1)
-
-
-def rst_table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
@@ -113,11 +105,8 @@ def main():
         "count the register stages from launch to capture. Slacks are the worst flat slack over the bus's",
         "capture pins: the scan bus in shift mode, every other bus in func mode.",
         f"Signal met5 over the partition row: {met5[0]}, {met5[1]}.",
-        "",
     ]
-    lines += rst_table(header, rows)
-    args.out.write_text("\n".join(lines) + "\n")
-    print(f"bus_plan_table: {len(rows)} rows to {args.out}")
+    write_table(args.out, lines, header, rows, "bus_plan_table")
 
 
 if __name__ == "__main__":
