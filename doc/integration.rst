@@ -7,10 +7,13 @@ handler (north). It holds four placements of the hardened partition ``correlator
 place, power, clock, reset and test the block and to time its neighbours against it. The ports and registers are
 defined in the interface page.
 
-Every figure here comes from the top's ECO round G of run sync_bank-eco-1 (commit fcb98ec builds it) on the
-partition of run correlator-final-1, unless another run is named. Both levels pass sign-off on those databases. When
-a later run replaces them, ``make integration-tables`` regenerates the pin and supply tables, and the figures quoted
-in the text are updated with them.
+Release 1.0 hands off the databases of run clean-signoff-2 (commit 0f31708 builds them from an empty build; both
+levels pass ``signoff run --release`` on them at commit 8fb7019). The pin table, the supply feed table, the IR drop
+and the clock insertion table below come from that release. The other figures quoted in the text still come from the
+top's ECO round G of run sync_bank-eco-1 (commit fcb98ec) on the partition of run correlator-final-1, as each
+place says; they were not measured again on the release. The release keeps the same outline, pins, supply grid and clock plan, and its sign-off figures
+(setup +0.195 ns, hold +0.097 ns, 137.07 mW, IR drop 1.000% and 0.987% at the top) are in the README. ``make
+integration-tables`` regenerates both tables from a later run.
 
 Hand-off views
 --------------
@@ -94,17 +97,17 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of the sign-off of ECO round G, run sync_bank-eco-1. It holds every shape at the ideal
+from the static IR analysis of the release sign-off of run clean-signoff-2. It holds every shape at the ideal
 supply. The straps over the partitions carry about three quarters of the current.
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` on the same sign-off reports
-adds the levels to 1.012% for ``VDD`` (0.018% + 0.994%) and 0.999% for ``VSS`` (0.016% + 0.982%). The drop in the
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-2
+adds the levels to 1.018% for ``VDD`` (0.018% + 1.000%) and 1.003% for ``VSS`` (0.016% + 0.987%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
-its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. We have not
-analysed a ring that feeds one end only or feeds the ends unequally.
+its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
+covers a ring that feeds one end only or feeds the ends unequally.
 
 Clocks
 ------
@@ -113,15 +116,19 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` on round G, the partitions' registers included).
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-2, the release, the
+partitions' registers included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,105 registers        5.834 to 6.600 ns, mean 6.190  2.178 to 2.482 ns, mean 2.301
-``core_clk``              8 SRAM clock pins       6.241 to 6.532 ns              2.308 to 2.414 ns
-``reg_clk``               315 registers           6.387 to 6.794 ns, mean 6.635  2.294 to 2.434 ns, mean 2.379
+``core_clk``              29,105 registers        6.028 to 6.645 ns, mean 6.261  2.245 to 2.494 ns, mean 2.329
+``core_clk``              8 SRAM clock pins       6.227 to 6.583 ns              2.311 to 2.436 ns
+``reg_clk``               315 registers           6.485 to 6.990 ns, mean 6.815  2.337 to 2.508 ns, mean 2.448
 ========================  ======================  =============================  =============================
+
+The figures that follow in this section are those of round G, whose means lay 0.07 ns (ss) and 0.03 ns (ff) earlier
+for ``core_clk`` and 0.18 ns and 0.07 ns earlier for ``reg_clk``; they were not measured again on the release.
 
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival.
 In the sign-off of round G that is 6.008 ns at ss and 2.246 ns at ff for ``core_clk``, and 6.409 ns and 2.291 ns
@@ -138,7 +145,7 @@ with every other rising edge of ``core_clk`` at its pin. The bank times the cros
 pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it. Among the
 endpoints whose worst path crosses between the two clocks, sign-off of round G finds the least hold margin on a path
 from ``reg_clk`` to ``core_clk`` registers, 0.130 ns at ff, and 0.206 ns the other way. The block's worst hold slack
-over all paths is 0.113 ns at ff. We therefore ask for each ``reg_clk`` edge within 0.1 ns of the matching
+over all paths is 0.113 ns at ff. The block therefore needs each ``reg_clk`` edge within 0.1 ns of the matching
 ``core_clk`` edge at the pins, in either direction. Setup on those crossing paths leaves 4.6 ns or more at ss.
 
 In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 passes from ``reg_clk`` flops to
@@ -231,20 +238,18 @@ out.
 Checks run and not run
 ----------------------
 
-On the databases behind the hand-off, sign-off passes on both levels (correlator-final-1, 28 checks, and round G of
-sync_bank-eco-1, 30 checks). It covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both
-modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the
-power grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the
-SRAMs as black boxes.
-Its DRC does not check density. Of the project's own checks on round G, ``scan-check``, ``xcheck``,
-``clock-report`` and ``ir-sum`` pass. ``flat-timing`` passes setup and hold of the flat design in both modes and
-misses one budget inside the block, where the partitions' result outputs fall short of their 0 ns hold budget by up to
-0.304 ns at ss, although the flat paths behind them meet hold.
+On the databases behind the hand-off (run clean-signoff-2), ``signoff run --release`` passes on both levels at
+commit 8fb7019: the partition with 29 checks and the top with 31, nothing open. It covers the bench on RTL and
+netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with extracted parasitics and 5% OCV,
+port budgets, electrical limits, routing, antennas, the power grid, static IR drop, DRC and LVS. The top's DRC and
+LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC does not check density. Of the
+project's own checks in the clean run, ``scan-check``, ``xcheck``, ``flat-timing`` (48 of 48 items, every partition
+port budget at all four placements), ``clock-report`` and ``ir-sum`` pass.
 
-``make handoff`` was run against copies of those databases. It checked that each abstract view came from the stage
-handed off and that the netlists, LEF and Liberty views of each level carry the same ports.
+``make handoff`` was run on that build at commit 8fb7019 (its manifest notes local changes in the checkout, which
+were documents only). It checked that each abstract view came from the stage handed off and that the netlists, LEF
+and Liberty views of each level carry the same ports.
 
-We have not checked the top's LEF and Liberty views against the layout or against flat timing, run the supply
-netlist through LVS (sign-off compared its own export of the same database), compared the hand-off SPEF with
-sign-off's own extraction, timed capture cycles, measured current density, or analysed the block with the chip's
-ring. The crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.
+Not done: a check of the top's LEF and Liberty views against the layout or against flat timing, LVS of the supply
+netlist (sign-off compared its own export of the same database), a comparison of the hand-off SPEF with sign-off's
+own extraction, timing of capture cycles, current density, and analysis of the block with the chip's ring. The crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.

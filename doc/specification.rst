@@ -201,38 +201,40 @@ of that run, 351 strobes in all. The station count is the total of the table abo
 ==========  =========  ===  ========  ==============  =============  =====
 Hypothesis  Partition  Bin  Stations  RTL, test=live  Final netlist  Limit
 ==========  =========  ===  ========  ==============  =============  =====
-0           0          0    14        14              not yet run    18
-1           0          1    14        14              not yet run    18
-2           0          2    14        15              not yet run    18
-3           0          3    14        15              not yet run    18
-4           0          4    14        14              not yet run    18
-5           0          5    14        14              not yet run    18
-6           1          0    14        14              not yet run    18
-7           1          1    14        15              not yet run    18
-8           1          2    14        14              not yet run    18
-9           1          3    14        14              not yet run    18
-10          1          4    14        14              not yet run    18
-11          1          5    14        14              not yet run    18
-12          2          0    14        14              not yet run    18
-13          2          1    14        14              not yet run    18
-14          2          2    14        14              not yet run    18
-15          2          3    14        14              not yet run    18
-16          2          4    14        14              not yet run    18
-17          2          5    14        14              not yet run    18
-18          3          0    14        14              not yet run    18
-19          3          1    14        14              not yet run    18
-20          3          2    14        14              not yet run    18
-21          3          3    14        14              not yet run    18
-22          3          4    14        14              not yet run    18
-23          3          5    14        14              not yet run    18
+0           0          0    14        14              14             18
+1           0          1    14        14              14             18
+2           0          2    14        15              15             18
+3           0          3    14        15              15             18
+4           0          4    14        14              14             18
+5           0          5    14        14              14             18
+6           1          0    14        14              14             18
+7           1          1    14        15              15             18
+8           1          2    14        14              14             18
+9           1          3    14        14              14             18
+10          1          4    14        14              14             18
+11          1          5    14        14              14             18
+12          2          0    14        14              14             18
+13          2          1    14        14              14             18
+14          2          2    14        14              14             18
+15          2          3    14        14              14             18
+16          2          4    14        14              14             18
+17          2          5    14        14              14             18
+18          3          0    14        14              14             18
+19          3          1    14        14              14             18
+20          3          2    14        14              14             18
+21          3          3    14        14              14             18
+22          3          4    14        14              14             18
+23          3          5    14        14              14             18
 ==========  =========  ===  ========  ==============  =============  =====
 
 The RTL figures come from the Verilator build that sign-off makes of the bench, run with
 ``signoff run signoff/sync_bank.toml --only bench``, in its run ``test=live`` (lines ``latency hypothesis N
 partition P bin B worst W cycles``). Three hypotheses reach 15 cycles, the figure given above for a second point from
 one input sample. The ``replay`` run also measures latency across the end of a replay. It locks only partition 0 bin 3
-and partition 1 bin 3, at 14 cycles. The final netlist column will be filled from the gate-level runs of the same
-bench at the full sign-off, which print the same lines.
+and partition 1 bin 3, at 14 cycles. The final-netlist column is the worst over the four gate-level runs of ``test=live``
+(seeds ``ones``, 1, 2 and 3) in the release sign-off of run clean-signoff-2, which simulate the bench with each
+level's final netlist in place (the partition's run: its routed netlist in all four places under the top's RTL; the
+top's run: the top's routed netlist around the partition's RTL). Both print the same figures as the RTL.
 
 Reference model
 ---------------
@@ -312,6 +314,16 @@ scan           8 per           West edge pins east along the band to the       N
                partition       partitions' north pins
 =============  ==============  ==============================================  ===========================  ========================  ==========
 
+As built
+~~~~~~~~
+
+The table below is the bus plan as measured on the signed-off top: the stations and repeaters found by tracing each
+bus from its launch to its capture registers, the wire length by layer from the routed database, how much of it
+runs over a partition (a feedthrough would), and the worst flat slack (both levels' extracted parasitics) over the
+bus's capture pins at each partition instance. ``make bus-plan`` measures it and ``make spec-tables`` writes it.
+
+.. include:: bus_plan_built.rst
+
 The band's worst cut is above ``u_correlator_0``, where about 450 wires cross: 120 result, 189 configuration, 23 live,
 24 replay, about 60 status and overflow lines between the core units and the register block, and 32 scan. The band is
 693 um high, which holds about 1,000 met3 tracks at a pitch of 0.68 um, so the cut needs under half of one layer.
@@ -351,6 +363,13 @@ Every other input and output has a hold budget of 0 ns. The results hold 0.2 ns 
 run left them only 0.011 ns at ff, and the corrected partition views let the top's tree clock the partitions'
 registers about 0.13 ns (ss) earlier against its own. The budgets count from the mean clock arrival at the
 partition's registers, and flat timing of the routed levels checks them at all four placements.
+
+At closure the result outputs' setup budget went from 8.0 to 9.0 ns and their hold budget from 0 to -0.20 ns, both
+for the reasons above; every other budget is the one first set. The table below gives, for each port group, the
+budget and the worst margin at each of the four placements from flat timing of the clean run, in both modes and at
+both corners. ``make spec-tables`` writes it from the per-pin tables of ``make flat-timing``.
+
+.. include:: port_budgets_built.rst
 
 Clocks, power and scan
 ----------------------

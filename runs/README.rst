@@ -29,6 +29,8 @@ sync_bank-eco-1 G   sync_bank   sign-off pass  +0.080 *  0         +0.113 *  0  
 sync_bank-eco-1 H   sync_bank   ECO (trial)    -0.017    -0.017    +0.114    0         0 (router)  not landed, see record
 clean-signoff-1     correlator  sign-off fail  +0.501 *  0         +0.099 *  0         0 (drc)     258,090 um2 of cells, a8dbf3c
 clean-signoff-1     sync_bank   sign-off fail  -0.130 *  -0.401 *  +0.120 *  0         0 (drc)     207,000 um2 of cells, a8dbf3c
+clean-signoff-2     correlator  release pass   +0.533 *  0         +0.108 *  0         0 (drc)     258,504 um2 of cells, 0f31708
+clean-signoff-2     sync_bank   release pass   +0.195 *  0         +0.097 *  0         0 (drc)     207,565 um2 of cells, 0f31708
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -59,3 +61,5 @@ Records
   partition's scan_in[0] port buffer and the top's rewind input path.
 - ``sync_bank-eco-1.rst``: the timing ECO on the routed top in rounds A to G, the sign-off runs of C, E, F and
   G (G passes), and trial H on the partitions' output hold budget, not landed.
+- ``clean-signoff-2.rst``: ``make signoff`` from an empty build (commit 0f31708), port buffers beside their pins
+  and the two-round ECO; both levels then pass ``signoff run --release`` on that build, release 1.0.

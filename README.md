@@ -7,16 +7,14 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Top level after its timing ECO (run sync_bank-eco-1, round G): partitions on the south edge, the SRAM block to the east, met5 straps over all](runs/sync_bank.png)
+![Placement of the signed-off top (run clean-signoff-2): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: not signed off.** The first `make signoff` from an empty build (run clean-signoff-1, commit a8dbf3c,
-97 minutes at 8 threads) gives `SIGNOFF FAIL` on both levels. The partition fails only `port_buffers`, because
-antenna diodes stand on the `scan_in[0]` net ahead of its port buffer. The top misses setup by 0.130 ns on the
-`rwd_ready` input into the rewind engine (4 endpoints), breaks the 1.5 ns slew limit at 12 pins (worst 1.673 ns),
-and fails `levels` with the partition. Each miss stands in `signoff/pending`. Of the project's own checks, flat
-timing misses setup by 0.014 ns on the same path and passes every partition port budget at all four placements;
-the others pass. Earlier, incremental builds passed sign-off on each level (correlator-final-1, and round G of
-sync_bank-eco-1), but no single clean run has, so no release has been made.
+**Status: release 1.0, signed off.** `make signoff` from an empty build (run clean-signoff-2, commit 0f31708, 105
+minutes at 8 threads) built both levels to GDS. The partition passed sign-off; the top passed every check but
+`record`, because `runs/signoff.csv` still held the previous layout's figures. With the record renewed, `signoff run
+--release` passes on both levels on that build at the release commit (commit 8fb7019, tagged `v1.0`), and every own
+check of the clean run passes. `signoff/pending` is empty. What was not checked and what stays open is listed under
+"Not checked, and open" below.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -25,27 +23,23 @@ reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.501 ns (sign-off) | clean-signoff-1 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.099 ns (sign-off) | clean-signoff-1 |
-| Core clock, top | as the partition | setup -0.130 ns (sign-off), missed | clean-signoff-1 |
-| Hold, top | as the partition | +0.120 ns (sign-off) | clean-signoff-1 |
-| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL, table in the specification | bench `test=live`, sign-off run clean-signoff-1 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off run clean-signoff-1 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | correlator-final-1 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | sync_bank-route-2 |
-| Outline | 4:1 strip | top 5,386.1 x 1,365.4 um (3.94:1); partition 771.9 x 633.8 um | floorplan of sync_bank-route-2 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.533 ns (sign-off) | clean-signoff-2 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.108 ns (sign-off) | clean-signoff-2 |
+| Core clock, top | as the partition | setup +0.195 ns (sign-off); flat, both levels' parasitics: +0.197 ns | clean-signoff-2 |
+| Hold, top | as the partition | +0.097 ns (sign-off); flat +0.097 ns | clean-signoff-2 |
+| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification | bench `test=live`, release sign-off of clean-signoff-2 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-2 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | clean-signoff-2 |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-2 |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-2 |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 86,879: 4 x 16,395 partition + 21,299 top, taps, decap and fill aside | correlator-final-1, sync_bank-route-2 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,387 and 1,388 | scan-check, sync_bank-route-2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.019%, top 0.995% VDD and 0.983% VSS (sign-off) | clean-signoff-1 |
-| Top's own cells | about 10,000 (estimate) | 14,424 synthesized; the four resampler islands are about 2,000 each | top synthesis of sync_bank-route-2 |
-
-Commits: the partition's layout is that of correlator-final-1 (recorded at commit 185dd4e) and was signed off again
-on the frozen RTL (commit 219dc13) and with the 20 ns scan budget (commit 559bf4a); the top's routed database of
-sync_bank-route-2 is what commit 7ca9e66 builds (`make BLOCK=sync_bank final`), its ECO round E is what commit
-49d92ee builds, round F what commit d940a52 builds, and round G, the one signed off, what commit fcb98ec builds
-(`make BLOCK=sync_bank gds`). The own checks below ran on round G. Figures at the top that include the SRAMs rest on the macro's typical timing view
-with a 10% derate, so they are estimates.
+| Placed cells | about 70,000 | 87,725: 4 x 16,416 partition + 22,061 top, taps, decap and fill aside | clean-signoff-2 |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,388 and 1,387 | scan-check, clean-signoff-2 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018% VDD and 0.016% VSS, top 1.000% and 0.987% (sign-off) | clean-signoff-2 |
+| Top's own cells | about 10,000 (estimate) | 14,424 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-2 |
+Every figure in the table comes from run clean-signoff-2: the build of commit 0f31708 from an empty `build/`, judged
+again at the release commit (`runs/clean-signoff-2.rst`). Figures at the top that include the SRAMs rest on the
+macro's typical timing view with a 10% derate, so they are estimates.
 
 ### Outline at the utilisation targets
 
@@ -59,10 +53,17 @@ utilisation, at the plan's aspect:
 
 ## Power
 
-Sign-off's power at the workload, from the bench's sustained workload run without cell delays (run
-clean-signoff-1): 24.19 mW for each partition, and 136.39 mW for the whole top, with its four partitions
-(96.8 mW) and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 23 mW to the top's
-own logic and clock tree. The SRAM figure is an estimate, since the macro has only a typical view.
+Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
+clean-signoff-2): 24.3 mW for each partition, and 137.07 mW for the whole top, with its four partitions (97.2 mW) and
+four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 23 mW to the top's own logic and
+clock tree. The SRAM figure is an estimate, since the macro has only a typical view, and glitch power is left out.
+
+## Size
+
+The top's own logic was planned at about 10,000 cells. It synthesizes to 14,424 cells, of which the four resampler
+islands take about 2,000 each; the rest is the input station, history controller, rewind engine, winner select and
+register block. Placed, the top holds 22,061 cells of its own (timing repair, port and repeater buffers, clock tree
+and antenna diodes included) beside 4 x 16,416 in the partitions, 87,725 in all against the plan's 70,000.
 
 ## Using the repository
 
@@ -79,10 +80,12 @@ their targets. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make BLOCK=correlator final views` | partition to a routed database, GDS and hand-off views in `build/correlator` |
 | `make BLOCK=sync_bank final` | top to a routed database (`6_final`), on the partition's views |
-| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
+| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to two rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
 | `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
 | `make xcheck`, `scan-check`, `flat-timing`, `clock-report`, `ir-sum` | the project's own checks |
 | `make bus-plan` | bus plan figures from the routed top and flat timing, after `make flat-timing` |
+| `make spec-tables RUN_NAME=...` | the specification's as-built bus plan and port budget tables (`doc/bus_plan_built.rst`, `doc/port_budgets_built.rst`), after `make bus-plan` |
+| `make placed-picture BLOCK=sync_bank PICTURE_DB=...` | the README's placement picture |
 | `make handoff`, `make integration-tables` | hand-off views with their manifest in `build/handoff`; the generated pin and supply tables in `doc/` |
 | `make cases` | bench cases in `tests/cases` from `model/make_cases.py` |
 | `make check-floorplan BLOCK=...` | floorplan and scan targets on a placed database |
@@ -93,16 +96,35 @@ last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-1
-(commit a8dbf3c, `make signoff` from an empty build).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-2
+(commit 0f31708, `make signoff` from an empty build).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
-| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 29,411 flops with the partitions' |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | fails 1 of 48 items: setup in func mode at ss, WNS -0.014 ns, on the `rwd_ready` path that sign-off reads at -0.130 ns. Hold passes (+0.192 ns at ss, +0.101 ns at ff). Every partition port budget passes at all four placements: worst result hold margin +0.055 ns (`u_correlator_2/res_tag[2]`, ss), worst result setup margin +0.710 ns (`u_correlator_3/res_tag[14]`) |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss the partitions' top stations 6.414 to 6.719 ns and the SRAM pins 6.357 to 6.642 ns |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.019% + 0.995% = 1.014%, VSS 0.019% + 0.983% = 1.002%; utilisation 49.3% and 46.1% |
+| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.197 ns (func, ss), hold +0.097 ns (ff); every partition port budget at all four placements, worst result setup margin +0.771 ns (`u_correlator_3/res_tag[4]`, ss), worst result hold margin +0.124 ns (`u_correlator_2/res_tag[0]`, ss) |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss the partitions' port registers 6.317 to 6.371 ns (`u_correlator_3`), the SRAM clock pins 6.227 to 6.583 ns |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.018% + 1.000% = 1.018%, VSS 0.016% + 0.987% = 1.003%; utilisation 49.3% and 46.1% |
+
+## Not checked, and open
+
+- Sign-off draws a sample of mutants. Four survive and have no better test yet: in the top's run, survivor 23
+  (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0` bin 5 stuck at 1) and survivor 93
+  (`rtl/history_controller.v:510`, the replay credit's hold condition stuck at 0); in the partition's run,
+  survivors 102 and 108 (`rtl/correlator.v:224`, the result fields' load condition stuck at 1). Survivor 23 cannot
+  change an output at the top, because the register block stores a sync length of at least 16 symbols, so taps 0 to
+  15 are always enabled; that argument is written here, not proved by a tool. Survivors 102 and 108 change the
+  result fields only while `res_valid` is low, which the winner select never reads, so the top's bench cannot see
+  them; the partition has no bench of its own that checks its result fields hold. Survivor 93 lets the replay credit
+  grow while the sender waits, which the bench's replay checks do not catch.
+- Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
+  boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
+- The SRAM output loads are still repaired in the ECO (133 outputs get a repeater at the pin), not by placing the
+  `history_ram` capture registers beside their pins before global placement; a trial of that placement reached
+  global route with a worse setup slack and was not landed.
+- The integration notes' quoted figures (clock insertion, hold windows at the ports, supply feeds) come from the
+  earlier round G layout where the page says so, not from this release.
 
 ## Layout of the repository
 
