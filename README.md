@@ -43,8 +43,9 @@ macro's typical timing view with a 10% derate, so they are estimates.
 
 ### Outline at the utilisation targets
 
-The floorplan sizes each core from the synthesized cells (times a placement growth) and the macros over the target
-utilisation, at the plan's aspect:
+Each floorplan fixes its outline as numbers, because chip integration plans against a fixed outline; the numbers
+were derived at the RTL freeze from the synthesized cells (times a placement growth) and the macros over the target
+utilisation, at the plan's aspect, and the locked limits hold them as `die_area_um2` goals:
 
 | Level | Cells and macros | Target | Die | Core |
 |---|---|---|---|---|
