@@ -121,5 +121,14 @@ and ``make spec-tables`` wrote the specification's as-built bus plan and port bu
 Sign-off's mutants pass on both levels, with four survivors that have no better test yet (listed in the README):
 top survivors 23 and 93, partition survivors 102 and 108.
 
-A second ``make signoff`` from an empty build was started at 8fb7019 to show the whole command passing at one commit;
-its result is not part of this record.
+A second ``make signoff`` from an empty build (a fresh worktree at 8fb7019, the release commit, 8 threads, 00:59 to
+02:35) then passed as one command, exit status 0. Its top DEF is byte-identical to that of 0f31708's build (the
+runs repeat exactly at the pinned thread count); ECO round 1 again left -0.167 ns and round 2 met +0.197 ns, each in
+one route session. Its verdict lines::
+
+    SIGNOFF PASS correlator: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sync_bank: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in that worktree, as above. Its own checks pass: ``xcheck``, ``scan-check`` on both levels
+(22 chain items), ``flat-timing`` 48 of 48 (setup +0.197 ns at ss, hold +0.097 ns at ff), ``clock-report`` and
+``ir-sum`` (1.018% and 1.003%).

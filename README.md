@@ -13,7 +13,8 @@ resampler, winner, rewind and register logic.
 minutes at 8 threads) built both levels to GDS. The partition passed sign-off; the top passed every check but
 `record`, because `runs/signoff.csv` still held the previous layout's figures. With the record renewed, `signoff run
 --release` passes on both levels on that build at the release commit (commit 8fb7019, tagged `v1.0`), and every own
-check of the clean run passes. `signoff/pending` is empty. What was not checked and what stays open is listed under
+check of the clean run passes. A second `make signoff` from an empty build at the release commit itself passes as
+one command on both levels, with every own check. `signoff/pending` is empty. What was not checked and what stays open is listed under
 "Not checked, and open" below.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
