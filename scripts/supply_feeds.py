@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from rst_table import rst_table
+
 
 def fail(text):
     print(f"supply_feeds: {text}", file=sys.stderr)
@@ -82,15 +84,6 @@ for path in current_files:
         fail(f"{net}: the feeds carry {total:.2f} mA, but {power_mw:.1f} mW at {volts:.2f} V is {expected_ma:.2f} mA")
 
 
-def table(header, body):
-    widths = [max(len(str(row[index])) for row in [header] + body) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in body]
-    lines.append(rule)
-    return "\n".join(lines)
-
-
 body = [(net, f"{y:.2f}", f"{west_ma:.2f}", f"{east_ma:.2f}") for net, y, west_ma, east_ma in rows]
 for net, (west_ma, east_ma) in totals.items():
     body.append((f"{net} total", "", f"{west_ma:.2f}", f"{east_ma:.2f}"))
@@ -101,7 +94,7 @@ lines = [
     f"The level draws {power_mw:.1f} mW, {expected_ma:.2f} mA at {volts:.2f} V, and each feed is held at the ideal supply.",
     "The strap's position is the centre of its feed shapes, in um from the die's south edge.",
     "",
-    table(("Net", "Strap y", "West feed (mA)", "East feed (mA)"), body),
+    *rst_table(("Net", "Strap y", "West feed (mA)", "East feed (mA)"), body),
     "",
 ]
 if drops:
