@@ -43,6 +43,15 @@ kept its wires. The pin itself had access points in the router's pin access (``#
 within 3 um of it had moved, so the cause lies in how the router treats the kept wires on that pin; it was not
 found further.
 
+Trials before the run
+---------------------
+
+Two trial builds at 8 threads in a scratch folder decided the run's settings. With port buffers beside their pins at
+the top too, global route read -0.306 ns (ss) against -0.500 ns with the top's buffers left where placement put them
+(the worst path in both, ``scan_en`` into the rewind engine), so both levels place them beside the pins. A second
+ECO round on a routed ECO database met setup at +0.189 ns with no slew violation, and its sign-off failed only on
+the ``signoff/pending`` rows that nothing failed any more, so those rows were removed before the run.
+
 Figures
 -------
 
