@@ -7,14 +7,6 @@ handler (north). It holds four placements of the hardened partition ``correlator
 place, power, clock, reset and test the block and to time its neighbours against it. The ports and registers are
 defined in the interface page.
 
-Release 1.0 hands off the databases of run clean-signoff-2 (commit 0f31708 builds them from an empty build; both
-levels pass ``signoff run --release`` on them at commit 8fb7019). The pin table, the supply feed table, the IR drop
-and the clock insertion table below come from that release. The other figures quoted in the text still come from the
-top's ECO round G of run sync_bank-eco-1 (commit fcb98ec) on the partition of run correlator-final-1, as each
-place says; they were not measured again on the release. The release keeps the same outline, pins, supply grid and clock plan, and its sign-off figures
-(setup +0.195 ns, hold +0.097 ns, 137.07 mW, IR drop 1.000% and 0.987% at the top) are in the README. ``make
-integration-tables`` regenerates both tables from a later run.
-
 Hand-off views
 --------------
 
@@ -84,9 +76,9 @@ edges, and that margin holds no cells.
 
 The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
 ``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. Where that is a
-``dlygate4sd3_1`` (gate area 0.126 um2, on 63 inputs of the rewind request and the register port) or a ``buf_2``
-(gate area 0.159 um2, diffusion area 0.4455 um2, on two inputs and six outputs), the chip's antenna check with the
-LEF is optimistic and should take the cell's own figures.
+``dlygate4sd3_1`` (gate area 0.126 um2, on 19 inputs of the rewind request, 47 of the register port and
+``scan_in[16]``) or a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2, on two inputs and six outputs), the
+chip's antenna check with the LEF is optimistic and should take the cell's own figures.
 
 Power
 -----
@@ -127,26 +119,29 @@ Pin                       Clock pins              ss_100C_1v60                  
 ``reg_clk``               315 registers           6.485 to 6.990 ns, mean 6.815  2.337 to 2.508 ns, mean 2.448
 ========================  ======================  =============================  =============================
 
-The figures that follow in this section are those of round G, whose means lay 0.07 ns (ss) and 0.03 ns (ff) earlier
-for ``core_clk`` and 0.18 ns and 0.07 ns earlier for ``reg_clk``; they were not measured again on the release.
-
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival.
-In the sign-off of round G that is 6.008 ns at ss and 2.246 ns at ff for ``core_clk``, and 6.409 ns and 2.291 ns
-for ``reg_clk``. The budgets below hold when the neighbours' port registers are clocked at the same time as those
-reference registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.0 ns of
-insertion delay at ss and 2.25 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns. The Liberty
-views carry this in their arcs. In the ss view,
-for example, which the hand-off writes from round G's database, ``smp_valid`` must be held 3.05 ns after the edge
-at the ``core_clk`` pin, and ``lock_valid`` changes 7.11 to 7.19 ns after it at light load.
+In the release sign-off of run clean-signoff-2 (commit 8fb7019), the clock of that register arrives 6.011 ns (ss)
+and 2.246 ns (ff) after the edge at the ``core_clk`` pin, and for ``reg_clk`` 6.616 ns and 2.371 ns after the edge at
+its pin. The budgets below hold when the neighbours' port registers are clocked at the same time as those reference
+registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.0 ns of insertion
+delay at ss and 2.25 ns at ff, and the ``reg_clk`` pin as one with about 6.6 ns and 2.4 ns. The Liberty views carry
+this in their arcs. In the ss view that the hand-off wrote from the release database, for example, ``smp_valid``
+must be held 3.21 ns after the edge at the ``core_clk`` pin, and ``lock_valid`` changes 8.26 to 8.39 ns after it at
+the lightest load of the table (0.5 fF).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
 13.333 ns paths, without synchronizers, and sign-off timed them with the two pins' edges aligned. Skew between the
-pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it. Among the
-endpoints whose worst path crosses between the two clocks, sign-off of round G finds the least hold margin on a path
-from ``reg_clk`` to ``core_clk`` registers, 0.130 ns at ff, and 0.206 ns the other way. The block's worst hold slack
-over all paths is 0.113 ns at ff. The block therefore needs each ``reg_clk`` edge within 0.1 ns of the matching
-``core_clk`` edge at the pins, in either direction. Setup on those crossing paths leaves 4.6 ns or more at ss.
+pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it.
+
+Among the endpoints whose worst path crosses between the two clocks, the release sign-off of run clean-signoff-2
+(commit 8fb7019) finds the least hold margin at ff on a path from ``core_clk`` to ``reg_clk`` registers, 0.097 ns
+(from ``u_core_events`` into ``u_register_block``). That path is also the block's worst hold path over all
+endpoints. The least margin the other way, from ``reg_clk`` to ``core_clk``, is 0.270 ns. A ``reg_clk`` edge that
+comes late uses up the first margin, and one that comes early uses up the second. The block therefore needs each
+``reg_clk`` edge at its pin less than 0.097 ns after the matching ``core_clk`` edge and less than 0.27 ns before it.
+Setup on the crossing paths leaves 2.04 ns or more at ss from ``reg_clk`` to ``core_clk`` (the least on the path
+from the register reset's synchronizer into ``u_core_commands``), and 5.86 ns or more the other way.
 
 In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 passes from ``reg_clk`` flops to
 ``core_clk`` flops through a lockup latch.
@@ -196,25 +191,17 @@ Register port and ``irq``                 reg_clk      14.5 ns        Fabric bri
 ========================================  ===========  =============  ==================================================
 
 The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
-after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of round G.
+after the completing sample is on ``smp_data``. The bench measured 15 in the release sign-off of run clean-signoff-2
+(commit 8fb7019).
 
 Scan
 ----
 
-The block has 18 chains, each with its own ``scan_in`` and ``scan_out`` bit on the west edge. The scan check
-(``scripts/scan_check.py``) on the netlists of round G and correlator-final-1 traced them and shifted a pattern
-through each.
+The block has 18 chains, each with its own ``scan_in`` and ``scan_out`` bit on the west edge. The table below is
+generated by ``make scan-table RUN_NAME=...``, which runs the scan check (``scripts/scan_check.py``) on the top's and
+the partition's final netlists and takes the clock of each of the top's flops from its sign-off timing.
 
-==============  ==================================  ==========================================================
-Chains          Flops                               Where
-==============  ==================================  ==========================================================
-0 to 3          1,665, 1,665, 1,665 and 1,664       ``u_correlator_0``, its chains 0 to 3
-4 to 7          as chains 0 to 3                    ``u_correlator_1``
-8 to 11         as chains 0 to 3                    ``u_correlator_2``
-12 to 15        as chains 0 to 3                    ``u_correlator_3``
-16              1,388 and one lockup latch          Top, from the register block on ``reg_clk`` to ``core_clk``
-17              1,387                               Top, ``core_clk``
-==============  ==================================  ==========================================================
+.. include:: sync_bank_scan.rst
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
 clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,665 shifts fill the
@@ -230,10 +217,10 @@ are the top's Liberty views at every corner.
 
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
 sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
-whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM (sign-off of round
-G), 16.6 mW of the block's 136.1 mW, and the IR drop and the feed currents above rest on it. Each partition counts
-with the 24.2 mW of its own sign-off run (correlator-final-1) rather than the top's activity, and glitch power is left
-out.
+whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the release
+sign-off of run clean-signoff-2 (commit 8fb7019), 16.6 mW of the block's 137.1 mW, and the IR drop and the feed
+currents above rest on it. Each partition counts with the 24.3 mW of its own release sign-off rather than the top's
+activity, and glitch power is left out.
 
 Checks run and not run
 ----------------------
