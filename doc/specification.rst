@@ -275,9 +275,10 @@ SRAM block                 East of the row from x = 3,919 um: 2 x 2 SRAMs with a
                            between rows, bottom row MX and top row R0, so that every port-0 pin faces the middle
                            channel. Each top edge lies 0.8 um above a multiple of 6.9 um, which routed cleanly where
                            other offsets overflowed on this kit.
-Middle channel             Port-0 stations and the history controller at its west mouth
-North and south channels   Port-1 capture registers, the rewind engine in the north-east, and the rewind pins in
-                           the east fifth of the north edge
+Middle channel             Port-0 capture registers in the two rows beside each SRAM's outputs, the port-0
+                           stations, and the history controller at its west mouth
+North and south channels   Port-1 capture registers in the two rows beside each SRAM's outputs, the rewind engine
+                           in the north-east, and the rewind pins in the east fifth of the north edge
 =========================  =====================================================================================
 
 Narrow channels (between partitions, in the SRAM column gap and east of the SRAMs) carry soft placement blockages,
@@ -377,8 +378,10 @@ Clocks, power and scan
 The core clock runs from its west pin on a buffered trunk along the band, with a tap for each partition and island
 and one for the SRAM block. The partitions' port registers, the top's stations and the SRAM clock pins are balanced
 on it. Each SRAM clock pin has a chain of buffers of its own, one every 250 um from the SRAM station along the block's
-west side and the pin's channel, because a pin hung on the nearest register leaf's net loaded that net with up to
-1 mm of wire. ``reg_clk`` stays in the west region and is balanced to the core taps there.
+west side and the middle of the pin's channel, because a pin hung on the nearest register leaf's net loaded that net
+with up to 1 mm of wire. The chains keep to the middle of the channels, so that the rows beside the SRAM outputs are
+left to the capture registers. These are fixed beside their pins before global placement, each with room for its
+strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` stays in the west region and is balanced to the core taps there.
 
 The top's supplies are fed at the west and east ends of its met5 straps, where the chip's ring meets the strip. The
 IR budget of 3% per rail is shared as 1% in the partition and 2% at the top. Over the partition row met5 is the only

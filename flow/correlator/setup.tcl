@@ -35,6 +35,7 @@ set pin_group_start {0.04 0.50 0.53 0.62 0.90}
 # Port buffers go beside their pins after global placement (a far scan input buffer left a long port net
 # that the route stage's antenna repair loaded with diodes ahead of the buffer).
 set port_buffers_beside_pins 1
+set capture_macros {}
 
 # Routing layers
 set min_routing_layer met1

@@ -429,3 +429,118 @@ proc place_port_buffers {} {
     }
     puts [format "port buffers: %d placed beside their pins, the farthest moved %.1f um" $moved $farthest]
 }
+
+# Macro output capture registers
+# The register that an output of the given macros drives alone goes to a row just outside the macro's halo,
+# beside its pin, and is fixed there before global placement, so that the pin's wire stays a few microns
+# long. Left to the placer, these registers follow their fan-out, up to 300 um away, and the macro pins
+# drove that wire at their capacitance limit. Bits alternate between the first two free rows, which leaves
+# room between the registers for taps and for the buffers on their outputs. Each keeps the room of its
+# strongest drive, since timing repair resizes them where they stand.
+proc place_macro_captures {masters} {
+    set block [ord::get_db_block]
+    set halo [ord::microns_to_dbu $::macro_halo]
+    set site [ord::microns_to_dbu $::site_width]
+    set occupied {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    set placed 0
+    set farthest 0.0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ni $masters} continue
+        set box [$macro getBBox]
+        set index 0
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads [lmap other [[$iterm getNet] getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+            set register [[lindex $loads 0] getInst]
+            if {[llength $loads] != 1 || ![[$register getMaster] isSequential]} {
+                error "captures: [$macro getName]/[[$iterm getMTerm] getName] drives [llength $loads] loads, not one register"
+            }
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+                set rows [capture_rows $block [expr {[$box yMin] - $halo}] below $pin_x]
+            } else {
+                set rows [capture_rows $block [expr {[$box yMax] + $halo}] above $pin_x]
+            }
+            set row [lindex $rows [expr {$index % 2}]]
+            incr index
+            set row_box [$row getBBox]
+            set width [widest_drive [$register getMaster]]
+            set y [$row_box yMin]
+            set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+            set x [free_site $taken $row_box [expr {$pin_x - $width / 2}] $width $site]
+            if {$x eq ""} {
+                error "captures: no room in [$row getName] for [$register getName]"
+            }
+            dict lappend occupied $y [list $x [expr {$x + $width}]]
+            $register setOrient [$row getOrient]
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]])}]
+            incr placed
+        }
+    }
+    puts [format "captures: %d registers fixed beside their macro pins, the farthest %.1f um from its pin" $placed $farthest]
+}
+
+# Width of the widest drive strength of a cell
+proc widest_drive {master} {
+    regsub {_[0-9]+$} [$master getName] {} stem
+    set width [$master getWidth]
+    foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+            if {[regexp "^${stem}_\\d+\$" [$other getName]]} {
+                set width [expr {max($width, [$other getWidth])}]
+            }
+        }
+    }
+    return $width
+}
+
+# The two rows nearest the edge at y on the given side that reach x
+proc capture_rows {block edge side x} {
+    set found {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {$side eq "above" && [$box yMin] >= $edge} {
+            lappend found [list [expr {[$box yMin] - $edge}] $row]
+        } elseif {$side eq "below" && [$box yMax] <= $edge} {
+            lappend found [list [expr {$edge - [$box yMax]}] $row]
+        }
+    }
+    set rows [lmap pair [lrange [lsort -integer -index 0 $found] 0 1] {lindex $pair 1}]
+    if {[llength $rows] < 2} {
+        error "captures: fewer than two rows $side [ord::dbu_to_microns $edge] um at x [ord::dbu_to_microns $x] um"
+    }
+    return $rows
+}
+
+# The site nearest want in the row box where width fits between the taken intervals; empty if none
+proc free_site {taken row_box want width site} {
+    set origin [$row_box xMin]
+    set start [expr {$origin + round(double($want - $origin) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$x < $origin || $x + $width > [$row_box xMax]} continue
+            set clear 1
+            foreach interval $taken {
+                lassign $interval low high
+                if {$x < $high && $x + $width > $low} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $x
+            }
+        }
+    }
+    return ""
+}

@@ -12,6 +12,11 @@ set_routing_rc
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 connect_supplies
 
+# Macro output capture registers
+if {[llength $capture_macros]} {
+    place_macro_captures $capture_macros
+}
+
 if {$routability_driven} {
     global_placement -timing_driven -routability_driven -density $place_density
 } else {

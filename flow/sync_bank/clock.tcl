@@ -124,26 +124,79 @@ clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$reg
     -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # SRAM clock pins
-# Each pin gets a chain of buffers of its own from the SRAM station, beside its tap: along the west side of
-# the SRAM block to the pin's height, then along the pin's channel, one buffer every sram_clock_hop um and
-# the last beside the pin. The chain keeps its wire off the register tree's nets: joined to the nearest
-# leaf's parent net instead, a pin 1,000 um from the nearest leaf slowed that net's 13 leaves to 1.6 ns. The
-# balance below delays each chain to the registers' arrival. The chains start ahead of the tap, since the
-# tap's own delay stages would otherwise delay them too, and the balance would chase them.
+# Each pin gets a chain of buffers of its own from the SRAM station, one buffer every sram_clock_hop um and
+# the last beside the pin. A chain runs from the station's trunk buffer along the middle of the channel on
+# the pin's side of its SRAM row, then up the column gap or down to the pin, so that no buffer lands in
+# the SRAM or in the rows beside its outputs, which the capture registers hold. The tree builder moves the
+# tap itself towards its registers, so the chains take the trunk's place as their start. The chain keeps
+# its wire off the register tree's nets: joined to the nearest leaf's parent net instead, a pin 1,000 um
+# from the nearest leaf slowed that net's 13 leaves to 1.6 ns. The balance below delays each chain to the
+# registers' arrival. The chains start ahead of the tap, since the tap's own delay stages would otherwise
+# delay them too, and the balance would chase them.
 set sram_clock_hop 250.0
-set sram_tap [$block findInst clock_tap_srams]
-set sram_tap_net [[$sram_tap findITerm A] getNet]
-set tap_box [$sram_tap getBBox]
-set tap_x [$tap_box xMin]
-set tap_y [$tap_box yMin]
+set sram_tap_net [[[$block findInst clock_tap_srams] findITerm A] getNet]
+lassign [[$block findInst clock_trunk_srams] getLocation] station_x station_y
 set hop [ord::microns_to_dbu $sram_clock_hop]
+set gap [ord::microns_to_dbu $sram_column_gap]
+
+set sram_boxes [lmap inst $srams {$inst getBBox}]
+set lowest [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]
+set highest [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]
+set low_row_top [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMax}]]
+set high_row_bottom [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMin}]]
+set channels [list [expr {([$core yMin] + $lowest) / 2}] [expr {($low_row_top + $high_row_bottom) / 2}] \
+    [expr {($highest + [$core yMax]) / 2}]]
+
+proc nearest_channel {y {side ""}} {
+    set best ""
+    foreach channel $::channels {
+        if {($side eq "above" && $channel < $y) || ($side eq "below" && $channel > $y)} continue
+        if {$best eq "" || abs($channel - $y) < abs($best - $y)} {
+            set best $channel
+        }
+    }
+    return $best
+}
+
+proc point_along {points distance} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            set fraction [expr {double($distance) / $length}]
+            return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lrange $points end-1 end]
+}
+
 set ::sram_heads {}
 foreach iterm $sram_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set rise [expr {abs($y - $tap_y)}]
-    set length [expr {$rise + abs($x - $tap_x)}]
+    set macro [[$iterm getInst] getBBox]
+    set edges [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+        [expr {$y - [$macro yMin]}] bottom [expr {[$macro yMax] - $y}] top]
+    set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    switch $side {
+        west   { set approach_x [expr {$x - $gap / 2}]; set channel [nearest_channel $y] }
+        east   { set approach_x [expr {$x + $gap / 2}]; set channel [nearest_channel $y] }
+        bottom { set approach_x $x; set channel [nearest_channel $y below] }
+        top    { set approach_x $x; set channel [nearest_channel $y above] }
+    }
+    if {$side eq "west" && abs($approach_x - $station_x) < $gap} {
+        set path [list $station_x $station_y $station_x $y $x $y]
+    } else {
+        set path [list $station_x $station_y $station_x $channel $approach_x $channel $approach_x $y $x $y]
+    }
+    set length 0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x1 ne ""} {
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+    }
     set repeaters [expr {max(0, int(ceil(double($length) / $hop)) - 1)}]
     set name [string map {/ _} clock_leaf_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
     set source $sram_tap_net
@@ -154,14 +207,7 @@ foreach iterm $sram_pins {
             lassign [list $x $y] at_x at_y
         } else {
             set buffer_name ${name}_hop$index
-            set along [expr {$index * $hop}]
-            if {$along <= $rise} {
-                set at_x $tap_x
-                set at_y [expr {$y > $tap_y ? $tap_y + $along : $tap_y - $along}]
-            } else {
-                set at_x [expr {$x > $tap_x ? $tap_x + ($along - $rise) : $tap_x - ($along - $rise)}]
-                set at_y $y
-            }
+            lassign [point_along $path [expr {$index * $hop}]] at_x at_y
         }
         set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $buffer_name]
         [$buffer findITerm A] connect $source
@@ -175,8 +221,8 @@ foreach iterm $sram_pins {
     }
     $iterm connect $source
     dict set ::sram_heads sram_[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $head
-    puts [format "clock: %s/%s on a chain of %d buffers, %.0f um from the SRAM tap" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [expr {$repeaters + 1}] [ord::dbu_to_microns $length]]
+    puts [format "clock: %s/%s on a chain of %d buffers, %.0f um from the SRAM station by the %s edge" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$repeaters + 1}] [ord::dbu_to_microns $length] $side]
 }
 
 # Balance

@@ -53,8 +53,10 @@ set pin_rows {
     west  met3 0.60 {s_axi_* irq}
 }
 
-# Port buffers go beside their pins after global placement.
+# Port buffers go beside their pins after global placement, and the SRAMs' capture registers beside
+# theirs before it.
 set port_buffers_beside_pins 1
+set capture_macros [list $sram]
 
 # Routing layers
 set min_routing_layer met1
