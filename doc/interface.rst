@@ -14,8 +14,8 @@ bank, with its rising edges aligned to every other rising edge of ``core_clk``. 
 The sample, lock and rewind ports are on ``core_clk``. The register port and ``irq`` are on ``reg_clk``.
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronised inside the bank by two flops, so
-the logic behind it leaves reset at the second rising edge of its clock after the pin rises. We call the cycles between
-the pin falling and that edge the domain's reset. Either reset may be applied alone, at any time.
+the logic behind it leaves reset at the second rising edge of its clock after the pin rises. The domain is in reset
+from the pin falling until that edge. Either reset may be applied alone, at any time.
 
 ======================  ===  ==========  ============================================================
 Port                    Dir  Clock       Description
@@ -68,8 +68,7 @@ closes, and the search disarms, at the first result whose address lies 12 to 4,0
 address. Results 9 to 11 samples after it are ignored. The gap of three samples covers the largest difference in
 delay between partitions, so the outcome does not depend on the order in which the partitions report. Results that
 arrive in the same cycle are taken in address order, and at one address the lower hypothesis first. After the window
-closes no strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search. An
-``ARM`` that arrives while a window is open is ignored.
+closes no strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search.
 
 Every strobe appears at most 18 core cycles after its completing sample was on ``smp_data``. The design gives 14
 cycles, or 15 when the sample's resampler produced two points from one input.
@@ -100,26 +99,30 @@ the plan left to a register that the packet handler cannot read.
 ``rwd_req_ready`` is 1 when no request is active and the core domain is out of reset. An accepted request streams
 ``rwd_req_len`` + 1 words from word ``rwd_req_addr`` upward, modulo 2,048. The beat with the last word has
 ``rwd_last`` = 1 and ``rwd_err`` = 0. The next request is accepted only after that beat has been taken. Once
-``rwd_valid`` is 1, the beat and its fields stay until ``rwd_ready`` is 1.
+``rwd_valid`` is 1, the beat and its fields stay until ``rwd_ready`` is 1. ``rwd_valid`` and ``rwd_req_ready`` are 0
+during the core reset.
 
 Word w is *held* when all four of its samples were captured since capture was last enabled and it has not been
-overwritten. With W the word that the writer is filling (next captured sample's address divided by four), k the number of its
-samples already written (0 to 3), and d = (W - w) mod 2,048, word w is held when d is at least 1 and 4d + k is at most
-``FILL``. When d is 0 the request points at the writer's word. The stream then waits until that word is complete and
-written, and delivers it from the cycle after the write. A stream that catches up with the writer also waits in this
-way. A word is never read on either memory port in the cycle of its write.
+overwritten. With W the word that the writer is filling (next captured sample's address divided by four), k the number
+of its samples already written (0 to 3), and d = (W - w) mod 2,048, word w is held when d is at least 1 and 4d + k is at
+most ``FILL``. When d is 0 the request points at the writer's word. The stream then waits until that word is complete
+and written to the history. A stream that catches up with the writer also waits in this way.
 
 A request ends early with one extra beat that has ``rwd_last`` = 1, ``rwd_err`` = 1 and ``rwd_data`` = 0, after the
 words already delivered, and sets ``STATUS.REWIND_ERR``, when:
 
-- its first word is neither held nor the writer's word when it is accepted,
-- the writer overwrites a word of the request before it has been read,
-- it waits at the writer's word while capture is disabled, or
-- the ``REWIND_ABORT`` command arrives. A beat already presented is completed first.
+- its first word is neither held nor the writer's word when it is checked,
+- its next word stops being held before it has been read, because the writer is overwriting it,
+- it waits at the writer's word while capture is disabled,
+- capture is enabled again while it is active, or
+- the ``REWIND_ABORT`` command acts on it.
 
-The first word is checked against a copy of the writer's position that is up to four cycles old, and a request
-taken in the first two cycles after capture is enabled waits for the new position. A core reset ends a stream at once,
-with no last beat. ``rwd_valid`` and ``rwd_req_ready`` are 0 during the reset.
+The beat on the port is completed first, and words that have been read but not yet presented are dropped.
+
+The first word is checked against the writer's position of a few cycles earlier, so a word whose state changes in
+those cycles is judged by its earlier state. A word that has completed meanwhile is waited for as the writer's word
+and then delivered. A stream that starts on a word overwritten meanwhile ends with the ``rwd_err`` beat before any
+word.
 
 Register port
 -------------
@@ -154,11 +157,9 @@ irq                 out  reg_clk    Interrupt: any enabled sticky status bit is 
 
 The slave holds one write and one read at a time. The write address and the write data are taken independently, in
 either order or together. If the later of the two handshakes is in cycle h, the register changes at the end of cycle
-h+1, and the new value and ``s_axi_bvalid`` both appear in cycle h+2. A second write may be taken while a response
-waits for ``s_axi_bready``, and then waits itself until that response is taken. A read is answered in the cycle after
-its address is taken. A read whose address is taken in cycle h+1 returns the value from before the write, and a read
-taken later returns the new value. Address bits [1:0] are ignored. All ready and valid outputs and ``irq`` are 0
-during the register reset, so no transfer is accepted while the logic behind the port is in reset.
+h+1, and the new value and ``s_axi_bvalid`` both appear in cycle h+2. A read is answered in the cycle after its address
+is taken. Address bits [1:0] are ignored. Writes to read-only registers have no effect. All ready and valid outputs and
+``irq`` are 0 during the register reset, so no transfer is accepted while the logic behind the port is in reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -198,8 +199,8 @@ distance between resampled points in input samples, as 32,768 times the nominal 
 ``SEARCH_EN`` is 1 are ignored, so the search always runs on one configuration. They can be changed at any time while
 the search is off, whether capture runs or not.
 
-``FILL``, ``WRITE_ADDR``, the lock registers, ``OVERFLOWS`` and the read-only bits of ``STATUS`` show the core state
-as it was at the read. ``CORE_RESET`` is 1 while the core domain is in reset, and the core-domain registers then read
+``FILL``, ``WRITE_ADDR``, the lock registers, ``OVERFLOWS`` and the read-only bits of ``STATUS`` are read directly
+from the core domain. ``CORE_RESET`` is 1 while the core domain is in reset, and the core-domain registers then read
 their reset values.
 
 Operation
@@ -209,25 +210,24 @@ Capture. Setting ``CAPTURE_EN`` clears ``FILL`` and writes every later accepted 
 counts the samples written and stops at 8,192. Clearing ``CAPTURE_EN`` stops writing and keeps the history and
 ``FILL``. The held samples are then the ``FILL`` samples before the last one captured, while ``WRITE_ADDR`` keeps
 counting accepted samples. The history can be captured while the search is off, which is how the receiver sniffs.
-Setting ``CAPTURE_EN`` again discards the history, and an active rewind request then ends with the ``rwd_err``
-beat.
+Setting ``CAPTURE_EN`` again discards the history.
 
-Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples, from the first sample
-accepted after the write takes effect. A score is produced only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score
-spans a start. Clearing ``SEARCH_EN`` stops the search, cancels a running replay and disarms.
+Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples. A score is produced
+only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score spans a start. Clearing
+``SEARCH_EN`` stops the search, cancels a running replay and disarms.
 
 Commands. ``ARM`` arms the search again after a lock window has closed, and starts no window by itself. ``REPLAY``
-starts a replay when the search is on and no replay is running, and is ignored otherwise. ``REWIND_ABORT`` ends the
-active rewind request as described above and is ignored when none is active. A command written while the core domain
-is in reset is dropped.
+starts a replay while the search is on. ``REWIND_ABORT`` ends the active rewind request early, as described under
+Rewind port. The cases in which a command is ignored or dropped are given under Conflicts and ordering.
 
-Replay. A replay sends the N = min(``FILL``, 8,192) held samples, oldest first, to every hypothesis at full clock rate, paced so that the hypothesis with the smallest step receives at most one point
-per cycle. Every hypothesis restarts on the first replayed sample. Samples that arrive during the replay are captured
-as usual, and the replay continues through them until it has sent the newest sample. Each hypothesis then continues on
-the live samples from the next address, without a restart, so a sync word that straddles the end of the replay is
-still found. ``REPLAY_DONE`` is set when the newest sample has been sent. With N = 0 it is set at once. A full replay
-of 8,192 samples with no live input takes at most 8,600 cycles with every step at 31,457. Live samples that arrive
-during the replay lengthen it by the time needed to send them as well.
+Replay. A replay sends the N = min(``FILL``, 8,192) held samples, oldest first, to every hypothesis at full clock rate,
+paced so that the hypothesis with the smallest step receives at most one point per cycle. Every hypothesis restarts on
+the first replayed sample. Samples that arrive during the replay are captured as usual, and the replay continues through
+them until it has sent the newest sample. Each hypothesis then continues on the live samples from the next address,
+without a restart, so a sync word that straddles the end of the replay is still found. ``REPLAY_DONE`` is set when the
+newest sample has been sent. With N = 0 it is set at once. A full replay of 8,192 samples with no live input takes at
+most 8,600 cycles with every step at 31,457. Live samples that arrive during the replay lengthen it by the time needed
+to send them as well.
 
 If the writer overwrites a history word that the replay has not yet read, which needs a live rate above the replay
 rate, the replay stops, ``REPLAY_OVERRUN`` is set, and every hypothesis restarts on the live samples. Re-enabling
@@ -240,167 +240,267 @@ demodulator's 4 Msps this never happens, and during a replay the pacing prevents
 at or below s / 32,768 samples per cycle never overflows.
 
 Interrupt. ``irq`` is 1 while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is 1. Events from the core domain set the
-sticky bits whatever the phase of ``reg_clk``, so a one-cycle core event is never lost.
+sticky bits whatever the phase of ``reg_clk``, so a one-cycle core event is never lost while the register domain runs.
 
 Resets of one domain
 --------------------
 
-A core reset alone returns the core domain to its reset state: addresses restart at 0, ``FILL`` is 0, replay and
-rewind stop, the lock outputs are 0 and the search is disarmed. The registers keep their values. When the reset ends
-with ``SEARCH_EN`` still 1, the search starts and arms as if it had just been enabled, and with ``CAPTURE_EN`` still 1
-capture restarts with ``FILL`` at 0.
+A core reset alone returns the core domain to its reset state: addresses restart at 0, ``FILL`` is 0, the lock outputs
+are 0 and the search is disarmed. The registers keep their values. When the reset ends with ``SEARCH_EN`` still 1, the
+search starts and arms as if it had just been enabled, and with ``CAPTURE_EN`` still 1 capture restarts with ``FILL`` at
+0.
 
 A register reset alone returns every register to its reset value, so capture and search stop. The core keeps its
 history, ``FILL``, addresses and lock fields. The sticky status bits and ``irq`` are cleared. No reset of either domain
-ever issues a command.
+ever issues a command or sets a sticky bit.
 
 Conflicts and ordering
 ----------------------
 
-Two requests can meet on one address or resource, such as a port of a history SRAM, the rewind engine or a sticky
-status bit. The tables give what the bank does in each such case, or say that the order is free. Where a rule is
-already given above, a row only refers to it. The last column names the testbench test (``+test=NAME`` of
-``tb/sync_bank_tb.sv``) that checks the outcome, or says that no run of the testbench checks it.
+Two requests can meet on one address or resource, such as a port of a history SRAM, the rewind engine, a register or
+a sticky status bit. The tables below give what the bank does in each such case, or say that the order is free. A rule
+that belongs to normal operation is stated in its own section above, and its row here only points to it.
 
-A write to ``CTRL`` or ``COMMAND`` takes effect at a rising edge of ``reg_clk``, which is also a rising edge of
-``core_clk``. We call that core edge E and number the core edges after it E+1, E+2 and so on. The core acts on an
-``ARM`` command in the core cycle that starts at E+1, and on ``REPLAY`` and ``REWIND_ABORT`` in the cycle that starts
-at E+2. A command *meets* a core event when both fall in that cycle. An ``s_axi_wdata`` word with several command bits
-set gives each command as if it had been written alone, so ``ARM`` acts one cycle ahead of the others.
+Times are counted in core edges. A register write takes effect at core edge E, the rising edge of ``reg_clk`` that ends
+cycle h+1 (see Register port), and E+1, E+2 and so on are the core edges after it. A is the core edge at which a sample
+is accepted. The core acts on an ``ARM`` command in the core cycle that starts at E+1, and on ``REPLAY`` and
+``REWIND_ABORT`` in the cycle that starts at E+2. A command *meets* a core event when both fall in that cycle.
+
+The last column gives the testbench run (``test=NAME``) that covers the rule, with the check that fails on any other
+outcome. A case that a run reaches without such a check is marked as exercised but not checked.
 
 History and memory ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 25 50 25
 
    * - Case
      - Outcome
-     - Test
-   * - A ``CTRL`` write meets a sample at the input
-     - Capture follows ``CAPTURE_EN`` from the sample accepted at edge E. The search follows ``SEARCH_EN`` from the
-       sample accepted at E+1, as under Operation.
-     - None. The testbench leaves a quiet gap after every ``CTRL`` write.
-   * - The writer's port-0 write meets a replay read of the same SRAM slot
-     - The replay reads first and the write waits one cycle, so a replay of a full history that starts in the
-       writer's own slot still sends the oldest word, and ``REPLAY_OVERRUN`` stays 0. Samples not yet written to
-       the SRAM are sent from the history controller's registers.
-     - ``replay`` (full history, a live sample completing the writer's word as the replay starts)
+     - Testbench
+   * - A ``CTRL`` write meets samples at the input
+     - Capture follows ``CAPTURE_EN`` from the sample accepted at E. When capture is enabled, that sample is the first
+       one captured and ``FILL`` counts from it. When it is disabled, the sample accepted at E-1 is the last one
+       captured. The search follows ``SEARCH_EN`` from the sample accepted at E+1.
+     - Not covered. The testbench leaves a quiet gap after every ``CTRL`` write.
+   * - The writer's port-0 write meets a replay read of the same word
+     - The replay never reads the writer's word, or a word that waits for its write, from the SRAM. It takes the word
+       from the history controller's registers, so samples not yet written are sent as well.
+     - Covered by ``test=replay``: every replay ends on the writer's word, and the hand-over checks ("sniff, wake-up
+       and hand-over" and the sweep of live input around the replay's end) fail on a wrong sample.
+   * - The writer's port-0 write meets a replay read of the same SRAM slot, whose word of the previous lap the replay
+       still needs
+     - When the replay asks for that word in the cycle of the write, it reads first and the write waits one cycle, so
+       ``REPLAY_OVERRUN`` stays 0. This happens when a full history is replayed while samples arrive. The delayed
+       write makes ``FILL``, and a rewind stream that waits at that word, one cycle later.
+     - Exercised in ``test=overrun`` (full history, one sample per clock), but that run also passes when the write
+       goes first, so it is not checked. ``test=replay`` does not reach it, because its replay has read that slot
+       before the live sample completes the word.
+   * - The writer's port-0 write meets a replay read of another slot
+     - The write goes first and the read waits one cycle. The replayed samples are the same in either order.
+     - The samples are covered by ``test=replay``: the check "replay from place P, REPLAY written D cycles into live
+       input" fails. The order is not checked.
    * - Live input overwrites a word that the replay has not read
-     - The overrun of the Replay paragraph.
-     - ``overrun``, and ``replay`` for re-enabled capture
+     - The overrun of the Replay paragraph. ``REPLAY_DONE`` is not set.
+     - Covered by ``test=overrun``: the checks "replay overrun" (``STATUS``) and "live search after the overrun" fail.
+       ``REPLAY_DONE`` is not checked there.
+   * - A ``CTRL`` write sets ``CAPTURE_EN`` during a replay
+     - The replay ends as given under Replay.
+     - Covered by ``test=replay``: the check "capture enabled again during a replay" (``STATUS`` and ``FILL``) fails.
+   * - A ``CTRL`` write clears ``SEARCH_EN`` during a replay
+     - The replay is cancelled without ``REPLAY_DONE`` (see Search).
+     - Covered by ``test=replay``: the checks "search cleared during a replay" and "cancelled replay" fail.
+   * - A ``CTRL`` write clears ``CAPTURE_EN`` during a replay
+     - The writer stops. The replay ends normally, with ``REPLAY_DONE``, once it has sent the last captured sample.
+     - Not covered. ``test=replay`` clears capture for a moment during a replay, but only checks the outcome of
+       setting it again.
    * - ``REPLAY`` meets live samples, up to one per cycle
-     - N counts the samples accepted up to edge E, and later samples are replayed as under Replay.
-     - ``replay`` (``REPLAY`` written during input at one sample per cycle, at eight start places and four delays)
-   * - A rewind read on port 1 meets the writer
-     - The held range, the wait at the writer's word and the overwrite ending of the Rewind port section apply.
-     - ``rewind`` (writer's word, catch-up with the writer, overwritten request)
+     - N counts the samples captured up to and including the one accepted at E, so at a full history the replay
+       starts from the oldest sample held at that point. Later samples are sent as the replay continues (see Replay).
+     - The continuation is covered by ``test=replay`` (window checks of the hand-over sweep and of the replay started
+       at eight places with four delays). Its full-history rounds accept a window one sample later as well, so the
+       point at which N is taken is exercised but not checked.
+   * - A rewind read on port 1 meets the writer on the same word
+     - A word is never read in the cycle of its write. The stream reads the writer's word at the earliest two cycles
+       after the write, and presents its beat at the earliest at edge A+8, where A accepted the word's last sample
+       (A+9 when a replay delays the write). A word that the writer is overwriting is no longer held, and the stream
+       ends with the ``rwd_err`` beat (see Rewind port).
+     - The order is covered by ``test=rewind`` and ``test=live``: the data check "rewind word W reads X, expected Y"
+       fails on a word read before its write. The timing is exercised but not checked, since the testbench only fails
+       a beat presented at or before edge A. The overwrite is covered by ``test=rewind`` ("overwritten request").
    * - A replay read on port 0 and a rewind read on port 1 address one word in one cycle
      - Both return the stored word. The order is free.
-     - None aims at it. ``reset`` runs a replay and a rewind stream at once.
+     - Not covered. ``test=reset`` runs a replay and a rewind stream at once, on other words.
+   * - A rewind request meets a ``CTRL`` write that sets ``CAPTURE_EN``
+     - A request that streams or waits at edge E+1 ends with the ``rwd_err`` beat. A request still being checked
+       waits until E+3 and is then checked against the restarted writer, so it also ends with the ``rwd_err`` beat
+       unless its first word is the writer's new word. When the sample accepted at E completes a word, however, the
+       check in the cycle that starts at E+3 still sees the writer's position from before the restart, so a request
+       for words of the discarded history delivers them with no ``rwd_err`` beat.
+     - Covered by ``test=rewind`` for a streaming request: the check "capture enabled again during a request" fails.
+       Requests taken near E are not covered.
+   * - A ``CTRL`` write clears ``CAPTURE_EN`` while a stream waits at the writer's word
+     - A word completed by the samples accepted up to E-1 is still delivered. A stream that still waits at the
+       writer's word in the cycle that starts at E+4 ends with the ``rwd_err`` beat.
+     - Not covered. ``test=rewind`` only sends requests after capture has been disabled ("writer's word with capture
+       off").
 
 Commands
 ~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 25 50 25
 
    * - Case
      - Outcome
-     - Test
+     - Testbench
    * - ``REPLAY`` while a replay runs, including the cycle in which it ends or stops
-     - Ignored as under Commands, up to and including the cycle in which the replay ends or stops. ``REPLAY`` in
-       any later cycle starts a replay.
-     - None
+     - Ignored. ``REPLAY`` in any later cycle starts a replay.
+     - Not covered.
+   * - ``REPLAY`` while the search is off
+     - Ignored, and ``REPLAY_DONE`` stays 0.
+     - Covered by ``test=axi``: the check "ignored commands" (``STATUS`` reads 0) fails.
    * - ``REPLAY`` while a rewind stream runs, or a request accepted while a replay runs
-     - The two are independent and the order is free. Neither changes the other's words or timing at the ports.
-     - ``reset`` (replay and request just after a register reset)
-   * - ``REWIND_ABORT`` while a replay runs and no request is active
-     - Ignored. The replay goes on.
-     - ``axi`` checks the abort with no request and no replay. None with a replay.
-   * - ``REWIND_ABORT`` while a request waits or streams
-     - The early end of the Rewind port section.
-     - ``rewind`` (abort while waiting at the writer, after one word)
-   * - ``REWIND_ABORT`` meets the cycle in which a request is accepted
+     - The two are independent and the order is free. Neither changes the other's words. The only coupling is the
+       delayed port-0 write under History and memory ports.
+     - Covered by ``test=reset``: the checks "rewind after the register reset" (data) and "replay after the register
+       reset" (window) fail.
+   * - ``REWIND_ABORT`` while no request is active
+     - Ignored, also while a replay runs, which goes on.
+     - Covered by ``test=axi`` with no replay: the check "ignored commands" fails. Not covered with a replay.
+   * - ``REWIND_ABORT`` while a request is checked, waits or streams
+     - The early end of the Rewind port section. The beat on the port in the cycle that starts at E+3 is completed,
+       and the ``rwd_err`` beat follows it.
+     - Covered by ``test=rewind`` (abort while waiting at the writer after one word): the checks "abort at the
+       writer" and "abort after N words, 1 expected" fail.
+   * - ``REWIND_ABORT`` acts in the cycle that ends with a request's handshake
      - Ignored, and the request runs normally.
-     - None
+     - Not covered.
    * - ``REWIND_ABORT`` meets the last beat
-     - When the beat with ``rwd_last`` = 1 is on the port in that cycle, taken or not, the abort is ignored and the
-       request ends normally. When the last word has been read but is still queued behind the presented beat, the
-       request ends with the ``rwd_err`` beat after the presented beat, and the queued words are dropped.
-     - None
-   * - ``REWIND_ABORT`` after the request has already failed
+     - When the beat with ``rwd_last`` = 1 is on the port in the cycle that starts at E+2, taken or not, the abort is
+       ignored and the request ends normally. Otherwise the abort acts as in the row above. When the beat completed
+       then is the last word, it keeps ``rwd_last`` = 1 and is followed by an ``rwd_err`` beat, also with
+       ``rwd_last`` = 1. ``rwd_req_ready`` rises after the first of the two, so the next request can be accepted
+       before the ``rwd_err`` beat is taken, and taking it then raises ``rwd_req_ready`` again while that request
+       runs. In every other case the last word is dropped.
+     - Not covered. No run writes ``REWIND_ABORT`` near the end of a stream.
+   * - ``REWIND_ABORT`` after the request has failed
      - Ignored. Exactly one ``rwd_err`` beat is sent.
-     - None
-   * - ``ARM`` while the search is off, while armed with no window open, or in the cycle in which a result
-       closes the window
-     - Ignored in every case. In the closing cycle the window still counts as open (see Lock output), so the
-       search stays disarmed until the next ``ARM``.
-     - None. ``window`` writes ``ARM`` only after the window has closed.
+     - Not covered.
+   * - ``ARM`` while the search is off, while armed with no window open, while a window is open, or in the cycle in
+       which a result closes the window
+     - Ignored in every case. A window that closes in that cycle still counts as open, so the search stays disarmed
+       until the next ``ARM``. After the close, ``ARM`` arms the search (see Commands).
+     - Re-arming is covered by ``test=live``, ``test=window`` and ``test=replay``: the check "ARM did not arm" fails.
+       The ignored cases are not covered, because every ``ARM`` in the testbench follows a closed window.
    * - Clearing ``SEARCH_EN`` meets a result at the winner select
-     - A strobe can still appear at E+1. None appears after it.
-     - None
+     - A strobe can still appear in the cycle that starts at E+1. None appears after it.
+     - Not covered.
+   * - One ``COMMAND`` write with several bits set
+     - Each command acts as if it had been written alone, so ``ARM`` acts one cycle ahead of the others.
+     - Not covered. ``test=axi`` and ``test=reset`` write several bits only where every command is ignored or dropped.
 
 Register port
 ~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 25 50 25
 
    * - Case
      - Outcome
-     - Test
+     - Testbench
    * - A read and a write of one register close together
-     - The rule of the Register port section.
-     - ``axi``
-   * - A second write while a response waits
-     - The rule of the Register port section.
-     - ``axi``
-   * - A core event sets a sticky ``STATUS`` bit at the same ``reg_clk`` edge as a write of 1 to that bit takes
-       effect
-     - The bit stays set, so the event is not lost. A bit set at an earlier edge is cleared by the write.
-     - None
+     - A read whose address is taken in cycle h+1 or earlier returns the value from before the write, and a read
+       taken later returns the new value.
+     - Covered by ``test=axi``: the checks "same-edge read returned X" and "read taken N cycles after the write
+       returned X" fail.
+   * - A second write while a response waits for ``s_axi_bready``
+     - The second write is taken and waits. It takes effect at the end of the cycle after the first response has
+       been taken, and its own response follows in the next cycle.
+     - Covered by ``test=axi``: the checks "THRESHOLD X while the first response waits", "N responses for two writes"
+       and "second write" fail.
+   * - A write of 1 to a sticky ``STATUS`` bit takes effect at the same ``reg_clk`` edge at which a core event sets
+       that bit
+     - The bit stays set, so the event is not lost, and ``irq`` follows the bit. A bit set at an earlier edge is
+       cleared by the write.
+     - Not covered. No run clears a bit while its event arrives.
    * - A ``STATUS`` read meets a core event
-     - A read whose address is taken in the ``reg_clk`` cycle that ends with the bit being set returns it clear.
-       The next read returns it set.
-     - None
+     - A read whose address is taken at the edge that sets the bit returns it clear. The next read returns it set.
+     - Not covered.
+   * - A read of a core-domain register meets a change in the core
+     - The read returns the value of the core cycle that ends at the edge where its address is taken. For example, a
+       sample accepted at A is in ``WRITE_ADDR`` for a read taken at A+3 or later, and in ``FILL`` from A+3, or from
+       A+4 when it completes a word (A+5 when a replay delays that word's write).
+     - Not covered. The testbench reads ``FILL`` and ``WRITE_ADDR`` after a quiet gap, or checks a range.
+   * - A write to ``OVERFLOWS`` meets an overflow
+     - The counts are read-only and kept in the core domain, so no register write reaches them. Only a core reset
+       clears them.
+     - Not covered. No run writes ``OVERFLOWS``.
 
 Resets
 ~~~~~~
 
-The first cycle after a reset is the cycle that starts at the edge where the domain leaves reset.
+X is the core edge at which the core domain leaves reset, and R the ``reg_clk`` edge at which the register domain
+leaves reset. The first cycle after a reset is the cycle that starts at X or R, and an input presented in it is taken
+at the edge that ends it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 25 50 25
 
    * - Case
      - Outcome
-     - Test
-   * - A sample, a rewind request and a ``COMMAND`` write in the first cycle after the core reset
-     - The sample gets address 0 and is captured when ``CAPTURE_EN`` is 1. ``rwd_req_ready`` is 1 and the request
-       is taken. It waits for the restarted writer, as for a request taken just after capture is enabled. The
-       command acts normally.
-     - ``reset`` (sample and request of word 0 in the first cycle, ``REPLAY`` written in the first register
-       cycles after a second core reset)
-   * - A ``COMMAND`` write during the core reset
-     - Dropped, as under Operation.
-     - ``reset``
-   * - A core reset during a replay or a rewind stream
-     - As under Resets of one domain and Rewind port.
-     - ``reset``
-   * - A read or a write in the first cycle after the register reset
-     - The handshake is taken. A read returns the reset value, and a write takes effect as usual.
-     - ``reset`` (``THRESHOLD`` read presented across the end of the reset, configuration written after it)
-   * - A register reset while a write or a read has been taken but not answered
-     - The transfer ends without a response, and every register takes its reset value.
-     - None
+     - Testbench
+   * - A core reset meets a replay, a rewind stream or a command
+     - The replay stops with neither ``REPLAY_DONE`` nor ``REPLAY_OVERRUN``. The stream ends at once with no further
+       beat, and no request is accepted during the reset. A command that has not acted when the reset begins is lost.
+     - Covered by ``test=reset``: the checks "rewind port active during the core reset", "rewind beat without an
+       active request" and "after the core reset, with a command written during it" fail.
+   * - A ``COMMAND`` write meets the core reset
+     - A command whose write takes effect at or before X is dropped. One that takes effect after X acts normally.
+     - Covered by ``test=reset`` for a command written well inside the reset ("after the core reset, with a command
+       written during it") and for ``REPLAY`` written in the first register cycles after a core reset ("replay in the
+       first cycles after the core reset"). The edge X itself is not covered.
+   * - A sample in the first cycle after a core reset alone
+     - It is accepted at X+1 as the first sample after the reset, and is captured when ``CAPTURE_EN`` is 1.
+     - Covered by ``test=reset``: the checks "live search after the core reset", "rewind of word 0 after the core
+       reset" and "fill after the core reset" fail.
+   * - A rewind request in the first cycle after a core reset alone
+     - ``rwd_req_ready`` is already 1, so the request is accepted at X+1. It waits for the restarted writer, as a
+       request just after capture is enabled does, and is then checked as usual. With ``CAPTURE_EN`` at 1, a request
+       for word 0 waits as the writer's word and is delivered.
+     - Exercised by ``test=reset`` (request of word 0), whose data check covers the words. Acceptance in the first
+       cycle is not checked, because the testbench waits for ``rwd_req_ready``.
+   * - A register access in the first cycle after a register reset alone
+     - The handshake is taken at R+1. A read returns the reset value, and a write takes effect at R+2 as usual.
+     - Covered by ``test=reset`` for the value read ("THRESHOLD X after the register reset") and for the write (the
+       read-back of the configuration after the second register reset). The handshake at R+1 is exercised but not
+       checked.
+   * - A register reset meets a transfer that has been taken but not answered
+     - The transfer ends without a response, a write is not applied, and every register takes its reset value.
+     - Not covered.
+   * - A register reset meets a rewind stream or a replay
+     - The stream goes on, with capture now disabled. Clearing ``SEARCH_EN`` cancels the replay without
+       ``REPLAY_DONE``.
+     - The stream is covered by ``test=reset``: the check "rewind through the register reset" fails. The replay is
+       not covered.
    * - A core event while the register domain is in reset
-     - Not recorded. The sticky bit stays 0 after the reset.
-     - None
+     - Not recorded. An event from a core cycle that ends before edge R is lost, and one from the cycle that ends at
+       R or later sets its bit.
+     - Not covered. No event falls in a register reset in any run.
+   * - A reset of either domain clears its side of the crossings between the domains
+     - No command is issued and no sticky bit is set by the reset (see Resets of one domain).
+     - Not covered by a check.
+   * - Both resets, with both pins rising together
+     - The core domain leaves reset one or two core cycles before the register domain (R is X+1 or X+2). Each
+       domain's first cycle then acts as after its own reset, with ``CTRL`` at 0. A sample is accepted but not
+       captured, a rewind request is accepted at X+1 and ends with the ``rwd_err`` beat, and ``STATUS.REWIND_ERR`` is
+       set because the event reaches the register domain after R.
+     - Not covered. Every run starts with both resets but releases the register reset first, with no access in the
+       first cycles.
 
 Scan
 ----
