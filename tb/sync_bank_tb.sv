@@ -34,6 +34,7 @@ module sync_bank_tb;
   localparam int ST_REPLAY_BUSY = 1 << 9;
   localparam int ST_REWIND_BUSY = 1 << 10;
   localparam int ST_CORE_RESET = 1 << 11;
+  localparam int STEP_MIN = 31457;
 
   // case file layout
   localparam int CFG_WORDS = 64 * 9;
@@ -1190,6 +1191,8 @@ module sync_bank_tb;
     int shift;
     int seg_abs;
     bit matched;
+    int burst;
+    longint spans[$];
     load_case("replay");
     reset_all();
     axi_timeout = 200;
@@ -1378,6 +1381,32 @@ module sync_bank_tb;
         check_windows(4, base, 0, 1, from, $sformatf("replay from place %0d, REPLAY written %0d cycles into live input",
                                                     place, 8 + delay));
       end
+    end
+
+    // pacing at the start of a replay
+    // The credit starts at 0 and first reaches a whole sample at twice the step, so the first
+    // (2 step - 32,768) / (32,768 - step) + 1 samples leave one per cycle, and a replay of that many ends exactly two
+    // cycles after one of two fewer. irq moves on reg_clk edges only, so two steps with bursts of either parity are run.
+    set_irq_enable(ST_REPLAY_DONE);
+    for (int step = STEP_MIN; step <= STEP_MIN + 1; step++) begin
+      set_ctrl(0, 0);
+      for (int hyp = 0; hyp < 4; hyp++) axi_write(HYP_STEP0 + 8'(4 * hyp), step);
+      burst = (2 * step - 32768) / (32768 - step) + 1;
+      spans.delete();
+      for (int length = burst - 2; length <= burst; length += 2) begin
+        align_word();
+        set_ctrl(1, 0);
+        send_value(8'h80, length, 1);
+        set_ctrl(1, 1);
+        clear_status();
+        command(REPLAY);
+        b_edge = last_b_edge;
+        wait_irq_rise(b_edge - 1, 2000, done);
+        spans.push_back(done - b_edge);
+      end
+      if (spans[1] - spans[0] != 2)
+        fail($sformatf("step %0d: replays of %0d and %0d samples signal done %0d and %0d cycles after the command",
+                       step, burst - 2, burst, spans[0], spans[1]));
     end
   endtask
 
