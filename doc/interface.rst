@@ -115,7 +115,7 @@ words already delivered, and sets ``STATUS.REWIND_ERR``, when:
 - its next word stops being held before it has been read, because the writer is overwriting it,
 - it waits at the writer's word while capture is disabled,
 - capture is enabled again while it is active, or
-- the ``REWIND_ABORT`` command acts on it.
+- the ``REWIND_ABORT`` command acts on it, which it does until the request's last word has been read.
 
 The beat on the port is completed first, and words that have been read but not yet presented are dropped.
 
@@ -334,10 +334,9 @@ History and memory ports
      - Not covered. ``test=reset`` runs a replay and a rewind stream at once, on other words.
    * - A rewind request meets a ``CTRL`` write that sets ``CAPTURE_EN``
      - A request that streams or waits at edge E+1 ends with the ``rwd_err`` beat. A request still being checked
-       waits until E+3 and is then checked against the restarted writer, so it also ends with the ``rwd_err`` beat
-       unless its first word is the writer's new word. When the sample accepted at E completes a word, however, the
-       check in the cycle that starts at E+3 still sees the writer's position from before the restart, so a request
-       for words of the discarded history delivers them with no ``rwd_err`` beat.
+       waits until E+4 and is then checked against the restarted writer, so it also ends with the ``rwd_err`` beat
+       unless its first word is the writer's new word. The check waits that long because a word completed by the
+       sample accepted at E reaches the writer's position only once its write has issued.
      - Covered by ``test=rewind`` for a streaming request: the check "capture enabled again during a request" fails.
        Requests taken near E are not covered.
    * - A ``CTRL`` write clears ``CAPTURE_EN`` while a stream waits at the writer's word
@@ -378,13 +377,11 @@ Commands
    * - ``REWIND_ABORT`` acts in the cycle that ends with a request's handshake
      - Ignored, and the request runs normally.
      - Not covered.
-   * - ``REWIND_ABORT`` meets the last beat
-     - When the beat with ``rwd_last`` = 1 is on the port in the cycle that starts at E+2, taken or not, the abort is
-       ignored and the request ends normally. Otherwise the abort acts as in the row above. When the beat completed
-       then is the last word, it keeps ``rwd_last`` = 1 and is followed by an ``rwd_err`` beat, also with
-       ``rwd_last`` = 1. ``rwd_req_ready`` rises after the first of the two, so the next request can be accepted
-       before the ``rwd_err`` beat is taken, and taking it then raises ``rwd_req_ready`` again while that request
-       runs. In every other case the last word is dropped.
+   * - ``REWIND_ABORT`` meets the end of a stream
+     - The abort acts only while the request is checked or still has words to read on port 1. Once its last word has
+       been read, the abort is ignored and the request ends normally with its last beat. A beat with ``rwd_last`` = 1
+       and ``rwd_err`` = 0 is therefore never followed by an ``rwd_err`` beat, and ``rwd_req_ready`` rises only once
+       the request's one final beat has been taken.
      - Not covered. No run writes ``REWIND_ABORT`` near the end of a stream.
    * - ``REWIND_ABORT`` after the request has failed
      - Ignored. Exactly one ``rwd_err`` beat is sent.

@@ -61,21 +61,23 @@ module rewind_engine (
     end
 
     // A capture restart moves the writer. Its view reaches this copy two cycles after the
-    // engine sees the rise, so checks wait until then. Capture counts as disabled only after
-    // four cycles off, by when a finished word has left the controller's write buffer.
+    // engine sees the rise, or three when the restart's own sample completes a word, since the
+    // controller holds its view until that word's write issues. Checks wait three cycles.
+    // Capture counts as disabled only after four cycles off, by when a finished word has left
+    // the controller's write buffer.
     wire capture_rise;
     wire view_stale;
     wire capture_gone;
 
     assign capture_rise = capture_history[0] & ~capture_history[1];
-    assign view_stale   = capture_rise | (capture_history[1] & ~capture_history[2]);
+    assign view_stale   = capture_rise | (capture_history[1] & ~capture_history[2]) |
+                          (capture_history[2] & ~capture_history[3]);
     assign capture_gone = (capture_history == 4'd0);
 
     // request state
     reg        accept_open;
     reg        checking;
     reg        streaming;
-    reg        error_sent;
     reg [11:0] word_ptr;
     reg [10:0] remaining;
 
@@ -122,7 +124,9 @@ module rewind_engine (
 
     assign fail_check  = checking & ~view_stale & ~check_held & ~check_writer;
     assign fail_stream = streaming & (capture_rise | lapped | (at_writer & capture_gone));
-    assign fail_abort  = abort_request & ~accept_open & ~error_sent & ~(rwd_valid & rwd_last);
+    // An abort acts only while words remain to be read. Once the last word is on its way the
+    // request ends with it, since an error beat behind a last beat would end the request twice.
+    assign fail_abort  = abort_request & (checking | streaming);
     assign fail        = fail_check | fail_stream | fail_abort;
 
     // The check and the stream never overlap (a request streams only once its check has passed), so the
@@ -193,7 +197,6 @@ module rewind_engine (
             accept_open  <= 1'b1;
             checking     <= 1'b0;
             streaming    <= 1'b0;
-            error_sent   <= 1'b0;
             word_ptr     <= 12'd0;
             remaining    <= 11'd0;
             rewind_error <= 1'b0;
@@ -203,7 +206,6 @@ module rewind_engine (
             if (accept) begin
                 accept_open    <= 1'b0;
                 checking       <= 1'b1;
-                error_sent     <= 1'b0;
                 word_ptr[10:0] <= rwd_req_addr;
                 remaining      <= rwd_req_len;
             end else if (pop & rwd_last) begin
@@ -213,7 +215,6 @@ module rewind_engine (
             if (fail) begin
                 checking   <= 1'b0;
                 streaming  <= 1'b0;
-                error_sent <= 1'b1;
             end else if (check_pass) begin
                 checking      <= 1'b0;
                 streaming     <= 1'b1;
