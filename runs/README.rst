@@ -31,6 +31,8 @@ clean-signoff-1     correlator  sign-off fail  +0.501 *  0         +0.099 *  0  
 clean-signoff-1     sync_bank   sign-off fail  -0.130 *  -0.401 *  +0.120 *  0         0 (drc)     207,000 um2 of cells, a8dbf3c
 clean-signoff-2     correlator  release pass   +0.533 *  0         +0.108 *  0         0 (drc)     258,504 um2 of cells, 0f31708
 clean-signoff-2     sync_bank   release pass   +0.195 *  0         +0.097 *  0         0 (drc)     207,565 um2 of cells, 0f31708
+clean-signoff-3     correlator  views          +0.532    0         +0.108    0         0 (router)  as clean-signoff-2, 2f1a1b8
+clean-signoff-3     sync_bank   route (fail)   -0.218    -7.925    +0.065    0         not run     198,164 um2 of cells, 2f1a1b8
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -63,3 +65,5 @@ Records
   G (G passes), and trial H on the partitions' output hold budget, not landed.
 - ``clean-signoff-2.rst``: ``make signoff`` from an empty build (commit 0f31708), port buffers beside their pins
   and the two-round ECO; both levels then pass ``signoff run --release`` on that build, release 1.0.
+- ``clean-signoff-3.rst``: the SRAM capture registers fixed beside their pins (commit 2f1a1b8); the top stopped in
+  its route stage on diodes that found no site among decap cells.
