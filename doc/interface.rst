@@ -337,8 +337,9 @@ History and memory ports
        waits until E+4 and is then checked against the restarted writer, so it also ends with the ``rwd_err`` beat
        unless its first word is the writer's new word. The check waits that long because a word completed by the
        sample accepted at E reaches the writer's position only once its write has issued.
-     - Covered by ``test=rewind`` for a streaming request: the check "capture enabled again during a request" fails.
-       Requests taken near E are not covered.
+     - Covered by ``test=rewind``: the checks "capture enabled again during a request" (a streaming request) and
+       "old words requested at E+N with sample K of a word at E" (requests taken from E to E+7, with each of the
+       four samples of a word accepted at E) fail.
    * - A ``CTRL`` write clears ``CAPTURE_EN`` while a stream waits at the writer's word
      - A word completed by the samples accepted up to E-1 is still delivered. A stream that still waits at the
        writer's word in the cycle that starts at E+4 ends with the ``rwd_err`` beat.
@@ -382,7 +383,10 @@ Commands
        been read, the abort is ignored and the request ends normally with its last beat. A beat with ``rwd_last`` = 1
        and ``rwd_err`` = 0 is therefore never followed by an ``rwd_err`` beat, and ``rwd_req_ready`` rises only once
        the request's one final beat has been taken.
-     - Not covered. No run writes ``REWIND_ABORT`` near the end of a stream.
+     - Covered by ``test=rewind``, which sweeps the abort cycle by cycle across requests of two and four words,
+       with ``rwd_ready`` at 1 or held at 0 for ten cycles after acceptance: the checks "abort N cycles into a
+       request of W words: a beat followed the last beat" and "rwd_req_ready high before the last beat of a
+       request was taken" fail.
    * - ``REWIND_ABORT`` after the request has failed
      - Ignored. Exactly one ``rwd_err`` beat is sent.
      - Not covered.

@@ -214,6 +214,11 @@ module sync_bank_tb;
   logic previous_ready;
   logic [33:0] previous_beat;
   longint beat_seen_cycle;
+  bit ready_fault;
+  bit previous_ready_fault;
+  int stray_beats;
+  longint abort_edge;
+  int abort_words;
 
   // clocks and bench time
 
@@ -754,8 +759,14 @@ module sync_bank_tb;
     int abs_word;
     if (core_rst_n !== 1'b1 || core_in_reset) begin
       previous_valid = 1'b0;
+      previous_ready_fault = 0;
     end else begin
       if (rwd_valid === 1'b1 && (previous_valid !== 1'b1 || previous_ready === 1'b1)) beat_seen_cycle = cyc;
+      ready_fault = rwd_req_ready === 1'b1 && (rwd_valid === 1'b1 || (rq_active && cyc >= rq_accept_edge));
+      if (ready_fault && !previous_ready_fault) fail("rwd_req_ready high before the last beat of a request was taken");
+      previous_ready_fault = ready_fault;
+      // words due ahead of an abort's error beat
+      if (cyc == abort_edge + 1) abort_words = rq_beats + ((rwd_valid === 1'b1 && rwd_err !== 1'b1) ? 1 : 0);
       if (previous_valid === 1'b1 && previous_ready !== 1'b1) begin
         if (rwd_valid !== 1'b1 || {rwd_last, rwd_err, rwd_data} !== previous_beat)
           fail("rewind beat changed or dropped before it was taken");
@@ -763,6 +774,7 @@ module sync_bank_tb;
       if (rwd_valid === 1'b1 && rwd_ready === 1'b1) begin
         if (!rq_active) begin
           fail("rewind beat without an active request");
+          stray_beats++;
         end else if (rwd_err === 1'b1) begin
           if (rwd_last !== 1'b1 || rwd_data !== '0) fail("error beat without rwd_last or with data");
           if (rq_mode == RW_FULL) fail($sformatf("rewind ended with rwd_err after %0d of %0d words", rq_beats,
@@ -1524,6 +1536,130 @@ module sync_bank_tb;
     rq_hold = 0;
     rewind_wait(2000, 2, "overwritten request");
     expect_reg(STATUS, ST_REWIND_ERR, ST_REWIND_ERR, "overwrite status");
+    clear_status();
+
+    // aborts against the end of a stream, and requests checked across a capture restart
+    rewind_abort_sweep();
+    rewind_restart_sweep(next);
+  endtask
+
+  // An abort acts in the cycle that starts at last_b_edge. The request is taken request_delay + 2 cycles after
+  // the aligned drive point and the abort acts abort_delay + 8 cycles after it, with abort_delay even.
+  task automatic rewind_abort_sweep();
+    int word;
+    int length;
+    int hold;
+    int request_delay;
+    int abort_delay;
+    int stray_before;
+    int early_ends;
+    int full_ends;
+    string what;
+    word = ((write_addr() >> 2) - 40) % 2048;
+    early_ends = 0;
+    full_ends = 0;
+    for (int round = 0; round < 4; round++) begin
+      length = round % 2 == 0 ? 1 : 3;
+      hold = round < 2 ? 0 : 10;
+      for (int offset = 0; offset <= hold + 12; offset++) begin
+        what = $sformatf("abort %0d cycles into a request of %0d words", offset, length + 1);
+        if (hold > 0) what = {what, " held back"};
+        if (offset < 6) begin
+          request_delay = 6 - offset;
+          abort_delay = 0;
+        end else begin
+          request_delay = offset % 2;
+          abort_delay = offset - 6 + offset % 2;
+        end
+        stray_before = stray_beats;
+        abort_edge = -10;
+        rq_hold = hold > 0;
+
+        // request, abort and release of rwd_ready
+        reg_drive_point();
+        fork
+          begin
+            cycles(request_delay);
+            rewind_request(word, length, RW_ANY);
+            cycles(hold);
+            rq_hold = 0;
+          end
+          begin
+            cycles(abort_delay);
+            command(REWIND_ABORT);
+            abort_edge = last_b_edge;
+          end
+        join
+        rewind_wait(400, 0, what);
+        cycles(12);
+
+        // one final beat, and an error beat right behind the beat on the port
+        check(abort_edge - rq_accept_edge == offset,
+              $sformatf("%s: abort acted %0d cycles after the request was taken", what, abort_edge - rq_accept_edge));
+        check(stray_beats == stray_before, {what, ": a beat followed the last beat"});
+        if (rq_result == 2) begin
+          early_ends++;
+          check(rq_beats == abort_words,
+                $sformatf("%s: %0d words ahead of the error beat, %0d expected", what, rq_beats, abort_words));
+        end else begin
+          full_ends++;
+          check(offset > 0, {what, ": abort ignored while the request was checked"});
+        end
+        expect_reg(STATUS, ST_REWIND_ERR, rq_result == 2 ? ST_REWIND_ERR : 0, what);
+        axi_write(STATUS, ST_REWIND_ERR);
+      end
+    end
+    check(early_ends > 0 && full_ends > 0,
+          $sformatf("abort sweep ended %0d requests early and %0d in full", early_ends, full_ends));
+  endtask
+
+  // The CTRL write starts at the drive point after the aligned one, so it takes effect at edge E, six cycles
+  // after that point. The sample presented five cycles after it is the first one captured.
+  task automatic rewind_restart_sweep(inout int next);
+    int old_word;
+    longint restart_edge;
+    string what;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int arrival = 0; arrival < 8; arrival++) begin
+        what = $sformatf("old words requested at E+%0d with sample %0d of a word at E", arrival, phase);
+
+        // history of old words, then capture off
+        send(next, 120, 1);
+        next += 120;
+        set_ctrl(0, 0);
+        old_word = ((write_addr() >> 2) - 12) % 2048;
+        send_value(8'h00, (phase - abs_count % 4 + 4) % 4, 1);
+
+        // restart with samples at every edge around it
+        reg_drive_point();
+        restart_edge = cyc + 6;
+        fork
+          axi_write(CTRL, CAPTURE_EN);
+          for (int i = 0; i < 20; i++) begin
+            @(drive_ev);
+            if (cyc == restart_edge - 1) begin
+              capture_on = 1;
+              fill_count = 0;
+              writer_abs = abs_count;
+            end
+            present(smp_mem[next][7:0]);
+            next++;
+          end
+          begin
+            cycles(4 + arrival);
+            rewind_request(old_word, 3, RW_ERR_FIRST);
+          end
+        join
+        @(drive_ev);
+        smp_valid = 1'b0;
+        check(last_b_edge - 2 == restart_edge && rq_accept_edge == restart_edge + arrival,
+              $sformatf("%s: CTRL at edge %0d, request at %0d, planned %0d and %0d", what, last_b_edge - 2,
+                        rq_accept_edge, restart_edge, restart_edge + arrival));
+        rewind_wait(300, 0, what);
+        check(rq_result == 2 && rq_beats == 0, $sformatf("%s: %0d words delivered", what, rq_beats));
+      end
+    end
+    clear_status();
   endtask
 
   // resets of one domain
@@ -2152,6 +2288,8 @@ module sync_bank_tb;
     reg_in_reset = 1;
     rq_id = 0;
     rq_last_edge = -1;
+    stray_beats = 0;
+    abort_edge = -10;
     arms_done = 0;
     sending = 0;
     irq_rise_cycle = -1;
