@@ -380,8 +380,8 @@ and one for the SRAM block. The partitions' port registers, the top's stations a
 on it. Each SRAM clock pin has a chain of buffers of its own, one every 250 um from the SRAM station along the block's
 west side and the middle of the pin's channel, because a pin hung on the nearest register leaf's net loaded that net
 with up to 1 mm of wire. The chains keep to the middle of the channels, so that the rows beside the SRAM outputs are
-left to the capture registers. These are fixed beside their pins before global placement, each with room for its
-strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` stays in the west region and is balanced to the core taps there.
+left to the capture registers. These are placed beside their pins before global placement and held there while it
+runs, each with room for its strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` stays in the west region and is balanced to the core taps there.
 
 The top's supplies are fed at the west and east ends of its met5 straps, where the chip's ring meets the strip. The
 IR budget of 3% per rail is shared as 1% in the partition and 2% at the top. Over the partition row met5 is the only

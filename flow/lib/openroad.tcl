@@ -432,11 +432,11 @@ proc place_port_buffers {} {
 
 # Macro output capture registers
 # The register that an output of the given macros drives alone goes to a row just outside the macro's halo,
-# beside its pin, and is fixed there before global placement, so that the pin's wire stays a few microns
-# long. Left to the placer, these registers follow their fan-out, up to 300 um away, and the macro pins
-# drove that wire at their capacitance limit. Bits alternate between the first two free rows, which leaves
-# room between the registers for taps and for the buffers on their outputs. Each keeps the room of its
-# strongest drive, since timing repair resizes them where they stand.
+# beside its pin, and is fixed there for global placement, so that the pin's wire stays a few microns long.
+# Left to the placer, these registers follow their fan-out, up to 300 um away, and the macro pins drove that
+# wire at their capacitance limit. Bits alternate between the first two free rows, which leaves room between
+# the registers for taps and for the buffers on their outputs, and each gets the room of its strongest
+# drive. Returns the registers.
 proc place_macro_captures {masters} {
     set block [ord::get_db_block]
     set halo [ord::microns_to_dbu $::macro_halo]
@@ -449,7 +449,7 @@ proc place_macro_captures {masters} {
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
 
-    set placed 0
+    set registers {}
     set farthest 0.0
     foreach macro [$block getInsts] {
         if {[[$macro getMaster] getName] ni $masters} continue
@@ -483,10 +483,12 @@ proc place_macro_captures {masters} {
             $register setLocation $x $y
             $register setPlacementStatus FIRM
             set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]])}]
-            incr placed
+            lappend registers $register
         }
     }
-    puts [format "captures: %d registers fixed beside their macro pins, the farthest %.1f um from its pin" $placed $farthest]
+    puts [format "captures: %d registers fixed beside their macro pins, the farthest %.1f um from its pin" \
+        [llength $registers] $farthest]
+    return $registers
 }
 
 # Width of the widest drive strength of a cell

@@ -13,14 +13,22 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 connect_supplies
 
 # Macro output capture registers
+# They are fixed for global placement only. Later legalisation moves them as any other cell, so that a
+# register that timing repair resizes moves aside rather than overlapping a neighbour (a resized one overlapped
+# an antenna diode in the ECO of clean-signoff-4).
+set captures {}
 if {[llength $capture_macros]} {
-    place_macro_captures $capture_macros
+    set captures [place_macro_captures $capture_macros]
 }
 
 if {$routability_driven} {
     global_placement -timing_driven -routability_driven -density $place_density
 } else {
     global_placement -timing_driven -density $place_density
+}
+
+foreach inst $captures {
+    $inst setPlacementStatus PLACED
 }
 
 # Scan chains by location
