@@ -33,6 +33,8 @@ clean-signoff-2     correlator  release pass   +0.533 *  0         +0.108 *  0  
 clean-signoff-2     sync_bank   release pass   +0.195 *  0         +0.097 *  0         0 (drc)     207,565 um2 of cells, 0f31708
 clean-signoff-3     correlator  views          +0.532    0         +0.108    0         0 (router)  as clean-signoff-2, 2f1a1b8
 clean-signoff-3     sync_bank   route (fail)   -0.218    -7.925    +0.065    0         not run     198,164 um2 of cells, 2f1a1b8
+clean-signoff-4     correlator  sign-off pass  +0.534    0         +0.109    0         0 (router)  258,502 um2 of cells, 4eb0321
+clean-signoff-4     sync_bank   ECO (fail)     -0.306    -0.660    -0.110    0         0 (router)  201,511 um2 of cells, 4eb0321
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -67,3 +69,5 @@ Records
   and the two-round ECO; both levels then pass ``signoff run --release`` on that build, release 1.0.
 - ``clean-signoff-3.rst``: the SRAM capture registers fixed beside their pins (commit 2f1a1b8); the top stopped in
   its route stage on diodes that found no site among decap cells.
+- ``clean-signoff-4.rst``: with the rewind engine fix and room for diodes (commit 4eb0321); the partition signed off
+  and the top stopped in its ECO on a resized capture register that was still fixed.
