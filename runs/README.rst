@@ -35,6 +35,8 @@ clean-signoff-3     correlator  views          +0.532    0         +0.108    0  
 clean-signoff-3     sync_bank   route (fail)   -0.218    -7.925    +0.065    0         not run     198,164 um2 of cells, 2f1a1b8
 clean-signoff-4     correlator  sign-off pass  +0.534    0         +0.109    0         0 (router)  258,502 um2 of cells, 4eb0321
 clean-signoff-4     sync_bank   ECO (fail)     -0.306    -0.660    -0.110    0         0 (router)  201,511 um2 of cells, 4eb0321
+clean-signoff-5     correlator  sign-off pass  +0.534 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 30f52da
+clean-signoff-5     sync_bank   sign-off fail  -0.387 *  -2.472 *  +0.111 *  0         0 (drc)     205,470 um2 of cells, 30f52da
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -71,3 +73,5 @@ Records
   its route stage on diodes that found no site among decap cells.
 - ``clean-signoff-4.rst``: with the rewind engine fix and room for diodes (commit 4eb0321); the partition signed off
   and the top stopped in its ECO on a resized capture register that was still fixed.
+- ``clean-signoff-5.rst``: ``make signoff`` from an empty build (commit 30f52da) with the capture registers beside
+  their pins and the rewind engine fix; the partition signs off, the top misses setup by 0.387 ns on the rewind port.

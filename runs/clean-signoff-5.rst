@@ -1,0 +1,100 @@
+clean-signoff-5: SRAM capture registers beside their pins and the rewind engine fix, top setup missed
+=====================================================================================================
+
+``make signoff`` ran at commit 30f52da from an empty build (a fresh worktree whose ``build`` links to an empty
+folder), at the pinned 8 threads, from 05:16 to about 07:25. Against release 1.0 it carries the SRAM capture registers
+placed beside their output pins before global placement, the SRAM clock chains along the middle of the channels, room
+for diodes in the route stage, the rewind engine fix of commit 734f6c1, and the bench's new rewind and replay checks.
+The partition signs off. The top misses setup at ss by 0.387 ns on the rewind port, and its record holds release 1.0's
+figures::
+
+    SIGNOFF PASS correlator: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    FAIL  slack        41 of 42 items passed, 466 s
+            fail setup/func/ss_100C_1v60: -0.38746 ns (at least 0), rwd_ready to u_rewind_engine/_1911_/D; 14 of 9543 endpoints miss, by 2.472 ns in all
+    FAIL  record       15 of 17 items passed, 0 s
+            fail setup_slack_ns: -0.38746, recorded as 0.19478 (within 0.267)
+            fail wire_length_um: 2.0631e+06, recorded as 2.0218e+06 (within 4.04e+04)
+    SIGNOFF FAIL sync_bank (not signed off): 28 passed; failed: slack, record; not applicable: lock, frozen, rebuilt, faults
+
+Both misses stand in ``signoff/pending``. Release 1.0 (commit 8fb7019, tag ``v1.0``) stays the signed-off state of
+the design, and ``runs/signoff.csv`` keeps its figures.
+
+Stages and wall time
+--------------------
+
+==================  ==========  ======================
+Stage               correlator  sync_bank
+==================  ==========  ======================
+1_synth             4 s         5 s (14,481 cells)
+3_global_place      45 s        198 s
+4_cts               21 s        144 s
+5_1_global_route    29 s        98 s
+5_2_route           451 s       1,499 s
+6_final             29 s        90 s
+7_eco round 1       (none)      95 s edit, 1,156 s route, 1 session
+7_eco round 2       (none)      64 s edit, 600 s route, 1 session
+sign-off            about 9 min about 35 min
+==================  ==========  ======================
+
+Figures
+-------
+
+==========  =================  ========  ========  ========  ========  ==========  ===================  =============
+Level       Stage              WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC         Cells                IR VDD
+==========  =================  ========  ========  ========  ========  ==========  ===================  =============
+correlator  sign-off           +0.534    0         +0.109    0         0 (drc)     16,415               (as before)
+sync_bank   global route (ss)  -0.200    -0.531    +0.115    0         (none)      20,961               (flow)
+sync_bank   final, before ECO  -0.579    -0.767    +0.114    0         0 (router)  21,814               (flow)
+sync_bank   ECO round 1        -0.264    -0.342    +0.110    0         0 (router)  (flow)               (flow)
+sync_bank   ECO round 2        -0.398    -2.623    +0.111    0         0 (router)  (flow)               (flow)
+sync_bank   sign-off           -0.387 *  -2.472 *  +0.111 *  0         0 (drc)     22,259, 205,470 um2  1.002% *
+==========  =================  ========  ========  ========  ========  ==========  ===================  =============
+
+Figures marked * are sign-off's own. The top's sign-off power at the workload is 137.51 mW. Every SRAM output drives its
+capture register within 23.2 um at global route, and ECO round 1 found no SRAM output to repair (138 in round G, 133 in
+clean-signoff-2). Round 2 found three, with loads up to 223 um away: round 1 had resized capture registers, and
+legalisation moved them away from their pins to find room.
+
+The setup miss
+--------------
+
+The ECO does not converge on the rewind port: round 1 left -0.264 ns, and round 2 made it worse once routed. The worst
+path in the flow's timing of round 2::
+
+    rwd_ready (in), input external delay 6.700 on a clock network delay of 6.813 ns
+    input3/X (buf_12) -> _0809_/Y (nand2_2) -> _0810_/X (or4_4, 1.157 ns) -> place4130/X (buf_16)
+    -> _0830_/Y (a211oi_4) -> _0834_/X (and2_4) -> place3896/X (buf_16, 0.211 pF)
+    -> rebuffer6214/X (buf_16, 0.168 pF) -> place3895/X (buf_16, 0.180 pF) -> _1047_/Y (a31oi_4)
+    u_rewind_engine/_1911_/D, clocked at 6.079 ns
+
+The queue's pop (``rwd_valid`` and ``rwd_ready``) decides in the same cycle whether a port-1 read issues, and that
+decision fans out to the stream's pointer, length and read registers, which placement has spread over the SRAM block
+(the buffered fan-out nets carry 0.17 to 0.21 pF). The capture registers are clocked 0.73 ns before the mean arrival
+that the port budget counts from, and the taps' balance now ends about 0.25 ns later than in release 1.0, because the
+chains to the far SRAM pins go round the SRAMs. The ECO's repair found no buffering that helps (``RSZ-0075
+makeBufferedNet failed`` on these drivers). The same path was the top's worst in clean-signoff-1 (-0.130 ns) and
+passed in clean-signoff-2 with the capture registers placed by the placer.
+
+Not tried in this run: a clock leaf that brings these capture registers to the mean arrival, a placement region that
+keeps the stream's registers together, or a change in the queue that takes the pop out of the issue decision (which
+would need a fifth entry to keep one word per cycle). Each needs its own run.
+
+Own checks
+----------
+
+=================  =====================================================================================================
+Check              Result
+=================  =====================================================================================================
+``xcheck``         passes
+``scan-check``     passes on both levels: the partition's 4 chains of 1,664 to 1,665 flops; the top's 18 chains, its own two
+                   of 1,387 flops each (chain 16 with three lockup latches)
+``flat-timing``    fails 5 of 48 items: setup (func, ss) -0.186 ns, TNS -0.751 ns, on the rewind port path; the output
+                   budgets of ``u_correlator_3`` (setup margin -0.064 ns at ``res_tag[13]``) and ``u_correlator_2``
+                   (hold margin -0.002 ns at ``res_bin[2]``), each in func and shift mode. Hold passes (+0.110 ns at ff)
+``clock-report``   passes at ss and ff: at ss the core_clk registers 5.979 to 7.011 ns (mean 6.487), the SRAM clock pins
+                   6.307 to 6.699 ns, 0.027 ns before the mean of all core_clk registers
+``ir-sum``         passes: VDD 0.018% + 1.002% = 1.020%, VSS 0.016% + 0.990% = 1.006% of 3%
+=================  =====================================================================================================
+
+The flat-timing misses stand in ``signoff/pending`` with sign-off's. The two budget misses at the result outputs are
+new here, and follow the later clock arrivals at the top.

@@ -9,16 +9,23 @@ resampler, winner, rewind and register logic.
 
 ![Placement of the signed-off top (run clean-signoff-2): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: release 1.0, signed off.** `make signoff` from an empty build (run clean-signoff-2, commit 0f31708, 105
-minutes at 8 threads) built both levels to GDS. The partition passed sign-off; the top passed every check but
-`record`, because `runs/signoff.csv` still held the previous layout's figures. With the record renewed, `signoff run
---release` passes on both levels on that build at the release commit (commit 8fb7019, tagged `v1.0`), and every own
-check of the clean run passes. A second `make signoff` from an empty build at the release commit itself passes as
-one command on both levels, with every own check. `signoff/pending` is empty. What was not checked and what stays open is listed under
-"Not checked, and open" below.
+**Status: release 1.0 is signed off; the head of `main` is not.** Release 1.0 (commit 8fb7019, tagged `v1.0`) passes
+`signoff run --release` on both levels on the build of run clean-signoff-2 (`make signoff` from an empty build at
+commit 0f31708, 105 minutes at 8 threads), and every own check of that run passes. A second `make signoff` from an
+empty build at the release commit passes as one command on both levels. The hand-off, the integration notes and the
+targets table below are those of release 1.0.
+
+Since the release, the SRAM capture registers are placed beside their output pins before global placement, the SRAM
+clock chains keep out of the rows beside the outputs, the rewind engine has a fix (below), and the bench checks more.
+`make signoff` from an empty build at commit 30f52da (run clean-signoff-5) signs off the partition, but the top misses
+setup at ss by 0.387 ns on the rewind port (`rwd_ready` into the stream's registers), and its record still holds the
+release's figures. Both stand in `signoff/pending`, and the top's verdict at the head is open, not signed off.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One has been made since: at commit 734f6c1 the rewind engine ignores
+`REWIND_ABORT` once a request's last word has been read (an abort against the end of a stream had sent an error beat
+behind the last beat), and its first-word check waits three cycles after a capture restart (a request had been served
+words of the discarded history). Both were found by directed runs, and `test=rewind` now sweeps both cases.
 
 ## Targets and results
 
@@ -89,6 +96,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 | `make spec-tables RUN_NAME=...` | the specification's as-built bus plan and port budget tables (`doc/bus_plan_built.rst`, `doc/port_budgets_built.rst`), after `make bus-plan` |
 | `make placed-picture BLOCK=sync_bank PICTURE_DB=...` | the README's placement picture |
 | `make handoff`, `make integration-tables` | hand-off views with their manifest in `build/handoff`; the generated pin and supply tables in `doc/` |
+| `make scan-table RUN_NAME=...` | the integration notes' scan chain table (`doc/sync_bank_scan.rst`), from a scan check of the final netlists and the top's sign-off timing |
 | `make cases` | bench cases in `tests/cases` from `model/make_cases.py` |
 | `make check-floorplan BLOCK=...` | floorplan and scan targets on a placed database |
 
@@ -111,22 +119,31 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 ## Not checked, and open
 
-- Sign-off draws a sample of mutants. Four survive and have no better test yet: in the top's run, survivor 23
-  (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0` bin 5 stuck at 1) and survivor 93
-  (`rtl/history_controller.v:510`, the replay credit's hold condition stuck at 0); in the partition's run,
+- Sign-off draws a sample of mutants. Three survive and have no better test: in the top's run, survivor 23
+  (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0` bin 5 stuck at 1); in the partition's run,
   survivors 102 and 108 (`rtl/correlator.v:224`, the result fields' load condition stuck at 1). Survivor 23 cannot
   change an output at the top, because the register block stores a sync length of at least 16 symbols, so taps 0 to
   15 are always enabled; that argument is written here, not proved by a tool. Survivors 102 and 108 change the
-  result fields only while `res_valid` is low, which the winner select never reads, so the top's bench cannot see
-  them; the partition has no bench of its own that checks its result fields hold. Survivor 93 lets the replay credit
-  grow while the sender waits, which the bench's replay checks do not catch.
+  result fields only while `res_valid` is low, and every use of a result in the winner select is gated by its valid
+  bit, so no output of the top depends on them and the top's bench cannot see them; the partition has no bench of its
+  own that checks its result fields hold. Survivor 93 of the earlier sample (the replay credit's hold condition) is
+  caught by `test=replay`, which times `REPLAY_DONE` against the replay credit rule.
 - Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
-- The SRAM output loads are still repaired in the ECO (133 outputs get a repeater at the pin), not by placing the
-  `history_ram` capture registers beside their pins before global placement; a trial of that placement reached
-  global route with a worse setup slack and was not landed.
-- The integration notes' quoted figures (clock insertion, hold windows at the ports, supply feeds) come from the
-  earlier round G layout where the page says so, not from this release.
+- At the head of `main` the top is not signed off: in run clean-signoff-5 its setup misses by 0.387 ns at ss
+  from `rwd_ready` into the rewind engine's stream registers (14 endpoints, 2.472 ns in all), and the ECO's two
+  rounds did not converge on it (`runs/clean-signoff-5.rst` gives the path and what was not tried). There, no SRAM
+  output needs an ECO repeater in the first round (133 in release 1.0); the second round repaired three whose capture
+  registers the first round's legalisation had moved.
+- Release 1.0 still has the two rewind engine faults that commit 734f6c1 fixes: an abort against the end of a stream
+  can send an error beat behind the last beat and reopen `rwd_req_ready` inside the next request, and a request
+  checked in the third cycle after capture is enabled again can be served words of the discarded history when the
+  restart's own sample completes a word. The interface page describes the fixed behaviour.
+- The integration notes' figures are those of release 1.0 (run clean-signoff-2), not of run clean-signoff-5.
+- In run clean-signoff-5 at the head (commit 30f52da), `xcheck`, `scan-check`, `clock-report` and `ir-sum` pass
+  (IR 1.020% and 1.006%), and `flat-timing` fails 5 of 48 items: setup -0.186 ns on the rewind port path, and the
+  result output budgets of `u_correlator_3` (setup margin -0.064 ns) and `u_correlator_2` (hold margin -0.002 ns).
+  They stand in `signoff/pending`.
 
 ## Layout of the repository
 
