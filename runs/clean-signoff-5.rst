@@ -16,7 +16,8 @@ figures::
             fail wire_length_um: 2.0631e+06, recorded as 2.0218e+06 (within 4.04e+04)
     SIGNOFF FAIL sync_bank (not signed off): 28 passed; failed: slack, record; not applicable: lock, frozen, rebuilt, faults
 
-Both misses stand in ``signoff/pending``. Release 1.0 (commit 8fb7019, tag ``v1.0``) stays the signed-off state of
+Both misses stand in ``signoff/pending``. Judged again with those rows (``--only slack,record,routing`` on this build),
+the two checks read open rather than failed. Release 1.0 (commit 8fb7019, tag ``v1.0``) stays the signed-off state of
 the design, and ``runs/signoff.csv`` keeps its figures.
 
 Stages and wall time
