@@ -78,7 +78,10 @@ passed in clean-signoff-2 with the capture registers placed by the placer.
 
 Not tried in this run: a clock leaf that brings these capture registers to the mean arrival, a placement region that
 keeps the stream's registers together, or a change in the queue that takes the pop out of the issue decision (which
-would need a fifth entry to keep one word per cycle). Each needs its own run.
+would need a fifth entry to keep one word per cycle). Each needs its own run. The first looks cheap: in the flow's
+timing of the final database at ss, the 22 failing endpoints are ``sdfrtp`` registers of the rewind engine whose own
+outgoing paths keep 5.2 to 9.8 ns of setup slack, so a later clock on them costs those paths little. Their hold at ff
+was not looked at.
 
 Own checks
 ----------
