@@ -80,8 +80,23 @@ Not tried in this run: a clock leaf that brings these capture registers to the m
 keeps the stream's registers together, or a change in the queue that takes the pop out of the issue decision (which
 would need a fifth entry to keep one word per cycle). Each needs its own run. The first looks cheap: in the flow's
 timing of the final database at ss, the 22 failing endpoints are ``sdfrtp`` registers of the rewind engine whose own
-outgoing paths keep 5.2 to 9.8 ns of setup slack, so a later clock on them costs those paths little. Their hold at ff
-was not looked at.
+outgoing paths keep 5.2 to 9.8 ns of setup slack, so a later clock on them costs those paths little. A what-if in
+the flow's timing of the final database (a delay cell on the clock pin of each of 19 of them, new nets on placement
+estimates, nothing routed or legalised) gave:
+
+=============================  ===============  ===============================================================
+Cell on each clock pin         Setup at ss      Hold at ff
+=============================  ===============  ===============================================================
+none                           -0.514 ns        +0.111 ns
+``clkbuf_2``                   -0.398 ns        +0.111 ns
+``clkdlybuf4s25_1``            -0.113 ns        +0.079 ns (scan inputs ``SCD`` of these registers)
+``clkdlybuf4s50_1``            -0.032 ns        -0.082 ns (``SCD``), -0.040 ns at ``u_rewind_engine/_1908_/D``
+=============================  ===============  ===============================================================
+
+With the longest delay the 19 registers meet setup and the worst paths move to two others of the stream
+(``u_rewind_engine/_1920_`` and ``_1781_``), while hold at ff then needs repair on the scan inputs and one data input.
+A delayed clock leaf for the stream's registers, followed by hold repair, is therefore the fix to try in the next
+run, ahead of the placement region or the queue change.
 
 Own checks
 ----------
