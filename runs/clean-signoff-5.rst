@@ -70,15 +70,19 @@ path in the flow's timing of round 2::
 
 The queue's pop (``rwd_valid`` and ``rwd_ready``) decides in the same cycle whether a port-1 read issues, and that
 decision fans out to the stream's pointer, length and read registers, which placement has spread over the SRAM block
-(the buffered fan-out nets carry 0.17 to 0.21 pF). The capture registers are clocked 0.73 ns before the mean arrival
-that the port budget counts from, and the taps' balance now ends about 0.25 ns later than in release 1.0, because the
-chains to the far SRAM pins go round the SRAMs. The ECO's repair found no buffering that helps (``RSZ-0075
+(the buffered fan-out nets carry 0.17 to 0.21 pF). The ECO's repair found no buffering that helps (``RSZ-0075
 makeBufferedNet failed`` on these drivers). The same path was the top's worst in clean-signoff-1 (-0.130 ns) and
 passed in clean-signoff-2 with the capture registers placed by the placer.
 
-Not tried in this run: a clock leaf that brings these capture registers to the mean arrival, a placement region that
-keeps the stream's registers together, or a change in the queue that takes the pop out of the issue decision (which
-would need a fifth entry to keep one word per cycle). Each needs its own run. The first looks cheap: in the flow's
+The 0.73 ns between the launch reference (6.813 ns) and the capture clock (6.079 ns) is not skew. Both registers have a
+mid arrival of about 6.38 ns at ss (6.379 ns at ``_1911_/CLK`` against a mean of 6.371 ns over the core_clk
+registers); the input delay counts from the reference register's late arrival and the capture from ``_1911_``'s early
+one, so the 5% clock derates on about 6.4 ns of insertion, less the shared part of the tree, take that much from the
+path. The taps' balance ends about 0.25 ns later than in release 1.0, which adds little to it.
+
+Not tried in this run: a later clock leaf for these capture registers (useful skew), a placement region that keeps the
+stream's registers together, or a change in the queue that takes the pop out of the issue decision (which would need a
+fifth entry to keep one word per cycle). Each needs its own run. The first looks cheap: in the flow's
 timing of the final database at ss, the 22 failing endpoints are ``sdfrtp`` registers of the rewind engine whose own
 outgoing paths keep 5.2 to 9.8 ns of setup slack, so a later clock on them costs those paths little. A what-if in
 the flow's timing of the final database (a delay cell on the clock pin of each of 19 of them, new nets on placement
