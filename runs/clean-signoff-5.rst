@@ -121,3 +121,31 @@ Check              Result
 
 The flat-timing misses stand in ``signoff/pending`` with sign-off's. The two budget misses at the result outputs are
 new here, and follow the later clock arrivals at the top.
+
+Trials after the run
+--------------------
+
+Each trial ran one more ECO round (round 3, at 8 threads) in a scratch copy of this run's top database, and its sign-off
+in a copy of this run's build with only the top's ECO files replaced, so ``rebuilt``, ``record`` and the other checks of
+the copy were not judged on it.
+
+======================================  ====================  ========================================================
+Round 3                                 Routed, flow (ss/ff)  Sign-off
+======================================  ====================  ========================================================
+repair only (the flow as run)           -0.105 / +0.111 ns    not run
+``clkdlybuf4s50_1`` on the clock of 7   +0.123 / +0.034 ns    setup met; ``clocks`` fails: port skew 0.845 ns at ss
+registers                                                     (``u_rewind_engine/_1912_/CLK`` at 7.224 ns, mean 6.379)
+                                                              and 0.537 ns at tt, against 0.5 ns
+``clkdlybuf4s25_1`` on the same 7       +0.121 / +0.059 ns    setup met (+0.131 ns); ``clocks`` fails: port skew 0.510
+                                                              ns at ss on ``_1912_``; the other checks that ran pass
+each the longest of ``clkdlybuf4s25_1``  +0.121 / +0.095 ns    ``--only clocks,slack,electrical,antenna``: setup +0.131
+to ``clkbuf_2`` that stays within                             ns, hold +0.097 ns, port skew 0.399 ns; all four pass
+0.42 ns of the mean                                           (slack only flags the pending row that no longer matches)
+======================================  ====================  ========================================================
+
+The ECO now has that last step (``flow/stages/eco.tcl``, useful skew for input port paths): a register that misses setup
+by more than the ECO's margin on a path from an input port, and keeps 2 ns on its own paths, gets the longest of four
+delay cells on its clock pin that keeps it within 0.42 ns of the mean arrival; seven qualified here, the latest 0.356 ns
+after the mean. A third round of plain repair does not close the path, and the longer delay cells break the port
+registers' skew limit. The step has not yet run in a clean ``make signoff``: the next one, from an empty build at the
+commit that adds it, decides whether it closes the top, and the pending rows stand until then.

@@ -495,6 +495,62 @@ foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
 set line "$block_name 7_eco: after the drivers of violating nets were strengthened ($strengthened) or buffered ($buffered),[slack_line]"
 puts $line
 puts $report $line
+
+# Useful skew for input port paths
+# A register that misses setup by more than the margin on a path from an input port, and whose own paths keep
+# clock_lend_slack at the slow corner, gets a delay cell on its clock pin. The port's input delay counts from the
+# late arrival of a register near the mean and the capture from this register's early one, so the 5% clock derates
+# on about 6.4 ns of insertion take some 0.7 ns from such a path. In clean-signoff-5 the rewind engine's stream
+# registers behind rwd_ready missed by 0.39 ns with 5 to 10 ns to spare on their own paths, and repair found no
+# buffering for the path. Hold repair below takes what the later clock costs. Sign-off holds port registers within
+# 0.5 ns of the mean arrival, which these meet (about 6.38 ns at ss), so each takes the longest of the delay cells
+# that keeps it within clock_skew_room: a clkdlybuf4s50_1 put them 0.84 ns late, a clkdlybuf4s25_1 one 0.51 ns.
+set clock_lend_slack 2.0
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_2}
+set clock_skew_room 0.42
+set candidates {}
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [expr {-$eco_setup_margin}]] {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+        lappend candidates [file dirname [get_full_name [get_property $path endpoint]]]
+    }
+}
+# The paths are read before any edit, since an edit frees them.
+set delayed {}
+foreach name [lsort -unique $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set own [find_timing_paths -from [get_pins $name/CLK] -path_delay max -corner $slow_corner]
+    set own_slack [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e9}]
+    if {$own_slack >= $clock_lend_slack} {
+        lappend delayed $name
+    }
+}
+set latest 0.0
+foreach name $delayed {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign [$clock_pin getAvgXY] ok x y
+    set buffer ${eco_prefix}_clock_delay_[lsearch $delayed $name]
+    insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -net [[$clock_pin getNet] getName] -load_pins [list $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_out
+    # insert_buffer may number the name it is given, so the cell is found as the clock pin's driver.
+    set delay_cell [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    foreach cell $clock_delay_cells {
+        $delay_cell swapMaster [[ord::get_db] findMaster $cell]
+        sta::worst_slack_cmd max
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+        set clock [lindex [dict keys $arrivals] 0]
+        set late [expr {1e9 * [dict get $arrivals $clock $slow_corner] - [mean_clock_arrival $clock $slow_corner]}]
+        if {$late <= $clock_skew_room} break
+    }
+    set latest [expr {max($latest, $late)}]
+}
+set line [format "%s 7_eco: %d registers on input port paths get a delay cell on their clock pin, up to %.3f ns after the mean" \
+    $block_name [llength $delayed] $latest]
+puts $line
+puts $report $line
+
 if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $hold_buffer_percent -verbose

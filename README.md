@@ -132,7 +132,10 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
 - At the head of `main` the top is not signed off: in run clean-signoff-5 its setup misses by 0.387 ns at ss
   from `rwd_ready` into the rewind engine's stream registers (14 endpoints, 2.472 ns in all), and the ECO's two
-  rounds did not converge on it (`runs/clean-signoff-5.rst` gives the path and what was not tried). There, no SRAM
+  rounds did not converge on it. The ECO has since gained a useful-skew step for such input port paths; a trial round
+  with it on that run's database met setup (+0.131 ns) and hold (+0.097 ns) with the port registers' skew within
+  its limit, in sign-off's `--only clocks,slack,electrical,antenna`, but no clean `make signoff` has run it yet
+  (`runs/clean-signoff-5.rst`). There, no SRAM
   output needs an ECO repeater in the first round (133 in release 1.0); the second round repaired three whose capture
   registers the first round's legalisation had moved.
 - Release 1.0 still has the two rewind engine faults that commit 734f6c1 fixes: an abort against the end of a stream
