@@ -528,14 +528,12 @@ foreach name [lsort -unique $candidates] {
     }
 }
 set latest 0.0
+set index 0
 foreach name $delayed {
     set clock_pin [[$block findInst $name] findITerm CLK]
     lassign [$clock_pin getAvgXY] ok x y
-    set buffer ${eco_prefix}_clock_delay_[lsearch $delayed $name]
-    insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -net [[$clock_pin getNet] getName] -load_pins [list $name/CLK] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_out
-    # insert_buffer may number the name it is given, so the cell is found as the clock pin's driver.
-    set delay_cell [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set delay_cell [insert_repeater [lindex $clock_delay_cells 0] ${eco_prefix}_clock_delay_[incr index] \
+        [$clock_pin getNet] [list $clock_pin] $x $y]
     foreach cell $clock_delay_cells {
         $delay_cell swapMaster [[ord::get_db] findMaster $cell]
         sta::worst_slack_cmd max
