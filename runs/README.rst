@@ -75,3 +75,7 @@ Records
   and the top stopped in its ECO on a resized capture register that was still fixed.
 - ``clean-signoff-5.rst``: ``make signoff`` from an empty build (commit 30f52da) with the capture registers beside
   their pins and the rewind engine fix; the partition signs off, the top misses setup by 0.387 ns on the rewind port.
+
+Layout pictures: ``sync_bank.png`` and ``correlator.png`` show release 1.0 (run clean-signoff-2), the signed-off
+layout; ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO (``make placed-picture``).
+The partition of clean-signoff-5 was not pictured.
