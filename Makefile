@@ -45,13 +45,15 @@ FLOORPLAN_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/floorplan
 PDN_INPUTS = $(SESSION_TCL) flow/stages/pdn.tcl flow/$(BLOCK)/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/global_place.tcl flow/$(BLOCK)/scan.tcl
 PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/place.tcl
-CTS_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl
-GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl
+CTS_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(TOP_BUDGETS)
+GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl $(TOP_BUDGETS)
 ROUTE_INPUTS = $(SESSION_TCL) flow/lib/eco.tcl flow/stages/route.tcl
 FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
-ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl
+ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl $(TOP_BUDGETS)
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
+# The top's repair stages read the partition's output budgets.
+TOP_BUDGETS = $(if $(filter $(PARTITION),$(BLOCK)),,$(PARTITION_BUDGETS))
 
 # A level's views come from its last stage. ABSTRACT_SOURCE=3_place gives the partition views with the same
 # outline and pins from the placed one, so that the top's floorplan can be judged without routing the partition.
@@ -92,10 +94,12 @@ define run_openroad
 endef
 
 # Partition and SRAM views used by the top
+# The partition's output budgets come with its timing views; the top's repair sessions time its outputs at them.
+PARTITION_BUDGETS = $(foreach corner,$(CORNERS),$(BUILD_ROOT)/$(PARTITION)/$(PARTITION)_$(corner).budget)
 ifneq ($(BLOCK),$(PARTITION))
 MACRO_VIEWS = $(BUILD_ROOT)/$(PARTITION)/$(PARTITION).lef \
 	$(foreach corner,$(CORNERS),$(BUILD_ROOT)/$(PARTITION)/$(PARTITION)_$(corner).lib) \
-	$(BUILD_ROOT)/sram/$(SRAM).lef $(BUILD_ROOT)/sram/$(SRAM).lib
+	$(PARTITION_BUDGETS) $(BUILD_ROOT)/sram/$(SRAM).lef $(BUILD_ROOT)/sram/$(SRAM).lib
 SYNTH_VIEWS = $(BUILD_ROOT)/sram/$(SRAM).lib
 $(BUILD_ROOT)/$(PARTITION)/%: FORCE
 	@$(MAKE) --no-print-directory BLOCK=$(PARTITION) $@
@@ -219,10 +223,10 @@ $(BUILD)/$(BLOCK).v: $(BUILD)/$(LAST).v
 	cp $< $@
 $(BUILD)/$(BLOCK).sdc: constraints/$(BLOCK)_func.sdc
 	cp $< $@
-abstract: $(BUILD)/$(BLOCK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).lib)
+abstract: $(BUILD)/$(BLOCK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).lib $(BUILD)/$(BLOCK)_$(corner).budget)
 $(BUILD)/$(BLOCK).lef: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
 	$(call run_openroad,abstract,abstract_lef,VIEW=lef SOURCE=$(ABSTRACT_SOURCE))
-$(BUILD)/$(BLOCK)_%.lib: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
+$(BUILD)/$(BLOCK)_%.lib $(BUILD)/$(BLOCK)_%.budget: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
 	$(call run_openroad,abstract,abstract_$*,VIEW=liberty CORNER=$* SOURCE=$(ABSTRACT_SOURCE))
 
 # Floorplan and scan targets on the placed database

@@ -546,3 +546,93 @@ proc free_site {taken row_box want width site} {
     }
     return ""
 }
+# Partition outputs at their budgets
+# The top's STA reads the partitions' timing views, whose clock-to-output arcs give what the partition does
+# today, not what its SDC allows: a top path that leaves a partition early can take more than its share of
+# the period, or less than its hold share, and still meet timing, and flat-timing then fails the partition's
+# budget. The repair sessions call this after the constraints and parasitics: each partition output arc gets
+# the latest (max) and earliest (min) time that the partition's SDC allows its output, counted from the mean
+# register arrival inside. That mean is the one flat-timing counts from: midway between the early and late
+# clock arrival at the partition's clock pin, plus the partition's own mean insertion from its budget file.
+# The partitions' delay arcs are not derated in these sessions, so that the time set is the time used.
+proc budget_partition_outputs {} {
+    if {![info exists ::partition_budgets]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set instances {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition} {
+            lappend instances [$inst getName]
+        }
+    }
+    if {![llength $instances]} {
+        error "budget_partition_outputs: no instance of $::partition"
+    }
+    foreach name $instances {
+        set_timing_derate -early -cell_delay 1.0 [get_cells $name]
+        set_timing_derate -late -cell_delay 1.0 [get_cells $name]
+    }
+    sta::worst_slack_cmd max
+    set set 0
+    foreach corner $::session_corners {
+        set file [dict get $::partition_budgets $corner]
+        if {![file exists $file]} {
+            error "budget_partition_outputs: $file is missing"
+        }
+        set channel [open $file]
+        set budget [join [lsearch -all -inline -not [split [read $channel] \n] "#*"] " "]
+        close $channel
+        if {[dict get $budget corner] ne $corner} {
+            error "budget_partition_outputs: $file is for [dict get $budget corner], not $corner"
+        }
+        set inside [dict get $budget mean_arrival]
+        set scene [expr {[llength $::session_corners] > 1 ? [sta::find_scene $corner] : [sta::cmd_scene]}]
+        foreach name $instances {
+            # Early and late clock arrival at the partition's clock pin at this corner
+            set clock_vertex [lindex [[sta::find_pin $name/[dict get $budget clock_pin]] vertices] 0]
+            set times {}
+            foreach side {min max} {
+                dict for {key time} [::clock_arrival::edges $clock_vertex rise $side] {
+                    lassign $key clock key_corner edge
+                    if {$edge eq "rise" && ([llength $::session_corners] == 1 || $key_corner eq $corner)} {
+                        dict set times $side $time
+                    }
+                }
+            }
+            if {[dict size $times] != 2} {
+                error "budget_partition_outputs: no clock arrival at $name/[dict get $budget clock_pin] at $corner"
+            }
+            set early [expr {1e9 * [dict get $times min]}]
+            set late [expr {1e9 * [dict get $times max]}]
+            set mean [expr {($early + $late) / 2 + $inside}]
+            dict for {port shares} [dict get $budget outputs] {
+                lassign $shares max_share min_share
+                set pin [sta::find_pin $name/$port]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    error "budget_partition_outputs: $name/$port is not in the netlist"
+                }
+                set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+                set found 0
+                while {[$edges has_next]} {
+                    set edge [$edges next]
+                    if {[$edge role] ne "Reg Clk to Q"} continue
+                    foreach arc [$edge timing_arcs] {
+                        sta::set_arc_delay $edge $arc $scene max [expr {1e-9 * ($mean + $max_share - $late)}]
+                        sta::set_arc_delay $edge $arc $scene min [expr {1e-9 * ($mean + $min_share - $early)}]
+                    }
+                    incr found
+                }
+                $edges finish
+                if {$found != 1} {
+                    error "budget_partition_outputs: $name/$port has $found clock-to-output arcs, not one"
+                }
+                incr set
+            }
+        }
+    }
+    sta::worst_slack_cmd max
+    puts [format "budget_partition_outputs: %d output arcs of %d partitions at their budgets at %s" $set \
+        [llength $instances] [join $::session_corners {, }]]
+    return $set
+}

@@ -16,6 +16,7 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 
+budget_partition_outputs
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent -verbose
 connect_supplies

@@ -57,6 +57,12 @@ puts "eco: round $eco_round, before$before"
 set report [open $build/reports/7_eco.txt [expr {$eco_round == 1 ? "w" : "a"}]]
 puts $report "$block_name 7_eco: round $eco_round on $eco_source"
 puts $report "$block_name 7_eco: before$before"
+# From here on the partitions' outputs are timed at their budgets, and the slack lines below count them so.
+if {[budget_partition_outputs] ne ""} {
+    set before [slack_line]
+    puts "eco: before, partition outputs at their budgets,$before"
+    puts $report "$block_name 7_eco: before, partition outputs at their budgets,$before"
+}
 
 set antennas_before [check_antennas -report_file $build/reports/7_eco_antennas_before.txt]
 set antenna_insts {}

@@ -120,4 +120,9 @@ set after [slack_line]
 set markers [router_markers $build/reports/7_eco_drc.rpt]
 puts "eco: after$after"
 puts $report "$block_name 7_eco: after$after, router markers $markers, antenna violations $antennas"
+if {[budget_partition_outputs] ne ""} {
+    set after [slack_line]
+    puts "eco: after, partition outputs at their budgets,$after"
+    puts $report "$block_name 7_eco: after, partition outputs at their budgets,$after"
+}
 close $report

@@ -23,6 +23,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+budget_partition_outputs
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental

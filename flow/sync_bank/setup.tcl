@@ -70,6 +70,11 @@ set macro_liberty {}
 foreach corner $corners {
     dict set macro_liberty $corner [list $build_root/sram/$sram.lib $build_root/$partition/${partition}_$corner.lib]
 }
+# The partition's output budgets by corner, at which the repair sessions time its outputs
+set partition_budgets {}
+foreach corner $corners {
+    dict set partition_budgets $corner $build_root/$partition/${partition}_$corner.budget
+}
 
 # Power grid
 set rail_strap_width 1.6
