@@ -14,18 +14,24 @@ proc write_output_budgets {file source corner} {
     }
     set clock [get_full_name $clocks]
     set clock_pin [get_full_name [get_property $clocks sources]]
-    set reference ""
-    foreach key [array names ::clock_arrival::chosen $clock,*] {
-        set reference $::clock_arrival::chosen($key)
-    }
-    if {$reference eq ""} {
-        error "write_output_budgets: the SDC names no reference register for $clock (at_mean_arrival)"
-    }
-    set reference_late [get_property $reference arrival_max_rise]
-    set reference_early [get_property $reference arrival_min_rise]
-    set mean [mean_clock_arrival $clock]
-    if {!($reference_late >= $reference_early && $reference_early > 0 && $mean > 0)} {
-        error "write_output_budgets: no clock arrival at [get_full_name $reference] ($reference_early, $reference_late)"
+    # Before the tree the budgets count from the clock edge itself.
+    set reference_late 0.0
+    set reference_early 0.0
+    set mean 0.0
+    if {[get_property $clocks is_propagated]} {
+        set reference ""
+        foreach key [array names ::clock_arrival::chosen $clock,*] {
+            set reference $::clock_arrival::chosen($key)
+        }
+        if {$reference eq ""} {
+            error "write_output_budgets: the SDC names no reference register for $clock (at_mean_arrival)"
+        }
+        set reference_late [get_property $reference arrival_max_rise]
+        set reference_early [get_property $reference arrival_min_rise]
+        set mean [mean_clock_arrival $clock]
+        if {!($reference_late >= $reference_early && $reference_early > 0 && $mean > 0)} {
+            error "write_output_budgets: no clock arrival at [sta::get_full_name $reference] ($reference_early, $reference_late)"
+        }
     }
     set outputs {}
     set ports [lsort [lmap port [all_outputs] {get_full_name $port}]]
