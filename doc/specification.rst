@@ -365,6 +365,19 @@ run left them only 0.011 ns at ff, and the corrected partition views let the top
 registers about 0.13 ns (ss) earlier against its own. The budgets count from the mean clock arrival at the
 partition's registers, and flat timing of the routed levels checks them at all four placements.
 
+The top's own timing reads the partition's views, whose clock-to-output arcs give what the partition does, not what
+its budget allows. A top path from an output that the partition drives early can then take more than its share and
+still meet timing: in clean-signoff-5 the top's path from ``u_correlator_3``'s ``res_tag[13]`` had 2.0 ns of slack
+on the views, behind three weak repeaters on 3.3 mm of wire, and took 0.064 ns more than its 9 ns, and
+``u_correlator_2``'s ``res_bin[1]`` and ``res_bin[2]`` held 0.002 ns short of the -0.20 ns budget. So the partition's
+abstract step also writes, at each corner, every output's share of the period (13.333 - 0.4 - 9.0 = 3.933 ns for
+setup, 0.05 + 0.20 = 0.25 ns for hold) and its mean register arrival, and the top's repair sessions (after the
+tree, at global route and in the ECO) give each partition's clock-to-output arcs the latest and earliest times that
+the budget allows, counted from the mean arrival that flat timing uses: midway between the early and late clock
+arrival at the partition's clock pin, plus the partition's own mean insertion. On clean-signoff-5's routed top this
+analysis reads -0.060 ns of setup at ``res_tag[13]`` and +0.001 ns of hold at ``res_bin[1]``, where flat timing reads
+-0.064 and -0.002 ns. Sign-off and the top's final reports still read the views.
+
 At closure the result outputs' setup budget went from 8.0 to 9.0 ns and their hold budget from 0 to -0.20 ns, both
 for the reasons above; every other budget is the one first set. The table below gives, for each port group, the
 budget and the worst margin at each of the four placements from flat timing of the clean run, in both modes and at
