@@ -186,3 +186,78 @@ proc router_markers {report} {
     close $file
     return $markers
 }
+
+# Notches on met5
+# Sign-off's deck found six met5 spacing errors (m5.2, 1.6 um) in clean-signoff-6 that the router's own check had
+# passed: net4790, routed again by the ECO, turned back on itself on met5, so that two of its own wires ran 0.7 um
+# apart. Two met5 shapes of one signal net that face each other closer than the spacing, with the gap between them
+# not filled by a third shape of the net, make such a notch. On clean-signoff-6's routed top this finds net4790 at
+# (1357.1, 744.4) and no other net, where the deck's four m5.2 markers lie. Returns
+# {net {x y}} for each net with one, at the first pair found, in um.
+proc met5_notch_nets {spacing_um} {
+    set spacing [ord::microns_to_dbu $spacing_um]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        set boxes {}
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    # A via's met5 enclosure is metal of the net too.
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getTopLayer] getName] ne "met5"} continue
+                    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                    foreach box [$via getBoxes] {
+                        if {[[$box getTechLayer] getName] ne "met5"} continue
+                        set cx [expr {($x0 + $x1) / 2}]
+                        set cy [expr {($y0 + $y1) / 2}]
+                        lappend boxes [list [expr {$cx + [$box xMin]}] [expr {$cy + [$box yMin]}] \
+                            [expr {$cx + [$box xMax]}] [expr {$cy + [$box yMax]}]]
+                    }
+                    continue
+                }
+                if {[[$path_shape cget -layer] getName] ne "met5"} continue
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        set count [llength $boxes]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $boxes $j] bx0 by0 bx1 by1
+                set dx [expr {max(0, max($ax0, $bx0) - min($ax1, $bx1))}]
+                set dy [expr {max(0, max($ay0, $by0) - min($ay1, $by1))}]
+                # Shapes that touch or overlap are one piece of metal; a gap below the spacing is the error,
+                # unless a third shape of the net fills it (a step, where a wire turns).
+                # Corner to corner the deck measures nothing (projection): in clean-signoff-6 it passed 1.59 um.
+                if {$dx == 0 && $dy == 0 || $dx > 0 && $dy > 0} continue
+                if {$dx + $dy >= $spacing} continue
+                set gx0 [expr {$dx > 0 ? min($ax1, $bx1) : max($ax0, $bx0)}]
+                set gx1 [expr {$dx > 0 ? max($ax0, $bx0) : min($ax1, $bx1)}]
+                set gy0 [expr {$dy > 0 ? min($ay1, $by1) : max($ay0, $by0)}]
+                set gy1 [expr {$dy > 0 ? max($ay0, $by0) : min($ay1, $by1)}]
+                set filled 0
+                for {set k 0} {$k < $count} {incr k} {
+                    if {$k == $i || $k == $j} continue
+                    lassign [lindex $boxes $k] kx0 ky0 kx1 ky1
+                    if {$kx0 <= $gx0 && $kx1 >= $gx1 && $ky0 <= $gy0 && $ky1 >= $gy1} {
+                        set filled 1
+                        break
+                    }
+                }
+                if {!$filled} {
+                    dict set found [$net getName] [list [ord::dbu_to_microns [expr {($ax0 + $bx1) / 2}]] \
+                        [ord::dbu_to_microns [expr {($ay0 + $by1) / 2}]]]
+                    break
+                }
+            }
+            if {[dict exists $found [$net getName]]} break
+        }
+    }
+    return $found
+}

@@ -503,8 +503,10 @@ puts $line
 puts $report $line
 
 # Useful skew for input port paths
-# A register that misses setup by more than the margin on a path from an input port, and whose own paths keep
-# clock_lend_slack at the slow corner, gets a delay cell on its clock pin. The port's input delay counts from the
+# A register that misses the setup margin on a path from an input port, and whose own paths keep
+# clock_lend_slack at the slow corner, gets a delay cell on its clock pin, once: a register whose clock pin an
+# earlier round's delay cell drives is left. In clean-signoff-6 the step took only registers that missed by more
+# than the margin; round 1 found none at -0.095 ns, its repair reached +0.071 ns, and the routed round read -0.160. The port's input delay counts from the
 # late arrival of a register near the mean and the capture from this register's early one, so the 5% clock derates
 # on about 6.4 ns of insertion take some 0.7 ns from such a path. In clean-signoff-5 the rewind engine's stream
 # registers behind rwd_ready missed by 0.39 ns with 5 to 10 ns to spare on their own paths, and repair found no
@@ -517,7 +519,7 @@ set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlyb
 set clock_skew_room 0.42
 set candidates {}
 foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max [expr {-$eco_setup_margin}]] {
+        -slack_max $eco_setup_margin] {
     if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
         lappend candidates [file dirname [get_full_name [get_property $path endpoint]]]
     }
@@ -527,6 +529,16 @@ set delayed {}
 foreach name [lsort -unique $candidates] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set delayed_before 0
+    if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match *_clock_delay_* [[$iterm getInst] getName]]} {
+                set delayed_before 1
+            }
+        }
+    }
+    if {$delayed_before} continue
     set own [find_timing_paths -from [get_pins $name/CLK] -path_delay max -corner $slow_corner]
     set own_slack [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e9}]
     if {$own_slack >= $clock_lend_slack} {

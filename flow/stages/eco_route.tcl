@@ -102,6 +102,29 @@ if {$antennas} {
     route_or_restart
     set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
 }
+# Notches on met5 (met5_notch_nets): each net with one loses its wires and is routed again, up to
+# met5_notch_rounds times. A notch that is left is reported here, and sign-off's deck judges it.
+set met5_spacing 1.6
+set met5_notch_rounds 2
+set notch_round 0
+while {[dict size [set notches [met5_notch_nets $met5_spacing]]] && $notch_round < $met5_notch_rounds} {
+    incr notch_round
+    global_route -start_incremental
+    dict for {name where} $notches {
+        puts $report "$block_name 7_eco: met5 notch on $name at [join $where {, }] um; routed again (pass $notch_round)"
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_or_restart
+    set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
+}
+set notches [met5_notch_nets $met5_spacing]
+dict for {name where} $notches {
+    puts $report "$block_name 7_eco: met5 notch left on $name at [join $where {, }] um"
+}
+puts $report "$block_name 7_eco: [dict size $notches] met5 notches left after $notch_round passes"
+
 # The padding held for the diodes' legalisation only: fill cells have no npc and may abut the padded cells,
 # as in the final stage, where check_placement would otherwise count each such pair.
 set_placement_padding -masters $padded_cells -left 0 -right 0
