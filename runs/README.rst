@@ -37,6 +37,8 @@ clean-signoff-4     correlator  sign-off pass  +0.534    0         +0.109    0  
 clean-signoff-4     sync_bank   ECO (fail)     -0.306    -0.660    -0.110    0         0 (router)  201,511 um2 of cells, 4eb0321
 clean-signoff-5     correlator  sign-off pass  +0.534 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 30f52da
 clean-signoff-5     sync_bank   sign-off fail  -0.387 *  -2.472 *  +0.111 *  0         0 (drc)     205,470 um2 of cells, 30f52da
+clean-signoff-6     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, c7c5cb7
+clean-signoff-6     sync_bank   sign-off fail  -0.357 *  -2.491 *  +0.076 *  0         4 (drc)     204,680 um2 of cells, c7c5cb7
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -75,6 +77,8 @@ Records
   and the top stopped in its ECO on a resized capture register that was still fixed.
 - ``clean-signoff-5.rst``: ``make signoff`` from an empty build (commit 30f52da) with the capture registers beside
   their pins and the rewind engine fix; the partition signs off, the top misses setup by 0.387 ns on the rewind port.
+- ``clean-signoff-6.rst``: with the partitions' outputs timed at their budgets in the top's repair (commit c7c5cb7);
+  every flat budget item passes, the top misses setup by 0.357 ns on the rewind port and has four met5 notches.
 
 Layout pictures: ``sync_bank.png`` and ``correlator.png`` show release 1.0 (run clean-signoff-2), the signed-off
 layout; ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO (``make placed-picture``).
