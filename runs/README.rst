@@ -39,6 +39,8 @@ clean-signoff-5     correlator  sign-off pass  +0.534 *  0         +0.109 *  0  
 clean-signoff-5     sync_bank   sign-off fail  -0.387 *  -2.472 *  +0.111 *  0         0 (drc)     205,470 um2 of cells, 30f52da
 clean-signoff-6     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, c7c5cb7
 clean-signoff-6     sync_bank   sign-off fail  -0.357 *  -2.491 *  +0.076 *  0         4 (drc)     204,680 um2 of cells, c7c5cb7
+clean-signoff-7     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 16ad9e1
+clean-signoff-7     sync_bank   sign-off pass  +0.160 *  0 *       +0.073 *  0         0 (drc)     204,430 um2 of cells, 16ad9e1
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -79,7 +81,10 @@ Records
   their pins and the rewind engine fix; the partition signs off, the top misses setup by 0.387 ns on the rewind port.
 - ``clean-signoff-6.rst``: with the partitions' outputs timed at their budgets in the top's repair (commit c7c5cb7);
   every flat budget item passes, the top misses setup by 0.357 ns on the rewind port and has four met5 notches.
+- ``clean-signoff-7.rst``: ``make signoff`` from an empty build (commit 16ad9e1); both levels sign off and every own
+  check passes (flat-timing 48 of 48); ``signoff run --release`` passes on both levels at a83cbaa, release 1.1.
 
-Layout pictures: ``sync_bank.png`` and ``correlator.png`` show release 1.0 (run clean-signoff-2), the signed-off
-layout; ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO (``make placed-picture``).
-The partition of clean-signoff-5 was not pictured.
+Layout pictures: ``sync_bank.png`` shows the top of release 1.1 (run clean-signoff-7) after its ECO
+(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows release 1.0's partition (run clean-signoff-2);
+``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of
+clean-signoff-5 to 7 were not pictured in the repository.
