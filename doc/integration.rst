@@ -225,8 +225,11 @@ activity, and glitch power is left out.
 Checks run and not run
 ----------------------
 
-On the databases behind the hand-off (run clean-signoff-2), ``signoff run --release`` passes on both levels at
-commit 8fb7019: the partition with 29 checks and the top with 31, nothing open. It covers the bench on RTL and
+On the databases of release 1.1 (run clean-signoff-7, ``make signoff`` from an empty build at commit 16ad9e1),
+``signoff run --release`` passes on both levels at commit a83cbaa: the partition with 28 checks and the top with 30,
+nothing open. Release 1.0 (run clean-signoff-2, commit 8fb7019) passed with 29 and 31. The figures on this page that
+name run clean-signoff-2 are release 1.0's and were not measured again on release 1.1; the pin, supply feed and scan
+chain tables are release 1.1's. It covers the bench on RTL and
 netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with extracted parasitics and 5% OCV,
 port budgets, electrical limits, routing, antennas, the power grid, static IR drop, DRC and LVS. The top's DRC and
 LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC does not check density. Of the
