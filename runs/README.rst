@@ -85,6 +85,6 @@ Records
   check passes (flat-timing 48 of 48); ``signoff run --release`` passes on both levels at a83cbaa, release 1.1.
 
 Layout pictures: ``sync_bank.png`` shows the top of release 1.1 (run clean-signoff-7) after its ECO
-(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows release 1.0's partition (run clean-signoff-2);
-``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of
-clean-signoff-5 to 7 were not pictured in the repository.
+(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows release 1.1's partition, the GDS of run
+clean-signoff-7 (``make picture``); ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO.
+The partitions of clean-signoff-5 and 6 were not pictured.

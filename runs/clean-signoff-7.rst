@@ -92,5 +92,5 @@ to it::
 
 Commit a83cbaa is tagged ``v1.1``. The generated tables of the specification and the integration notes (bus plan, port
 budgets, pins, supply feeds, scan chains) and ``runs/sync_bank.png`` (the top after its ECO, ``make placed-picture``)
-come from this build. ``runs/correlator.png`` still shows release 1.0's partition: the picture of this run's
-partition came out at 724 kB and was not committed.
+come from this build, and so does ``runs/correlator.png`` (the partition's GDS, ``make picture``; the placement
+picture of the partition came out at 724 kB and was not committed).
