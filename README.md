@@ -15,7 +15,8 @@ levels, `flat-timing` 48 of 48, `clock-report`, `ir-sum`); the top's verdict in 
 `signoff/pending` that had held the previous run's misses open and on the recorded wire length. Commit a83cbaa empties
 `signoff/pending` and records the run's figures (no flow file changed), and `signoff run --release` passes on both
 levels at a83cbaa on that build: release 1.1, tagged `v1.1`. The targets table below and the generated tables of the
-specification and integration notes are from that run.
+specification and integration notes are from that run. Since a83cbaa the head of `main` has changed only run records,
+documentation, generated tables and pictures, no flow, constraint, RTL or sign-off file.
 
 Against release 1.0 (commit 8fb7019, tagged `v1.0`, run clean-signoff-2), release 1.1 places the SRAM capture
 registers beside their output pins before global placement, keeps the SRAM clock chains out of the rows beside the
