@@ -261,3 +261,125 @@ proc met5_notch_nets {spacing_um} {
     }
     return $found
 }
+
+# Pins that a kept wire reaches only across the router's first worker line
+# The detailed router's first pass cuts the die into workers of 7 gcells, from the gcell grid's origin, and writes
+# each wire back cut at their edges. An incremental route keeps a routed net's wires, and a worker takes each pin
+# on which one of that net's wire ends lies as a pin of the net, with only the access points inside its own box.
+# Where a pin's metal crosses a worker line and a wire leaves it across that line, the cut end lies on the pin in
+# the next worker, which holds none of its access points, and the router stops (DRT-1231, "does not have access
+# point"). Only a pin with met1 can meet a cut met1 wire so; sky130_fd_sc_hd__sdfrtp_1's RESET_B has 3.7 um of it,
+# its only signal pin with met1 (the kit has 56 such pins, among them dfrtp RESET_B, fa A and B, dlclkp CLK). On the
+# edit database of the ECO session that stopped on u_island_1/u_resampler/_697_/RESET_B, this finds that pin
+# (net5184, a met1 wire cut at x = 1980.3 um = 41 workers of 48.3 um, inside the pin's met1 to 1980.355) and no
+# other; on release 1.1's routed top it finds none (run record drt-1231-1). Returns {net {pin layer x y} ...}
+# in dbu for each net with such a pin.
+proc split_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "split_pin_nets: the database has no gcell grid"
+    }
+    set lines {}
+    foreach axis {x y} list [list [$grid getGridX] [$grid getGridY]] {
+        for {set i 0} {$i < [llength $list]} {incr i 7} {
+            dict set lines $axis [lindex $list $i] 1
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        # Wire ends on a worker line: a cut end has no extension, so its shape ends on the line itself.
+        set ends {}
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} continue
+                set layer [[$path_shape cget -layer] getName]
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                if {$x1 - $x0 >= $y1 - $y0} {
+                    foreach x [list $x0 $x1] {
+                        if {[dict exists $lines x $x]} {
+                            lappend ends [list $layer $x [expr {($y0 + $y1) / 2}]]
+                        }
+                    }
+                }
+                if {$y1 - $y0 >= $x1 - $x0} {
+                    foreach y [list $y0 $y1] {
+                        if {[dict exists $lines y $y]} {
+                            lappend ends [list $layer [expr {($x0 + $x1) / 2}] $y]
+                        }
+                    }
+                }
+            }
+        }
+        if {![llength $ends]} continue
+        # Pin shapes of the net's cells on the wire's layer, placed as the cell stands
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set bbox [$iterm getBBox]
+            set place [$inst getBBox]
+            set width [$master getWidth]
+            set height [$master getHeight]
+            set orient [$inst getOrient]
+            foreach end $ends {
+                lassign $end layer px py
+                if {$px < [$bbox xMin] || $px > [$bbox xMax] || $py < [$bbox yMin] || $py > [$bbox yMax]} continue
+                set hit 0
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        set box_layer [$box getTechLayer]
+                        if {$box_layer eq "NULL" || [$box_layer getName] ne $layer} continue
+                        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+                        if {$orient in {MY R180}} {
+                            lassign [list [expr {$width - $bx1}] [expr {$width - $bx0}]] bx0 bx1
+                        } elseif {$orient ni {R0 MX}} {
+                            error "split_pin_nets: [$inst getName] stands in $orient"
+                        }
+                        if {$orient in {MX R180}} {
+                            lassign [list [expr {$height - $by1}] [expr {$height - $by0}]] by0 by1
+                        }
+                        set bx0 [expr {$bx0 + [$place xMin]}]
+                        set bx1 [expr {$bx1 + [$place xMin]}]
+                        set by0 [expr {$by0 + [$place yMin]}]
+                        set by1 [expr {$by1 + [$place yMin]}]
+                        if {$px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+                            set hit 1
+                        }
+                    }
+                }
+                if {$hit} {
+                    dict lappend found [$net getName] [list [$iterm getName] $layer $px $py]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Routes again, in one incremental global route, each net that split_pin_nets finds, and reports each pin.
+# For a session that routes a database whose wires a detailed_route has written.
+proc unroute_split_pin_nets {report tag} {
+    set found [split_pin_nets]
+    if {[dict size $found]} {
+        global_route -start_incremental
+        dict for {name pins} $found {
+            foreach pin [lsort -unique $pins] {
+                lassign $pin iterm layer x y
+                puts $report [format "%s %s: a wire of %s ends on %s at the router's worker line (%s, %.3f, %.3f um); routed again" \
+                    $::block_name $tag $name $iterm $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            }
+            set net [[ord::get_db_block] findNet $name]
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+    }
+    puts $report "$::block_name $tag: [dict size $found] nets with a wire cut on a pin at the router's worker line routed again"
+    return [dict size $found]
+}

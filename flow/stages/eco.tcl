@@ -648,22 +648,24 @@ foreach net [$block getNets] {
 foreach net [concat $split_nets $repeated_nets] {
     dict set changed [$net getName] $net
 }
-# The nets on the reset flops' asynchronous reset pins are routed again too. In each ECO round the first
-# route session stopped on one such pin of a net that kept its wires (DRT-1231, "does not have access point":
-# u_winner_select/_3521_, u_island_2/u_resampler/_759_, u_island_1/u_resampler/_697_, all sdfrtp_1 RESET_B),
-# although the router's pin access had found access points for every pin (#stdCellPinNoAp = 0) and no cell
-# within 3 um of the pin had moved or changed. A second session, on those nets without their wires, routed
-# clean every time, so the edit session takes their wires away in advance.
-set reset_nets 0
-foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdfrtp_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net ne "NULL" && ![dict exists $changed [$net getName]]} {
-        dict set changed [$net getName] $net
-        incr reset_nets
+# A net that keeps its wires is routed again too where one of them ends on a pin at the router's first worker
+# line (split_pin_nets): the route session would otherwise stop on that pin (DRT-1231), as the first route
+# sessions of the ECO rounds in runs sync_bank-eco-1 and clean-signoff-1 did, each on an sdfrtp_1 RESET_B pin.
+set cut_nets 0
+dict for {name pins} [split_pin_nets] {
+    foreach pin [lsort -unique $pins] {
+        lassign $pin iterm layer x y
+        set line [format "%s 7_eco: a wire of %s ends on %s at the router's worker line (%s, %.3f, %.3f um)" \
+            $block_name $name $iterm $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts $line
+        puts $report $line
+    }
+    if {![dict exists $changed $name]} {
+        dict set changed $name [$block findNet $name]
+        incr cut_nets
     }
 }
-set line "$block_name 7_eco: $reset_nets nets on reset pins (sdfrtp RESET_B) routed again"
+set line "$block_name 7_eco: $cut_nets nets with a wire cut on a pin at the router's worker line routed again"
 puts $line
 puts $report $line
 dict for {name net} $changed {

@@ -3,10 +3,11 @@
 # route stage's rounds, fills, and writes 7_eco.odb, .def, .v and a SPEF for each corner.
 # Nets that kept their wires are the router's initial routing: its first passes route only the nets without
 # wires, and the later ones mend markers where they lie.
-# The router can stop on a pin of an untouched net that old wires leave without an access point (DRT-1231).
-# A second detailed_route in the same session starts from the stopped one's state (12,373 markers in one
-# try), so the session instead takes that net's wires away, writes 7_eco_retry.odb and ends with status 3,
-# and the Makefile starts a new session on it.
+# The router stops on a pin (DRT-1231, "does not have access point") where a kept wire ends on it at one of
+# its first pass's worker lines; each route here first routes such nets again (split_pin_nets). Should a stop
+# still come, a second detailed_route in the same session would start from the stopped one's state (12,373
+# markers in one try), so the session instead takes that net's wires away, writes 7_eco_retry.odb and ends
+# with status 3, and the Makefile starts a new session on it.
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 
@@ -24,6 +25,9 @@ set report [open $build/reports/7_eco.txt a]
 set route_args [list -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 proc route_or_restart {} {
     global route_args report build
+    # Each session's own detailed_route writes wires cut at its worker lines, so every route looks for such
+    # cuts on pins first (split_pin_nets).
+    unroute_split_pin_nets $report 7_eco
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]

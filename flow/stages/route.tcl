@@ -23,6 +23,7 @@ write_db $build/5_2_route_unrepaired.odb
 # nets end in one spot, their diodes found no free site among the decap cells (DPL-0036 on 15 diodes in the
 # channel south of the SRAMs, where the port-1 capture registers stand).
 set_placement_padding -masters $padded_cells -left 1 -right 1
+set split_report [open $build/reports/5_2_route_split_pins.txt w]
 set rounds 0
 while {[check_antennas -report_file $build/reports/5_2_antennas.txt] && $rounds < $antenna_rounds} {
     remove_fillers
@@ -36,8 +37,11 @@ while {[check_antennas -report_file $build/reports/5_2_antennas.txt] && $rounds 
     clear_spacers $gates 12.0 2
     repair_antennas $diode_cell -ratio_margin 30
     connect_supplies
+    # The first detailed_route wrote its wires cut at its worker lines: a cut on a pin would stop this one.
+    unroute_split_pin_nets $split_report 5_2_route
     detailed_route {*}$route_args
     incr rounds
 }
+close $split_report
 
 write_stage 5_2_route
