@@ -84,6 +84,9 @@ Records
 - ``clean-signoff-7.rst``: ``make signoff`` from an empty build (commit 16ad9e1); both levels sign off and every own
   check passes (flat-timing 48 of 48); ``signoff run --release`` passes on both levels at a83cbaa, release 1.1.
 
+- ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
+  the router's first pass, and the rule that routes such nets again (commit 804b08f).
+
 Layout pictures: ``sync_bank.png`` shows the top of release 1.1 (run clean-signoff-7) after its ECO
 (``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows release 1.1's partition, the GDS of run
 clean-signoff-7 (``make picture``); ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO.

@@ -15,8 +15,9 @@ levels, `flat-timing` 48 of 48, `clock-report`, `ir-sum`); the top's verdict in 
 `signoff/pending` that had held the previous run's misses open and on the recorded wire length. Commit a83cbaa empties
 `signoff/pending` and records the run's figures (no flow file changed), and `signoff run --release` passes on both
 levels at a83cbaa on that build: release 1.1, tagged `v1.1`. The targets table below and the generated tables of the
-specification and integration notes are from that run. Since a83cbaa the head of `main` has changed only run records,
-documentation, generated tables and pictures, no flow, constraint, RTL or sign-off file.
+specification and integration notes are from that run. Since a83cbaa the head of `main` has changed one flow step:
+commit 804b08f routes again each net whose kept wire is cut on a pin at the router's first worker line, in place of
+every reset flop's net (`runs/drt-1231-1.rst`). The head's flow has not yet been run from an empty build.
 
 Against release 1.0 (commit 8fb7019, tagged `v1.0`, run clean-signoff-2), release 1.1 places the SRAM capture
 registers beside their output pins before global placement, keeps the SRAM clock chains out of the rows beside the
@@ -151,8 +152,9 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 - The integration notes' hand-written figures (port hold windows, Liberty arcs, crossing margins, latency, SRAM power
   and the antenna note) are release 1.0's (run clean-signoff-2); their generated tables (pins, supply feeds, scan
   chains) and the specification's as-built bus plan and port budget tables are from run clean-signoff-7.
-- The item of the pin-access stop (DRT-1231) has no cause found: it did not occur in clean-signoff-5, 6 or 7, and
-  the route-session retry loop stays as a guard.
+- The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
+  router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
+  incremental route, and the route-session retry loop stays as a guard.
 
 ## Layout of the repository
 
