@@ -24,6 +24,14 @@ sdc = ["constraints/correlator_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
+# Partition bench at its own ports
+[[extra_bench]]
+top = "correlator_tb"
+files = ["tb/correlator_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+seed=1 +sync_len=15", "+seed=2 +sync_len=31", "+seed=3"]
+timescale = "1ns/1ps"
+
 # The partition's reset is synchronous, so scan_mode has no reset to bypass here. The port stays, so that
 # every partition has the scan interface that the top's scan plan counts on.
 [[allow]]

@@ -127,15 +127,21 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 ## Not checked, and open
 
-- Sign-off draws a sample of mutants. Three survive and have no better test: in the top's run, survivor 23
-  (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0` bin 5 stuck at 1); in the partition's run,
-  survivors 102 and 108 (`rtl/correlator.v:224`, the result fields' load condition stuck at 1). Survivor 23 cannot
-  change an output at the top, because the register block stores a sync length of at least 16 symbols, so taps 0 to
-  15 are always enabled; that argument is written here, not proved by a tool. Survivors 102 and 108 change the
-  result fields only while `res_valid` is low, and every use of a result in the winner select is gated by its valid
-  bit, so no output of the top depends on them and the top's bench cannot see them; the partition has no bench of its
-  own that checks its result fields hold. Survivor 93 of the earlier sample (the replay credit's hold condition) is
-  caught by `test=replay`, which times `REPLAY_DONE` against the replay credit rule.
+- Sign-off draws a sample of mutants. In the top's run of `signoff run --only design,bench,mutants` at commit 7934e25,
+  one survives and has no better test: survivor 23 (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0`
+  bin 5 stuck at 1). It cannot change an output at the top, because once the register domain has been reset it holds a
+  sync length of at least 16 symbols, so taps 0 to 15 are always enabled. That argument is written here, not proved by
+  a tool. In `signoff run --only design,bench,coverage,mutants` on the partition at the working tree of 7934e25, all
+  50 drawn mutants are caught. Among them are 102 and 108 (`rtl/correlator.v:224`, the result fields' load condition
+  stuck at 1), which survived the partition's run at commit 7934e25 with the top's bench alone. They change the result
+  fields only while `res_valid` is low, when the partition holds them. No output of the top depends on them, because
+  the winner select gates every result by its valid bit, and the top's bench cannot read a partition's result port
+  without reaching inside `dut`, which sign-off's design check rejects (`bench/inside`). The partition's own bench
+  (`tb/correlator_tb.sv`) checks that the fields hold and catches both, in its run `seed=1,sync_len=15`. It is an
+  extra bench of `signoff/correlator.toml`, which sign-off does not count at a release. There the top's bench alone is
+  judged, and 102 and 108 survive (18 of 20 control mutants, against a bar of 70%). Survivor 93 of the earlier sample
+  (the replay credit's hold condition) is caught by `test=replay`, which times `REPLAY_DONE` against the replay credit
+  rule.
 - Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
 - Flat hold at ff is +0.022 ns in run clean-signoff-7, 0.05 ns below the top's sign-off hold (+0.073 ns), which
@@ -161,7 +167,7 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/`, `tests/cases/` | Self-checking top-level bench and its generated cases |
+| `tb/`, `tests/cases/` | Self-checking top-level bench and its generated cases, and the partition's bench at its own ports (`tb/correlator_tb.sv`) |
 | `model/` | Bit-accurate reference model and case generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow: shared procedures, stage scripts, and setup, floorplan, power grid, scan and clock files per block |
