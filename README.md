@@ -131,7 +131,7 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   one survives and has no better test: survivor 23 (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0`
   bin 5 stuck at 1). It cannot change an output at the top, because once the register domain has been reset it holds a
   sync length of at least 16 symbols, so taps 0 to 15 are always enabled. That argument is written here, not proved by
-  a tool. In `signoff run --only design,bench,coverage,mutants` on the partition at the working tree of 7934e25, all
+  a tool. In `signoff run --only design,bench,coverage,mutants` on the partition with the files of commit d74ef1a, all
   50 drawn mutants are caught. Among them are 102 and 108 (`rtl/correlator.v:224`, the result fields' load condition
   stuck at 1), which survived the partition's run at commit 7934e25 with the top's bench alone. They change the result
   fields only while `res_valid` is low, when the partition holds them. No output of the top depends on them, because
