@@ -41,6 +41,8 @@ clean-signoff-6     correlator  sign-off pass  +0.535 *  0         +0.109 *  0  
 clean-signoff-6     sync_bank   sign-off fail  -0.357 *  -2.491 *  +0.076 *  0         4 (drc)     204,680 um2 of cells, c7c5cb7
 clean-signoff-7     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 16ad9e1
 clean-signoff-7     sync_bank   sign-off pass  +0.160 *  0 *       +0.073 *  0         0 (drc)     204,430 um2 of cells, 16ad9e1
+clean-signoff-8     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 804b08f
+clean-signoff-8     sync_bank   sign-off pass  +0.164 *  0 *       +0.072 *  0         0 (drc)     204,450 um2 of cells, 804b08f
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -84,6 +86,8 @@ Records
 - ``clean-signoff-7.rst``: ``make signoff`` from an empty build (commit 16ad9e1); both levels sign off and every own
   check passes (flat-timing 48 of 48); ``signoff run --release`` passes on both levels at a83cbaa, release 1.1.
 
+- ``clean-signoff-8.rst``: ``make signoff`` from an empty build (commit 804b08f) with the cut-wire rule of
+  drt-1231-1; both levels sign off and every own check passes.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
