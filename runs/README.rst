@@ -91,7 +91,7 @@ Records
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
-Layout pictures: ``sync_bank.png`` shows the top of release 1.1 (run clean-signoff-7) after its ECO
-(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows release 1.1's partition, the GDS of run
-clean-signoff-7 (``make picture``); ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO.
-The partitions of clean-signoff-5 and 6 were not pictured.
+Layout pictures: ``sync_bank.png`` shows the top of release 1.2 (run clean-signoff-8) after its ECO
+(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows the partition's GDS of run clean-signoff-7
+(``make picture``), which release 1.2's partition repeats exactly (its views and budgets are the same bytes);
+``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

@@ -84,6 +84,18 @@ All pass on this build:
 - ``ir-sum``: VDD 0.018% + 1.002% = 1.020% and VSS 0.016% + 0.990% = 1.006% (limit 3%). Utilisation at the floorplan is
   49.3% and 46.1%.
 
+Release 1.2
+-----------
+
+``signoff run --release`` of both levels at commit 608e4ab, on this run's build, from the checkout whose ``build``
+links to it::
+
+    SIGNOFF PASS correlator: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sync_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock check ran here and not in the clean run's worktree, which had no locked limits beside it. Commit 608e4ab is
+tagged ``v1.2``. ``runs/sync_bank.png`` is this build's top after its ECO (``make placed-picture``).
+
 Not checked here
 ----------------
 

@@ -7,23 +7,24 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the signed-off top after its ECO (run clean-signoff-7, release 1.1): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the signed-off top after its ECO (run clean-signoff-8, release 1.2): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: release 1.1 is signed off.** `make signoff` from an empty build at commit 16ad9e1 (run clean-signoff-7,
-103 minutes at 8 threads) signs off the partition and passes every own check (`xcheck`, `scan-check` on both
-levels, `flat-timing` 48 of 48, `clock-report`, `ir-sum`); the top's verdict in that run failed only on the rows of
-`signoff/pending` that had held the previous run's misses open and on the recorded wire length. Commit a83cbaa empties
-`signoff/pending` and records the run's figures (no flow file changed), and `signoff run --release` passes on both
-levels at a83cbaa on that build: release 1.1, tagged `v1.1`. The targets table below and the generated tables of the
-specification and integration notes are from that run. Since a83cbaa the head of `main` has changed one flow step:
-commit 804b08f routes again each net whose kept wire is cut on a pin at the router's first worker line, in place of
-every reset flop's net (`runs/drt-1231-1.rst`). The head's flow has not yet been run from an empty build.
+**Status: release 1.2 is signed off.** `make signoff` from an empty build at commit 804b08f (run clean-signoff-8,
+111 minutes at 8 threads) gives SIGNOFF PASS on both levels and passes every own check (`xcheck`, `scan-check` on
+both levels, `flat-timing` 48 of 48, `clock-report`, `ir-sum`). `signoff run --release` passes on both levels at
+commit 608e4ab on that build: release 1.2, tagged `v1.2`. The targets table below is from that run.
 
-Against release 1.0 (commit 8fb7019, tagged `v1.0`, run clean-signoff-2), release 1.1 places the SRAM capture
-registers beside their output pins before global placement, keeps the SRAM clock chains out of the rows beside the
-outputs, has the rewind engine fix below, times the partitions' outputs at their budgets in the top's repair (flat
+Against release 1.1 (commit a83cbaa, tagged `v1.1`, run clean-signoff-7), release 1.2 changes one flow step and adds
+one bench. Before each incremental route, the route and ECO stages route again every net whose kept wire is cut on a
+pin at a worker line of the router's first pass, which is what stopped the ECO's route sessions with DRT-1231
+(`runs/drt-1231-1.rst`). The earlier rule that routed every reset flop's net again is gone. The partition also has a
+bench of its own (`tb/correlator_tb.sv`). The partition's layout and views are the same as release 1.1's.
+
+Against release 1.0 (commit 8fb7019, tagged `v1.0`, run clean-signoff-2), release 1.1 placed the SRAM capture
+registers beside their output pins before global placement, kept the SRAM clock chains out of the rows beside the
+outputs, had the rewind engine fix below, timed the partitions' outputs at their budgets in the top's repair (flat
 timing had found the top using more than the result outputs' share at one placement and less than their hold window
-at another), lends clock delay to input-port registers in the ECO, and mends met5 notches of one net that the router's
+at another), lent clock delay to input-port registers in the ECO, and mended met5 notches of one net that the router's
 own check passes.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
@@ -36,23 +37,23 @@ words of the discarded history). Both were found by directed runs, and `test=rew
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.535 ns (sign-off) | clean-signoff-7 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.109 ns (sign-off) | clean-signoff-7 |
-| Core clock, top | as the partition | setup +0.160 ns (sign-off); flat, both levels' parasitics: +0.145 ns | clean-signoff-7 |
-| Hold, top | as the partition | +0.073 ns (sign-off); flat +0.022 ns at ff | clean-signoff-7 |
-| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.376 ns setup, +0.058 ns hold | clean-signoff-7 |
-| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists (table in the specification, from clean-signoff-2) | bench `test=live`, sign-off of clean-signoff-7 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-7 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | clean-signoff-7 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-7 |
-| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-7 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.535 ns (sign-off) | clean-signoff-8 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.109 ns (sign-off) | clean-signoff-8 |
+| Core clock, top | as the partition | setup +0.164 ns (sign-off); flat, both levels' parasitics: +0.109 ns | clean-signoff-8 |
+| Hold, top | as the partition | +0.072 ns (sign-off); flat +0.028 ns at ff | clean-signoff-8 |
+| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.320 ns setup, +0.055 ns hold | clean-signoff-8 |
+| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists (table in the specification, from clean-signoff-2) | bench `test=live`, sign-off of clean-signoff-8 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-8 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 56.2% routed | clean-signoff-8 |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-8 |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-8 |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 87,509: 4 x 16,415 partition + 21,849 top, taps, decap and fill aside | clean-signoff-7 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,387 each (one with 3 lockup latches) | scan-check, clean-signoff-7 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018% VDD and 0.016% VSS, top 1.002% and 0.990% (sign-off) | clean-signoff-7 |
-| Top's own cells | about 10,000 (estimate) | 14,481 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-7 |
-Every figure in the table comes from run clean-signoff-7: `make signoff` from an empty `build/` at commit 16ad9e1,
-judged again with `signoff run --release` at the release commit a83cbaa (`runs/clean-signoff-7.rst`), except where
+| Placed cells | about 70,000 | 87,528: 4 x 16,415 partition + 21,868 top, taps, decap and fill aside | clean-signoff-8 |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,664 to 1,665; top 2 chains of 1,387 each (one with 3 lockup latches) | scan-check, clean-signoff-8 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.018% VDD and 0.016% VSS, top 1.002% and 0.990% (sign-off) | clean-signoff-8 |
+| Top's own cells | about 10,000 (estimate) | 14,481 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-8 |
+Every figure in the table comes from run clean-signoff-8: `make signoff` from an empty `build/` at commit 804b08f,
+judged again with `signoff run --release` at the release commit 608e4ab (`runs/clean-signoff-8.rst`), except where
 the row names another. Figures at the top that include the SRAMs rest on the macro's typical timing view with a 10%
 derate, so they are estimates.
 
@@ -70,7 +71,7 @@ utilisation, at the plan's aspect, and the locked limits hold them as `die_area_
 ## Power
 
 Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
-clean-signoff-7): 24.3 mW for each partition, and 137.57 mW for the whole top, with its four partitions (97.2 mW) and
+clean-signoff-8): 24.3 mW for each partition, and 137.57 mW for the whole top, with its four partitions (97.2 mW) and
 four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 24 mW to the top's own logic and
 clock tree. The SRAM figure is an estimate, since the macro has only a typical view, and glitch power is left out.
 
@@ -78,9 +79,9 @@ clock tree. The SRAM figure is an estimate, since the macro has only a typical v
 
 The top's own logic was planned at about 10,000 cells. It synthesizes to 14,481 cells, of which the four resampler
 islands take about 2,000 each; the rest is the input station, history controller, rewind engine, winner select and
-register block. Placed, the top holds 21,849 cells of its own (timing repair, port and repeater buffers, clock tree
-and antenna diodes included) beside 4 x 16,415 in the partitions, 87,509 in all against the plan's 70,000 (run
-clean-signoff-7).
+register block. Placed, the top holds 21,868 cells of its own (timing repair, port and repeater buffers, clock tree
+and antenna diodes included) beside 4 x 16,415 in the partitions, 87,528 in all against the plan's 70,000 (run
+clean-signoff-8).
 
 ## Using the repository
 
@@ -89,7 +90,7 @@ Icarus Verilog, Python 3 and GNU make, with the sky130A kit in `$PDK_ROOT` and t
 `$FLOW_HOME`.
 
 The test command is `make ci`. It regenerates the bench cases from the reference model and compares them, runs
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement
+`signoff run --only lock,design,bench,coverage,mutants` on the top and the same without coverage on the partition, takes the partition through global placement
 with its constraint, macro and supply checks, runs `signoff run --early` on both levels, and holds the floorplans to
 their targets. It ends with a line `ci: N passed, M failed`.
 
@@ -114,15 +115,15 @@ last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-7
-(commit 16ad9e1, `make signoff` from an empty build).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-8
+(commit 804b08f, `make signoff` from an empty build).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
 | Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.145 ns (func, ss), hold +0.022 ns (ff); every partition port budget at all four placements, worst result setup margin +0.376 ns (`u_correlator_3`, ss), worst result hold margin +0.058 ns (`u_correlator_2`, ss) |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss the partitions' top stations 6.528 to 6.739 ns, the SRAM clock pins 6.316 to 6.745 ns |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.109 ns (func, ss), hold +0.028 ns (ff); every partition port budget at all four placements, worst result setup margin +0.320 ns (`u_correlator_3`, ss), worst result hold margin +0.055 ns (`u_correlator_2`, ss) |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss the partitions' top stations 6.527 to 6.740 ns, the SRAM clock pins 6.315 to 6.743 ns |
 | IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.018% + 1.002% = 1.020%, VSS 0.016% + 0.990% = 1.006%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
@@ -144,12 +145,12 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   rule.
 - Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
-- Flat hold at ff is +0.022 ns in run clean-signoff-7, 0.05 ns below the top's sign-off hold (+0.073 ns), which
+- Flat hold at ff is +0.028 ns in run clean-signoff-8, 0.044 ns below the top's sign-off hold (+0.072 ns), which
   reads the partitions' timing views. The ECO's edit session times its new nets without parasitics: in
-  clean-signoff-7 the routed rounds came out at or above the edit's figure, but in clean-signoff-6 they lost 0.2 to
+  clean-signoff-7 and 8 the routed rounds came out at or above the edit's figure, but in clean-signoff-6 they lost 0.2 to
   0.35 ns on the rewind port path.
 - Sign-off's routing and DRC checks found met5 notches in clean-signoff-6 that the router's check passed. The ECO's
-  last route session finds and reroutes such nets (`met5_notch_nets`); it found none in clean-signoff-7, and the
+  last route session finds and reroutes such nets (`met5_notch_nets`); it found none in clean-signoff-7 or 8, and the
   reroute branch has run once, on a session made to find net4790 of clean-signoff-6 (`runs/clean-signoff-6.rst`).
 - Release 1.0 still has the two rewind engine faults that commit 734f6c1 fixes: an abort against the end of a stream
   can send an error beat behind the last beat and reopen `rwd_req_ready` inside the next request, and a request
@@ -160,7 +161,8 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   chains) and the specification's as-built bus plan and port budget tables are from run clean-signoff-7.
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
-  incremental route, and the route-session retry loop stays as a guard.
+  incremental route, and the route-session retry loop stays as a guard. In clean-signoff-8 the search found no such
+  pin and every ECO round routed in one session, so the reroute branch has run only on the database of that record.
 
 ## Layout of the repository
 
