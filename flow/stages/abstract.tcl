@@ -136,12 +136,15 @@ if {$::env(VIEW) eq "lef"} {
     write_timing_model -library_name ${block_name}_$corner -cell_name $top $view.new
     set line "$block_name abstract_$corner: $view from $source"
 
-    set budgets $build/${block_name}_$corner.budget
-    write_output_budgets $budgets.new $source $corner
-    if {[file exists $budgets] && ![catch {exec cmp -s $budgets.new $budgets}]} {
-        file delete $budgets.new
-    } else {
-        file rename -force $budgets.new $budgets
+    # Output budgets, for the partition only: the top has two clocks, and no level above reads its budgets.
+    if {[info exists ::env(BUDGETS)]} {
+        set budgets $build/${block_name}_$corner.budget
+        write_output_budgets $budgets.new $source $corner
+        if {[file exists $budgets] && ![catch {exec cmp -s $budgets.new $budgets}]} {
+            file delete $budgets.new
+        } else {
+            file rename -force $budgets.new $budgets
+        }
     }
 }
 
