@@ -61,8 +61,9 @@ Pins                                                                Edge        
 ``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
 ==================================================================  ==========  =====  ================================
 
-The full table below is generated. ``make BUILD_ROOT=build/pnr integration-tables`` writes it again, with the supply
-table of the next section, from the top's database and its sign-off reports.
+The spans above and the full table below are those of the top's database of run clean-signoff-8. The table is
+generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from the
+top's database and its sign-off reports.
 
 .. include:: sync_bank_pins.rst
 
@@ -75,10 +76,10 @@ drop depends on them. The core is inset 10.12 um from the west and east edges an
 edges, and that margin holds no cells.
 
 The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
-``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. Where that is a
-``dlygate4sd3_1`` (gate area 0.126 um2, on 19 inputs of the rewind request, 47 of the register port and
-``scan_in[16]``) or a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2, on two inputs and six outputs), the
-chip's antenna check with the LEF is optimistic and should take the cell's own figures.
+``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-8 that is a
+``dlygate4sd3_1`` (gate area 0.126 um2) on 20 inputs of the rewind request, 47 of the register port and
+``scan_in[16]``, and a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2) on two inputs and six outputs. On
+those pins the chip's antenna check with the LEF is optimistic and should take the cell's own figures.
 
 Power
 -----
@@ -89,14 +90,14 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of the release sign-off of run clean-signoff-2. It holds every shape at the ideal
-supply. The straps over the partitions carry about three quarters of the current.
+from the static IR analysis of release 1.2 (run clean-signoff-8). It holds every shape at the ideal supply. The
+straps over the partitions carry about three quarters of the current (59.1 of 76.4 mA on ``VDD``).
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-2
-adds the levels to 1.018% for ``VDD`` (0.018% + 1.000%) and 1.003% for ``VSS`` (0.016% + 0.987%). The drop in the
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-8
+adds the levels to 1.020% for ``VDD`` (0.018% + 1.002%) and 1.006% for ``VSS`` (0.016% + 0.990%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
 its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
 covers a ring that feeds one end only or feeds the ends unequally.
@@ -108,43 +109,47 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` in run clean-signoff-2, the release, the
-partitions' registers included).
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-8, the partitions' registers
+included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,105 registers        6.028 to 6.645 ns, mean 6.261  2.245 to 2.494 ns, mean 2.329
-``core_clk``              8 SRAM clock pins       6.227 to 6.583 ns              2.311 to 2.436 ns
-``reg_clk``               315 registers           6.485 to 6.990 ns, mean 6.815  2.337 to 2.508 ns, mean 2.448
+``core_clk``              29,105 registers        5.979 to 7.129 ns, mean 6.499  2.186 to 2.675 ns, mean 2.415
+``core_clk``              8 SRAM clock pins       6.315 to 6.743 ns              2.340 to 2.490 ns
+``reg_clk``               316 registers           6.548 to 7.016 ns, mean 6.830  2.351 to 2.510 ns, mean 2.445
 ========================  ======================  =============================  =============================
 
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival.
-In the release sign-off of run clean-signoff-2 (commit 8fb7019), the clock of that register arrives 6.011 ns (ss)
-and 2.246 ns (ff) after the edge at the ``core_clk`` pin, and for ``reg_clk`` 6.616 ns and 2.371 ns after the edge at
-its pin. The budgets below hold when the neighbours' port registers are clocked at the same time as those reference
-registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.0 ns of insertion
-delay at ss and 2.25 ns at ff, and the ``reg_clk`` pin as one with about 6.6 ns and 2.4 ns. The Liberty views carry
-this in their arcs. In the ss view that the hand-off wrote from the release database, for example, ``smp_valid``
-must be held 3.21 ns after the edge at the ``core_clk`` pin, and ``lock_valid`` changes 8.26 to 8.39 ns after it at
-the lightest load of the table (0.5 fF).
+In the sign-off of release 1.2 (run clean-signoff-8), the clock of that register arrives 6.375 ns (ss) and
+2.379 ns (ff) after the edge at the ``core_clk`` pin, and for ``reg_clk`` 6.435 ns and 2.311 ns after the edge at its
+pin. The budgets below hold when the neighbours' port registers are clocked at the same time as those reference
+registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.4 ns of insertion
+delay at ss and 2.4 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns.
+
+The Liberty views carry this in their arcs. In the top's ss view written from the database of release 1.2 (run
+clean-signoff-8), for example, ``smp_valid`` must be held 4.17 ns (rising) and 4.34 ns (falling) after the edge at
+the ``core_clk`` pin, and ``lock_valid`` changes 8.70 to 8.83 ns after it at the lightest load of the table (0.5 fF).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
 13.333 ns paths, without synchronizers, and sign-off timed them with the two pins' edges aligned. Skew between the
 pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it.
 
-Among the endpoints whose worst path crosses between the two clocks, the release sign-off of run clean-signoff-2
-(commit 8fb7019) finds the least hold margin at ff on a path from ``core_clk`` to ``reg_clk`` registers, 0.097 ns
+Among the endpoints whose worst path crosses between the two clocks, the sign-off of release 1.2 (run
+clean-signoff-8) finds the least hold margin at ff on a path from ``core_clk`` to ``reg_clk`` registers, 0.072 ns
 (from ``u_core_events`` into ``u_register_block``). That path is also the block's worst hold path over all
-endpoints. The least margin the other way, from ``reg_clk`` to ``core_clk``, is 0.270 ns. A ``reg_clk`` edge that
-comes late uses up the first margin, and one that comes early uses up the second. The block therefore needs each
-``reg_clk`` edge at its pin less than 0.097 ns after the matching ``core_clk`` edge and less than 0.27 ns before it.
-Setup on the crossing paths leaves 2.04 ns or more at ss from ``reg_clk`` to ``core_clk`` (the least on the path
-from the register reset's synchronizer into ``u_core_commands``), and 5.86 ns or more the other way.
+endpoints. The least margin the other way, from ``reg_clk`` to ``core_clk``, is 0.210 ns (from ``u_register_block``
+into ``u_island_2``). A ``reg_clk`` edge that comes late uses up the first margin, and one that comes early uses up
+the second. The block therefore needs each ``reg_clk`` edge at its pin less than 0.072 ns after the matching
+``core_clk`` edge and less than 0.21 ns before it. Setup on the crossing paths leaves 5.38 ns or more at ss from
+``reg_clk`` to ``core_clk`` (the least on the path from the register reset's synchronizer into ``u_core_commands``).
+The other way it leaves 4.26 ns or more, the least on the scan path from the lockup latch ``scan_lockup_2`` into the
+register reset's synchronizer, which the functional mode times as well. The least on a functional path that way is
+5.70 ns, from the core reset's synchronizer into ``u_register_block``.
 
-In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 passes from ``reg_clk`` flops to
-``core_clk`` flops through a lockup latch.
+In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 changes between ``reg_clk`` and
+``core_clk`` flops three times, each time through a lockup latch (scan chain table below).
 
 Resets
 ------
@@ -191,8 +196,8 @@ Register port and ``irq``                 reg_clk      14.5 ns        Fabric bri
 ========================================  ===========  =============  ==================================================
 
 The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
-after the completing sample is on ``smp_data``. The bench measured 15 in the release sign-off of run clean-signoff-2
-(commit 8fb7019).
+after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of release 1.2 (run
+clean-signoff-8).
 
 Scan
 ----
@@ -205,8 +210,9 @@ the partition's final netlists and takes the clock of each of the top's flops fr
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
 clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,665 shifts fill the
-longest chain. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates are ``sdlclkp_4`` with ``scan_en``
-as the test enable. Only the functional and shift modes are constrained, so capture cycles have not been timed.
+longest chain of run clean-signoff-8. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates are
+``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are constrained, so capture
+cycles have not been timed.
 
 What rests on estimates
 -----------------------
@@ -217,28 +223,33 @@ are the top's Liberty views at every corner.
 
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
 sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
-whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the release
-sign-off of run clean-signoff-2 (commit 8fb7019), 16.6 mW of the block's 137.1 mW, and the IR drop and the feed
-currents above rest on it. Each partition counts with the 24.3 mW of its own release sign-off rather than the top's
-activity, and glitch power is left out.
+whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the sign-off of
+release 1.2 (run clean-signoff-8), 16.6 mW of the block's 137.6 mW, and the IR drop and the feed currents above rest
+on it. Each partition counts with the 24.3 mW of its own sign-off in that release rather than the top's activity,
+and glitch power is left out.
 
 Checks run and not run
 ----------------------
 
-On the databases of release 1.1 (run clean-signoff-7, ``make signoff`` from an empty build at commit 16ad9e1),
-``signoff run --release`` passes on both levels at commit a83cbaa: the partition with 28 checks and the top with 30,
-nothing open. Release 1.0 (run clean-signoff-2, commit 8fb7019) passed with 29 and 31. The figures on this page that
-name run clean-signoff-2 are release 1.0's and were not measured again on release 1.1; the pin, supply feed and scan
-chain tables are release 1.1's. It covers the bench on RTL and
-netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with extracted parasitics and 5% OCV,
-port budgets, electrical limits, routing, antennas, the power grid, static IR drop, DRC and LVS. The top's DRC and
-LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC does not check density. Of the
-project's own checks in the clean run, ``scan-check``, ``xcheck``, ``flat-timing`` (48 of 48 items, every partition
-port budget at all four placements), ``clock-report`` and ``ir-sum`` pass.
+On the databases of run clean-signoff-8 (``make signoff`` from an empty build at commit 804b08f), ``signoff run
+--release`` passes on both levels at commit 608e4ab, the partition with 29 checks and the top with 31, with nothing
+open. That is release 1.2. No flow file changed between the two commits. Release 1.1 (run clean-signoff-7) passed
+with 28 and 30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name release 1.2 or
+run clean-signoff-8 where they were measured. The pin, supply feed and scan chain tables are generated from the build
+of run clean-signoff-8. Sign-off covers the bench on RTL
+and netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with extracted parasitics and
+5% OCV, port budgets, electrical limits, routing, antennas, the power grid, static IR drop, DRC and LVS. The top's
+DRC and LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC does not check
+density. Of the project's own checks in run clean-signoff-8, ``scan-check``, ``xcheck``, ``flat-timing`` (48 of 48
+items, every partition port budget at all four placements), ``clock-report`` and ``ir-sum`` pass.
 
-``make handoff`` was run on that build at commit 8fb7019 (its manifest notes local changes in the checkout, which
-were documents only). It checked that each abstract view came from the stage handed off and that the netlists, LEF
-and Liberty views of each level carry the same ports.
+``make handoff`` ran at commit df95602 on a copy of the build of run clean-signoff-8, with only documents changed in
+the checkout, as its manifest notes. It wrote the views of both levels and checked that each abstract view came from
+the stage handed off and that the netlists, LEF and Liberty views of each level carry the same ports (128 signal
+ports in the partition, 242 at the top). The partition's views came out unchanged from the run. Releases 1.1 and
+1.2 cannot write the top's Liberty views, because their abstract step also wrote output budgets, which need a single
+clock, and commit df95602 keeps that step to the partition. The hand-off files of release 1.2 are therefore those of
+commit df95602 on the release's databases.
 
 Not done: a check of the top's LEF and Liberty views against the layout or against flat timing, LVS of the supply
 netlist (sign-off compared its own export of the same database), a comparison of the hand-off SPEF with sign-off's

@@ -156,9 +156,10 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   can send an error beat behind the last beat and reopen `rwd_req_ready` inside the next request, and a request
   checked in the third cycle after capture is enabled again can be served words of the discarded history when the
   restart's own sample completes a word. The interface page describes the fixed behaviour.
-- The integration notes' hand-written figures (port hold windows, Liberty arcs, crossing margins, latency, SRAM power
-  and the antenna note) are release 1.0's (run clean-signoff-2); their generated tables (pins, supply feeds, scan
-  chains) and the specification's as-built bus plan and port budget tables are from run clean-signoff-7.
+- The integration notes' figures and generated tables are from run clean-signoff-8 (release 1.2). Releases 1.1 and
+  1.2 cannot write the top's Liberty views, because their abstract step stops on the top's two clocks when it writes
+  output budgets. Commit df95602 keeps that step to the partition, and `make handoff` at that commit, on a copy of
+  release 1.2's build, wrote every view and left the partition's unchanged.
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
   incremental route, and the route-session retry loop stays as a guard. In clean-signoff-8 the search found no such
