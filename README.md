@@ -12,7 +12,10 @@ resampler, winner, rewind and register logic.
 **Status: release 1.2 is signed off.** `make signoff` from an empty build at commit 804b08f (run clean-signoff-8,
 111 minutes at 8 threads) gives SIGNOFF PASS on both levels and passes every own check (`xcheck`, `scan-check` on
 both levels, `flat-timing` 48 of 48, `clock-report`, `ir-sum`). `signoff run --release` passes on both levels at
-commit 608e4ab on that build: release 1.2, tagged `v1.2`. The targets table below is from that run.
+commit 608e4ab on that build: release 1.2, tagged `v1.2`. The targets table below is from that run. Since 608e4ab
+one flow step has changed: the abstract step writes output budgets for the partition only (df95602), so that
+`make handoff` also writes the top's Liberty views. On a copy of the release's build it left the partition's views and
+budgets unchanged. The rest is documents and records.
 
 Against release 1.1 (commit a83cbaa, tagged `v1.1`, run clean-signoff-7), release 1.2 changes one flow step and adds
 one bench. Before each incremental route, the route and ECO stages route again every net whose kept wire is cut on a
