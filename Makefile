@@ -224,17 +224,13 @@ $(BUILD)/$(BLOCK).v: $(BUILD)/$(LAST).v
 $(BUILD)/$(BLOCK).sdc: constraints/$(BLOCK)_func.sdc
 	cp $< $@
 # Only the partition's views come with output budgets, which the top's repair reads.
-abstract: $(BUILD)/$(BLOCK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).lib) \
-	$(if $(filter $(PARTITION),$(BLOCK)),$(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).budget))
+ABSTRACT_BUDGETS = $(filter $(PARTITION),$(BLOCK))
+abstract: $(BUILD)/$(BLOCK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BLOCK)_$(corner).lib \
+	$(if $(ABSTRACT_BUDGETS),$(BUILD)/$(BLOCK)_$(corner).budget))
 $(BUILD)/$(BLOCK).lef: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
 	$(call run_openroad,abstract,abstract_lef,VIEW=lef SOURCE=$(ABSTRACT_SOURCE))
-ifeq ($(BLOCK),$(PARTITION))
-$(BUILD)/$(BLOCK)_%.lib $(BUILD)/$(BLOCK)_%.budget: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
-	$(call run_openroad,abstract,abstract_$*,VIEW=liberty CORNER=$* SOURCE=$(ABSTRACT_SOURCE) BUDGETS=1)
-else
-$(BUILD)/$(BLOCK)_%.lib: $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
-	$(call run_openroad,abstract,abstract_$*,VIEW=liberty CORNER=$* SOURCE=$(ABSTRACT_SOURCE))
-endif
+$(BUILD)/$(BLOCK)_%.lib $(if $(ABSTRACT_BUDGETS),$(BUILD)/$(BLOCK)_%.budget): $(STAMPS)/abstract $(BUILD)/$(ABSTRACT_SOURCE).odb
+	$(call run_openroad,abstract,abstract_$*,VIEW=liberty CORNER=$* SOURCE=$(ABSTRACT_SOURCE) $(if $(ABSTRACT_BUDGETS),BUDGETS=1))
 
 # Floorplan and scan targets on the placed database
 DB ?= $(BUILD)/3_place.odb
