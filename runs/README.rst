@@ -91,6 +91,12 @@ Records
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
+- Partition mutants with its own bench: ``signoff run signoff/correlator.toml --only design,bench,coverage,mutants``
+  with the files of commit d74ef1a catches all 50 drawn mutants, 102 and 108 among them, by ``tb/correlator_tb.sv``
+  (README, "Not checked, and open"). The same run at 7934e25, before that bench, left 102 and 108.
+- Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
+  partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
+
 Layout pictures: ``sync_bank.png`` shows the top of release 1.2 (run clean-signoff-8) after its ECO
 (``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows the partition's GDS of run clean-signoff-7
 (``make picture``), which release 1.2's partition repeats exactly (its views and budgets are the same bytes);
