@@ -43,7 +43,7 @@ SDC = constraints/$(BLOCK)_func.sdc /opt/signoff/sdc.tcl
 SYNTH_INPUTS = $(KIT) flow/stages/synth.tcl rtl/*.v rtl/*.vh
 FLOORPLAN_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl
 PDN_INPUTS = $(SESSION_TCL) flow/stages/pdn.tcl flow/$(BLOCK)/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/stages/global_place.tcl flow/$(BLOCK)/scan.tcl
+GLOBAL_PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/scan.tcl flow/lib/spares.tcl flow/stages/global_place.tcl flow/$(BLOCK)/scan.tcl
 PLACE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/place.tcl
 CTS_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(TOP_BUDGETS)
 GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl $(TOP_BUDGETS)
@@ -279,6 +279,7 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(PARTITION) scan-check || status=1; \
 	$(MAKE) --no-print-directory BLOCK=sync_bank scan-check || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \

@@ -62,3 +62,43 @@ S5     medium    A rewind waiting at the writer blocks the      ``REWIND_ABORT``
                  port when samples stop, then mixes two         capture disabled ends the request, both with
                  packets                                        an ``rwd_err`` beat
 =====  ========  =============================================  ==============================================  ==========================
+
+Spare cell plan
+---------------
+
+The spare cell plan of release 1.3 had a review of its own, by a reviewer who had no part in it and read only the
+requirements and the specification. It worked four fixes through the plan as the engineer making a metal-only ECO
+would: a register added in the winner select, a compare changed in the rewind engine, an enable added in an island
+and a fix inside one partition bin. The plan was changed for every finding marked fixed, and ``spare-check`` is the
+own check that runs on each level's last database in ``make signoff``.
+
+=====  ========  =============================================  ==============================================  ==========================
+Case   Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================
+E1     high      A pipeline stage on the locked result needs    The plan states the limit: a stage costs one    spare-check unit table
+                 one flop a bit (32 or more), far more than     flop a bit, and one wider than the spare flops
+                 the groups near the winner select hold         within reach is a base-layer change
+E2     high      Making a 12-bit less-than a less-or-equal      The plan states the cost (about 2w cells for    spare-check unit table
+                 needs about 24 cells, four groups or more      a w-bit compare) and the per-unit table gives
+                                                                the groups and flops near each unit
+E3     medium    The islands hold the mode, queue and restart   The islands are control units                   spare-check reach lines
+                 control but had only the 400 um reach
+E4     medium    Halving a control unit at the median leaves    The largest parts get groups until a stated     spare-check reach lines
+                 parts under the 15% share, so a spread unit    share of the unit's cells lies within the
+                 such as the history controller gets none       control reach, and placement fails otherwise
+E5     medium    The lattice alone leaves cells beyond the      Cells still out of reach get groups of their    spare-check reach lines
+                 reach at the core's edges and around the       own, placement fails on a miss, and
+                 SRAMs, and nothing checked it                  spare-check measures every unit again
+E6     medium    The reach counted only the spare's output;     The plan gives both legs: a ``_1`` driver over  none (a stated limit)
+                 the leg from a ``_1`` driver on the existing   400 um takes 1.07 ns at 1.29 ns slew, so a fix
+                 net costs more                                 with both legs at reach needs 1.8 ns of slack
+E7     medium    Lattice groups near the register block took    Lattice groups' flops are on ``core_clk``;      spare-check group table
+                 ``reg_clk``, which cannot make a core stage    only register block groups take ``reg_clk``
+E8     medium    A compare ahead of the winner capture is on    The plan moves such a fix after the capture     flat-timing result margins
+                 the result path from ``u_correlator_3``,       register, in the lock cycle
+                 whose margin is a few tenths of a nanosecond
+E9     none      A gate inside one bin's slicer lies within     None needed: the same edit serves all four      spare-check reach lines
+                 200 um and crosses no pin                      placements
+E10    low       The plan gave no count of groups and cells     The specification and the integration notes     spare-check group table
+                                                                give them from the signed-off run
+=====  ========  =============================================  ==============================================  ==========================

@@ -288,6 +288,78 @@ carries only the top's power straps.
 Pins by edge: ``smp_*`` and ``lock_*`` from 1% of the south edge (the west fifth), ``rwd_*`` from 82% of the north
 edge (the east fifth), and the scan, clock, reset and AXI4-Lite pins on the west edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late logic fix can be made in metal alone once the chip's base
+layers are frozen. The likely fixes are small: a register with a few gates in front of it (a missed pipeline stage or
+a held flag), a changed compare or enable in a control unit, and an inverted or gated signal in a datapath. Every
+group holds the same mix:
+
+==========================  =====  =================================================================
+Cell                        Count  Use
+==========================  =====  =================================================================
+``inv_2``                   2      inversions, and the second stage of a polarity fix
+``nand2_2``, ``nor2_2``     2 + 2  any 2-input function with the inverters
+``a21oi_2``, ``o21ai_2``    1 + 1  an enable or clear added in front of an existing term
+``mux2_2``                  1      a select or a hold (recirculating) path
+``xor2_2``                  1      a compare bit or a polarity change
+``buf_8``                   1      a net of up to 1.6 mm (0.84 ns and 0.85 ns slew at ss on met3)
+``sdfrtp_1``                2      a new register, or a second stage
+``conb_1``                  1      the tie cell that holds the group's inputs
+==========================  =====  =================================================================
+
+The fourteen cells take 159 um2. The gates' inputs and the flops' ``D`` sit on the tie cell's ``LO`` and the flops'
+``RESET_B`` on its ``HI``, so nothing floats. The gates and the tie cell are ``dont_touch``, so repair never sizes or
+removes them.
+
+Reach. A metal-only fix wires a spare into nets that pass nearby, so the spacing of the groups follows how far a
+wire can run at 75 MHz. From the slow corner's tables with met3 capacitance, a ``nand2_2`` spare drives 200 um in
+0.44 ns (0.40 ns slew) and 400 um in 0.68 ns (0.74 ns slew). The leg into the spare is driven by the cell already
+on the net, which may be a ``_1``: a ``nand2_1`` takes 0.65 ns (0.69 ns slew) over 200 um and 1.07 ns (1.29 ns
+slew) over 400 um, still inside the 1.5 ns slew limit. A fix with both legs at full reach therefore costs up to
+1.1 ns in the partition and 1.8 ns at the top, and only a path with that much slack takes it. Every cell of the
+partition lies within 200 um of a group, and every cell of the top within 400 um, where the band is long and its
+units are spread out. Control logic, where a fix is most likely, gets groups of its own: at least three quarters of
+each partition control unit's cells, and two thirds of each top control unit's, lie within 100 um (partition) or
+150 um (top) of a group. The units are:
+
+=========  ==============================================================================  ===========================
+Level      Control units                                                                   Other units
+=========  ==============================================================================  ===========================
+Partition  result logic (tag and emit pipeline, ``res_*`` registers), local best,          the six bins
+           configuration and input registers
+Top        input station, history controller with the RAM wrappers, rewind engine,         the band's own buffers and
+           winner select, register block with the crossings and the reset control, the     stations
+           four resampler islands
+=========  ==============================================================================  ===========================
+
+The partition's netlist is flat, so its units are found by their registers' output nets (``g_bin[2].u_bin.*`` for
+bin 2), and the top's by instance name. The groups exist four times over in the partition, which is why its reach
+is set so that it needs few.
+
+Placement. Groups are placed by query after global placement, before scan stitching and detailed placement. Each
+control unit's placed cells are split at the median of the longer side until every part lies within the control
+reach of its median, and the largest parts get a group at their median until the unit's share is met. Cells that no
+group reaches yet are then taken together on a diagonal lattice whose squares are twice the reach wide, with one
+group at the median of each square's cells, and any cell still out of reach gets a group of its own. The step fails
+when a unit misses its reach or share. A group never goes in the rows along the core's edges that hold the port
+buffers (8 um), in a macro or its halo, in the three rows beside an SRAM edge that hold its capture registers, in a
+placement blockage, or within 8 um of the lines along which the SRAM clock chains run. Where a median falls there,
+the group moves to the nearest free point. The group's cells are placed on that point and legalised with everything
+else, so they end within about 30 um of it. ``make spare-check`` checks every group on each level's last database
+(the mix, every input on the tie, ``dont_touch``, flops clocked and on a chain) and each unit's reach again, with
+10 um allowed for legalisation, and writes the table of groups (position, nearest unit and the clock of its flops)
+that the integration notes carry.
+
+What a metal-only fix can use is bounded by the groups near it. A register stage costs one flop a bit, and a group
+has two, so a stage wider than the flops of the groups within reach (for example a 32-bit result stage in the winner
+select) needs a base-layer change. A w-bit equality or magnitude compare costs about 2w cells, so rewriting a 12-bit
+compare takes four or more groups. The winner select's compares that sit ahead of its capture registers are on the
+result path from ``u_correlator_3``, whose margin is a few tenths of a nanosecond, so a fix there goes after the
+capture register, in the lock cycle, instead. The per-unit table in the integration notes gives the groups and
+flops within each unit's control reach.
+
 Bus plan
 --------
 
@@ -404,6 +476,15 @@ inverse of the width. The row therefore gets seven 10 um straps per net (70 um),
 and the SRAM block get five 3.2 um straps per net, which leaves tracks to the buses. The partition has met1 rails
 and 1.6 um met4 straps at an 80 um pitch, which are its supply pins. The SRAMs are taken at 4 mW each for analysis,
 an estimate, because the macro has no power model.
+
+Spare flops are clocked and tested like every other flop. Each takes the clock root of the nearest register of the
+unit it was placed for (``reg_clk`` in the register block, ``core_clk`` elsewhere), so the tree builder gives it a
+leaf and balances it, and scan stitching puts it on a chain, where ``scan-check`` traces it. An ECO that uses one
+then only moves its ``D`` off the tie net and takes a load on ``Q``. Its clock, chain and reset-off wiring stay as
+they were signed off, so the fix adds no clock wire and no chain is broken or restitched. A flop with a tied clock
+would save a few leaf loads, but its use would need a new clock wire in metal to a leaf whose arrival is already
+balanced, and it would sit off the chains. A spare register that needs a reset moves ``RESET_B`` from the tie to its
+unit's reset net. The partition resets synchronously, so there a gate in front of ``D`` serves.
 
 Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
 bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are

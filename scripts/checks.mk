@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off, included by the Makefile
 # Each prints one PASS or FAIL line per item and fails when an input is missing.
 
-.PHONY: xcheck scan-check flat-timing clock-report ir-sum bus-plan spec-tables
+.PHONY: xcheck scan-check spare-check flat-timing clock-report ir-sum bus-plan spec-tables spare-table
 
 # Four-state simulation of the RTL top: no unknown control output after reset
 XCHECK_RTL ?= rtl
@@ -14,6 +14,19 @@ PARTITION_SCAN_SOURCE ?= $(BUILD_ROOT)/$(PARTITION)/6_final.v
 SCAN_PARTITION = $(if $(filter $(PARTITION),$(BLOCK)),,--partition $(PARTITION_SCAN_SOURCE))
 scan-check:
 	python3 scripts/scan_check.py --top $(BLOCK) --netlist $(SCAN_SOURCE) $(SCAN_PARTITION)
+
+# Spare groups of both levels' last stage: each whole, tied, held and on a chain, with their tables
+SPARE_OUT ?= $(BUILD_ROOT)/checks/spares
+spare-check:
+	@mkdir -p $(SPARE_OUT)
+	@status=0; \
+	for level in $(PARTITION):6_final sync_bank:7_eco; do \
+		block=$${level%%:*}; stage=$${level#*:}; log=$(SPARE_OUT)/$$block.log; \
+		BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block DB=$(BUILD_ROOT)/$$block/$$stage.odb TABLE=$(SPARE_OUT)/$$block.rst RUN_NAME="$(RUN_NAME)" \
+			$(OPENROAD) scripts/spare_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE) ' $$log || { echo "FAIL spares/$$block no report, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # Flat timing and the flat clock report, on each level's final netlist and extracted parasitics
 # FLAT_ESTIMATE=1 runs on placement estimates of ESTIMATE_STAGE instead, and says so on every line.
@@ -70,6 +83,13 @@ bus-plan: $(BUILD_ROOT)/sram/$(SRAM).lib
 	[ $$session_status -eq 0 ] || status=1; \
 	grep -qE '^FAIL ' $$log || [ $$session_status -eq 0 ] || echo "FAIL session/layout openroad ended with status $$session_status before its report, see $$log"; \
 	exit $$status
+
+# The integration notes' spare group tables, after make spare-check: RUN_NAME names the run
+spare-table:
+	@[ -n "$(RUN_NAME)" ] || { echo "spare-table: RUN_NAME is not set"; exit 1; }
+	$(MAKE) --no-print-directory spare-check RUN_NAME="$(RUN_NAME)"
+	cp $(SPARE_OUT)/$(PARTITION).rst doc/spares_$(PARTITION).rst
+	cp $(SPARE_OUT)/sync_bank.rst doc/spares_sync_bank.rst
 
 # The specification's as-built tables, after make flat-timing and make bus-plan: RUN_NAME names the run
 spec-tables:

@@ -4,11 +4,11 @@
 
 HANDOFF_STAGES = $(PARTITION):6_final sync_bank:7_eco
 
-# Views of both levels, then the copies and manifest in BUILD_ROOT/handoff
+# Views of both levels, then the copies and manifest in BUILD_ROOT/handoff; RUN_NAME names the run in the manifest
 handoff:
 	@$(MAKE) --no-print-directory BLOCK=$(PARTITION) views
 	@$(MAKE) --no-print-directory BLOCK=sync_bank gds abstract
-	CORNERS="$(CORNERS)" OPENROAD="$(OPENROAD)" scripts/handoff.sh $(BUILD_ROOT) $(HANDOFF_STAGES)
+	CORNERS="$(CORNERS)" OPENROAD="$(OPENROAD)" RUN_NAME="$(RUN_NAME)" scripts/handoff.sh $(BUILD_ROOT) $(HANDOFF_STAGES)
 
 # Pin and supply feed tables of the integration notes, from the top's database and its sign-off run
 PIN_TABLE_DB ?= $(BUILD_ROOT)/sync_bank/7_eco.odb

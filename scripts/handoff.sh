@@ -69,4 +69,4 @@ EOF
     done
 done
 
-python3 scripts/handoff_manifest.py --handoff "$out" --sources "$sources" --build-root "$build_root"
+python3 scripts/handoff_manifest.py --handoff "$out" --sources "$sources" --build-root "$build_root" --run "${RUN_NAME:-}"

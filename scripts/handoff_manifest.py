@@ -70,6 +70,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--handoff", required=True, help="the hand-off folder")
 parser.add_argument("--sources", required=True, help="name, source and stage of each file, tab-separated")
 parser.add_argument("--build-root", required=True)
+parser.add_argument("--run", default="", help="the run that built the levels, as the run records name it")
 arguments = parser.parse_args()
 
 handoff = Path(arguments.handoff)
@@ -130,6 +131,7 @@ lines = [
     f"commit      {commit}",
     f"tree        {'clean' if not changes else f'{len(changes)} local changes: ' + ', '.join(change.strip() for change in changes)}",
     f"build root  {arguments.build_root}",
+    f"run         {arguments.run or 'not named'}",
     f"written     {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
     f"tools       OpenROAD {openroad}, {klayout}, {yosys.split(' (')[0]}",
     f"sdc helper  {helper} sha256 {sha256(helper)}",

@@ -56,6 +56,28 @@ set place_density 0.62
 set routability_driven 1
 set unstitched_scan {}
 
+# Spare cells
+# Every register of a unit lies within spare_reach um of a group, and within spare_control_reach for control
+# logic. Units are found by their registers' output nets, since the flat netlist keeps no other names.
+set spare_reach 200.0
+set spare_control_reach 100.0
+set spare_control_cover 0.75
+set spare_clock core_clk
+set spare_edge_clearance 8.0
+set spare_capture_rows 3
+set spare_chain_clearance 8.0
+set spare_units {
+    {result        control {} {{^(best|finalist|score|group|line|product)_}}}
+    {local_best    control {} {{^u_local_best\.}}}
+    {configuration control {} {{^(base_gain|base_wide|data_wide|dev_gain|offset_step|sync_word|sync_len|length_mask|sample_count|in_)}}}
+    {bin_0         logic   {} {{^g_bin\\?\[0\\?\]\.}}}
+    {bin_1         logic   {} {{^g_bin\\?\[1\\?\]\.}}}
+    {bin_2         logic   {} {{^g_bin\\?\[2\\?\]\.}}}
+    {bin_3         logic   {} {{^g_bin\\?\[3\\?\]\.}}}
+    {bin_4         logic   {} {{^g_bin\\?\[4\\?\]\.}}}
+    {bin_5         logic   {} {{^g_bin\\?\[5\\?\]\.}}}
+}
+
 # Clock tree and timing repair
 # Setup is repaired at the slow corner and hold at the fast one, in one session with both. The hold
 # margin covers the difference between the flow's estimate and sign-off's extraction.

@@ -23,6 +23,11 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 
+# Spare group: each name with its count; a tie cell comes with every group
+set spare_mix {
+    inv_2 2 nand2_2 2 nor2_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_8 1 sdfrtp_1 2
+}
+
 # Cells whose npc shapes break the kit's npc.2 spacing next to some neighbours (conb_1 beside o21ai_0 or
 # and3_1, and2_0 right of a21boi_0) get a site of room on each side at every legalisation.
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}

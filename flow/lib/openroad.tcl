@@ -150,6 +150,8 @@ proc report_stage {name {timing 0}} {
     set cells 0
     set taps 0
     set fillers 0
+    set spares 0
+    set spare_area 0.0
     set cell_area 0.0
     set tap_area 0.0
     set macro_area 0.0
@@ -164,14 +166,17 @@ proc report_stage {name {timing 0}} {
             set tap_area [expr {$tap_area + $area}]
         } elseif {[$master getName] in $filler_masters} {
             incr fillers
+        } elseif {[string match spare* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]
         }
     }
-    set used [expr {$cell_area + $tap_area + $macro_area}]
-    set line [format "%s %s: cells %d (%.0f um2), taps %d, macros %.0f um2, utilisation %.1f%%" \
-        $::block_name $name $cells $cell_area $taps $macro_area [expr {100 * $used / $core_area}]]
+    set used [expr {$cell_area + $spare_area + $tap_area + $macro_area}]
+    set line [format "%s %s: cells %d (%.0f um2), spares %d (%.0f um2), taps %d, macros %.0f um2, utilisation %.1f%%" \
+        $::block_name $name $cells $cell_area $spares $spare_area $taps $macro_area [expr {100 * $used / $core_area}]]
     if {$fillers} {
         append line ", $fillers decap and fill cells"
     }

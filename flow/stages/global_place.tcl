@@ -1,6 +1,7 @@
 # Global placement and scan stitching
 source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 read_kit
 open_stage 2_pdn
@@ -30,6 +31,9 @@ if {$routability_driven} {
 foreach inst $captures {
     $inst setPlacementStatus PLACED
 }
+
+# Spare groups go in before the chains, which take their flops like any other
+insert_spares
 
 # Scan chains by location
 source flow/$block_name/scan.tcl

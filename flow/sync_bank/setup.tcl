@@ -91,6 +91,29 @@ set band_straps 5
 set place_density 0.60
 set routability_driven 0
 
+# Spare cells
+# Every cell of a unit lies within spare_reach um of a group, and within spare_control_reach for control
+# logic. The band's own cells are its port, repeater and station buffers.
+set spare_reach 400.0
+set spare_control_reach 150.0
+set spare_control_cover 0.67
+set spare_clock core_clk
+set spare_edge_clearance 8.0
+set spare_capture_rows 3
+set spare_chain_clearance 8.0
+set spare_units {
+    {input_station      control {{^u_input_station/}} {}}
+    {history_controller control {{^u_history_controller/} {^u_history_ram_\d/}} {}}
+    {rewind_engine      control {{^u_rewind_engine/}} {}}
+    {winner_select      control {{^u_winner_select/}} {}}
+    {register_block     control {{^u_register_block/} {^u_core_commands/} {^u_core_events/} {^u_clock_reset_control/}} {}}
+    {island_0           control {{^u_island_0/}} {}}
+    {island_1           control {{^u_island_1/}} {}}
+    {island_2           control {{^u_island_2/}} {}}
+    {island_3           control {{^u_island_3/}} {}}
+    {band               logic   {{^[^/]+$}} {}}
+}
+
 # Every scan output has its arcs, since the chains are stitched in global placement.
 set unstitched_scan {}
 
