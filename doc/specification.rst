@@ -339,18 +339,18 @@ bin 2), and the top's by instance name. The groups exist four times over in the 
 is set so that it needs few.
 
 Placement. Groups are placed by query after global placement, before scan stitching and detailed placement. Each
-control unit's placed cells are split at the median of the longer side until every part lies within the control
-reach of its median, and the largest parts get a group at their median until the unit's share is met. Cells that no
-group reaches yet are then taken together on a diagonal lattice whose squares are twice the reach wide, with one
-group at the median of each square's cells, and any cell still out of reach gets a group of its own. The step fails
-when a unit misses its reach or share. A group never goes in the rows along the core's edges that hold the port
-buffers (8 um), in a macro or its halo, in the three rows beside an SRAM edge that hold its capture registers, in a
-placement blockage, or within 8 um of the lines along which the SRAM clock chains run. Where a median falls there,
-the group moves to the nearest free point. The group's cells are placed on that point and legalised with everything
-else, so they end within about 30 um of it. ``make spare-check`` checks every group on each level's last database
-(the mix, every input on the tie, ``dont_touch``, flops clocked and on a chain) and each unit's reach again, with
-10 um allowed for legalisation, and writes the table of groups (position, nearest unit and the clock of its flops)
-that the integration notes carry.
+control unit's placed cells are split at the median of the longer side until every part lies within the control reach
+of its median, and the largest parts get a group at their median until the unit's share is met. Cells that no group
+reaches yet are then taken together on a diagonal lattice whose squares are twice the reach wide, with one group at
+the median of each square's cells, and any cell still out of reach gets a group of its own. The step fails when a
+unit misses its reach or share. A group never goes in the rows along the core's edges that hold the port buffers (8
+um), in a macro or its halo, in the three rows beside a macro (an SRAM's capture registers, the buffers and diodes at
+a partition's pins), in a placement blockage, or within 8 um of the lines along which the SRAM clock chains run.
+Where a median falls there, the group moves to the nearest free point. The group's cells are placed on that point and
+legalised with everything else, so they end within about 30 um of it. ``make spare-check`` checks every group on each
+level's last database (the mix, every input on the tie, ``dont_touch``, flops clocked and on a chain) and each unit's
+reach again, with 10 um allowed for legalisation, and writes the table of groups (position, nearest unit and the
+clock of its flops) that the integration notes carry.
 
 What a metal-only fix can use is bounded by the groups near it. A register stage costs one flop a bit, and a group
 has two, so a stage wider than the flops of the groups within reach (for example a 32-bit result stage in the winner

@@ -39,8 +39,9 @@ proc spare_unit_cells {instance_patterns net_patterns} {
 }
 
 # Areas where no group may stand, as {x0 y0 x1 y1} in dbu: the rows along the core's edges that hold the port
-# buffers, every macro with its halo and the capture rows beside it, placement blockages, and the lines along
-# which the SRAM clock chains run (channel middles, the SRAM station's column and the column gaps).
+# buffers, every macro with its halo and the rows beside it (the SRAMs' capture registers, the diodes and
+# buffers at the partitions' pins), placement blockages, and the lines along which the SRAM clock chains run
+# (channel middles, the SRAM station's column and the column gaps).
 proc spare_keepouts {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -57,9 +58,8 @@ proc spare_keepouts {} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set grow [expr {[[$inst getMaster] getName] in $::capture_macros ? $halo + $rows : $halo}]
-        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $grow}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $grow}]]
+        lappend boxes [list [expr {[$box xMin] - $halo - $rows}] [expr {[$box yMin] - $halo - $rows}] \
+            [expr {[$box xMax] + $halo + $rows}] [expr {[$box yMax] + $halo + $rows}]]
         if {[[$inst getMaster] getName] in $::capture_macros} {
             lappend srams $box
         }
