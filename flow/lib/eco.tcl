@@ -128,9 +128,9 @@ proc beside_macro_pin {macro master x y} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Room for new cells: the decap and fill cells within across um and rows rows of each instance, or of each
-# macro pin given, come out. A macro pin's rows count from the halo, since no row reaches closer. Returns how many.
-proc clear_spacers {insts across rows {macro_pins {}}} {
+# Room for new cells: the decap and fill cells within across um and rows rows of each instance come out.
+# Returns how many.
+proc clear_spacers {insts across rows} {
     set block [ord::get_db_block]
     set spacers [concat $::decap_cells $::fill_cells]
     set across [ord::microns_to_dbu $across]
@@ -139,12 +139,6 @@ proc clear_spacers {insts across rows {macro_pins {}}} {
         set box [$inst getBBox]
         list [expr {[$box xMin] - $across}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $across}] [expr {[$box yMax] + $rows}]
     }]
-    foreach iterm $macro_pins {
-        set reach [expr {$rows + [ord::microns_to_dbu $::macro_halo]}]
-        set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $across - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $across + $reach}] [expr {[$box yMax] + $reach}]]
-    }
     set cleared 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $spacers} continue

@@ -99,6 +99,10 @@ proc spare_keepouts {} {
 }
 
 proc spare_kept_out {x y boxes} {
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        return 1
+    }
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -108,7 +112,8 @@ proc spare_kept_out {x y boxes} {
     return 0
 }
 
-# The point nearest to x y, in steps of a row along the axes and diagonals, that stands outside the keep-outs
+# The point nearest to x y, in steps of a row along the axes and diagonals, that stands in the core and outside
+# the keep-outs
 proc spare_free_point {x y boxes} {
     set step [ord::microns_to_dbu $::row_height]
     for {set distance 0} {$distance < 200} {incr distance} {

@@ -21,25 +21,20 @@ write_db $build/5_2_route_unrepaired.odb
 # final stage fills what is left. The padding holds for the diodes' legalisation only, since decap and fill
 # cells may abut the padded cells. Decap cells beside each violating gate come out too: where several long
 # nets end in one spot, their diodes found no free site among the decap cells (DPL-0036 on 15 diodes in the
-# channel south of the SRAMs, where the port-1 capture registers stand). The same goes for a partition's or an
-# SRAM's input pin, whose diodes go in the rows beyond the halo (DPL-0036 on 6 diodes in clean-signoff-9).
+# channel south of the SRAMs, where the port-1 capture registers stand).
 set_placement_padding -masters $padded_cells -left 1 -right 1
 set split_report [open $build/reports/5_2_route_split_pins.txt w]
 set rounds 0
 while {[check_antennas -report_file $build/reports/5_2_antennas.txt] && $rounds < $antenna_rounds} {
     remove_fillers
     set gates {}
-    set macro_pins {}
     foreach name [antenna_gate_pins $build/reports/5_2_antennas.txt] {
         set iterm [[ord::get_db_block] findITerm $name]
-        if {$iterm eq "NULL"} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend macro_pins $iterm
-        } else {
+        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
             lappend gates [$iterm getInst]
         }
     }
-    clear_spacers $gates 12.0 2 $macro_pins
+    clear_spacers $gates 12.0 2
     repair_antennas $diode_cell -ratio_margin 30
     connect_supplies
     # The first detailed_route wrote its wires cut at its worker lines: a cut on a pin would stop this one.
