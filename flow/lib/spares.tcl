@@ -181,6 +181,20 @@ proc spare_lattice {points reach} {
     return $best
 }
 
+# The cell of the cluster nearest its median, so that a group never starts inside a macro, where the medians
+# of an L-shaped cluster can fall
+proc spare_anchor {x y members} {
+    set best ""
+    foreach member $members {
+        lassign $member px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
 proc spare_distance {point sites} {
     lassign $point x y
     set best ""
@@ -290,7 +304,7 @@ proc spare_cover {points reach keepouts lattice} {
         set clusters [expr {$lattice && !$pass ? [spare_lattice $open $reach] : [spare_clusters $open $reach]}]
         foreach cluster $clusters {
             lassign $cluster x y members
-            lassign [spare_free_point $x $y $keepouts] px py
+            lassign [spare_free_point {*}[spare_anchor $x $y $members] $keepouts] px py
             lappend groups [list $px $py [lmap member $members {lindex $member 2}]]
         }
     }
@@ -310,7 +324,8 @@ proc spare_covered {points sites reach} {
 }
 
 # Groups for spare_units. A control unit is split into parts that each lie within spare_control_reach of their
-# median, and its largest parts get groups until spare_control_cover of its cells lie that near one. Then every
+# median, and its largest parts get groups, at their cell nearest the median, until spare_control_cover of its
+# cells lie that near one. Then every
 # unit's cells that no group reaches within spare_reach are covered together on the lattice; those groups' flops
 # are on spare_clock, so that any unit can use them for a stage of its own.
 proc insert_spares {} {
@@ -336,7 +351,7 @@ proc insert_spares {} {
             if {[spare_covered $points $sites $control_reach] >= $::spare_control_cover} break
             lassign $part x y members
             if {[spare_covered $members $sites $control_reach] >= 0.5} continue
-            lassign [spare_free_point $x $y $keepouts] x y
+            lassign [spare_free_point {*}[spare_anchor $x $y $members] $keepouts] x y
             set reference [spare_reference $x $y [lmap member $members {lindex $member 2}]]
             spare_group [incr index] $x $y [clock_root [[$reference findITerm CLK] getNet]] [[$reference findITerm SCE] getNet]
             lappend sites [list $x $y]
