@@ -6,13 +6,29 @@ proc spare_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cells of a unit: instances whose name, or registers whose output net's name, matches one of its patterns
+# Cells of a unit: instances whose name, or registers whose output net's name, matches one of its patterns.
+# Global placement leaves a few cells over macros, where legalisation will move them; they are left out.
 proc spare_unit_cells {instance_patterns net_patterns} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[string match spare* [$inst getName]]} continue
+        lassign [spare_centre $inst] x y
+        set inside 0
+        foreach box $macros {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} continue
         set match 0
         foreach pattern $instance_patterns {
             if {[regexp $pattern [$inst getName]]} {
@@ -116,7 +132,7 @@ proc spare_kept_out {x y boxes} {
 # the keep-outs
 proc spare_free_point {x y boxes} {
     set step [ord::microns_to_dbu $::row_height]
-    for {set distance 0} {$distance < 200} {incr distance} {
+    for {set distance 0} {$distance < 1000} {incr distance} {
         foreach {dx dy} {0 -1 0 1 -1 0 1 0 -1 -1 1 -1 -1 1 1 1} {
             set px [expr {$x + $dx * $distance * $step}]
             set py [expr {$y + $dy * $distance * $step}]
@@ -181,16 +197,66 @@ proc spare_lattice {points reach} {
     return $best
 }
 
-# The cell of the cluster nearest its median, so that a group never starts inside a macro, where the medians
-# of an L-shaped cluster can fall
-proc spare_anchor {x y members} {
+# Clusters around the points that reach most of the others, taken one by one until every point is in one: the
+# points that the lattice's groups left out are few and scattered
+proc spare_greedy {points reach boxes} {
+    set clusters {}
+    while {[llength $points]} {
+        set best ""
+        foreach candidate $points {
+            lassign $candidate cx cy
+            if {[spare_kept_out $cx $cy $boxes]} continue
+            set count 0
+            foreach point $points {
+                lassign $point px py
+                if {abs($px - $cx) + abs($py - $cy) <= $reach} {
+                    incr count
+                }
+            }
+            if {$best eq "" || $count > [lindex $best 0]} {
+                set best [list $count $cx $cy]
+            }
+        }
+        if {$best eq ""} {
+            lassign [lindex $points 0] cx cy
+        } else {
+            lassign $best count cx cy
+        }
+        set members {}
+        set rest {}
+        foreach point $points {
+            lassign $point px py
+            if {abs($px - $cx) + abs($py - $cy) <= $reach} {
+                lappend members $point
+            } else {
+                lappend rest $point
+            }
+        }
+        if {![llength $members]} {
+            set members [list [lindex $points 0]]
+            set rest [lrange $points 1 end]
+        }
+        lappend clusters [list $cx $cy $members]
+        set points $rest
+    }
+    return $clusters
+}
+
+# The cell of the cluster nearest its median that stands outside the keep-outs, so that a group never starts
+# inside a macro, where the medians of an L-shaped cluster can fall (global placement leaves a few cells over
+# macros too); the median itself when every cell is kept out
+proc spare_anchor {x y members boxes} {
     set best ""
     foreach member $members {
         lassign $member px py
+        if {[spare_kept_out $px $py $boxes]} continue
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $px $py]
         }
+    }
+    if {$best eq ""} {
+        return [list $x $y]
     }
     return [lrange $best 1 2]
 }
@@ -301,10 +367,10 @@ proc spare_cover {points reach keepouts lattice} {
             expr {$distance ne "" && $distance <= $reach ? [continue] : $point}
         }]
         if {![llength $open]} break
-        set clusters [expr {$lattice && !$pass ? [spare_lattice $open $reach] : [spare_clusters $open $reach]}]
+        set clusters [expr {$lattice && !$pass ? [spare_lattice $open $reach] : [spare_greedy $open $reach $keepouts]}]
         foreach cluster $clusters {
             lassign $cluster x y members
-            lassign [spare_free_point {*}[spare_anchor $x $y $members] $keepouts] px py
+            lassign [spare_free_point {*}[spare_anchor $x $y $members $keepouts] $keepouts] px py
             lappend groups [list $px $py [lmap member $members {lindex $member 2}]]
         }
     }
@@ -351,7 +417,7 @@ proc insert_spares {} {
             if {[spare_covered $points $sites $control_reach] >= $::spare_control_cover} break
             lassign $part x y members
             if {[spare_covered $members $sites $control_reach] >= 0.5} continue
-            lassign [spare_free_point {*}[spare_anchor $x $y $members] $keepouts] x y
+            lassign [spare_free_point {*}[spare_anchor $x $y $members $keepouts] $keepouts] x y
             set reference [spare_reference $x $y [lmap member $members {lindex $member 2}]]
             spare_group [incr index] $x $y [clock_root [[$reference findITerm CLK] getNet]] [[$reference findITerm SCE] getNet]
             lappend sites [list $x $y]
