@@ -85,10 +85,6 @@ set repair_corners {ss_100C_1v60 ff_n40C_1v95}
 set setup_margin 0.10
 set hold_margin 0.12
 set hold_buffer_percent 20
-# A bin whose registers the tree clocks this much earlier than the free-running tree gets a buffer ahead of its
-# gate, of one of these sizes (about 0.15 to 0.2 ns at ss).
-set gate_balance_ns 0.08
-set gate_balance_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
 # Global route
 # Layer adjustments leave room on met1 and met2 for pin access, which halves detailed routing time.

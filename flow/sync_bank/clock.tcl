@@ -295,53 +295,6 @@ proc arrivals {tap_of partitions corner} {
     }
     return $means
 }
-# Leaves of each tap
-# The tree builder leaves the SRAM station's leaves 0.49 ns apart at ss (clean-signoff-8): its tree covers the
-# whole SRAM block. Each leaf whose registers arrive leaf_balance_ns or more before its tap's latest leaf gets a
-# clkbuf_2 ahead of it, in two rounds measured on global routes, before the taps are balanced against each other.
-# Sizing early leaves down made the spread worse, since a smaller leaf lightens its parent net and speeds up the
-# leaves beside it.
-proc leaf_means {tap_of} {
-    set times {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {![dict exists $tap_of $name]} continue
-        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-        if {$driver eq ""} continue
-        dict lappend times [list [dict get $tap_of $name] [get_full_name [get_cells -of_objects $driver]]] \
-            [get_property $pin arrival_max_rise]
-    }
-    return [dict map {key values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-set leaf_delays 0
-for {set round 0} {$round < 2} {incr round} {
-    set means [leaf_means $tap_of]
-    set latest {}
-    dict for {key mean} $means {
-        set tap [lindex $key 0]
-        if {![dict exists $latest $tap] || $mean > [dict get $latest $tap]} {
-            dict set latest $tap $mean
-        }
-    }
-    set added 0
-    dict for {key mean} $means {
-        lassign $key tap leaf
-        if {[dict get $latest $tap] - $mean < $leaf_balance_ns} continue
-        set inst [sta::sta_to_db_inst [sta::find_instance $leaf]]
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} continue
-        set name leaf_delay_[incr leaf_delays]
-        set box [$inst getBBox]
-        insert_buffer -buffer_cell $leaf_delay_buffer -net [[$input getNet] getName] -load_pins [list $leaf/A] \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name $name -net_name ${name}_out
-        incr added
-    }
-    puts "clock: leaf balance round $round, $added leaves delayed"
-    if {!$added} break
-    measure_on_routes
-}
-
 for {set round 0} {$round < 3} {incr round} {
     set means [arrivals $tap_of $partitions $slow_corner]
     set target [tcl::mathfunc::max {*}[dict values $means]]

@@ -124,9 +124,6 @@ set sram_station_inset 40.0
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_delay_stage_ns 0.22
-# A leaf this much earlier than its tap's latest leaf gets one leaf_delay_buffer ahead of it, twice at most.
-set leaf_balance_ns 0.12
-set leaf_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set repair_corners {ss_100C_1v60 ff_n40C_1v95}
 set setup_margin 0.10
 set hold_margin 0.12
