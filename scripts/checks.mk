@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off, included by the Makefile
 # Each prints one PASS or FAIL line per item and fails when an input is missing.
 
-.PHONY: xcheck scan-check spare-check flat-timing clock-report ir-sum bus-plan spec-tables spare-table
+.PHONY: xcheck scan-check spare-check flat-timing clock-report clock-split ir-sum bus-plan spec-tables spare-table
 
 # Four-state simulation of the RTL top: no unknown control output after reset
 XCHECK_RTL ?= rtl
@@ -39,6 +39,10 @@ flat-timing: $(BUILD_ROOT)/sram/$(SRAM).lib
 	$(FLAT_SESSION) scripts/flat_checks.sh timing
 clock-report: $(BUILD_ROOT)/sram/$(SRAM).lib
 	$(FLAT_SESSION) scripts/flat_checks.sh clock
+# The clock report's arrivals split by part of the tree (trunk, balance, taps, leaves, partition trees, useful
+# skew), with each register's parts in build/checks/flat/split/clock_split_CORNER.tsv
+clock-split: $(BUILD_ROOT)/sram/$(SRAM).lib
+	$(FLAT_SESSION) scripts/flat_checks.sh split
 
 # IR drop of both levels added per rail, and both levels' utilisation at the floorplan
 ir-sum:

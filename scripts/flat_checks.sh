@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Flat timing or the flat clock report across both levels: scripts/flat_checks.sh timing|clock
+# Flat timing, the flat clock report or its split by part of the tree, across both levels:
+# scripts/flat_checks.sh timing|clock|split
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,8 +25,8 @@ fail() {
 
 case $check in
     timing) modes="func shift" ;;
-    clock) modes="func" ;;
-    *) fail usage "scripts/flat_checks.sh timing|clock" ;;
+    clock|split) modes="func" ;;
+    *) fail usage "scripts/flat_checks.sh timing|clock|split" ;;
 esac
 for tool in sta openroad; do
     command -v $tool > /dev/null || fail tools "$tool is not installed"
@@ -88,12 +89,13 @@ for key in "${!spef[@]}"; do
 done
 
 # Sessions, two at a time
+declare -A script=([timing]=flat_timing [clock]=clock_report [split]=clock_split)
 run_session() {
     local mode=$1 corner=$2
     env TOP=$top PARTITION=$partition MODE=$mode CORNER=$corner OUT=$out FLAT_ESTIMATE=$estimate \
         TOP_NETLIST=${netlist[$top]} PARTITION_NETLIST=${netlist[$partition]} \
         TOP_SPEF=${spef[$top,$corner]} PARTITION_SPEF=${spef[$partition,$corner]} SRAM_LIBERTY=$sram_liberty \
-        sta -no_init -exit scripts/$([ $check = timing ] && echo flat_timing || echo clock_report).tcl \
+        sta -no_init -exit scripts/${script[$check]}.tcl \
         > $out/${mode}_$corner.log 2>&1
     echo $? > $out/${mode}_$corner.status
 }
