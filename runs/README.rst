@@ -43,6 +43,13 @@ clean-signoff-7     correlator  sign-off pass  +0.535 *  0         +0.109 *  0  
 clean-signoff-7     sync_bank   sign-off pass  +0.160 *  0 *       +0.073 *  0         0 (drc)     204,430 um2 of cells, 16ad9e1
 clean-signoff-8     correlator  sign-off pass  +0.535 *  0         +0.109 *  0         0 (drc)     258,502 um2 of cells, 804b08f
 clean-signoff-8     sync_bank   sign-off pass  +0.164 *  0 *       +0.072 *  0         0 (drc)     204,450 um2 of cells, 804b08f
+clean-signoff-9     correlator  sign-off fail  +0.566 *  0         +0.110 *  0         0 (drc)     264,030 um2 of cells, 499d3d3
+clean-signoff-9     sync_bank   route          -0.689    -3.700    +0.128    0         not run     spare groups, stopped
+clean-signoff-10    sync_bank   placement      (none)    (none)    (none)    not run   not run     spare groups, stopped
+clean-signoff-11    correlator  sign-off open  +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 757730a
+clean-signoff-11    sync_bank   sign-off open  +0.141 *  0 *       +0.045 *  0         0 (drc)     210,509 um2 of cells, 757730a
+clean-signoff-12    correlator  sign-off open  +0.439 *  0         +0.102 *  0         not run     260,950 um2 of cells, aa8f8b0
+clean-signoff-12    sync_bank   sign-off fail  -0.333 *  -9.783 *  +0.024    0         not run     clock balance, stopped
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -88,6 +95,13 @@ Records
 
 - ``clean-signoff-8.rst``: ``make signoff`` from an empty build (commit 804b08f) with the cut-wire rule of
   drt-1231-1; both levels sign off and every own check passes.
+- ``clean-signoff-9.rst``: ``make signoff`` from an empty build with the first spare groups (499d3d3) stopped in the
+  top's route stage (a group placed outside the core, whose scan net took 33 diodes), and at d2c2071 in the top's
+  global placement (a group start inside a partition).
+- ``clean-signoff-11.rst``: ``make signoff`` from an empty build at 757730a with the spare groups; both levels pass
+  every check but ``record`` (and the top's ``levels``), whose figures the spares moved, and flat timing misses hold
+  by 0.002 ns at ff. It holds clean-signoff-12 too: the clock balance of aa8f8b0, which failed the top's sign-off and
+  was taken out (754aaf6).
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
@@ -97,7 +111,8 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank.png`` shows the top of release 1.2 (run clean-signoff-8) after its ECO
+Layout pictures: ``sync_bank.png`` shows the top of release 1.3 (run clean-signoff-11) after its ECO
 (``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows the partition's GDS of run clean-signoff-7
-(``make picture``), which release 1.2's partition repeats exactly (its views and budgets are the same bytes);
+(``make picture``), which release 1.2's partition repeats exactly (its views and budgets are the same bytes), and
+whose placement release 1.3 changes by its 13 spare groups (not pictured again);
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

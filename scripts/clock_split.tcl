@@ -687,15 +687,19 @@ if {$level eq "flat"} {
         }
     }
     if {![llength $skewed]} {
-        fail skew/$corner "no eco*_clock_delay_* cell on any register clock path, so the top's netlist does not come from its ECO"
-    }
-    say [format "useful skew: %d registers, delay cells %s, arrival %s" [llength $skewed] \
-        [spread [lmap name $skewed {part_delay [lindex [dict get $record $name] 3] skew}]] \
-        [spread [lmap name $skewed {lindex [dict get $record $name] 4}]]]
-    foreach name [lsort -dictionary $skewed] {
-        lassign [dict get $record $name] kind group unit values total skew_cell
-        say [format "useful skew %s: %s %s, leaf tree %.3f ns, cell %.3f ns, arrival %.3f ns (%+.3f from the mean)" $name $skew_cell \
-            [get_property [get_cells $skew_cell] ref_name] [part_delay $values leaf] [part_delay $values skew] $total [expr {$total - $all_mean}]]
+        if {![llength [get_cells -quiet -hierarchical eco*]]} {
+            fail skew/$corner "no eco* cell in the top's netlist, so it does not come from its ECO"
+        }
+        say "useful skew: none, the ECO lent no register clock delay"
+    } else {
+        say [format "useful skew: %d registers, delay cells %s, arrival %s" [llength $skewed] \
+            [spread [lmap name $skewed {part_delay [lindex [dict get $record $name] 3] skew}]] \
+            [spread [lmap name $skewed {lindex [dict get $record $name] 4}]]]
+        foreach name [lsort -dictionary $skewed] {
+            lassign [dict get $record $name] kind group unit values total skew_cell
+            say [format "useful skew %s: %s %s, leaf tree %.3f ns, cell %.3f ns, arrival %.3f ns (%+.3f from the mean)" $name $skew_cell \
+                [get_property [get_cells $skew_cell] ref_name] [part_delay $values leaf] [part_delay $values skew] $total [expr {$total - $all_mean}]]
+        }
     }
 
 }

@@ -37,11 +37,16 @@ if {![dict size $groups]} {
     exit 1
 }
 
-# Units by their cells
+# Units by their gates and registers
+# Taps, decap, fill and diodes are no unit's, and buffers and delay cells are left out, since a fix changes gates
+# and registers, and repair adds buffers after the groups are placed.
+set skipped {^sky130_fd_sc_hd__(tapvpwrvgnd|decap|fill|diode|buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)_}
 set unit_points {}
 foreach unit $spare_units {
     lassign $unit name kind instance_patterns net_patterns
-    set cells [spare_unit_cells $instance_patterns $net_patterns]
+    set cells [lmap inst [spare_unit_cells $instance_patterns $net_patterns] {
+        expr {[regexp $skipped [[$inst getMaster] getName]] ? [continue] : $inst}
+    }]
     if {![llength $cells]} {
         result unit/$name 0 "no cells match the unit"
         continue
@@ -50,9 +55,10 @@ foreach unit $spare_units {
 }
 
 # Each group: the mix, every input held, gates held by dont_touch, flops clocked and on a chain
-set expected [dict create conb_1 1]
+# Timing repair may size a spare flop, which is free, so cells count by function, not by drive.
+set expected [dict create conb 1]
 foreach {cell count} $spare_mix {
-    dict set expected $cell $count
+    dict incr expected [regsub {_\d+$} $cell {}] $count
 }
 set rows {}
 set total 0
@@ -67,7 +73,7 @@ foreach group [lsort [dict keys $groups]] {
     foreach inst $cells {
         set master [$inst getMaster]
         regsub {^sky130_fd_sc_hd__} [$master getName] {} cell
-        dict incr counts $cell
+        dict incr counts [regsub {_\d+$} $cell {}]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         lassign [spare_centre $inst] x y
         lappend xs $x
@@ -156,7 +162,7 @@ foreach group [lsort [dict keys $groups]] {
 }
 puts [format "NOTE %s: %d groups, %d spare cells, %.0f um2" $::env(BLOCK) [dict size $groups] $total $area]
 
-# Reach of every unit from the groups as placed
+# Reach of every unit's gates and registers from the groups as placed
 # Legalisation moves cells a few microns after the groups are set, which the tolerance allows for.
 set tolerance 10.0
 set unit_rows {}
