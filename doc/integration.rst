@@ -10,7 +10,7 @@ defined in the interface page.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and copies them, with a manifest, into ``build/handoff``
+``make handoff RUN_NAME=...`` builds the views of both levels and copies them, with a manifest, into ``build/handoff``
 (``BUILD_ROOT/handoff``). A stage whose inputs changed since it last ran is run again first, so every file comes from
 the checkout named in the manifest. When every stage is current it takes one to two minutes, most of it in the
 four sessions that write the top's abstract views. None of these files is committed.
@@ -29,7 +29,7 @@ File                     Contents
 ``LEVEL_CORNER.spef``    The flow's extraction at each corner, with the kit's calibre rules
 ``LEVEL_MODE.sdc``       Constraints of the functional and the shift mode
 ``manifest.txt``         Size, sha256, stage and source of every file, the commit and whether the tree was
-                         clean, and the tool versions
+                         clean, the run that built the levels (``RUN_NAME``), and the tool versions
 =======================  ==============================================================================
 
 Each level's files are in a folder of its own, ``build/handoff/correlator`` and ``build/handoff/sync_bank``. The
@@ -61,9 +61,9 @@ Pins                                                                Edge        
 ``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
 ==================================================================  ==========  =====  ================================
 
-The spans above and the full table below are those of the top's database of run clean-signoff-8. The table is
-generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from the
-top's database and its sign-off reports.
+The spans above and the full table below are those of the top's database of run clean-signoff-11 (release 1.3). The
+table is generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from
+the top's database and its sign-off reports.
 
 .. include:: sync_bank_pins.rst
 
@@ -76,8 +76,8 @@ drop depends on them. The core is inset 10.12 um from the west and east edges an
 edges, and that margin holds no cells.
 
 The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
-``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-8 that is a
-``dlygate4sd3_1`` (gate area 0.126 um2) on 20 inputs of the rewind request, 47 of the register port and
+``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-11 that is a
+``dlygate4sd3_1`` (gate area 0.126 um2) on 13 inputs of the rewind request, 47 of the register port and
 ``scan_in[16]``, and a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2) on two inputs and six outputs. On
 those pins the chip's antenna check with the LEF is optimistic and should take the cell's own figures.
 
@@ -90,14 +90,14 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of release 1.2 (run clean-signoff-8). It holds every shape at the ideal supply. The
-straps over the partitions carry about three quarters of the current (59.1 of 76.4 mA on ``VDD``).
+from the static IR analysis of release 1.3 (run clean-signoff-11). It holds every shape at the ideal supply. The
+straps over the partitions carry about three quarters of the current (60.7 of 78.1 mA on ``VDD``).
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-8
-adds the levels to 1.020% for ``VDD`` (0.018% + 1.002%) and 1.006% for ``VSS`` (0.016% + 0.990%). The drop in the
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-11
+adds the levels to 1.046% for ``VDD`` (0.020% + 1.026%) and 1.032% for ``VSS`` (0.017% + 1.015%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
 its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
 covers a ring that feeds one end only or feeds the ends unequally.
@@ -109,27 +109,30 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` in run clean-signoff-8, the partitions' registers
-included).
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-11, the partitions' registers
+and the spare flops included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,105 registers        5.979 to 7.129 ns, mean 6.499  2.186 to 2.675 ns, mean 2.415
-``core_clk``              8 SRAM clock pins       6.315 to 6.743 ns              2.340 to 2.490 ns
-``reg_clk``               316 registers           6.548 to 7.016 ns, mean 6.830  2.351 to 2.510 ns, mean 2.445
+``core_clk``              29,263 registers        6.342 to 7.221 ns, mean 6.613  2.352 to 2.706 ns, mean 2.465
+``core_clk``              8 SRAM clock pins       6.342 to 6.725 ns              2.352 to 2.492 ns
+``reg_clk``               320 registers           7.133 to 7.656 ns, mean 7.335  2.532 to 2.713 ns, mean 2.598
 ========================  ======================  =============================  =============================
 
-The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival.
-In the sign-off of release 1.2 (run clean-signoff-8), the clock of that register arrives 6.375 ns (ss) and
-2.379 ns (ff) after the edge at the ``core_clk`` pin, and for ``reg_clk`` 6.435 ns and 2.311 ns after the edge at its
-pin. The budgets below hold when the neighbours' port registers are clocked at the same time as those reference
-registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.4 ns of insertion
-delay at ss and 2.4 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns.
+The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival. In
+the sign-off of release 1.2 (run clean-signoff-8; not read again for release 1.3), the clock of that register arrives
+6.375 ns (ss) and 2.379 ns (ff) after the edge at the ``core_clk`` pin, and for ``reg_clk`` 6.435 ns and 2.311 ns
+after the edge at its pin. The budgets below hold when the neighbours' port registers are clocked at the same time as
+those reference registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.4
+ns of insertion delay at ss and 2.4 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns.
 
-The Liberty views carry this in their arcs. In the top's ss view written from the database of release 1.2 (run
-clean-signoff-8), for example, ``smp_valid`` must be held 4.17 ns (rising) and 4.34 ns (falling) after the edge at
-the ``core_clk`` pin, and ``lock_valid`` changes 8.70 to 8.83 ns after it at the lightest load of the table (0.5 fF).
+The Liberty views carry this in their arcs. In the top's ss view of the hand-off of release 1.3 (run
+clean-signoff-11), for example, ``smp_valid`` must be held 4.16 ns (rising) and 4.44 ns (falling) after the edge at
+the ``core_clk`` pin, and ``lock_valid`` changes 9.08 to 9.30 ns after it at the lightest load of the table (0.5 fF).
+Against release 1.2 the ``reg_clk`` registers arrive about 0.5 ns later at ss (mean 7.335 against 6.830 ns), which
+was not traced, so the release 1.2 figures for the crossings below do not hold for release 1.3 and were not measured
+again. Sign-off of release 1.3 passes hold on every path, crossings included, with +0.045 ns at worst.
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
@@ -196,8 +199,8 @@ Register port and ``irq``                 reg_clk      14.5 ns        Fabric bri
 ========================================  ===========  =============  ==================================================
 
 The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
-after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of release 1.2 (run
-clean-signoff-8).
+after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of release 1.3 (run
+clean-signoff-11).
 
 Scan
 ----
@@ -209,10 +212,10 @@ the partition's final netlists and takes the clock of each of the top's flops fr
 .. include:: sync_bank_scan.rst
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
-clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,665 shifts fill the
-longest chain of run clean-signoff-8. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates are
-``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are constrained, so capture
-cycles have not been timed.
+clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,672 shifts fill the
+longest chain of run clean-signoff-11, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The
+clock gates are ``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are
+constrained, so capture cycles have not been timed.
 
 Spare cells
 -----------
@@ -250,33 +253,37 @@ are the top's Liberty views at every corner.
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
 sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
 whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the sign-off of
-release 1.2 (run clean-signoff-8), 16.6 mW of the block's 137.6 mW, and the IR drop and the feed currents above rest
-on it. Each partition counts with the 24.3 mW of its own sign-off in that release rather than the top's activity,
+release 1.3 (run clean-signoff-11), 16.6 mW of the block's 140.6 mW, and the IR drop and the feed currents above rest
+on it. Each partition counts with the 24.9 mW of its own sign-off in that release rather than the top's activity,
 and glitch power is left out.
 
 Checks run and not run
 ----------------------
 
-On the databases of run clean-signoff-8 (``make signoff`` from an empty build at commit 804b08f), ``signoff run
---release`` passes on both levels at commit 608e4ab, the partition with 29 checks and the top with 31, with nothing
-open. That is release 1.2. No flow file changed between the two commits. Release 1.1 (run clean-signoff-7) passed
-with 28 and 30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name release 1.2 or
-run clean-signoff-8 where they were measured. The pin, supply feed and scan chain tables are generated from the build
-of run clean-signoff-8. Sign-off covers the bench on RTL
-and netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with extracted parasitics and
-5% OCV, port budgets, electrical limits, routing, antennas, the power grid, static IR drop, DRC and LVS. The top's
-DRC and LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC does not check
-density. Of the project's own checks in run clean-signoff-8, ``scan-check``, ``xcheck``, ``flat-timing`` (48 of 48
-items, every partition port budget at all four placements), ``clock-report`` and ``ir-sum`` pass.
+On the databases of run clean-signoff-11 (``make signoff`` from an empty build at commit 757730a), ``signoff run
+--release`` passes on both levels at commit 61e0951, the partition with 29 checks and the top with 31, with
+nothing open. No flow file changed between the two commits. The run's own sign-off had failed only ``record``, whose
+figures the spare cells moved, and ``runs/signoff.csv`` was recorded again from the same build before the release
+run. That is release 1.3. Release 1.2 (run clean-signoff-8) passed with 29 and 31, release 1.1 (run clean-signoff-7)
+with 28 and 30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or
+run where they were measured, and the pin, supply feed, scan chain and spare group tables are generated from the
+build of run clean-signoff-11. Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold
+in both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing,
+antennas, the power grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own
+run, and the SRAMs as black boxes. Its DRC does not check density. Of the project's own checks in run
+clean-signoff-11, ``scan-check``, ``xcheck``, ``spare-check`` (after two faults of the check were mended, on the same
+build), ``clock-report`` and ``ir-sum`` pass, and ``flat-timing`` passes 46 of 48 items: hold at ff misses by
+0.002 ns on ``rwd_req_addr[8]`` into a rewind engine register whose clock the ECO delayed, in both modes. Every
+partition port budget is met at all four placements.
 
-``make handoff`` ran at commit df95602 on a copy of the build of run clean-signoff-8, with only documents changed in
-the checkout, as its manifest notes. It wrote the views of both levels and checked that each abstract view came from
-the stage handed off and that the netlists, LEF and Liberty views of each level carry the same ports (128 signal
-ports in the partition, 242 at the top). The partition's views came out unchanged from the run. Releases 1.1 and
-1.2 cannot write the top's Liberty views, because their abstract step also wrote output budgets, which need a single
-clock, and commit df95602 keeps that step to the partition. The hand-off files of release 1.2 are therefore those of
-commit df95602 on the release's databases.
+``make handoff RUN_NAME=clean-signoff-11`` ran at the release commit 61e0951 on the run's build, in a clean checkout,
+as its manifest notes with the commit and the run. It wrote the views of both levels (GDS, LEF, Liberty at the
+three corners each in a session of its own, netlists with and without supply pins, SPEF at three corners, SDC of
+both modes), checked that each abstract view came from the stage handed off, and that the netlists, LEF and Liberty
+views of each level carry the same ports (128 signal ports in the partition, 242 at the top). The partition's views
+are those that the run wrote and the top's flow read.
 
 Not done: a check of the top's LEF and Liberty views against the layout or against flat timing, LVS of the supply
 netlist (sign-off compared its own export of the same database), a comparison of the hand-off SPEF with sign-off's
-own extraction, timing of capture cycles, current density, and analysis of the block with the chip's ring. The crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.
+own extraction, timing of capture cycles, current density, and analysis of the block with the chip's ring. The
+crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.

@@ -336,7 +336,9 @@ Top        input station, history controller with the RAM wrappers, rewind engin
 
 The partition's netlist is flat, so its units are found by their registers' output nets (``g_bin[2].u_bin.*`` for
 bin 2), and the top's by instance name. The groups exist four times over in the partition, which is why its reach
-is set so that it needs few.
+is set so that it needs few. In run clean-signoff-11 the partition has 13 groups (182 cells, 2,066 um2, 1.1% of its placed
+cells) and the top 29 (406 cells, 4,613 um2, 1.8%). The integration notes
+carry the table of every group.
 
 Placement. Groups are placed by query after global placement, before scan stitching and detailed placement. Each
 control unit's placed cells are split at the median of the longer side until every part lies within the control reach

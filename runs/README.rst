@@ -102,6 +102,12 @@ Records
   every check but ``record`` (and the top's ``levels``), whose figures the spares moved, and flat timing misses hold
   by 0.002 ns at ff. It holds clean-signoff-12 too: the clock balance of aa8f8b0, which failed the top's sign-off and
   was taken out (754aaf6).
+- Release 1.3: ``signoff run --release`` at commit 61e0951 on clean-signoff-11's build, after ``runs/signoff.csv``
+  was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed). ``make
+  handoff RUN_NAME=clean-signoff-11`` at 61e0951 in a clean checkout on the same build wrote every view of both
+  levels, the top's abstract views in sessions of their own, and its port checks passed (128 signal ports in the
+  partition, 242 at the top). Not checked: the top's LEF and Liberty views against the layout or flat timing, LVS of
+  the supply netlists, the hand-off SPEF against sign-off's extraction.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

@@ -13,7 +13,8 @@ resampler, winner, rewind and register logic.
 signoff` from an empty build at commit 757730a (run clean-signoff-11, about two hours at 8 threads) passes every
 check of both levels but `record`, whose figures moved with the spares (and the top's `levels`, which follows the
 partition's verdict). `runs/signoff.csv` was then recorded again from that build, and `signoff run --release` at the
-release commit judges the same build (`runs/README.rst`). Of the own checks, `xcheck`, `scan-check`, `spare-check`,
+release commit 61e0951 on the same build gives SIGNOFF PASS for both levels (29 and 31 checks): release 1.3, tagged
+`v1.3`. `make handoff` at that commit wrote every view of both levels from the run's build. Of the own checks, `xcheck`, `scan-check`, `spare-check`,
 `clock-report` and `ir-sum` pass, and `flat-timing` misses hold at ff by 0.002 ns on one rewind port register
 (46 of 48 items pass), which stands in `signoff/pending`. `spare-check` passed on that build after two faults of
 the check itself were mended (commit history and `runs/clean-signoff-11.rst`). Release 1.2 (tag `v1.2`) stays the
