@@ -334,25 +334,27 @@ Top        input station, history controller with the RAM wrappers, rewind engin
            four resampler islands
 =========  ==============================================================================  ===========================
 
-The partition's netlist is flat, so its units are found by their registers' output nets (``g_bin[2].u_bin.*`` for
-bin 2), and the top's by instance name. The groups exist four times over in the partition, which is why its reach
-is set so that it needs few. In run clean-signoff-11 the partition has 13 groups (182 cells, 2,066 um2, 1.1% of its placed
-cells) and the top 29 (406 cells, 4,613 um2, 1.8%). The integration notes
-carry the table of every group.
+The partition's netlist is flat, so its units are found by their registers' output nets (``g_bin[2].u_bin.*`` for bin
+2), and the top's by instance name. The groups exist four times over in the partition, which is why its reach is set
+so that it needs few. In run clean-signoff-11 the partition has 13 groups (182 cells, 2,066 um2, 1.1% of its placed
+cells) and the top 29 (406 cells, 4,613 um2, 1.8%). The integration notes carry the table of every group.
 
-Placement. Groups are placed by query after global placement, before scan stitching and detailed placement. Each
-control unit's placed cells are split at the median of the longer side until every part lies within the control reach
-of its median, and the largest parts get a group at their median until the unit's share is met. Cells that no group
-reaches yet are then taken together on a diagonal lattice whose squares are twice the reach wide, with one group at
-the median of each square's cells, and any cell still out of reach gets a group of its own. The step fails when a
-unit misses its reach or share. A group never goes in the rows along the core's edges that hold the port buffers (8
-um), in a macro or its halo, in the three rows beside a macro (an SRAM's capture registers, the buffers and diodes at
-a partition's pins), in a placement blockage, or within 8 um of the lines along which the SRAM clock chains run.
-Where a median falls there, the group moves to the nearest free point. The group's cells are placed on that point and
-legalised with everything else, so they end within about 30 um of it. ``make spare-check`` checks every group on each
-level's last database (the mix, every input on the tie, ``dont_touch``, flops clocked and on a chain) and each unit's
-reach again, with 10 um allowed for legalisation, and writes the table of groups (position, nearest unit and the
-clock of its flops) that the integration notes carry.
+Placement. Groups are placed by query after global placement, before scan stitching and detailed placement. Cells
+that global placement leaves over a macro are left out, since legalisation moves them. Each control unit's placed
+cells are split at the median of the longer side until every part lies within the control reach of its median, and
+the largest parts get a group until the unit's share is met. Cells that no group reaches yet are then taken together
+on a diagonal lattice whose squares are twice the reach wide, one group for each square's cells, and the few cells
+still out of reach are covered one group at a time around the cell that reaches most of them. A group starts from the
+cell of its part or square nearest the median, and the step fails when a unit misses its reach or share. A group
+never goes in the rows along the core's edges that hold the port buffers (8 um), in a macro or its halo, in the three
+rows beside a macro (an SRAM's capture registers, the buffers and diodes at a partition's pins), in a placement
+blockage, or within 8 um of the lines along which the SRAM clock chains run. Where every cell of a part stands there,
+the group moves to the nearest free point inside the core. The group's cells are placed on that point and legalised
+with everything else, so they end within about 30 um of it. Timing repair may size a spare flop, which stays free.
+``make spare-check`` checks every group on each level's last database (the mix by function, every input on the tie,
+``dont_touch``, flops clocked and on a chain) and the reach of each unit's gates and registers again (buffers and
+delay cells, which repair adds later, aside), with 10 um allowed for legalisation, and writes the table of groups
+(position, nearest unit and the clock of its flops) that the integration notes carry.
 
 What a metal-only fix can use is bounded by the groups near it. A register stage costs one flop a bit, and a group
 has two, so a stage wider than the flops of the groups within reach (for example a 32-bit result stage in the winner
