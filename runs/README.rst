@@ -102,6 +102,10 @@ Records
   every check but ``record`` (and the top's ``levels``), whose figures the spares moved, and flat timing misses hold
   by 0.002 ns at ff. It holds clean-signoff-12 too: the clock balance of aa8f8b0, which failed the top's sign-off and
   was taken out (754aaf6).
+- Rebuild of clean-signoff-8: ``make signoff`` from an empty build at b9016e9 (release 1.2's flow), stopped during the
+  top's sign-off once its databases were written. ``make clock-report`` run on them afterwards equals
+  clean-signoff-8's (5.979 to 7.129 ns at ss), and ``make clock-split`` on its build gives the release 1.2 column of the
+  specification's clock spread table and the trial databases of the clock balance.
 - Release 1.3: ``signoff run --release`` at commit 61e0951 on clean-signoff-11's build, after ``runs/signoff.csv``
   was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed). ``make
   handoff RUN_NAME=clean-signoff-11`` at 61e0951 in a clean checkout on the same build wrote every view of both
@@ -118,7 +122,6 @@ Records
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
 Layout pictures: ``sync_bank.png`` shows the top of release 1.3 (run clean-signoff-11) after its ECO
-(``make placed-picture`` on ``7_eco.odb``); ``correlator.png`` shows the partition's GDS of run clean-signoff-7
-(``make picture``), which release 1.2's partition repeats exactly (its views and budgets are the same bytes), and
-whose placement release 1.3 changes by its 13 spare groups (not pictured again);
+(``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
+(``make picture PICTURE_GDS=build/correlator/6_final.gds``);
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.
