@@ -64,6 +64,73 @@ if {[budget_partition_outputs] ne ""} {
     puts $report "$block_name 7_eco: before, partition outputs at their budgets,$before"
 }
 
+# Hold of the core_clk inputs against the mean of every register of the block
+# The SDC counts each input's delay from the register nearest the mean clock arrival at the registers. In
+# this session the partitions are timing views, so that mean is the top's own registers'; flat-timing counts
+# from the mean of every register of both levels, nine in ten of them inside the partitions, which arrive
+# earlier. In run clean-signoff-11 flat-timing read -0.002 ns of hold at ff from rwd_req_addr[8] where this
+# level read +0.045 ns. The SDC's minimum input delays on core_clk are set again here, earlier by the
+# difference of the two means at the fast corner, where hold binds, so that hold repair below works to both
+# counts. The maximum delays stay as the SDC gives them, the stricter count for setup. reg_clk clocks no
+# register inside the partitions, so its ports keep theirs.
+set hold_corner ff_n40C_1v95
+proc block_mean_offset {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set top_count [dict size $pins]
+    set top_mean [mean_clock_arrival $clock $corner]
+    # The partition's register count at this corner, from its final stage's clock report
+    set file $::build_root/$::partition/reports/6_final_clock.txt
+    if {![file exists $file]} {
+        error "eco: $file is missing"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "$::partition $clock $corner: (\\d+) registers" $text -> inside_count] || !$inside_count} {
+        error "eco: $file gives no register count of $clock at $corner"
+    }
+    # Its registers' mean arrival from its clock pin, from its budget file
+    set channel [open [dict get $::partition_budgets $corner]]
+    set budget [join [lsearch -all -inline -not [split [read $channel] \n] "#*"] " "]
+    close $channel
+    set inside [dict get $budget mean_arrival]
+    set sum [expr {$top_count * $top_mean}]
+    set count $top_count
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition} continue
+        set pin [sta::find_pin [$inst getName]/[dict get $budget clock_pin]]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock $corner]} {
+            error "eco: no $clock arrival at [$inst getName] at $corner"
+        }
+        set sum [expr {$sum + $inside_count * (1e9 * [dict get $arrivals $clock $corner] + $inside)}]
+        incr count $inside_count
+    }
+    if {$count == $top_count} {
+        error "eco: no instance of $::partition"
+    }
+    return [list $top_mean [expr {$sum / $count}] $top_count $count]
+}
+lassign [block_mean_offset core_clk $hold_corner] top_mean block_mean top_count block_count
+set hold_offset [expr {max(0.0, $top_mean - $block_mean)}]
+set reset_lines 0
+set file [open constraints/${block_name}_func.sdc]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s*set_input_delay\s+-min\s+(\S+)\s+\{\*\}\$core\s+(.+?)\s*$} $line -> value ports]} continue
+    uplevel #0 [format {set_input_delay -min %.4f {*}$core %s} [expr {$value - $hold_offset}] $ports]
+    incr reset_lines
+}
+close $file
+if {!$reset_lines} {
+    error "eco: constraints/${block_name}_func.sdc has no minimum input delay on core_clk"
+}
+set line [format "%s 7_eco: core_clk at %s: mean %.3f ns at the top's %d registers, %.3f ns at the block's %d; %d minimum input delays %.3f ns earlier" \
+    $block_name $hold_corner $top_mean $top_count $block_mean $block_count $reset_lines $hold_offset]
+puts $line
+puts $report $line
+set before [slack_line]
+puts $report "$block_name 7_eco: before, core_clk inputs' hold against the block's mean,$before"
+
 set antennas_before [check_antennas -report_file $build/reports/7_eco_antennas_before.txt]
 set antenna_insts {}
 foreach name [antenna_gates $build/reports/7_eco_antennas_before.txt] {
