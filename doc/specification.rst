@@ -454,6 +454,20 @@ arrival at the partition's clock pin, plus the partition's own mean insertion. O
 analysis reads -0.060 ns of setup at ``res_tag[13]`` and +0.001 ns of hold at ``res_bin[1]``, where flat timing reads
 -0.064 and -0.002 ns. Sign-off and the top's final reports still read the views.
 
+The top's own input ports count from the mean clock arrival too, and there the two analyses average over different
+registers. The top's SDC, read with the partitions as views, takes the mean of the top's own ``core_clk`` registers
+(2,515 in clean-signoff-11); flat timing takes every register of both levels (29,255), nine in ten of them inside
+the partitions, and at ff those arrive earlier. In clean-signoff-11 the two means stood 0.049 ns apart at ff, and
+flat timing missed hold by 0.002 ns from ``rwd_req_addr[8]`` where the top's sign-off read +0.045 ns. The ECO's edit
+session therefore sets the SDC's minimum input delays on ``core_clk`` earlier by the difference of the two means at
+ff, which it computes from the partition's register count (its final clock report), its budget file's mean
+insertion and the clock arrival at each instance, so that its hold repair meets both counts. The maximum input
+delays stay as the SDC gives them, since the top's count is the stricter one for setup on an input. ``reg_clk``
+clocks no register inside the partitions, so its ports keep their delays. For outputs the flat count is the
+stricter one for setup, and flat timing judges it. In clean-signoff-13 (commit 8a772bd, the same placement and
+routes up to the ECO) the offset was 0.049 ns; the top's sign-off read +0.104 ns of hold and flat timing +0.059 ns
+at ff.
+
 At closure the result outputs' setup budget went from 8.0 to 9.0 ns and their hold budget from 0 to -0.20 ns, both
 for the reasons above; every other budget is the one first set. The table below gives, for each port group, the
 budget and the worst margin at each of the four placements from flat timing of the clean run, in both modes and at

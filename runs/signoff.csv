@@ -15,16 +15,16 @@ correlator,timed_endpoints,33517
 correlator,wire_length_um,557963
 sync_bank,bench_lock_latency_cycles,15
 sync_bank,bench_replay_cycles,8540
-sync_bank,cell_area_um2,210509
+sync_bank,cell_area_um2,210519
 sync_bank,core_area_um2,7.21005e+06
 sync_bank,die_area_um2,7.35445e+06
 sync_bank,excepted_endpoints,12
 sync_bank,exceptions,6
-sync_bank,hold_slack_ns,0.044752
+sync_bank,hold_slack_ns,0.103758
 sync_bank,max_delays_ns,5
 sync_bank,period_ns,13.333
 sync_bank,power_mw,140.558
-sync_bank,setup_slack_ns,0.141254
+sync_bank,setup_slack_ns,0.141439
 sync_bank,synth_cells,14481
 sync_bank,timed_endpoints,18221
-sync_bank,wire_length_um,2.09044e+06
+sync_bank,wire_length_um,2.09053e+06
