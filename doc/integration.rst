@@ -61,7 +61,7 @@ Pins                                                                Edge        
 ``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
 ==================================================================  ==========  =====  ================================
 
-The spans above and the full table below are those of the top's database of run clean-signoff-11 (release 1.3). The
+The spans above and the full table below are those of the top's database of run clean-signoff-13 (release 1.3). The
 table is generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from
 the top's database and its sign-off reports.
 
@@ -76,8 +76,8 @@ drop depends on them. The core is inset 10.12 um from the west and east edges an
 edges, and that margin holds no cells.
 
 The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
-``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-11 that is a
-``dlygate4sd3_1`` (gate area 0.126 um2) on 13 inputs of the rewind request, 47 of the register port and
+``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-13 that is a
+``dlygate4sd3_1`` (gate area 0.126 um2) on 14 inputs of the rewind request, 47 of the register port and
 ``scan_in[16]``, and a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2) on two inputs and six outputs. On
 those pins the chip's antenna check with the LEF is optimistic and should take the cell's own figures.
 
@@ -90,13 +90,13 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of release 1.3 (run clean-signoff-11). It holds every shape at the ideal supply. The
+from the static IR analysis of release 1.3 (run clean-signoff-13). It holds every shape at the ideal supply. The
 straps over the partitions carry about three quarters of the current (60.7 of 78.1 mA on ``VDD``).
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-11
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-13
 adds the levels to 1.046% for ``VDD`` (0.020% + 1.026%) and 1.032% for ``VSS`` (0.017% + 1.015%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
 its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
@@ -109,15 +109,15 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` in run clean-signoff-11, the partitions' registers
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-13, the partitions' registers
 and the spare flops included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,263 registers        6.342 to 7.221 ns, mean 6.613  2.352 to 2.706 ns, mean 2.465
+``core_clk``              29,263 registers        6.342 to 7.222 ns, mean 6.613  2.352 to 2.706 ns, mean 2.465
 ``core_clk``              8 SRAM clock pins       6.342 to 6.725 ns              2.352 to 2.492 ns
-``reg_clk``               320 registers           7.133 to 7.656 ns, mean 7.335  2.532 to 2.713 ns, mean 2.598
+``reg_clk``               320 registers           7.132 to 7.655 ns, mean 7.334  2.531 to 2.712 ns, mean 2.597
 ========================  ======================  =============================  =============================
 
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival. In
@@ -128,11 +128,15 @@ those reference registers. The chip's clock tree must therefore treat the ``core
 ns of insertion delay at ss and 2.4 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns.
 
 The Liberty views carry this in their arcs. In the top's ss view of the hand-off of release 1.3 (run
-clean-signoff-11), for example, ``smp_valid`` must be held 4.16 ns (rising) and 4.44 ns (falling) after the edge at
+clean-signoff-13), for example, ``smp_valid`` must be held 4.16 ns (rising) and 4.44 ns (falling) after the edge at
 the ``core_clk`` pin, and ``lock_valid`` changes 9.08 to 9.30 ns after it at the lightest load of the table (0.5 fF).
-Against release 1.2 the ``reg_clk`` registers arrive about 0.5 ns later at ss (mean 7.335 against 6.830 ns), which
-was not traced, so the release 1.2 figures for the crossings below do not hold for release 1.3 and were not measured
-again. Sign-off of release 1.3 passes hold on every path, crossings included, with +0.045 ns at worst.
+Against release 1.2 the ``reg_clk`` registers arrive about 0.5 ns later at ss (mean 7.334 against 6.830 ns). Part of
+it was read from the databases: at the top's final stage, before the ECO, the top's own report gives a mean 0.19 ns
+later than release 1.2's (7.020 against 6.830 ns), with four spare flops on ``reg_clk`` in two groups at the west end
+and 1,745 um along the strip, and the ECO of release 1.3 splits the tree's root net (1,321 um) in its second round,
+which release 1.2's did not. The share of each was not measured, so the release 1.2 figures for the crossings below
+do not hold for release 1.3 and were not measured again. Sign-off of release 1.3 passes hold on every path, crossings
+included, with +0.104 ns at worst (run clean-signoff-13).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
@@ -200,7 +204,7 @@ Register port and ``irq``                 reg_clk      14.5 ns        Fabric bri
 
 The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
 after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of release 1.3 (run
-clean-signoff-11).
+clean-signoff-13).
 
 Scan
 ----
@@ -213,7 +217,7 @@ the partition's final netlists and takes the clock of each of the top's flops fr
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
 clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,672 shifts fill the
-longest chain of run clean-signoff-11, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The
+longest chain of run clean-signoff-13, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The
 clock gates are ``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are
 constrained, so capture cycles have not been timed.
 
@@ -253,30 +257,30 @@ are the top's Liberty views at every corner.
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
 sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
 whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the sign-off of
-release 1.3 (run clean-signoff-11), 16.6 mW of the block's 140.6 mW, and the IR drop and the feed currents above rest
+release 1.3 (run clean-signoff-13), 16.6 mW of the block's 140.6 mW, and the IR drop and the feed currents above rest
 on it. Each partition counts with the 24.9 mW of its own sign-off in that release rather than the top's activity,
 and glitch power is left out.
 
 Checks run and not run
 ----------------------
 
-On the databases of run clean-signoff-11 (``make signoff`` from an empty build at commit 757730a), ``signoff run
---release`` passes on both levels at commit 61e0951, the partition with 29 checks and the top with 31, with
-nothing open. No flow file changed between the two commits. The run's own sign-off had failed only ``record``, whose
-figures the spare cells moved, and ``runs/signoff.csv`` was recorded again from the same build before the release
-run. That is release 1.3. Release 1.2 (run clean-signoff-8) passed with 29 and 31, release 1.1 (run clean-signoff-7)
-with 28 and 30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or
-run where they were measured, and the pin, supply feed, scan chain and spare group tables are generated from the
-build of run clean-signoff-11. Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold
-in both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing,
-antennas, the power grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own
-run, and the SRAMs as black boxes. Its DRC does not check density. Of the project's own checks in run
-clean-signoff-11, ``scan-check``, ``xcheck``, ``spare-check`` (after two faults of the check were mended, on the same
-build), ``clock-report`` and ``ir-sum`` pass, and ``flat-timing`` passes 46 of 48 items: hold at ff misses by
-0.002 ns on ``rwd_req_addr[8]`` into a rewind engine register whose clock the ECO delayed, in both modes. Every
-partition port budget is met at all four placements.
+On the databases of run clean-signoff-13 (``make signoff`` from an empty build at commit 8a772bd), ``signoff run
+--release`` passes on both levels at commit 1466c84, the partition with 29 checks and the top with 31, with
+nothing open. No flow file changed between the two commits, and the run's own sign-off passed every check of both
+levels; ``runs/signoff.csv`` was recorded again from the same build before the release run, since the top's hold had
+moved. That is release 1.3 (tag ``v1.3``). An earlier candidate of release 1.3 (commit 61e0951, on the build of run
+clean-signoff-11) passed ``signoff run --release`` too, but missed flat hold by 0.002 ns; the tag moved to 1466c84.
+Release 1.2 (run clean-signoff-8) passed with 29 and 31, release 1.1 (run clean-signoff-7) with 28 and 30, and
+release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or run where they were
+measured, and the pin, supply feed, scan chain and spare group tables are generated from the build of run
+clean-signoff-13. Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both modes
+at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the power
+grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the SRAMs as
+black boxes. Its DRC does not check density. Of the project's own checks in run clean-signoff-13, ``scan-check``,
+``xcheck``, ``spare-check``, ``flat-timing`` (48 of 48 items, hold +0.059 ns at ff), ``clock-report`` and ``ir-sum``
+pass. Every partition port budget is met at all four placements.
 
-``make handoff RUN_NAME=clean-signoff-11`` ran at the release commit 61e0951 on the run's build, in a clean checkout,
+``make handoff RUN_NAME=clean-signoff-13`` ran at the release commit 1466c84 on the run's build, in a clean checkout,
 as its manifest notes with the commit and the run. It wrote the views of both levels (GDS, LEF, Liberty at the
 three corners each in a session of its own, netlists with and without supply pins, SPEF at three corners, SDC of
 both modes), checked that each abstract view came from the stage handed off, and that the netlists, LEF and Liberty

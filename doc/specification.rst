@@ -512,10 +512,10 @@ four placements included. ``make clock-split`` splits each arrival into the part
 through, reading the flat design with both levels' extracted parasitics as the clock report does. At ss:
 
 =================================  ==========================  ==========================  ====================
-Part                               clean-signoff-8 (release     clean-signoff-11 (release   Origin
+Part                               clean-signoff-8 (release     clean-signoff-13 (release   Origin
                                    1.2, rebuilt at b9016e9)     1.3)
 =================================  ==========================  ==========================  ====================
-All register clock pins            5.979 to 7.129 ns (mean      6.348 to 7.221 ns (mean     
+All register clock pins            5.979 to 7.129 ns (mean      6.348 to 7.222 ns (mean     
                                    6.499)                       6.613)
 Trunk to the station               0.350 to 2.763 ns            0.435 to 2.810 ns           floorplan
 Balance stages ahead of a tap      1.087 to 4.968 ns            1.080 to 5.078 ns           choice, 0.22 ns steps
@@ -531,7 +531,7 @@ Spread at ff                       0.489 ns                     0.351 ns
 
 The trunk and the balance stages are large, but they cancel by design: each station's stages bring its registers to
 a common target, so what is left of them is the spread between the groups' means (28% of the variance at ss in
-clean-signoff-11). The rest comes from inside the groups. In release 1.2 the earliest pin was the scan lockup latch
+clean-signoff-11, whose trees release 1.3's run clean-signoff-13 repeats up to the ECO). The rest comes from inside the groups. In release 1.2 the earliest pin was the scan lockup latch
 ``scan_lockup_2``, which was the only ``core_clk`` sink of the west station and sat behind 24 balance stages whose
 rising and falling edges drift 0.55 ns apart. The balance reads a latch on its opening (falling) edge, and the clock
 report reads the rising one, which put the latch 0.26 ns ahead of every flop. In release 1.3 spare flops share that
@@ -539,14 +539,19 @@ tap, so its leaf tree is an ordinary one and the latch lands with them. Without 
 spread at ss is 0.642 ns.
 
 Two parts come from how the trees are built rather than from a choice. The partition's tree builder matches the
-free-running tree to the latest bin in whole ``clkbuf_16`` stages, which leaves bins 0 to 4 0.11 to 0.21 ns early,
-and the SRAM station's tap covers the whole SRAM block, so its leaves differ by up to 0.49 ns. A buffer ahead of
-each early bin's clock gate and ahead of each early leaf was tried in run clean-signoff-12. It brought every bin
-within 0.05 ns of the free-running tree, but the top then failed sign-off: setup by 0.333 ns in the functional mode
-on ``scan_en`` to the scan enables of spare flops in the SRAM block, and clock slew at tt by 14 ps. Neither fix is
-in release 1.3, so the parts above stand as built. An ECO on this release works with a flat hold margin of
--0.002 ns at ff, on one rewind port register whose clock the ECO delayed for setup. The figures come from ``make
-clock-split`` on each run's build.
+free-running tree to the latest bin in whole ``clkbuf_16`` stages, which leaves the other bins early (in release 1.3
+bins 2 and 4 by 0.185 and 0.238 ns at ss, the rest by 0.036 to 0.080 ns), and the SRAM station's tap covers the whole
+SRAM block, so its leaves differ by up to 0.49 ns. A buffer ahead of each early bin's clock gate and ahead of each
+early leaf was tried in run clean-signoff-12. It brought every bin within 0.05 ns of the free-running tree, but the
+top then failed sign-off: setup by 0.333 ns in the functional mode on ``scan_en`` to the scan enables of spare flops
+in the SRAM block, and clock slew at tt by 14 ps. Run clean-signoff-14 (commit 522b31a, not on the release branch)
+tried the bins' buffers alone, with the scan enable's buffers upsized in the ECO. Its bins came within 0.072 ns of
+the free-running tree, one partition's registers 0.298 ns apart against 0.392, and all registers 6.389 to 7.059 ns
+at ss (2.390 to 2.656 ns at ff); the partition and every own check passed, but the top failed clock slew at tt again
+(170.52 ps against 150 on nine pins of one leaf net of ``u_correlator_1``'s tap that spans 375 um, which no ECO rule judges),
+so the slew miss of clean-signoff-12 did not come from the leaf buffers alone. Neither fix is in release 1.3, so the
+parts above stand as built. An ECO on this release works with a flat hold margin of +0.059 ns at ff (run
+clean-signoff-13). The figures come from ``make clock-split`` on each run's build.
 
 Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
 bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are

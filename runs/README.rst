@@ -50,6 +50,10 @@ clean-signoff-11    correlator  sign-off open  +0.507 *  0         +0.115 *  0  
 clean-signoff-11    sync_bank   sign-off open  +0.141 *  0 *       +0.045 *  0         0 (drc)     210,509 um2 of cells, 757730a
 clean-signoff-12    correlator  sign-off open  +0.439 *  0         +0.102 *  0         not run     260,950 um2 of cells, aa8f8b0
 clean-signoff-12    sync_bank   sign-off fail  -0.333 *  -9.783 *  +0.024    0         not run     clock balance, stopped
+clean-signoff-13    correlator  release pass   +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 8a772bd
+clean-signoff-13    sync_bank   release pass   +0.141 *  0 *       +0.104 *  0         0 (drc)     210,519 um2 of cells, 8a772bd
+clean-signoff-14    correlator  sign-off pass  +0.439 *  0         +0.102 *  0         0 (drc)     260,947 um2 of cells, 522b31a
+clean-signoff-14    sync_bank   sign-off fail  +0.179 *  0 *       +0.093 *  0         0 (drc)     211,527 um2 of cells, 522b31a
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -106,12 +110,21 @@ Records
   top's sign-off once its databases were written. ``make clock-report`` run on them afterwards equals
   clean-signoff-8's (5.979 to 7.129 ns at ss), and ``make clock-split`` on its build gives the release 1.2 column of the
   specification's clock spread table and the trial databases of the clock balance.
-- Release 1.3: ``signoff run --release`` at commit 61e0951 on clean-signoff-11's build, after ``runs/signoff.csv``
-  was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed). ``make
+- Release 1.3's first candidate: ``signoff run --release`` at commit 61e0951 on clean-signoff-11's build, after
+  ``runs/signoff.csv`` was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed). ``make
   handoff RUN_NAME=clean-signoff-11`` at 61e0951 in a clean checkout on the same build wrote every view of both
   levels, the top's abstract views in sessions of their own, and its port checks passed (128 signal ports in the
   partition, 242 at the top). Not checked: the top's LEF and Liberty views against the layout or flat timing, LVS of
   the supply netlists, the hand-off SPEF against sign-off's extraction.
+- ``clean-signoff-13.rst``: ``make signoff`` from an empty build at 8a772bd, whose ECO repairs the hold of the
+  ``core_clk`` inputs against the mean of every register of the block; both levels sign off and every own check
+  passes (flat-timing 48 of 48). It holds clean-signoff-14 too: the partition's bins balanced and the scan enable's
+  buffers upsized (522b31a, side branch), which failed the top's clock slew at tt.
+- Release 1.3: ``signoff run --release`` at commit 1466c84 on clean-signoff-13's build, after ``runs/signoff.csv``
+  was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed); tag ``v1.3``,
+  moved there from 61e0951. ``make handoff RUN_NAME=clean-signoff-13`` at 1466c84 in a clean checkout on the same
+  build wrote every view of both levels, and its port checks passed (128 signal ports in the partition, 242 at the
+  top). Not checked: as for the first candidate above.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

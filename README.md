@@ -7,25 +7,26 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the top after its ECO (run clean-signoff-11, release 1.3): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the top after its ECO (run clean-signoff-13, release 1.3): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: release 1.3 is not signed off.** It adds spare cell groups to both levels for a metal-only ECO. `make
-signoff` from an empty build at commit 757730a (run clean-signoff-11, about two hours at 8 threads) passes every
-check of both levels but `record`, whose figures moved with the spares (and the top's `levels`, which follows the
-partition's verdict). `runs/signoff.csv` was then recorded again from that build, and `signoff run --release` at the
-release commit 61e0951 on the same build gives SIGNOFF PASS for both levels (29 and 31 checks): release 1.3, tagged
-`v1.3`. `make handoff` at that commit wrote every view of both levels from the run's build. Of the own checks, `xcheck`, `scan-check`, `spare-check`,
-`clock-report` and `ir-sum` pass, and `flat-timing` misses hold at ff by 0.002 ns on one rewind port register
-(46 of 48 items pass), which stands in `signoff/pending`. `spare-check` passed on that build after two faults of
-the check itself were mended (commit history and `runs/clean-signoff-11.rst`). Release 1.2 (tag `v1.2`) stays the
-last release with every own check passing.
+**Status: release 1.3 is signed off.** It adds spare cell groups to both levels for a metal-only ECO. `make
+signoff` from an empty build at commit 8a772bd (run clean-signoff-13, about two hours and a quarter at 8 threads)
+gives SIGNOFF PASS for both levels (28 and 30 checks) and every own check passes: `xcheck`, `scan-check`,
+`spare-check`, `flat-timing` (48 of 48 items), `clock-report` and `ir-sum`. `runs/signoff.csv` was recorded again
+from that build, and `signoff run --release` at the release commit 1466c84 on the same build gives SIGNOFF PASS for
+both levels (29 and 31 checks): release 1.3, tagged `v1.3`. `make handoff` at that commit wrote every view of both
+levels from the run's build. `signoff/pending` is empty. An earlier candidate at commit 61e0951 (run
+clean-signoff-11) passed `signoff run --release` too, but missed flat hold by 0.002 ns; the tag `v1.3` was moved from
+it to 1466c84.
 
 Against release 1.2 (commit 608e4ab, tagged `v1.2`, run clean-signoff-8), release 1.3 places 13 spare groups in
 the partition and 29 at the top after global placement (`flow/lib/spares.tcl`), by the plan in the specification's
-floorplan section, and checks them on the routed databases (`make spare-check`). The hand-off manifest names the
-run, and `make clock-split` splits the clock report's arrivals by part of the tree. A balance of the partition's
-gated bins and of the top taps' leaves was tried (run clean-signoff-12) and taken out again, since the top then
-failed sign-off. Release 1.2's flow is otherwise unchanged.
+floorplan section, and checks them on the routed databases (`make spare-check`). The top's ECO repairs the hold of
+the `core_clk` inputs against the mean clock arrival of every register of the block, as flat timing counts it, and
+not only the top's own. The hand-off manifest names the run, and `make clock-split` splits the clock report's
+arrivals by part of the tree. A balance of the partition's gated bins and of the top taps' leaves was tried (run
+clean-signoff-12), and of the bins alone (run clean-signoff-14); both failed the top's clock slew at tt, so neither
+is in the release. Release 1.2's flow is otherwise unchanged.
 
 Against release 1.1 (commit a83cbaa, tagged `v1.1`, run clean-signoff-7), release 1.2 changed one flow step and
 added one bench. Before each incremental route, the route and ECO stages route again every net whose kept wire is
@@ -49,26 +50,26 @@ words of the discarded history). Both were found by directed runs, and `test=rew
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-11 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-11 |
-| Core clock, top | as the partition | setup +0.141 ns (sign-off); flat, both levels' parasitics: +0.259 ns | clean-signoff-11 |
-| Hold, top | as the partition | +0.045 ns (sign-off); flat -0.002 ns at ff, **missed** (`signoff/pending`) | clean-signoff-11 |
-| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.574 ns setup, +0.097 ns hold | clean-signoff-11 |
-| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists (table in the specification, from clean-signoff-2) | bench `test=live`, sign-off of clean-signoff-11 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-11 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-11 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-11 |
-| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-11 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-13 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-13 |
+| Core clock, top | as the partition | setup +0.141 ns (sign-off); flat, both levels' parasitics: +0.259 ns | clean-signoff-13 |
+| Hold, top | as the partition | +0.104 ns (sign-off); flat +0.059 ns at ff | clean-signoff-13 |
+| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.573 ns setup, +0.097 ns hold | clean-signoff-13 |
+| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists (table in the specification, from clean-signoff-2) | bench `test=live`, sign-off of clean-signoff-13 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-13 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-13 |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-13 |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-13 |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 88,843 of the function (4 x 16,651 partition + 22,239 top) and 1,134 spares (4 x 182 + 406), taps, decap and fill aside | clean-signoff-11 |
-| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 29 groups, 406 cells (1.8%) | spare-check, clean-signoff-11 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,416 each (one with 3 lockup latches); spare flops included | scan-check, clean-signoff-11 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.026% and 1.015% (sign-off) | clean-signoff-11 |
-| Top's own cells | about 10,000 (estimate) | 14,481 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-11 |
+| Placed cells | about 70,000 | 88,844 of the function (4 x 16,651 partition + 22,240 top) and 1,134 spares (4 x 182 + 406), taps, decap and fill aside | clean-signoff-13 |
+| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 29 groups, 406 cells (1.8%) | spare-check, clean-signoff-13 |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,416 each (one with 3 lockup latches); spare flops included | scan-check, clean-signoff-13 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.026% and 1.015% (sign-off) | clean-signoff-13 |
+| Top's own cells | about 10,000 (estimate) | 14,481 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-13 |
 
-Every figure in the table comes from run clean-signoff-11: `make signoff` from an empty `build/` at commit 757730a,
-judged again with `signoff run --release` at the release commit (`runs/clean-signoff-11.rst`), except where the row
-names another. Figures at the top that include the SRAMs rest on the macro's typical timing view with a 10% derate,
+Every figure in the table comes from run clean-signoff-13: `make signoff` from an empty `build/` at commit 8a772bd,
+judged again with `signoff run --release` at the release commit (`runs/clean-signoff-13.rst`), except where the row
+names another. Up to the top's ECO that run repeats clean-signoff-11 (release 1.3's first candidate) exactly. Figures at the top that include the SRAMs rest on the macro's typical timing view with a 10% derate,
 so they are estimates.
 
 ### Outline at the utilisation targets
@@ -85,7 +86,7 @@ utilisation, at the plan's aspect, and the locked limits hold them as `die_area_
 ## Power
 
 Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
-clean-signoff-11): 24.9 mW for each partition, and 140.56 mW for the whole top, with its four partitions (99.7 mW)
+clean-signoff-13): 24.9 mW for each partition, and 140.56 mW for the whole top, with its four partitions (99.7 mW)
 and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 24 mW to the top's own logic
 and clock tree. The SRAM figure is an estimate, since the macro has only a typical view, and glitch power is left
 out. Against release 1.2 (137.57 mW) the spares cost about 0.55 mW a partition, of which 0.09 mW is the spare flops'
@@ -96,10 +97,10 @@ partition.
 
 The top's own logic was planned at about 10,000 cells. It synthesizes to 14,481 cells, of which the four resampler
 islands take about 2,000 each; the rest is the input station, history controller, rewind engine, winner select and
-register block. Placed, the top holds 22,239 cells of its own (timing repair, port and repeater buffers, clock tree
-and antenna diodes included) beside 4 x 16,651 in the partitions, 88,843 in all against the plan's 70,000 (run
-clean-signoff-11). The spare cells are counted apart: 182 in each partition (13 groups, 2,066 um2) and 406 at the top
-(29 groups, 4,613 um2), 1,134 in all. Against release 1.2 the function's cells grew by 236 a partition and 371 at the
+register block. Placed, the top holds 22,240 cells of its own (timing repair, port and repeater buffers, clock tree
+and antenna diodes included) beside 4 x 16,651 in the partitions, 88,844 in all against the plan's 70,000 (run
+clean-signoff-13). The spare cells are counted apart: 182 in each partition (13 groups, 2,066 um2) and 406 at the top
+(29 groups, 4,613 um2), 1,134 in all. Against release 1.2 the function's cells grew by 236 a partition and 372 at the
 top, mostly hold and repair buffers of placements that changed with the spares.
 
 ## Using the repository
@@ -136,17 +137,16 @@ last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-11
-(commit 757730a, `make signoff` from an empty build), with `spare-check` run again on that build at the release
-commit after its two faults were mended.
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-13
+(commit 8a772bd, `make signoff` from an empty build).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
 | Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,572 flops with the spare flops |
-| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 29 at the top; at the top every unit's gates and registers within 362 um of a group (reach 400 um), each control unit 73% to 98% within 150 um. At 757730a it failed, since it counted fill and decap cells as band cells and took a resized spare flop for a missing one |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | **fails** 2 of 48 items: hold -0.002 ns at ff in func and shift, `rwd_req_addr[8]` to `u_rewind_engine/_1735_`; setup +0.259 ns (func, ss); every partition port budget met at all four placements, worst result setup margin +0.574 ns (`u_correlator_3`, ss), worst result hold margin +0.097 ns (`u_correlator_1`, ss) |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.342 to 7.221 ns, the partitions' top stations 6.551 to 6.791 ns, the SRAM clock pins 6.342 to 6.725 ns |
+| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 29 at the top; at the top every unit's gates and registers within 362 um of a group (reach 400 um), each control unit 73% to 98% within 150 um. In run clean-signoff-11 (757730a) it failed, since it counted fill and decap cells as band cells and took a resized spare flop for a missing one; mended before this run |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.259 ns (func, ss), hold +0.059 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.573 ns (`u_correlator_3`, ss), worst result hold margin +0.097 ns (`u_correlator_1`, ss). In run clean-signoff-11 it failed hold by 0.002 ns at ff (`rwd_req_addr[8]`), which the ECO's hold count of the inputs now mends |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.342 to 7.222 ns, the partitions' top stations 6.551 to 6.791 ns, the SRAM clock pins 6.342 to 6.725 ns |
 | IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.026% = 1.046%, VSS 0.017% + 1.015% = 1.032%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
@@ -168,17 +168,23 @@ commit after its two faults were mended.
   rule.
 - Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
-- Flat hold at ff misses by 0.002 ns in run clean-signoff-11 (`signoff/pending`), from `rwd_req_addr[8]` to a rewind
-  engine register whose clock the ECO delayed by 0.20 ns for setup. The top's own sign-off reads +0.045 ns there,
-  since its input budgets count from a top register and flat timing's from the mean of both levels. No ECO stage was
-  run on the routed database to mend it.
+- The ECO's hold count of the `core_clk` inputs against the block's register mean moves each minimum input delay by
+  one offset, the difference at ff (0.049 ns in clean-signoff-13). At ss and tt the offset differs, and flat timing
+  checks ss only (+0.065 ns of hold there in clean-signoff-13); tt is judged by the top's sign-off alone, in its own
+  count. For outputs the flat count is the stricter one for setup, and only flat timing judges it (+0.259 ns at worst
+  over all paths).
 - The clock tree's arrival spread is split in the specification's clock section. The two parts that come from how
-  the trees are built (the partition's gated bins against its free-running tree, and the SRAM station's leaves) were
-  balanced in run clean-signoff-12, which then failed the top's sign-off on `scan_en` to far spare flops and on clock
-  slew at tt, so the balance is not in release 1.3.
-- The scan enable reaches the spare flops in the SRAM block through repair's buffers, 9.1 ns at ss in
-  clean-signoff-12 against a functional input budget of 2.7 ns. clean-signoff-11 met it, but its margin was not
-  read apart.
+  the trees are built (the partition's gated bins against its free-running tree, and the SRAM station's leaves) are
+  not fixed in release 1.3. Balancing both (run clean-signoff-12) failed the top's sign-off on `scan_en` to far spare
+  flops and on clock slew at tt; balancing the bins alone, with the scan enable's buffers upsized in the ECO (run
+  clean-signoff-14, commit 522b31a on a side branch), brought the bins within 0.072 ns and all registers to 6.389 to
+  7.059 ns at ss, and passed the partition and every own check, but the top failed clock slew at tt (170.52 ps on
+  nine pins of one leaf net that spans 375 um). No ECO rule judges clock slew; a rule that splits such leaves is the
+  next step.
+- The scan enable reaches every scan flop through placement repair's `buf_2` and `buf_4` cells, about 1.1 ns a
+  stage at ss along the band. In release 1.3 (clean-signoff-13) its worst functional path keeps +0.360 ns at ss
+  (flat timing, `scan_en` to `u_island_1/u_resampler/_752_`); clean-signoff-12 missed by 0.333 ns on such paths.
+  With the ECO upsizing every buffer of that tree (clean-signoff-14, not in the release) the worst kept +1.267 ns.
 - Sign-off's routing and DRC checks found met5 notches in clean-signoff-6 that the router's check passed. The ECO's
   last route session finds and reroutes such nets (`met5_notch_nets`); it found none in clean-signoff-7 or 8, and the
   reroute branch has run once, on a session made to find net4790 of clean-signoff-6 (`runs/clean-signoff-6.rst`).
@@ -187,13 +193,13 @@ commit after its two faults were mended.
   checked in the third cycle after capture is enabled again can be served words of the discarded history when the
   restart's own sample completes a word. The interface page describes the fixed behaviour.
 - The integration notes' generated tables (pins, supply feeds, scan chains, spare groups) are from the build of
-  run clean-signoff-11, and the hand-off was written from it at the release commit (`runs/README.rst`).
+  run clean-signoff-13, and the hand-off was written from it at the release commit (`runs/README.rst`).
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
-  incremental route, and the route-session retry loop stays as a guard. In clean-signoff-11 the ECO's edit session
-  found one such net, and its first route session still stopped on another reset pin
-  (`u_history_controller/_3311_/RESET_B`); the retry loop's second session routed the round. That stop was not
-  traced.
+  incremental route, and the route-session retry loop stays as a guard. In clean-signoff-11 and again in
+  clean-signoff-13 (the same databases up to the ECO) the ECO's edit session found one such net, and its first route
+  session still stopped on another reset pin (`u_history_controller/_3311_/RESET_B`); the retry loop's second
+  session routed the round. That stop was not traced. clean-signoff-14's ECO, on other databases, did not stop.
 
 ## Layout of the repository
 
