@@ -119,7 +119,8 @@ Records
 - ``clean-signoff-13.rst``: ``make signoff`` from an empty build at 8a772bd, whose ECO repairs the hold of the
   ``core_clk`` inputs against the mean of every register of the block; both levels sign off and every own check
   passes (flat-timing 48 of 48). It holds clean-signoff-14 too: the partition's bins balanced and the scan enable's
-  buffers upsized (522b31a, side branch), which failed the top's clock slew at tt.
+  buffers upsized (522b31a, side branch), which failed the top's clock slew at tt, and an ECO trial on that build with
+  a clock slew split rule (bbb03e1), which did not converge.
 - Release 1.3: ``signoff run --release`` at commit 1466c84 on clean-signoff-13's build, after ``runs/signoff.csv``
   was recorded from it: SIGNOFF PASS for ``correlator`` (29 passed) and ``sync_bank`` (31 passed); tag ``v1.3``,
   moved there from 61e0951. ``make handoff RUN_NAME=clean-signoff-13`` at 1466c84 in a clean checkout on the same

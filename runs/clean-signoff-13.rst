@@ -119,5 +119,23 @@ IR, VDD / VSS summed                 1.046 / 1.032%    1.043 / 1.028%
 The register ranges and the bin and SRAM figures come from ``make clock-split`` on each build, the ``scan_en`` path
 from a flat STA session on each build's ``7_eco`` netlist and parasitics (``report_checks -from scan_en``).
 
-The branch stays off main: release 1.3 ships clean-signoff-13's flow. Next: an ECO rule that finds leaf nets whose
-clock slew at tt comes near the limit and splits them, then both changes again in one clean run.
+ECO trial on clean-signoff-14's build
+-------------------------------------
+
+Commit bbb03e1 (same side branch) adds an ECO rule: any clock net of the tree builder whose slew at one of its loads
+passes 135 ps at tt is split in two groups, a copy of its driver taking the far one, as long nets are. ``make
+BLOCK=sync_bank eco`` at 8 threads on a copy of clean-signoff-14's build (07:38 to about 08:00) did not converge:
+
+- Round 1 found 27 nets over the limit, most of them not leaves but nets inside the taps' trees and the ``reg_clk``
+  tree (up to 603.7 ps at tt on ``clknet_1_0_0_clock_entry_reg_clk_out``, whose loads are buffers); round 2 found 18,
+  among them the copies of round 1 (``..._split``) and nets above them, whose wire now reaches the copies.
+- The splits moved the arrivals of whole subtrees after hold repair had been estimated on unextracted nets: the
+  routed round 1 read -0.098 ns of hold at tt and -0.094 ns at ff, and round 2 ended at -0.185 ns at ss (TNS -3.650),
+  -0.071 at tt and -0.068 at ff, with 6 slew violations.
+
+Sign-off was not run on it. The rule judges every load, buffers included, where sign-off's clock slew item counts
+the 2,839 register clock pins, and an ECO split of an inner net moves too much of the tree. A fix belongs at the tree
+stage (a bound on a leaf cluster's extent or wire), not in the ECO.
+
+The branch stays off main: release 1.3 ships clean-signoff-13's flow. Next: bound the leaves' extent where the tree
+is built, then the bins' balance and the scan enable's buffers again in one clean run.

@@ -179,8 +179,10 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   flops and on clock slew at tt; balancing the bins alone, with the scan enable's buffers upsized in the ECO (run
   clean-signoff-14, commit 522b31a on a side branch), brought the bins within 0.072 ns and all registers to 6.389 to
   7.059 ns at ss, and passed the partition and every own check, but the top failed clock slew at tt (170.52 ps on
-  nine pins of one leaf net that spans 375 um). No ECO rule judges clock slew; a rule that splits such leaves is the
-  next step.
+  nine pins of one leaf net that spans 375 um). No ECO rule judges clock slew. A rule that splits every clock net over
+  135 ps at tt (commit bbb03e1, tried on a copy of that build's ECO) did not converge: it split 27 nets, most of them
+  inside the taps' trees, then 18, and left hold at -0.185 ns at ss (`runs/clean-signoff-13.rst`). The leaves'
+  extent has to be bounded where the tree is built.
 - The scan enable reaches every scan flop through placement repair's `buf_2` and `buf_4` cells, about 1.1 ns a
   stage at ss along the band. In release 1.3 (clean-signoff-13) its worst functional path keeps +0.360 ns at ss
   (flat timing, `scan_en` to `u_island_1/u_resampler/_752_`); clean-signoff-12 missed by 0.333 ns on such paths.
