@@ -59,6 +59,14 @@ clean-signoff-15    correlator  sign-off pass  +0.438 *  0         +0.103 *  0  
 clean-signoff-15    sync_bank   sign-off fail  -0.213 *  -0.719 *  -0.018 *  -0.018 *  0 (drc)     212,419 um2 of cells, 31d4080
 clean-signoff-16    correlator  sign-off pass  +0.438 *  0         +0.103 *  0         0 (drc)     260,949 um2 of cells, 9de8d7f
 clean-signoff-16    sync_bank   sign-off fail  -0.054 *  -0.054 *  +0.042 *  0         0 (drc)     212,381 um2 of cells, 9de8d7f
+clean-signoff-17    correlator  sign-off pass  +0.438 *  0         +0.103 *  0         0 (drc)     260,949 um2 of cells, 5f17722
+clean-signoff-17    sync_bank   sign-off fail  -2.363 *  -6.464 *  +0.090 *  0         0 (drc)     211,884 um2 of cells, 5f17722
+clean-signoff-18    correlator  sign-off pass  +0.436 *  0         +0.103 *  0         0 (drc)     260,947 um2 of cells, 5f17722
+clean-signoff-18    sync_bank   sign-off fail  +0.172 *  0 *       +0.052 *  0         0 (drc)     212,506 um2 of cells, 5f17722
+clean-signoff-19    sync_bank   route          (none)    (none)    (none)    0         not run     9c0f9dc, stopped
+clean-signoff-20    correlator  sign-off pass  +0.439 *  0         +0.102 *  0         0 (drc)     260,947 um2 of cells, f917bdf
+clean-signoff-20    sync_bank   sign-off fail  +0.291 *  0 *       +0.061 *  0         0 (drc)     212,568 um2 of cells, f917bdf
+clean-signoff-20 E  sync_bank   sign-off pass  +0.290    0         +0.065    0         not read    4th ECO round (trial)
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -136,6 +144,12 @@ Records
   Both runs passed the partition; the top failed sign-off (clean-signoff-15: ``reg_clk``'s port load, port skew,
   ``scan_en`` setup, slew on a scan enable net; clean-signoff-16: clock slew at tt on a run buffer sized down for
   delay, and ``scan_en`` setup by 0.054 ns).
+- ``clean-signoff-17.rst``: ``make signoff`` from an empty build at 5f17722 (8 and 6 threads), 9c0f9dc (stopped) and
+  f917bdf (branch ``leaves2``, not on main): the partition's bins balanced and the top's slow clock leaves cut.
+  Every run passed the partition; the top failed sign-off on gate clones of the ECO's third round
+  (clean-signoff-17), on ``reg_clk``'s port net (clean-signoff-18), and on six scan enable pins at 1.552 ns of slew
+  at ss (clean-signoff-20, every own check passing). A fourth ECO round on a copy of clean-signoff-20's database
+  passed the top's sign-off (row E). The runs did not repeat exactly at a fixed thread count.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

@@ -132,7 +132,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 | `make check-floorplan BLOCK=...` | floorplan and scan targets on a placed database |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. `THREADS` (default 8)
-sets OpenROAD's thread count; runs repeat exactly at a fixed count. `signoff run signoff/sync_bank.toml -D
+sets OpenROAD's thread count. Runs at a fixed count were taken to repeat exactly, but do not always (see open items). `signoff run signoff/sync_bank.toml -D
 last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
@@ -186,7 +186,17 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   limit in run clean-signoff-15 (115.16 ps) but that run failed on `reg_clk`'s port load (the tree builder moves its
   entry buffer 970 um from the pin, as it has in every run since release 1.2), on port skew and on the scan enable;
   clean-signoff-16, with those answered, failed clock slew again (266.16 ps) where a run buffer had been sized down
-  for delay, and `scan_en` setup by 0.054 ns. Neither is in the release.
+  for delay, and `scan_en` setup by 0.054 ns. Neither is in the release. Branch `leaves2` (`runs/clean-signoff-17.rst`)
+  balances the bins, cuts only the leaves whose driver reads over 0.150 ns of slew at ss after the tree is built,
+  puts the entry buffers back beside their pins and takes gate cloning out of the ECO. Its run clean-signoff-20
+  (f917bdf) passed the partition and every own check, with all `core_clk` registers 6.338 to 7.019 ns at ss and clock
+  slew at tt 114.74 ps, but the top failed slew at ss on six scan enable pins (1.552 ns against 1.5) after the ECO's
+  third round. A fourth round on a copy of that database passed the top's sign-off; the branch now runs four
+  (90a8859), and has no clean run yet. The SRAM station's leaves are not addressed there either.
+- Runs do not repeat exactly at a fixed thread count, as this README's usage section assumed: the partition's
+  detailed route came out one cell apart between runs of one commit (clean-signoff-17 to -20), and the top's
+  placement and spare groups followed its views. On one such placement (clean-signoff-18) `spare-check` failed a
+  history controller cell 460 um from its nearest spare group, against a reach of 400 um. Neither cause is traced.
 - The scan enable reaches every scan flop through placement repair's `buf_2` and `buf_4` cells, about 1.1 ns a
   stage at ss along the band. In release 1.3 (clean-signoff-13) its worst functional path keeps +0.360 ns at ss
   (flat timing, `scan_en` to `u_island_1/u_resampler/_752_`); clean-signoff-12 missed by 0.333 ns on such paths.
