@@ -2,8 +2,8 @@ clean-signoff-17 to -20: the top's slow clock leaves cut
 ========================================================
 
 Four runs of ``make signoff`` from an empty build, on branch ``leaves2`` (main at 198e8e9 with the changes below; not
-on main, whose flow stays release 1.3's),
-side by side on the machine's 15 cores (times of the runs' start files and make logs):
+on main, whose flow stays release 1.3's), side by side on the machine's 15 cores (times of the runs' start files and
+make logs):
 
 ================  ========  =======  ==============  ==============================================================
 Run               Commit    Threads  Time            Result
@@ -36,8 +36,8 @@ threads) cut nine leaves with 12 copies of their drivers. The leaf of clean-sign
 0.150 to 0.169 ns. Read again at tt on the stage's database (placement parasitics), the worst register leaf of at
 least eight loads fell from 0.117 to 0.098 ns; the two leaves left whole for having fewer loads (four and three)
 read 0.109 and 0.105 ns, as in clean-signoff-14, where their pins stayed under the limit routed. The ``reg_clk``
-tree was unchanged. clean-signoff-17 took the same partition and placement as clean-signoff-14 and its tree stage
-gave the trial's figures (setup +0.168 ns, hold +0.295 ns at ss).
+tree was unchanged. clean-signoff-17 took clean-signoff-14's top placement (its partition came out one cell apart
+after detailed routing), and its tree stage gave the trial's figures (setup +0.168 ns, hold +0.295 ns at ss).
 
 clean-signoff-17: gate clones in the ECO's third round
 ------------------------------------------------------
