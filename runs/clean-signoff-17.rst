@@ -94,8 +94,8 @@ Commit 9c0f9dc (no gate cloning in the ECO) was started at 17:08 and stopped at 
 once clean-signoff-18's result showed the port miss, which its placement repeated (its stages up to global route
 gave clean-signoff-18's reports).
 
-clean-signoff-20: release 1.3.1
--------------------------------
+clean-signoff-20: f917bdf
+-------------------------
 
 Commit f917bdf adds the entry buffers' move to 9c0f9dc. Its partition passed (28 checks). Its top took
 clean-signoff-17's placement (434 spare cells), and its tree stage cut the trial's nine leaves with 12 copies
@@ -116,19 +116,18 @@ registers 6.338 to 7.019 ns at ss, spread 0.681 ns, against 6.348 to 7.222 ns in
 
 The ECO ran three rounds (edit and route: 159 and 1,159 s, 95 and 988 s, 87 and 401 s; one route session each, no
 pin-access stop). The first round's hold repair put a delay cell (``hold6277``) on the scan enable's input buffer
-net, ahead of one buffer of its tree and of the ``reg_clk`` reset synchronizer's scan enable pin, as in
-clean-signoff-16; the upsizing found the tree through it. The third round left 0 slew violations on its estimate,
-and routed, the nets behind ``place5648`` and ``place5709`` (placement repair's buffers of the scan enable, each
-driving a net of over a millimetre) came out at 1.552 ns. The round before had left 17 such pins, the one before
-14: each round's routing moves those nets by about a tenth of a nanosecond.
+net, ahead of one buffer of its tree and of the ``reg_clk`` reset synchronizer's scan enable pin (in
+clean-signoff-16 such a cell sat on the port's own net). The third round left 0 slew violations on its estimate,
+and routed, the pins behind ``place5648`` and ``place5709`` (placement repair's buffers of the scan enable) came
+out at 1.552 ns. The first two rounds' routing had left 14 and 17 slew violations, which the next round repaired.
 
 A fourth round, tried on a copy
 -------------------------------
 
 The ECO's edit and route sessions were run once more (``ECO_ROUND=4``, 8 threads) on a copy of clean-signoff-20's
 ``7_eco.odb``: one new cell and one resized, four nets routed again, and its report read 0 slew and 0 capacitance
-violations, setup +0.290 ns at ss and hold +0.065 ns at ff. Streamed to GDS with the flow's own stream step and
-judged by ``signoff run signoff/sync_bank.toml`` on that copy (the partition from clean-signoff-20's sign-off), the top gave::
+violations, setup +0.290 ns at ss and hold +0.065 ns at ff. Streamed to GDS by the flow's stream script (``flow/stages/stream.py``, run by hand
+with the Makefile's arguments) and judged by ``signoff run signoff/sync_bank.toml`` on that copy (the partition from clean-signoff-20's sign-off), the top gave::
 
     SIGNOFF PASS sync_bank: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
