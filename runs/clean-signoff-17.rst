@@ -42,8 +42,8 @@ after detailed routing), and its tree stage gave the trial's figures (setup +0.1
 clean-signoff-17: gate clones in the ECO's third round
 ------------------------------------------------------
 
-The partition passed (28 checks). The top failed ``slack``, ``electrical`` and ``record``. Its clock items passed, the slew limit among them (114.09 ps at tt,
-against 124.39 ps in release 1.3 and 170.52 ps in clean-signoff-14), and so did port skew (0.408 ns). The ECO's
+The partition passed (28 checks). The top failed ``slack``, ``electrical`` and ``record``. Its clock items passed,
+the slew limit among them (114.09 ps at tt, against 124.39 ps in release 1.3 and 170.52 ps in clean-signoff-14), and so did port skew (0.408 ns). The ECO's
 second round ended at -0.063 ns of setup at ss, and its third round's timing repair cloned the core reset
 synchronizer's scan bypass mux twice and one buffer of its tree (the second round had cloned two such buffers). The
 round read +0.165 ns before routing; routed, the synchronizer's flop drove the clones' inputs with 0.24 pF at 3.07 ns
@@ -77,15 +77,15 @@ The partition passed (28 checks). The top passed every item but ``electrical``, 
             fail slew/func/ss_100C_1v60: 2 pins over; worst clock_entry_reg_clk/A 1.558 ns (at most 1.5), reg_clk 1.557 ns (at most 1.5)
             fail capacitance/func/ss_100C_1v60: 1 pins over; worst reg_clk 207.1 fF (at most 198.7)
 
-That is clean-signoff-15's port miss: the tree builder had moved ``reg_clk``'s entry buffer about 970 um into the
-core. Setup (+0.053 ns at ss in flat timing), hold, clock slew and port skew passed, and no gate was cloned in its
+That is the item clean-signoff-15 missed, which that run traced to the tree builder moving ``reg_clk``'s entry buffer
+about 970 um into the core; the buffer's position in this run was not read. Setup (+0.053 ns at ss in flat timing), hold, clock slew and port skew passed, and no gate was cloned in its
 ECO. Of the own checks, ``flat-timing`` passed and ``spare-check`` failed one item::
 
     FAIL reach/history_controller control unit, 2107 cells, the farthest 460 um from a group (reach 400), 85% within 150 um (at least 67%)
 
 The spare groups are placed from the units' cells after global placement, and with this placement one cell of the
 history controller stood 60 um beyond the reach; in clean-signoff-13 to -17 the farthest stood at 351 to 384 um.
-No fix for it is in this release.
+No fix for it is on the branch.
 
 clean-signoff-19: stopped
 -------------------------
@@ -108,8 +108,8 @@ The top failed one item, ``electrical``, by 0.052 ns on the scan enable's tree::
 
 Every other item passed: setup +0.291 ns at ss and hold +0.061 ns at ff (sign-off), clock slew at tt 114.74 ps
 (against 124.39 ps in release 1.3), port skew 0.318 ns, and ``reg_clk``'s port within its capacitance limit (the
-worst net at ss was a history controller gate at 37.02 of 39.38 fF). Every own check passed: ``xcheck``, ``scan-check`` (29,576 flops at the top),
-``spare-check`` (history controller within 384 um of a group), ``flat-timing`` (48 of 48: setup +0.217 ns at ss,
+worst net at ss was a history controller gate at 37.02 of 39.38 fF). Every own check passed: ``xcheck``,
+``scan-check`` (29,576 flops at the top), ``spare-check`` (history controller within 384 um of a group), ``flat-timing`` (48 of 48: setup +0.217 ns at ss,
 hold +0.064 ns at ff; worst result setup margin +0.351 ns, ``u_correlator_3``), ``clock-report`` (all ``core_clk``
 registers 6.338 to 7.019 ns at ss, spread 0.681 ns, against 6.348 to 7.222 ns in release 1.3) and ``ir-sum``
 (1.043% and 1.028%).
