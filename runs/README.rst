@@ -60,13 +60,13 @@ clean-signoff-15    sync_bank   sign-off fail  -0.213 *  -0.719 *  -0.018 *  -0.
 clean-signoff-16    correlator  sign-off pass  +0.438 *  0         +0.103 *  0         0 (drc)     260,949 um2 of cells, 9de8d7f
 clean-signoff-16    sync_bank   sign-off fail  -0.054 *  -0.054 *  +0.042 *  0         0 (drc)     212,381 um2 of cells, 9de8d7f
 clean-signoff-17    correlator  sign-off pass  +0.438 *  0         +0.103 *  0         0 (drc)     260,949 um2 of cells, 5f17722
-clean-signoff-17    sync_bank   sign-off fail  -2.363 *  -6.464 *  +0.090 *  0         0 (drc)     211,884 um2 of cells, 5f17722
+clean-signoff-17    sync_bank   sign-off fail  -2.363 *  -6.464    +0.090 *  0         0 (drc)     211,884 um2 of cells, 5f17722
 clean-signoff-18    correlator  sign-off pass  +0.436 *  0         +0.103 *  0         0 (drc)     260,947 um2 of cells, 5f17722
 clean-signoff-18    sync_bank   sign-off fail  +0.172 *  0 *       +0.052 *  0         0 (drc)     212,506 um2 of cells, 5f17722
 clean-signoff-19    sync_bank   route          (none)    (none)    (none)    0         not run     9c0f9dc, stopped
 clean-signoff-20    correlator  sign-off pass  +0.439 *  0         +0.102 *  0         0 (drc)     260,947 um2 of cells, f917bdf
 clean-signoff-20    sync_bank   sign-off fail  +0.291 *  0 *       +0.061 *  0         0 (drc)     212,568 um2 of cells, f917bdf
-clean-signoff-20 E  sync_bank   sign-off pass  +0.290    0         +0.065    0         not read    4th ECO round (trial)
+clean-signoff-20 E  sync_bank   sign-off pass  +0.291 *  0 *       +0.063 *  0         0 (drc)     212,586 um2, 4th ECO round (copy)
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their

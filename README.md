@@ -132,8 +132,8 @@ their targets. It ends with a line `ci: N passed, M failed`.
 | `make check-floorplan BLOCK=...` | floorplan and scan targets on a placed database |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. `THREADS` (default 8)
-sets OpenROAD's thread count. Runs at a fixed count were taken to repeat exactly, but do not always (see open items). `signoff run signoff/sync_bank.toml -D
-last=6_final` judges the top's routed database before the ECO.
+sets OpenROAD's thread count. Runs at a fixed count were taken to repeat exactly, but do not always (see open
+items). `signoff run signoff/sync_bank.toml -D last=6_final` judges the top's routed database before the ECO.
 
 ## Own checks
 
