@@ -203,8 +203,10 @@ Register port and ``irq``                 reg_clk      14.5 ns        Fabric bri
 ========================================  ===========  =============  ==================================================
 
 The demodulator uses the lock output to correct its next sample, and the bank gives a lock at most 18 core cycles
-after the completing sample is on ``smp_data``. The bench measured 15 in the sign-off of release 1.3 (run
-clean-signoff-13).
+after the completing sample is on ``smp_data`` (14, 15 for the second of two points from one input, up to 16 when
+points wait in an island's queue). The bound holds outside a replay. A sync word completed by a sample accepted during
+a replay is found only when the replay sends that sample, up to the replay's length later. The bench measured 15 in
+the sign-off of release 1.3 (run clean-signoff-13).
 
 Scan
 ----

@@ -70,8 +70,12 @@ delay between partitions, so the outcome does not depend on the order in which t
 arrive in the same cycle are taken in address order, and at one address the lower hypothesis first. After the window
 closes no strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search.
 
-Every strobe appears at most 18 core cycles after its completing sample was on ``smp_data``. The design gives 14
-cycles, or 15 when the sample's resampler produced two points from one input.
+Every strobe appears at most 18 core cycles after its completing sample was on ``smp_data``. The design gives 14 cycles,
+15 for the second of two points that a resampler makes from one input, and up to 16 when points wait in the island's
+queue, which happens at one sample per cycle with a step below 32,768. The bound holds outside a replay. A sync word
+completed by a sample accepted while a replay runs is found when the replay sends that sample, before ``REPLAY_DONE``,
+and one completed by a sample that an island takes from its hand-over buffer at the end of the replay is found when the
+island takes it. Such words therefore come later than 18 cycles, by up to the length of the replay.
 
 A *result* here is the best score over the offset bins of one hypothesis at one resampled point. Its address is that
 of the newest input sample used by the interpolation, which is the sample that completed the sync word.
@@ -96,11 +100,11 @@ rwd_err             out  core_clk   The request ended early, with this beat (whi
 ``rwd_err`` is an addition to the planned port list. It tells the packet handler at the port why a stream ended, which
 the plan left to a register that the packet handler cannot read.
 
-``rwd_req_ready`` is 1 when no request is active and the core domain is out of reset. An accepted request streams
-``rwd_req_len`` + 1 words from word ``rwd_req_addr`` upward, modulo 2,048. The beat with the last word has
-``rwd_last`` = 1 and ``rwd_err`` = 0. The next request is accepted only after that beat has been taken. Once
-``rwd_valid`` is 1, the beat and its fields stay until ``rwd_ready`` is 1. ``rwd_valid`` and ``rwd_req_ready`` are 0
-during the core reset.
+``rwd_req_ready`` is 1 when no request is active and the core domain is out of reset. After a request it is 1 again
+from the cycle after the edge at which the request's final beat is taken. An accepted request streams ``rwd_req_len`` +
+1 words from word ``rwd_req_addr`` upward, modulo 2,048. The beat with the last word has ``rwd_last`` = 1 and
+``rwd_err`` = 0. The next request is accepted only after that beat has been taken. Once ``rwd_valid`` is 1, the beat
+and its fields stay until ``rwd_ready`` is 1. ``rwd_valid`` and ``rwd_req_ready`` are 0 during the core reset.
 
 Word w is *held* when all four of its samples were captured since capture was last enabled and it has not been
 overwritten. With W the word that the writer is filling (next captured sample's address divided by four), k the number
@@ -192,8 +196,10 @@ Offset   Name          Access  Reset         Fields
 0x50     OVERFLOWS     R       0             [8i+7:8i] overflow count of hypothesis i, saturating at 255
 =======  ============  ======  ============  =========================================================
 
-``HYP_STEP`` writes outside 31,457 to 34,078 (0.96 to 1.04 of nominal) store the nearer limit. The step is the
-distance between resampled points in input samples, as 32,768 times the nominal rate divided by the hypothesis rate.
+``HYP_STEP`` writes outside 31,457 to 34,078 (0.96 to 1.04 of nominal) store the nearer limit. A write to ``HYP_STEP``
+or ``SYNC_LEN`` with some bytes of ``s_axi_wstrb`` clear first merges the strobed bytes into the stored value, and the
+limit applies to the merged value. The step is the distance between resampled points in input samples, as 32,768 times
+the nominal rate divided by the hypothesis rate.
 
 ``THRESHOLD``, ``SYNC_WORD``, ``SYNC_LEN``, ``HYP_STEP`` and ``HYP_SLICE`` are configuration. Writes to them while
 ``SEARCH_EN`` is 1 are ignored, so the search always runs on one configuration. They can be changed at any time while
@@ -205,6 +211,9 @@ their reset values.
 
 Operation
 ---------
+
+Setting ``CAPTURE_EN`` or ``SEARCH_EN`` below means a ``CTRL`` write that changes the bit from 0 to 1. Writing 1 to a
+bit that is already 1 changes nothing.
 
 Capture. Setting ``CAPTURE_EN`` clears ``FILL`` and writes every later accepted sample into the history. ``FILL``
 counts the samples written and stops at 8,192. Clearing ``CAPTURE_EN`` stops writing and keeps the history and
@@ -233,11 +242,12 @@ If the writer overwrites a history word that the replay has not yet read, which 
 rate, the replay stops, ``REPLAY_OVERRUN`` is set, and every hypothesis restarts on the live samples. Re-enabling
 capture during a replay ends it in the same way, because it discards the history.
 
-Overflow. Each hypothesis has a queue of two resampled points. At a live rate of one sample per cycle a step below
+Overflow. Each hypothesis has a queue in which two resampled points can wait besides the one that leaves in the cycle. A
+cycle that brings two points while two wait overflows the queue. At a live rate of one sample per cycle a step below
 32,768 gives more points than the partition accepts. When the queue would overflow, the hypothesis drops its stream,
 adds one to its ``OVERFLOWS`` count, sets ``STATUS.OVERFLOW`` and restarts from its next input sample. At the
-demodulator's 4 Msps this never happens, and during a replay the pacing prevents it. With a step of s, an input rate
-at or below s / 32,768 samples per cycle never overflows.
+demodulator's 4 Msps this never happens, and during a replay the pacing prevents it. With a step of s, an input rate at
+or below s / 32,768 samples per cycle never overflows.
 
 Interrupt. ``irq`` is 1 while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is 1. Events from the core domain set the
 sticky bits whatever the phase of ``reg_clk``, so a one-cycle core event is never lost while the register domain runs.
@@ -282,7 +292,9 @@ History and memory ports
    * - A ``CTRL`` write meets samples at the input
      - Capture follows ``CAPTURE_EN`` from the sample accepted at E. When capture is enabled, that sample is the first
        one captured and ``FILL`` counts from it. When it is disabled, the sample accepted at E-1 is the last one
-       captured. The search follows ``SEARCH_EN`` from the sample accepted at E+1.
+       captured. When ``SEARCH_EN`` is set, the search starts on the sample accepted at E+1. When it is cleared, the
+       islands drop every point they hold at E+1, so the last sample searched was accepted at E-2 at the latest, and
+       an overflow of a later sample is not counted.
      - Not covered. The testbench leaves a quiet gap after every ``CTRL`` write.
    * - The writer's port-0 write meets a replay read of the same word
      - The replay never reads the writer's word, or a word that waits for its write, from the SRAM. It takes the word
@@ -309,7 +321,8 @@ History and memory ports
      - The replay ends as given under Replay.
      - Covered by ``test=replay``: the check "capture enabled again during a replay" (``STATUS`` and ``FILL``) fails.
    * - A ``CTRL`` write clears ``SEARCH_EN`` during a replay
-     - The replay is cancelled without ``REPLAY_DONE`` (see Search).
+     - The replay is cancelled without ``REPLAY_DONE`` (see Search). A write that also sets ``CAPTURE_EN`` cancels
+       it in the same way, without ``REPLAY_OVERRUN``.
      - Covered by ``test=replay``: the checks "search cleared during a replay" and "cancelled replay" fail.
    * - A ``CTRL`` write clears ``CAPTURE_EN`` during a replay
      - The writer stops. The replay ends normally, with ``REPLAY_DONE``, once it has sent the last captured sample.
@@ -318,6 +331,8 @@ History and memory ports
    * - ``REPLAY`` meets live samples, up to one per cycle
      - N counts the samples captured up to and including the one accepted at E, so at a full history the replay
        starts from the oldest sample held at that point. Later samples are sent as the replay continues (see Replay).
+       Whether a live sample accepted up to E+10 is still searched live, before the replay's first sample reaches the
+       islands, is free. Later ones are searched only in the replay.
      - The continuation is covered by ``test=replay`` (window checks of the hand-over sweep and of the replay started
        at eight places with four delays). Its full-history rounds accept a window one sample later as well, so the
        point at which N is taken is exercised but not checked.

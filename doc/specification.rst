@@ -112,12 +112,14 @@ There is one island above each partition. It contains the partition's reset regi
 live and replay buses, a hand-over buffer, the resampler and a two-entry output queue.
 
 Modes. The island is idle while the search is off. Enabling the search puts it in live mode, and the next live sample
-restarts its stream. The first replay sample (``sof`` on the replay bus) puts it in replay mode. In replay mode it
-takes only replay samples, and keeps the newest four live samples in the hand-over buffer. When the replay sample
-marked ``last`` (address X) has been taken, it returns to live mode and discards buffered samples whose address is
-not after X. If the oldest kept sample is X+1, or none is kept, it continues without a restart, otherwise it restarts.
-A ``last`` with no sample puts it back in live mode with a restart. In every mode the island also restarts on any
-input whose address does not follow the previous input's, so no score ever spans a gap in the addresses.
+restarts its stream. The first replay sample (``sof`` on the replay bus) puts it in replay mode. In replay mode it takes
+only replay samples, and keeps the newest four live samples in the hand-over buffer. When the replay sample marked
+``last`` (address X) has been taken, it returns to live mode and discards buffered samples that do not lie 1 to 4,095
+addresses after X. It continues without a restart when the oldest kept sample, or with none kept the next live sample,
+is X+1. Otherwise it restarts on the oldest kept sample, or on the next live sample when none is kept. A ``last`` with
+no sample (an overrun, or capture enabled again) puts it back in live mode with a restart on the oldest live sample in
+the buffer, or on the next live sample when the buffer is empty. In every mode the island also restarts on any input
+whose address does not follow the previous input's, so no score ever spans a gap in the addresses.
 
 Resampler. The step s is the configured ``HYP_STEP``. The state is the previous input sample p and a 17-bit position
 q, in 1/32,768 of a sample after p. A restarting sample only sets p to it and q to 0, and marks the next point as the
@@ -129,9 +131,10 @@ stream's first (``sof``). Every other input sample x, with address a, produces u
 
 A step of at least 31,457 gives at most two points per input, and a step of at most 34,078 gives none for some inputs.
 
-Queue. Points enter a two-entry queue that drains one per cycle into the partition's stream registers. If a point
-would not fit, the island outputs nothing in that cycle, drops the queue and the cycle's points, counts an overflow,
-and restarts from its next input. A restart after a hand-over gap is not counted as an overflow.
+Queue. Points enter a two-entry queue that drains one per cycle into the partition's stream registers. Two points can
+wait besides the one that leaves in the cycle, so a cycle that brings two points while two wait overflows. If a point
+would not fit, the island outputs nothing in that cycle, drops the queue and the cycle's points, counts an overflow, and
+restarts from its next input. A restart after a hand-over gap is not counted as an overflow.
 
 The stream to the partition is {valid, sof, data[7:0], tag[16:0]}, 27 wires, plus ``rst_n``.
 
@@ -141,7 +144,8 @@ Correlator partition
 Each bin k slices the sample with its own offset, keeps the soft values in a delay line and correlates the sync word
 at every sample, so all eight timing phases of a symbol are tested:
 
-1. offset_k = ``OFFSET_BASE`` + k ``OFFSET_STEP``; soft_k = clamp(floor((x - offset_k) ``DEV_GAIN`` / 16), -7, +7).
+1. offset_k = ``OFFSET_BASE`` + k ``OFFSET_STEP``, computed without wrapping whatever its range;
+   soft_k = clamp(floor((x - offset_k) ``DEV_GAIN`` / 16), -7, +7).
 2. soft_k enters a 249-entry delay line d_k, clock-gated by the sample valid. d_k[j] is the soft value j samples ago.
 3. score_k = sum over j < L of (``SYNC_WORD``\ [j] ? +d_k[8j] : -d_k[8j]), a 9-bit signed value.
 4. The local best is the highest score_k, the lowest k on a tie, and leaves with the sample's tag.
@@ -158,7 +162,7 @@ window rules are those of the interface page. To fit the cycle after the capture
 on the window or the locked result is worked out ahead of the capture registers and stored with the results: the
 threshold compare and, for each pair of results, address order, score order and the near (0 to 8) and far (12 to
 4,095) address tests. Addresses are compared as a block of 16 and a 4-bit offset, so only the block order needs a
-carry chain. This puts about 5 ns of logic behind the result pins, which the partition's 8.0 ns output budget
+carry chain. This puts about 5 ns of logic behind the result pins, which the partition's 9.0 ns output budget
 allows with the bus wire. The lock register keeps the locked fields for the registers.
 
 Register block
@@ -185,8 +189,10 @@ Running best and threshold into the lock register          1
 Total                                                      14
 ========================================================  ======
 
-The budget is 18 cycles. A second point from the same input sample waits one cycle in the queue, giving 15. Every
-station added on any bus must be added to all four partitions and entered here.
+The budget is 18 cycles. A second point from the same input sample waits one cycle in the queue, giving 15. At one
+sample per cycle with a step below 32,768 a point can wait two cycles, giving 16. During a replay a partition holds the
+replayed stream, so a live sample is searched only when the replay sends it, and the bound does not apply to sync words
+that such samples complete. Every station added on any bus must be added to all four partitions and entered here.
 
 Measured latency
 ~~~~~~~~~~~~~~~~
