@@ -187,6 +187,7 @@ module winner_select (
     // window state
     reg        search_on;
     reg        search_was_on;
+    reg [2:0]  hold_count;
     reg        window_open;
     reg [12:0] window_base;
     reg [8:0]  window_next_block;
@@ -326,8 +327,13 @@ module winner_select (
     wire [28:0] winner_fields;
     wire [12:0] open_base;
 
+    // A result of a point taken before the search was last cleared can reach the capture register
+    // ten cycles after the clear, and the search can be set again four cycles after it. So results
+    // are ignored in the first six cycles of the search, the cycle of the rise included.
+    localparam [2:0] HOLD_CYCLES = 3'd6;
+
     assign search_rise   = search_on & ~search_was_on;
-    assign active        = search_on & ~search_rise & armed;
+    assign active        = search_on & armed & (hold_count == 3'd0);
     // Before a window opens, the opening result alone decides the strobe, as it always joins
     // its own window.
     assign strobe        = active & (window_open ? (|improves) : (|opens));
@@ -348,6 +354,7 @@ module winner_select (
         if (!core_rst_n_sync) begin
             search_on         <= 1'b0;
             search_was_on     <= 1'b0;
+            hold_count        <= HOLD_CYCLES;
             armed             <= 1'b0;
             window_open       <= 1'b0;
             window_base       <= 13'd0;
@@ -355,6 +362,13 @@ module winner_select (
         end else begin
             search_on     <= search_en;
             search_was_on <= search_on;
+
+            if (!search_on) begin
+                hold_count <= HOLD_CYCLES;
+            end else if (hold_count != 3'd0) begin
+                hold_count <= hold_count - 3'd1;
+            end
+
             if (!search_on) begin
                 armed       <= 1'b0;
                 window_open <= 1'b0;
