@@ -1,8 +1,9 @@
-// Winner select: captures the four result buses, and in the next cycle applies the lock window
-// rules to them and loads the lock register that drives the pins. Every relation between two
-// results of one cycle (address order, distance and score order) depends on the buses alone, so
-// it is formed ahead of the capture registers. The cycle after capture only relates each result
-// to the open window and to the locked result, and loads the lock register through one-hot selects.
+// Winner select: captures the four result buses and, in the next cycle, applies the lock window
+// rules and loads the lock register that drives the pins. Relations between two results of one
+// cycle depend on the buses alone, so they are formed ahead of the capture registers, and the cycle
+// after capture only relates each result to the window and to the locked result. The partitions
+// report up to two samples out of address order, so the window reaches three samples back from its
+// base, and a qualifying result there moves the base back to its own address.
 module winner_select (
     input  wire        core_clk,
     input  wire        core_rst_n_sync,
@@ -117,17 +118,15 @@ module winner_select (
                 assign bus_near_ji[p] = (same_block & (low_step <= 5'sd0) & (low_step >= -5'sd8)) |
                                         (previous_block & (low_step >= 5'sd8));
 
-                // difference 12 to 4,095, and -4,095 to -12
+                // difference outside -3 to 11, and outside -11 to 3
                 assign bus_far_ij[p] = bus_valid[j] &
-                                       ((same_block & (low_step >= 5'sd12)) |
-                                        (next_block & (low_step >= -5'sd4)) |
-                                        (~later_half & ~same_block & ~next_block) |
-                                        (half_block & (low_step < 5'sd0)));
+                                       ~((same_block & (low_step >= -5'sd3) & (low_step <= 5'sd11)) |
+                                         (next_block & (low_step <= -5'sd5)) |
+                                         (previous_block & (low_step >= 5'sd13)));
                 assign bus_far_ji[p] = bus_valid[i] &
-                                       ((same_block & (low_step <= -5'sd12)) |
-                                        (previous_block & (low_step <= 5'sd4)) |
-                                        (later_half & ~half_block & ~previous_block) |
-                                        (half_block & (low_step > 5'sd0)));
+                                       ~((same_block & (low_step >= -5'sd11) & (low_step <= 5'sd3)) |
+                                         (next_block & (low_step <= -5'sd13)) |
+                                         (previous_block & (low_step >= 5'sd5)));
 
                 assign score_i          = bus_score[9*i +: 9];
                 assign score_j          = bus_score[9*j +: 9];
@@ -191,6 +190,7 @@ module winner_select (
     reg        window_open;
     reg [12:0] window_base;
     reg [8:0]  window_next_block;
+    reg [8:0]  window_previous_block;
 
     wire signed [8:0] locked_score;
 
@@ -205,6 +205,9 @@ module winner_select (
 
     // per-result terms
     wire [3:0]   in_window;
+    wire [3:0]   moves_base;
+    wire [3:0]   in_previous_block;
+    wire [3:0]   earliest_move;
     wire [3:0]   closes_window;
     wire [3:0]   beats_lock;
     wire [3:0]   opens;
@@ -251,37 +254,51 @@ module winner_select (
             wire signed [4:0] low_step;
             wire              same_block;
             wire              next_block;
-            wire              half_block;
-            wire              later_half;
-            wire [4:0]        lock_step;
+            wire              previous_block;
+            wire              after_base;
+            wire              before_base;
+            wire              near_base;
+            wire [5:0]        lock_step;
 
             assign score = cap_score[9*i +: 9];
             assign addr  = cap_tag[17*i+4 +: 13];
             assign cap_fields[29*i +: 29] = {cap_bin[3*i +: 3], cap_score[9*i +: 9], cap_tag[17*i +: 17]};
 
             // address minus window base, split as in the pair relations
-            assign block      = addr[12:4];
-            assign low_step   = {1'b0, addr[3:0]} - {1'b0, window_base[3:0]};
-            assign same_block = block == window_base[12:4];
-            assign next_block = block == window_next_block;
-            assign half_block = block == {~window_base[12], window_base[11:4]};
-            assign later_half = block[8] ^ window_base[12] ^ (block[7:0] < window_base[11:4]);
+            assign block          = addr[12:4];
+            assign low_step       = {1'b0, addr[3:0]} - {1'b0, window_base[3:0]};
+            assign same_block     = block == window_base[12:4];
+            assign next_block     = block == window_next_block;
+            assign previous_block = block == window_previous_block;
 
-            assign in_window[i]     = cap_valid[i] &
-                                      ((same_block & (low_step >= 5'sd0) & (low_step <= 5'sd8)) |
-                                       (next_block & (low_step <= -5'sd8)));
-            assign closes_window[i] = cap_valid[i] &
-                                      ((same_block & (low_step >= 5'sd12)) |
-                                       (next_block & (low_step >= -5'sd4)) |
-                                       (~later_half & ~same_block & ~next_block) |
-                                       (half_block & (low_step < 5'sd0)));
+            // 0 to 8 after the base, 1 to 3 before it, and from 3 before to 11 after
+            assign after_base  = (same_block & (low_step >= 5'sd0) & (low_step <= 5'sd8)) |
+                                 (next_block & (low_step <= -5'sd8));
+            assign before_base = (same_block & (low_step < 5'sd0) & (low_step >= -5'sd3)) |
+                                 (previous_block & (low_step >= 5'sd13));
+            assign near_base   = (same_block & (low_step >= -5'sd3) & (low_step <= 5'sd11)) |
+                                 (next_block & (low_step <= -5'sd5)) |
+                                 (previous_block & (low_step >= 5'sd13));
 
-            // The locked result lies in the window with this one, so the two addresses are at
-            // most 8 apart and their low five bits order them.
-            assign lock_step     = addr[4:0] - lock_addr[4:0];
+            assign moves_base[i]        = cap_qualify[i] & before_base;
+            assign in_previous_block[i] = previous_block;
+            assign in_window[i]         = (cap_valid[i] & after_base) | moves_base[i];
+            assign closes_window[i]     = cap_valid[i] & ~near_base;
+
+            // A result in the window and the locked result lie within 16 samples of each other, as the
+            // base only moves back while partitions report out of order. Six low address bits order them
+            // with margin.
+            assign lock_step     = addr[5:0] - lock_addr[5:0];
             assign beats_lock[i] = (score > locked_score) |
-                                   ((score == locked_score) & lock_step[4]) |
-                                   ((score == locked_score) & (lock_step == 5'd0) & (i < lock_hyp));
+                                   ((score == locked_score) & lock_step[5]) |
+                                   ((score == locked_score) & (lock_step == 6'd0) & (i < lock_hyp));
+
+            // earliest qualifying result before the base
+            assign earliest_move[i] = moves_base[i] &
+                                      ((i == 0) | ~moves_base[0] | precedes[4*i+0]) &
+                                      ((i == 1) | ~moves_base[1] | precedes[4*i+1]) &
+                                      ((i == 2) | ~moves_base[2] | precedes[4*i+2]) &
+                                      ((i == 3) | ~moves_base[3] | precedes[4*i+3]);
 
             // earliest qualifying result of the cycle
             assign opens[i] = cap_qualify[i] &
@@ -323,9 +340,13 @@ module winner_select (
     wire        active;
     wire        strobe;
     wire        close;
+    wire        move;
+    wire        move_block;
     wire [1:0]  winner_hyp;
     wire [28:0] winner_fields;
     wire [12:0] open_base;
+    wire [12:0] moved_base;
+    wire [8:0]  block_before_previous;
 
     // A result of a point taken before the search was last cleared can reach the capture register
     // ten cycles after the clear, and the search can be set again four cycles after it. So results
@@ -338,6 +359,8 @@ module winner_select (
     // its own window.
     assign strobe        = active & (window_open ? (|improves) : (|opens));
     assign close         = active & (window_open ? (|closes_window) : (|closes_open));
+    assign move          = active & window_open & (|moves_base);
+    assign move_block    = |(earliest_move & in_previous_block);
 
     assign winner_hyp    = {select[3] | select[2], select[3] | select[1]};
     assign winner_fields = ({29{select[0]}} & cap_fields[28:0]) |
@@ -348,17 +371,25 @@ module winner_select (
                            ({13{opens[1]}} & cap_tag[21 +: 13]) |
                            ({13{opens[2]}} & cap_tag[38 +: 13]) |
                            ({13{opens[3]}} & cap_tag[55 +: 13]);
+    assign moved_base    = ({13{earliest_move[0]}} & cap_tag[4 +: 13]) |
+                           ({13{earliest_move[1]}} & cap_tag[21 +: 13]) |
+                           ({13{earliest_move[2]}} & cap_tag[38 +: 13]) |
+                           ({13{earliest_move[3]}} & cap_tag[55 +: 13]);
+
+    // Taken from the register, so that no decrement follows the base select.
+    assign block_before_previous = window_previous_block - 9'd1;
 
     // search and window state
     always @(posedge core_clk or negedge core_rst_n_sync) begin
         if (!core_rst_n_sync) begin
-            search_on         <= 1'b0;
-            search_was_on     <= 1'b0;
-            hold_count        <= HOLD_CYCLES;
-            armed             <= 1'b0;
-            window_open       <= 1'b0;
-            window_base       <= 13'd0;
-            window_next_block <= 9'd0;
+            search_on             <= 1'b0;
+            search_was_on         <= 1'b0;
+            hold_count            <= HOLD_CYCLES;
+            armed                 <= 1'b0;
+            window_open           <= 1'b0;
+            window_base           <= 13'd0;
+            window_next_block     <= 9'd0;
+            window_previous_block <= 9'd0;
         end else begin
             search_on     <= search_en;
             search_was_on <= search_on;
@@ -381,12 +412,19 @@ module winner_select (
                 if (close) begin
                     window_open <= 1'b0;
                     armed       <= 1'b0;
+                end else if (move) begin
+                    window_base <= moved_base;
+                    if (move_block) begin
+                        window_next_block     <= window_base[12:4];
+                        window_previous_block <= block_before_previous;
+                    end
                 end
             end else if (strobe) begin
-                window_base       <= open_base;
-                window_next_block <= open_base[12:4] + 9'd1;
-                window_open       <= ~close;
-                armed             <= ~close;
+                window_base           <= open_base;
+                window_next_block     <= open_base[12:4] + 9'd1;
+                window_previous_block <= open_base[12:4] - 9'd1;
+                window_open           <= ~close;
+                armed                 <= ~close;
             end
         end
     end
