@@ -258,7 +258,7 @@ module winner_select (
             wire              after_base;
             wire              before_base;
             wire              near_base;
-            wire [5:0]        lock_step;
+            wire [4:0]        lock_step;
 
             assign score = cap_score[9*i +: 9];
             assign addr  = cap_tag[17*i+4 +: 13];
@@ -285,13 +285,12 @@ module winner_select (
             assign in_window[i]         = (cap_valid[i] & after_base) | moves_base[i];
             assign closes_window[i]     = cap_valid[i] & ~near_base;
 
-            // A result in the window and the locked result lie within 16 samples of each other, as the
-            // base only moves back while partitions report out of order. Six low address bits order them
-            // with margin.
-            assign lock_step     = addr[5:0] - lock_addr[5:0];
+            // Partitions report at most two samples out of order, so a result in the window and the
+            // locked result lie within 11 samples of each other and the low five address bits order them.
+            assign lock_step     = addr[4:0] - lock_addr[4:0];
             assign beats_lock[i] = (score > locked_score) |
-                                   ((score == locked_score) & lock_step[5]) |
-                                   ((score == locked_score) & (lock_step == 6'd0) & (i < lock_hyp));
+                                   ((score == locked_score) & lock_step[4]) |
+                                   ((score == locked_score) & (lock_step == 5'd0) & (i < lock_hyp));
 
             // earliest qualifying result before the base
             assign earliest_move[i] = moves_base[i] &
@@ -345,7 +344,7 @@ module winner_select (
     wire [1:0]  winner_hyp;
     wire [28:0] winner_fields;
     wire [12:0] open_base;
-    wire [12:0] moved_base;
+    wire [3:0]  moved_low;
     wire [8:0]  block_before_previous;
 
     // A result of a point taken before the search was last cleared can reach the capture register
@@ -371,10 +370,10 @@ module winner_select (
                            ({13{opens[1]}} & cap_tag[21 +: 13]) |
                            ({13{opens[2]}} & cap_tag[38 +: 13]) |
                            ({13{opens[3]}} & cap_tag[55 +: 13]);
-    assign moved_base    = ({13{earliest_move[0]}} & cap_tag[4 +: 13]) |
-                           ({13{earliest_move[1]}} & cap_tag[21 +: 13]) |
-                           ({13{earliest_move[2]}} & cap_tag[38 +: 13]) |
-                           ({13{earliest_move[3]}} & cap_tag[55 +: 13]);
+    assign moved_low     = ({4{earliest_move[0]}} & cap_tag[4 +: 4]) |
+                           ({4{earliest_move[1]}} & cap_tag[21 +: 4]) |
+                           ({4{earliest_move[2]}} & cap_tag[38 +: 4]) |
+                           ({4{earliest_move[3]}} & cap_tag[55 +: 4]);
 
     // Taken from the register, so that no decrement follows the base select.
     assign block_before_previous = window_previous_block - 9'd1;
@@ -413,8 +412,9 @@ module winner_select (
                     window_open <= 1'b0;
                     armed       <= 1'b0;
                 end else if (move) begin
-                    window_base <= moved_base;
+                    window_base[3:0] <= moved_low;
                     if (move_block) begin
+                        window_base[12:4]     <= window_previous_block;
                         window_next_block     <= window_base[12:4];
                         window_previous_block <= block_before_previous;
                     end
