@@ -92,7 +92,9 @@ module rewind_engine (
     wire [11:0] check_difference;
     wire [10:0] check_distance;
     wire        check_writer;
+    wire        check_began;
     wire        check_held;
+    wire        check_ok;
     wire        check_lap;
 
     assign check_difference = {1'b0, view_word[10:0]} - {1'b0, word_ptr[10:0]};
@@ -100,6 +102,10 @@ module rewind_engine (
     assign check_writer     = (check_distance == 11'd0);
     assign check_held       = ~check_writer & ({1'b0, check_distance, view_k} <= view_fill);
     assign check_lap        = view_word[11] ^ check_difference[11];
+
+    // The writer's word passes only if its first sample was captured, so that it is held once complete
+    assign check_began      = ({12'd0, view_k} <= view_fill);
+    assign check_ok         = check_writer ? check_began : check_held;
 
     // Stream position against the writer
     // While streaming, the distance (writer's view - word_ptr) is a register of its own, formed a cycle
@@ -122,7 +128,7 @@ module rewind_engine (
     wire fail_abort;
     wire fail;
 
-    assign fail_check  = checking & ~view_stale & ~check_held & ~check_writer;
+    assign fail_check  = checking & ~view_stale & ~check_ok;
     assign fail_stream = streaming & (capture_rise | lapped | (at_writer & capture_gone));
     // An abort acts only while words remain to be read. Once the last word is on its way the
     // request ends with it, since an error beat behind a last beat would end the request twice.
