@@ -30,7 +30,9 @@ module history_controller (
     output reg  [13:0] fill,
     output reg  [12:0] write_addr,
     output reg  [11:0] wr_word_ptr,
-    output reg  [1:0]  wr_fill_k,
+    output wire [13:0] wr_ptr_next,
+    output wire [13:0] wr_fill_next,
+    output wire        wr_word_done,
 
     output reg  [3:0]  ram_p0_en,
     output reg  [3:0]  ram_p0_we,
@@ -171,20 +173,23 @@ module history_controller (
         end
     end
 
-    // Writer view for the rewind engine and the registers. It is held while a finished word
+    // Committed view for the rewind engine and the registers. It is held while a finished word
     // waits in the write buffer, so a word shows as committed only once its write has issued,
-    // and the pointer, the sample count and the fill always describe one instant.
+    // and the pointer and the fill always describe one instant.
     always @(posedge core_clk or negedge core_rst_n_sync) begin
         if (!core_rst_n_sync) begin
             wr_word_ptr <= 12'd0;
-            wr_fill_k   <= 2'd0;
             fill        <= 14'd0;
         end else if (!pending_next) begin
             wr_word_ptr <= wr_next[13:2];
-            wr_fill_k   <= wr_next[1:0];
             fill        <= fill_next;
         end
     end
+
+    // writer position for the rewind engine, never held
+    assign wr_ptr_next  = wr_next;
+    assign wr_fill_next = fill_next;
+    assign wr_word_done = word_done;
 
     // replay state
     reg        first_sample;

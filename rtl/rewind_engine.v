@@ -1,7 +1,8 @@
 // Rewind read port toward the packet handler. An accepted request has its first word checked
 // against the held range, then its words are read on port 1 of the history SRAMs while the
 // four-entry output queue has room, waiting at the writer's word until that word is committed.
-// A request that cannot be served is ended by an error beat after the beat already presented.
+// Overwrites are judged on every sample the writer has taken, and a request that cannot be
+// served is ended by an error beat after the beat already presented.
 module rewind_engine (
     input  wire        core_clk,
     input  wire        core_rst_n_sync,
@@ -19,12 +20,13 @@ module rewind_engine (
 
     input  wire        rewind_abort,
     input  wire        capture_en,
-    input  wire [13:0] fill,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [12:0] write_addr,
     // verilator lint_on UNUSEDSIGNAL
     input  wire [11:0] wr_word_ptr,
-    input  wire [1:0]  wr_fill_k,
+    input  wire [13:0] wr_ptr_next,
+    input  wire [13:0] wr_fill_next,
+    input  wire        wr_word_done,
 
     output reg  [3:0]  ram_p1_en,
     output reg  [8:0]  ram_p1_addr,
@@ -37,32 +39,33 @@ module rewind_engine (
     output reg         rewind_error
 );
 
-    // local copies of the writer view and the controls
+    // Local copies of the controls and of the writer's position. The position is loaded from the
+    // controller's next pointer and fill, so it matches the writer's own registers, and the sample
+    // being taken in this cycle is added by wr_word_done where it matters.
     reg        abort_request;
     reg [3:0]  capture_history;
-    reg [11:0] view_word;
-    reg [1:0]  view_k;
-    reg [13:0] view_fill;
+    reg [11:0] writer_word;
+    reg [1:0]  writer_k;
+    reg [13:0] writer_fill;
 
     always @(posedge core_clk or negedge core_rst_n_sync) begin
         if (!core_rst_n_sync) begin
             abort_request   <= 1'b0;
             capture_history <= 4'd0;
-            view_word       <= 12'd0;
-            view_k          <= 2'd0;
-            view_fill       <= 14'd0;
+            writer_word     <= 12'd0;
+            writer_k        <= 2'd0;
+            writer_fill     <= 14'd0;
         end else begin
             abort_request   <= rewind_abort;
             capture_history <= {capture_history[2:0], capture_en};
-            view_word       <= wr_word_ptr;
-            view_k          <= wr_fill_k;
-            view_fill       <= fill;
+            writer_word     <= wr_ptr_next[13:2];
+            writer_k        <= wr_ptr_next[1:0];
+            writer_fill     <= wr_fill_next;
         end
     end
 
-    // A capture restart moves the writer. Its view reaches this copy two cycles after the
-    // engine sees the rise, or three when the restart's own sample completes a word, since the
-    // controller holds its view until that word's write issues. Checks wait three cycles.
+    // A capture restart moves the writer at once, and the committed view wr_word_ptr follows a
+    // cycle later, or two when the restart's own sample completes a word. Checks wait three cycles.
     // Capture counts as disabled only after four cycles off, by when a finished word has left
     // the controller's write buffer.
     wire capture_rise;
@@ -92,35 +95,47 @@ module rewind_engine (
     wire [11:0] check_difference;
     wire [10:0] check_distance;
     wire        check_writer;
+    wire        check_entering;
     wire        check_began;
     wire        check_held;
     wire        check_ok;
     wire        check_lap;
 
-    assign check_difference = {1'b0, view_word[10:0]} - {1'b0, word_ptr[10:0]};
+    assign check_difference = {1'b0, writer_word[10:0]} - {1'b0, word_ptr[10:0]};
     assign check_distance   = check_difference[10:0];
     assign check_writer     = (check_distance == 11'd0);
-    assign check_held       = ~check_writer & ({1'b0, check_distance, view_k} <= view_fill);
-    assign check_lap        = view_word[11] ^ check_difference[11];
+    assign check_entering   = (check_distance == 11'h7FF) & wr_word_done;
+    assign check_held       = ~check_writer & ({1'b0, check_distance, writer_k} <= writer_fill);
 
-    // The writer's word passes only if its first sample was captured, so that it is held once complete
-    assign check_began      = ({12'd0, view_k} <= view_fill);
-    assign check_ok         = check_writer ? check_began : check_held;
+    // The writer's word passes only if its first sample was captured, so that it is held once
+    // complete. A word that the writer enters with the sample being taken now passes as the
+    // writer's word of the new lap.
+    assign check_began      = ({12'd0, writer_k} <= writer_fill);
+    assign check_ok         = check_writer ? check_began : (check_held | check_entering);
+    assign check_lap        = writer_word[11] ^ check_difference[11] ^ check_entering;
 
     // Stream position against the writer
-    // While streaming, the distance (writer's view - word_ptr) is a register of its own, formed a cycle
-    // ahead from the writer's pointer and the next word pointer, so that the stream checks and the issue
-    // decision start from registers (the subtraction on that path missed setup at the slow corner by
-    // 0.54 ns). It is set when the first-word check passes and followed on every cycle of the stream.
-    // During the check it is not read, and the check keeps its own subtraction.
-    reg  [11:0] distance;
-    wire        at_writer;
+    // While streaming, the distance from word_ptr to the committed word and the lap flags against the
+    // writer's word are registers of their own, formed a cycle ahead from the writer's pointers and the
+    // next word pointer, so that the stream checks and the issue decision start from registers (the
+    // subtraction on that path missed setup at the slow corner by 0.54 ns). They are set when the
+    // first-word check passes and followed on every cycle of the stream. During the check they are not
+    // read, and the check keeps its own subtraction.
+    // A word is read only once its write has issued. The committed word lags the writer's word by one
+    // while a finished word waits in the controller, so word_ptr can be one ahead of it, which shows as
+    // bit 11. A word is lapped once the writer has entered its next lap, counting the sample being taken
+    // in this cycle. The first sample of that lap is then accepted no earlier than the edge that registers
+    // the read, so a read never returns samples that newer ones have replaced.
+    reg  [11:0] commit_distance;
+    reg         lap_entered;
+    reg         lap_adjacent;
+    wire        unwritten;
     wire        lapped;
     wire        readable;
 
-    assign at_writer = (distance == 12'd0);
-    assign lapped    = distance[11] & ((distance[10:0] != 11'd0) | (view_k != 2'd0));
-    assign readable  = ~at_writer & ~lapped;
+    assign unwritten = commit_distance[11] | (commit_distance[10:0] == 11'd0);
+    assign lapped    = lap_entered | (lap_adjacent & wr_word_done);
+    assign readable  = ~unwritten & ~lapped;
 
     // early ends
     wire fail_check;
@@ -129,7 +144,7 @@ module rewind_engine (
     wire fail;
 
     assign fail_check  = checking & ~view_stale & ~check_ok;
-    assign fail_stream = streaming & (capture_rise | lapped | (at_writer & capture_gone));
+    assign fail_stream = streaming & (capture_rise | lapped | (unwritten & capture_gone));
     // An abort acts only while words remain to be read. Once the last word is on its way the
     // request ends with it, since an error beat behind a last beat would end the request twice.
     assign fail_abort  = abort_request & (checking | streaming);
@@ -169,32 +184,85 @@ module rewind_engine (
     assign issue      = streaming & ~fail_streaming & readable & room;
     assign issue_last = issue & (remaining == 11'd0);
 
-    // the next distance for each way the word pointer can move while the stream runs
-    wire [11:0] distance_hold;
-    wire [11:0] distance_step;
+    // the next distance and lap flags for each way the word pointer can move while the stream runs
+    wire [11:0] commit_hold;
+    wire [11:0] commit_step;
     wire        check_pass;
-    reg  [11:0] distance_next;
+    wire        lap_flip;
+    reg  [11:0] commit_next;
 
-    assign distance_hold = wr_word_ptr - word_ptr;
-    assign distance_step = wr_word_ptr + ~word_ptr;
-    assign check_pass    = checking & ~view_stale;
+    assign commit_hold = wr_word_ptr - word_ptr;
+    assign commit_step = wr_word_ptr + ~word_ptr;
+    assign check_pass  = checking & ~view_stale;
+
+    // The writer's next word is the local copy plus wr_word_done. The controller's next pointer
+    // arrives too late for a subtraction behind it, so every outcome is formed from the copy and
+    // wr_word_done only selects. A capture restart moves the writer otherwise, but the stream then
+    // fails and the check waits.
+    wire [11:0] writer_same;
+    wire [11:0] writer_less;
+    wire [11:0] writer_more;
+    wire [11:0] writer_hold;
+    wire [11:0] writer_step;
+
+    assign writer_same = writer_word - word_ptr;
+    assign writer_less = writer_word + ~word_ptr;
+    assign writer_more = (writer_word + 12'd1) - word_ptr;
+    assign writer_hold = wr_word_done ? writer_more : writer_same;
+    assign writer_step = wr_word_done ? writer_same : writer_less;
+
+    // the word pointer takes the check's lap bit, which flips the distances' top bits if it differs
+    assign lap_flip    = word_ptr[11] ^ check_lap;
 
     always @(*) begin
         if (check_pass) begin
-            // the word pointer takes the check's lap bit, which flips the distance's top bit if it differs
-            distance_next = {distance_hold[11] ^ word_ptr[11] ^ check_lap, distance_hold[10:0]};
+            commit_next = {commit_hold[11] ^ lap_flip, commit_hold[10:0]};
         end else if (issue) begin
-            distance_next = distance_step;
+            commit_next = commit_step;
         end else begin
-            distance_next = distance_hold;
+            commit_next = commit_hold;
+        end
+    end
+
+    // A distance of 2,048 or more means the writer has entered word_ptr's next lap, and one of
+    // exactly 2,047 that it stands in the word just before. Both are decided on each candidate, so
+    // that only selects follow wr_word_done and the issue decision.
+    wire same_adjacent;
+    wire less_adjacent;
+    wire more_adjacent;
+    wire hold_adjacent;
+    wire step_adjacent;
+    reg  entered_next;
+    reg  adjacent_next;
+
+    assign same_adjacent = (writer_same[10:0] == 11'h7FF);
+    assign less_adjacent = (writer_less[10:0] == 11'h7FF);
+    assign more_adjacent = (writer_more[10:0] == 11'h7FF);
+    assign hold_adjacent = wr_word_done ? more_adjacent : same_adjacent;
+    assign step_adjacent = wr_word_done ? same_adjacent : less_adjacent;
+
+    always @(*) begin
+        if (check_pass) begin
+            entered_next  = writer_hold[11] ^ lap_flip;
+            adjacent_next = hold_adjacent & ~(writer_hold[11] ^ lap_flip);
+        end else if (issue) begin
+            entered_next  = writer_step[11];
+            adjacent_next = step_adjacent & ~writer_step[11];
+        end else begin
+            entered_next  = writer_hold[11];
+            adjacent_next = hold_adjacent & ~writer_hold[11];
         end
     end
 
     always @(posedge core_clk or negedge core_rst_n_sync) begin
         if (!core_rst_n_sync) begin
-            distance <= 12'd0;
+            commit_distance <= 12'd0;
+            lap_entered     <= 1'b0;
+            lap_adjacent    <= 1'b0;
         end else begin
-            distance <= distance_next;
+            commit_distance <= commit_next;
+            lap_entered     <= entered_next;
+            lap_adjacent    <= adjacent_next;
         end
     end
 

@@ -115,7 +115,9 @@ module sync_bank (
     wire [13:0] fill;
     wire [12:0] write_addr;
     wire [11:0] wr_word_ptr;
-    wire [1:0]  wr_fill_k;
+    wire [13:0] wr_ptr_next;
+    wire [13:0] wr_fill_next;
+    wire        wr_word_done;
     wire        armed;
     wire        replay_busy;
     wire        replay_done;
@@ -186,7 +188,9 @@ module sync_bank (
         .fill            (fill),
         .write_addr      (write_addr),
         .wr_word_ptr     (wr_word_ptr),
-        .wr_fill_k       (wr_fill_k),
+        .wr_ptr_next     (wr_ptr_next),
+        .wr_fill_next    (wr_fill_next),
+        .wr_word_done    (wr_word_done),
         .ram_p0_en       (ram_p0_en),
         .ram_p0_we       (ram_p0_we),
         .ram_p0_addr     (ram_p0_addr),
@@ -259,10 +263,11 @@ module sync_bank (
         .rwd_err         (rwd_err),
         .rewind_abort    (rewind_abort),
         .capture_en      (capture_en),
-        .fill            (fill),
         .write_addr      (write_addr),
         .wr_word_ptr     (wr_word_ptr),
-        .wr_fill_k       (wr_fill_k),
+        .wr_ptr_next     (wr_ptr_next),
+        .wr_fill_next    (wr_fill_next),
+        .wr_word_done    (wr_word_done),
         .ram_p1_en       (ram_p1_en),
         .ram_p1_addr     (ram_p1_addr),
         .ram_p1_rdata0   (ram_p1_rdata0),
