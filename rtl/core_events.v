@@ -1,9 +1,11 @@
 // Event senders in the core domain. Each event pulse flips a toggle that the register block
 // compares with its own copy. A toggle never flips in two consecutive core cycles, because
-// reg_clk samples only every other core edge. An event right after a flip merges with it.
+// reg_clk samples only every other core edge, and an event right after a flip merges with it.
+// A core reset never moves a toggle, and the toggles are cleared instead on core_clk while the
+// register domain is in reset, when its sticky bits are held clear and its copies follow.
 module core_events (
     input  wire core_clk,
-    input  wire core_rst_n_sync,
+    input  wire reg_in_reset,
     input  wire lock_strobe,
     input  wire replay_done,
     input  wire replay_overrun,
@@ -22,8 +24,10 @@ module core_events (
 
     assign event_pulse = {rewind_error, overflow, replay_overrun, replay_done, lock_strobe};
 
-    always @(posedge core_clk or negedge core_rst_n_sync) begin
-        if (!core_rst_n_sync) begin
+    // The toggles take no core reset. An asynchronous clear would reach the register block's
+    // comparison by an untimed path and could set a sticky bit between two reg_clk edges.
+    always @(posedge core_clk) begin
+        if (reg_in_reset) begin
             toggle  <= 5'd0;
             flipped <= 5'd0;
         end else begin

@@ -288,6 +288,8 @@ module register_block (
     end
 
     // event copies, reloaded in every cycle
+    // The toggles hold through a core reset, so an event that flipped one just before the reset
+    // is still recorded, and the comparison needs no mask from the asynchronous core reset.
     wire [4:0] event_toggle;
     reg  [4:0] event_copy;
     wire [4:0] event_seen;
@@ -298,7 +300,7 @@ module register_block (
         event_copy <= event_toggle;
     end
 
-    assign event_seen = (event_toggle ^ event_copy) & {5{~core_in_reset}};
+    assign event_seen = event_toggle ^ event_copy;
 
     // sticky status
     // An event arriving with a clear of the same bit wins, so it is never lost.
@@ -317,6 +319,8 @@ module register_block (
     assign irq = (|(sticky & irq_enable)) & reg_rst_n_sync;
 
     // read mux
+    // Core-domain values are cleared asynchronously by the core reset, so a read taken at the
+    // edge where that clear arrives can return some bits old and some at their reset value.
     always @(*) begin
         case (read_index)
             INDEX_CTRL:       read_data = {30'd0, ctrl};

@@ -551,7 +551,7 @@ module sync_bank (
 
     core_events u_core_events (
         .core_clk          (core_clk),
-        .core_rst_n_sync   (core_rst_n_sync),
+        .reg_in_reset      (reg_in_reset),
         .lock_strobe       (lock_valid),
         .replay_done       (replay_done),
         .replay_overrun    (replay_overrun),
