@@ -25,7 +25,9 @@ module core_events (
     assign event_pulse = {rewind_error, overflow, replay_overrun, replay_done, lock_strobe};
 
     // The toggles take no core reset. An asynchronous clear would reach the register block's
-    // comparison by an untimed path and could set a sticky bit between two reg_clk edges.
+    // comparison by an untimed path and could set a sticky bit between two reg_clk edges. A pulse
+    // that the core reset clears at an edge can leave its toggle metastable, which then has at
+    // least one core cycle to settle before reg_clk samples it.
     always @(posedge core_clk) begin
         if (reg_in_reset) begin
             toggle  <= 5'd0;
