@@ -60,15 +60,32 @@ The fields are valid with ``lock_valid`` and hold their value until the next str
 the core reset and after it until the first strobe.
 
 While the search is armed, the first result whose score is at or above ``THRESHOLD`` raises ``lock_valid`` and opens
-a lock window. Inside the window, every later result that beats the locked one raises ``lock_valid`` again with its own
-fields. A result beats the locked one when its score is higher, or the scores are equal and its address lies earlier in
-the window, or both of those are equal and its hypothesis number is lower. The window holds the results whose address
-lies 0 to 8 samples after the first strobe's address (one nominal symbol plus the strobe's own sample). The window
-closes, and the search disarms, at the first result whose address lies 12 to 4,095 samples after the first strobe's
-address. Results 9 to 11 samples after it are ignored. The gap of three samples covers the largest difference in
-delay between partitions, so the outcome does not depend on the order in which the partitions report. Results that
-arrive in the same cycle are taken in address order, and at one address the lower hypothesis first. After the window
-closes no strobe is raised until the search is armed again with the ``ARM`` command or by enabling the search.
+a lock window, whose base is that result's address. Each later result is placed by its distance d from the base,
+counted upward modulo 8,192:
+
+==============  ==========================================================================================
+d               Outcome
+==============  ==========================================================================================
+0 to 8          In the window
+8,189 to 8,191  In the window when its score is at or above ``THRESHOLD``, and the base moves back to its
+                address; ignored otherwise
+9 to 11         Ignored
+12 to 8,188     The window closes and the search disarms
+==============  ==========================================================================================
+
+A result in the window that beats the locked one raises ``lock_valid`` again with its own fields. A result beats the
+locked one when its score is higher, or the scores are equal and its address is earlier, or both of those are equal
+and its hypothesis number is lower. The window spans one nominal symbol and the strobe's own sample.
+
+Each island's queue delays its partition's results by 0 to 2 cycles, so results reach the winner select up to two
+samples out of address order. The three samples before the base and the gap of three after the window cover this, so
+the final lock of a window is the one that address order gives, and every window closes once the results have moved
+past it. The results of one cycle raise at most one strobe, with the best of those in the window, each placed against
+the window as it stood at the start of the cycle. When several of them move the base back, it moves to the earliest.
+A cycle that closes the window still raises a strobe for a better result of the same cycle. In the cycle that opens a
+window, the earliest result at or above ``THRESHOLD`` sets the base, the best result 0 to 8 samples after it raises
+the strobe, and any result 12 to 8,188 samples after it closes the window at once. After the window closes no strobe
+is raised until the search is armed again with the ``ARM`` command or by enabling the search.
 
 Every strobe appears at most 18 core cycles after its completing sample was on ``smp_data``. The design gives 14 cycles,
 15 for the second of two points that a resampler makes from one input, and up to 16 when points wait in the island's
@@ -109,13 +126,15 @@ and its fields stay until ``rwd_ready`` is 1. ``rwd_valid`` and ``rwd_req_ready`
 Word w is *held* when all four of its samples were captured since capture was last enabled and it has not been
 overwritten. With W the word that the writer is filling (next captured sample's address divided by four), k the number
 of its samples already written (0 to 3), and d = (W - w) mod 2,048, word w is held when d is at least 1 and 4d + k is at
-most ``FILL``. When d is 0 the request points at the writer's word. The stream then waits until that word is complete
-and written to the history. A stream that catches up with the writer also waits in this way.
+most ``FILL``. When d is 0 the request points at the writer's word. If k is at most ``FILL``, so that every sample of
+that word so far was captured, the stream waits until the word is complete and written to the history. A stream that
+catches up with the writer also waits in this way.
 
 A request ends early with one extra beat that has ``rwd_last`` = 1, ``rwd_err`` = 1 and ``rwd_data`` = 0, after the
 words already delivered, and sets ``STATUS.REWIND_ERR``, when:
 
-- its first word is neither held nor the writer's word when it is checked,
+- its first word is neither held nor the writer's word when it is checked, or it is the writer's word but began before
+  capture was last enabled (k greater than ``FILL``), so that it will never be held,
 - its next word stops being held before it has been read, because the writer is overwriting it,
 - it waits at the writer's word while capture is disabled,
 - capture is enabled again while it is active, or
@@ -123,10 +142,12 @@ words already delivered, and sets ``STATUS.REWIND_ERR``, when:
 
 The beat on the port is completed first, and words that have been read but not yet presented are dropped.
 
-The first word is checked against the writer's position of a few cycles earlier, so a word whose state changes in
-those cycles is judged by its earlier state. A word that has completed meanwhile is waited for as the writer's word
-and then delivered. A stream that starts on a word overwritten meanwhile ends with the ``rwd_err`` beat before any
-word.
+A request accepted at edge R has its first word checked in the cycle that starts at R, against W, k and ``FILL`` after
+every sample accepted up to edge R-1. A word that has completed by then but is not yet written is waited for as the
+writer's word and then delivered. A word is read only while it is held after every sample accepted before the cycle of
+the read. The first sample of its next lap is therefore accepted no earlier than the edge that starts the read, and no
+delivered word holds a sample that a newer one has replaced. A first word that the writer enters with the sample
+accepted at R is held when checked but not when read, and the request ends with the ``rwd_err`` beat before any word.
 
 Register port
 -------------
@@ -205,9 +226,10 @@ the nominal rate divided by the hypothesis rate.
 ``SEARCH_EN`` is 1 are ignored, so the search always runs on one configuration. They can be changed at any time while
 the search is off, whether capture runs or not.
 
-``FILL``, ``WRITE_ADDR``, the lock registers, ``OVERFLOWS`` and the read-only bits of ``STATUS`` are read directly
-from the core domain. ``CORE_RESET`` is 1 while the core domain is in reset, and the core-domain registers then read
-their reset values.
+``FILL``, ``WRITE_ADDR``, the lock registers, ``OVERFLOWS`` and the read-only bits of ``STATUS`` are read directly from
+the core domain. ``CORE_RESET`` is 1 while the core domain is in reset, and the core-domain registers then read their
+reset values. A read whose address is taken at the edge at which the core reset begins can return each bit of these
+registers at its old or at its reset value. The next read returns the reset values.
 
 Operation
 ---------
@@ -221,9 +243,10 @@ counts the samples written and stops at 8,192. Clearing ``CAPTURE_EN`` stops wri
 counting accepted samples. The history can be captured while the search is off, which is how the receiver sniffs.
 Setting ``CAPTURE_EN`` again discards the history.
 
-Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples. A score is produced
-only once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score spans a start. Clearing
-``SEARCH_EN`` stops the search, cancels a running replay and disarms.
+Search. Setting ``SEARCH_EN`` arms the search and starts every hypothesis on the live samples. A score is produced only
+once a hypothesis has seen 8(L-1)+1 resampled points since it started, so no score spans a start. Results of a stopped
+search that are still in the partitions when the search is set again never raise a strobe (see Conflicts and ordering,
+Commands). Clearing ``SEARCH_EN`` stops the search, cancels a running replay and disarms.
 
 Commands. ``ARM`` arms the search again after a lock window has closed, and starts no window by itself. ``REPLAY``
 starts a replay while the search is on. ``REWIND_ABORT`` ends the active rewind request early, as described under
@@ -251,18 +274,24 @@ or below s / 32,768 samples per cycle never overflows.
 
 Interrupt. ``irq`` is 1 while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is 1. Events from the core domain set the
 sticky bits whatever the phase of ``reg_clk``, so a one-cycle core event is never lost while the register domain runs.
+This holds up to a core reset. An event from a core cycle that ends before ``core_rst_n`` falls sets its bit at the next
+``reg_clk`` edge, even when that edge lies in the reset. An event from the cycle in which ``core_rst_n`` falls is lost
+(for a lock, the strobe that the reset cuts short).
 
 Resets of one domain
 --------------------
 
 A core reset alone returns the core domain to its reset state: addresses restart at 0, ``FILL`` is 0, the lock outputs
-are 0 and the search is disarmed. The registers keep their values. When the reset ends with ``SEARCH_EN`` still 1, the
-search starts and arms as if it had just been enabled, and with ``CAPTURE_EN`` still 1 capture restarts with ``FILL`` at
-0.
+are 0 and the search is disarmed. The registers and the sticky status bits keep their values, and an event from a core
+cycle that ended before the reset began still sets its bit (see Interrupt). When the reset ends with ``SEARCH_EN`` still
+1, the search starts and arms as if it had just been enabled, and with ``CAPTURE_EN`` still 1 capture restarts with
+``FILL`` at 0.
 
 A register reset alone returns every register to its reset value, so capture and search stop. The core keeps its
-history, ``FILL``, addresses and lock fields. The sticky status bits and ``irq`` are cleared. No reset of either domain
-ever issues a command or sets a sticky bit.
+history, ``FILL``, addresses and lock fields. The sticky status bits and ``irq`` are cleared, and a core event is
+recorded again only from the core cycle that ends after the ``reg_clk`` edge at which the register domain leaves reset.
+No reset of either domain ever issues a command or sets a sticky bit, whatever the phase of its pin against either
+clock.
 
 Conflicts and ordering
 ----------------------
@@ -339,8 +368,9 @@ History and memory ports
    * - A rewind read on port 1 meets the writer on the same word
      - A word is never read in the cycle of its write. The stream reads the writer's word at the earliest two cycles
        after the write, and presents its beat at the earliest at edge A+8, where A accepted the word's last sample
-       (A+9 when a replay delays the write). A word that the writer is overwriting is no longer held, and the stream
-       ends with the ``rwd_err`` beat (see Rewind port).
+       (A+9 when a replay delays the write). A word stops being held when the writer enters it, one edge before the
+       first sample of its new lap can be accepted, and the stream then ends with the ``rwd_err`` beat (see Rewind
+       port).
      - The order is covered by ``test=rewind`` and ``test=live``: the data check "rewind word W reads X, expected Y"
        fails on a word read before its write. The timing is exercised but not checked, since the testbench only fails
        a beat presented at or before edge A. The overwrite is covered by ``test=rewind`` ("overwritten request").
@@ -348,10 +378,12 @@ History and memory ports
      - Both return the stored word. The order is free.
      - Not covered. ``test=reset`` runs a replay and a rewind stream at once, on other words.
    * - A rewind request meets a ``CTRL`` write that sets ``CAPTURE_EN``
-     - A request that streams or waits at edge E+1 ends with the ``rwd_err`` beat. A request still being checked
-       waits until E+4 and is then checked against the restarted writer, so it also ends with the ``rwd_err`` beat
-       unless its first word is the writer's new word. The check waits that long because a word completed by the
-       sample accepted at E reaches the writer's position only once its write has issued.
+     - A request that streams or waits at edge E+1 ends with the ``rwd_err`` beat. A request is checked in the cycle
+       that starts at its acceptance edge, so one accepted at E has been checked against the writer from before the
+       restart by E+1 and ends in the same way. One accepted at E+1 to E+3 waits until E+4 and is then checked
+       against the restarted writer, so it also ends with the ``rwd_err`` beat unless its first word is the writer's
+       new word with k at most ``FILL``. The check waits that long because a word completed by the sample accepted at
+       E shows as written only once its write has issued.
      - Covered by ``test=rewind``: the checks "capture enabled again during a request" (a streaming request) and
        "old words requested at E+N with sample K of a word at E" (requests taken from E to E+7, with each of the
        four samples of a word accepted at E) fail.
@@ -504,8 +536,8 @@ at the edge that ends it.
      - The stream is covered by ``test=reset``: the check "rewind through the register reset" fails. The replay is
        not covered.
    * - A core event while the register domain is in reset
-     - Not recorded. An event from a core cycle that ends before edge R is lost, and one from the cycle that ends at
-       R or later sets its bit.
+     - Not recorded. An event from a core cycle that ends at R or earlier is lost, and one from a cycle that ends at
+       R+1 or later sets its bit.
      - Not covered. No event falls in a register reset in any run.
    * - A reset of either domain clears its side of the crossings between the domains
      - No command is issued and no sticky bit is set by the reset (see Resets of one domain).
@@ -514,7 +546,7 @@ at the edge that ends it.
      - The core domain leaves reset one or two core cycles before the register domain (R is X+1 or X+2). Each
        domain's first cycle then acts as after its own reset, with ``CTRL`` at 0. A sample is accepted but not
        captured, a rewind request is accepted at X+1 and ends with the ``rwd_err`` beat, and ``STATUS.REWIND_ERR`` is
-       set because the event reaches the register domain after R.
+       set because its event comes from the core cycle that ends at X+3 or later, after R.
      - Not covered. Every run starts with both resets but releases the register reset first, with no access in the
        first cycles.
 

@@ -32,8 +32,14 @@ The rules that make that safe are about pulse width, not metastability:
 - An event from the core to the register block (lock, replay done, overrun, overflow, rewind error) is a toggle too,
   because a one-cycle core pulse is missed by every other ``reg_clk`` edge. The register block keeps the copy and sets
   the sticky bit.
-- Each domain passes its reset state to the other as a level. While either domain is in reset, every toggle receiver
-  loads its copy from the sender, so a reset never creates an event.
+- Every toggle receiver loads its copy from the sender in every cycle, so a reset never creates an event. The
+  register domain passes its reset state to the core as a level. While it is in reset, the command receivers issue
+  nothing and the event toggles are cleared on ``core_clk``, so the copies hold the cleared values by the edge at
+  which the register domain leaves reset.
+- The event toggles have no core reset, because an asynchronous clear would reach the sticky bits by an untimed path
+  and could set one between two ``reg_clk`` edges. A core reset therefore leaves them alone, and an event that
+  flipped one just before the reset is still recorded. The core passes its reset state to the register block only for
+  ``STATUS.CORE_RESET`` and to drop ``COMMAND`` writes.
 - Register flops that feed the core are reset synchronously to ``reg_clk`` from the synchronized ``reg_rst_n``, so a
   register reset never changes a timed path between clock edges.
 
@@ -100,10 +106,15 @@ Rewind engine
 It accepts a request, checks its first word against the held range of the interface page, and then reads one word per
 free cycle on port 1 of the selected SRAM while its output skid buffer has room. Port-1 read data is captured in the
 wrapper in the north or south channel and returns to the engine up the SRAM block's east side. Its word pointer has a
-lap bit like the writer's, so a stream that reaches the writer's word waits there, and one that the writer laps is
-ended with ``rwd_err``. The distance from the word pointer to the writer's word is a register of its own, formed a
-cycle ahead from the writer's pointer and the next word pointer, so that the first-word check and the stream checks
-start from registers and the subtraction stays off the path to the issue decision.
+lap bit like the writer's. A word is read only once the committed word (``wr_word_ptr``, held while a finished word
+waits in the write buffer) has moved past it. The writer's own position and ``FILL`` are copied every cycle from the
+controller's next pointer and fill, and ``wr_word_done`` adds the sample in the controller's capture register, so the
+first-word check and the lap test count every sample accepted before the current cycle. A word counts as overwritten as
+soon as the writer enters its next lap, so a read never returns replaced samples. The writer's word passes the check
+only when k is at most ``FILL``, because a word that began before capture was enabled is never held. The distance to the
+committed word and two lap flags (the writer in the word's next lap, or in the word just before it) are registers of
+their own. They are formed a cycle ahead for each way the word pointer can move, so that the stream checks start from
+registers and only selects follow ``wr_word_done`` and the issue decision.
 
 Resampler island
 ~~~~~~~~~~~~~~~~
@@ -160,10 +171,17 @@ Winner select
 It captures the four result buses and loads the lock register, which drives the lock pins, one cycle later. The
 window rules are those of the interface page. To fit the cycle after the capture, everything that does not depend
 on the window or the locked result is worked out ahead of the capture registers and stored with the results: the
-threshold compare and, for each pair of results, address order, score order and the near (0 to 8) and far (12 to
-4,095) address tests. Addresses are compared as a block of 16 and a 4-bit offset, so only the block order needs a
-carry chain. This puts about 5 ns of logic behind the result pins, which the partition's 9.0 ns output budget
-allows with the bus wire. The lock register keeps the locked fields for the registers.
+threshold compare and, for each pair of results, address order, score order, the near test (0 to 8 samples) and the
+far test (outside 3 before to 11 after). Addresses are compared as a block of 16 and a 4-bit offset, so only the block
+order needs a carry chain. This puts about 5 ns of logic behind the result pins, which the partition's 9.0 ns output
+budget allows with the bus wire. After the capture, each result is placed against the window's base by equality
+compares with three registers, the base's block and the blocks after and before it. A qualifying result 1 to 3
+samples before the base moves the base back, and its block is then taken from those registers. The lock register
+keeps the locked fields for the registers.
+
+A 3-bit counter, loaded while the search is off, keeps the winner select from taking results in the first six cycles
+of a search. A result of a point taken before the last clear can reach the capture register ten cycles after the
+clear, and the search can be set again four cycles after it.
 
 Register block
 ~~~~~~~~~~~~~~
