@@ -282,6 +282,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off, included by the Makefile
 # Each prints one PASS or FAIL line per item and fails when an input is missing.
 
-.PHONY: xcheck scan-check spare-check flat-timing clock-report clock-split ir-sum bus-plan spec-tables spare-table
+.PHONY: xcheck scan-check spare-check flat-timing clock-report clock-split clock-skew ir-sum bus-plan spec-tables spare-table
 
 # Four-state simulation of the RTL top: no unknown control output after reset
 XCHECK_RTL ?= rtl
@@ -43,6 +43,9 @@ clock-report: $(BUILD_ROOT)/sram/$(SRAM).lib
 # skew), with each register's parts in build/checks/flat/split/clock_split_CORNER.tsv
 clock-split: $(BUILD_ROOT)/sram/$(SRAM).lib
 	$(FLAT_SESSION) scripts/flat_checks.sh split
+# The skew between the core_clk and reg_clk pins that the crossings allow, both ways, at every corner
+clock-skew: $(BUILD_ROOT)/sram/$(SRAM).lib
+	$(FLAT_SESSION) scripts/flat_checks.sh skew
 
 # IR drop of both levels added per rail, and both levels' utilisation at the floorplan
 ir-sum:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Flat timing, the flat clock report or its split by part of the tree, across both levels:
-# scripts/flat_checks.sh timing|clock|split
+# Flat timing, the flat clock report or its split by part of the tree, or the clock pins' skew limits, across both
+# levels: scripts/flat_checks.sh timing|clock|split|skew
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,7 +26,8 @@ fail() {
 case $check in
     timing) modes="func shift" ;;
     clock|split) modes="func" ;;
-    *) fail usage "scripts/flat_checks.sh timing|clock|split" ;;
+    skew) modes="func shift"; corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95" ;;
+    *) fail usage "scripts/flat_checks.sh timing|clock|split|skew" ;;
 esac
 for tool in sta openroad; do
     command -v $tool > /dev/null || fail tools "$tool is not installed"
@@ -89,7 +90,7 @@ for key in "${!spef[@]}"; do
 done
 
 # Sessions, two at a time
-declare -A script=([timing]=flat_timing [clock]=clock_report [split]=clock_split)
+declare -A script=([timing]=flat_timing [clock]=clock_report [split]=clock_split [skew]=clock_skew)
 run_session() {
     local mode=$1 corner=$2
     env TOP=$top PARTITION=$partition MODE=$mode CORNER=$corner OUT=$out FLAT_ESTIMATE=$estimate \
