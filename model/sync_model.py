@@ -13,7 +13,7 @@ STEP_MAX = 34078
 STEP_ONE = 32768
 WINDOW = 8
 CLOSE_MIN = 12
-CLOSE_MAX = 4095
+CLOSE_MAX = 8188
 
 CONFIG_HEADER = os.path.join(os.path.dirname(__file__), "..", "rtl", "correlator_config.vh")
 
@@ -272,41 +272,58 @@ class WinnerSelect:
 
     def beats(self, result):
         locked = self.locked
-        anchor = self.anchor
         if result.score != locked.score:
             return result.score > locked.score
-        if distance(result.addr, anchor) != distance(locked.addr, anchor):
-            return distance(result.addr, anchor) < distance(locked.addr, anchor)
+        if result.addr != locked.addr:
+            return distance(result.addr, locked.addr) > HISTORY // 2
         return result.hyp < locked.hyp
 
-    def take(self, result):
-        """One result; returns True when it changes the lock."""
-        if self.locked is None:
-            if result.score >= self.threshold:
-                self.locked = result
-                self.anchor = result.addr
-                return True
-            return False
-        offset = distance(result.addr, self.anchor)
+    def take(self, result, anchor):
+        """One result against the window base of the start of the cycle: True when it changes the lock, False
+        when it closes the window, None otherwise.
+
+        A qualifying result one to three samples before the base moves the base back to it, unless an earlier
+        one of the cycle already has."""
+        offset = distance(result.addr, anchor)
         if CLOSE_MIN <= offset <= CLOSE_MAX:
-            self.disarm()
             return False
-        if offset <= WINDOW and self.beats(result):
+        if offset > CLOSE_MAX:
+            if result.score < self.threshold:
+                return None
+            if self.anchor == anchor:
+                self.anchor = result.addr
+        elif offset > WINDOW:
+            return None
+        if self.beats(result):
             self.locked = result
             return True
-        return False
+        return None
 
     def cycle(self, results):
         """One cycle of the winner select: its results in address order, the lower hypothesis first at one
-        address, and at most one strobe with the lock as it stands at the end of the cycle."""
+        address, and at most one strobe with the lock as it stands at the end of the cycle. The earliest
+        qualifying result opens a window, and the others are judged against the base that the window had when
+        the cycle started. A cycle whose results close the window still strobes on a better result inside it."""
         if not self.armed or not results:
             return None
+        ordered = sorted(results, key=lambda result: (result.index, result.order, result.hyp))
         strobe = None
-        for result in sorted(results, key=lambda result: (result.index, result.order, result.hyp)):
-            if not self.armed:
-                break
-            if self.take(result):
+        if self.locked is None:
+            qualified = [result for result in ordered if result.score >= self.threshold]
+            if not qualified:
+                return None
+            strobe = self.locked = qualified[0]
+            self.anchor = strobe.addr
+        anchor = self.anchor
+        closes = False
+        for result in ordered:
+            outcome = self.take(result, anchor)
+            if outcome:
                 strobe = result
+            elif outcome is False:
+                closes = True
+        if closes:
+            self.disarm()
         if strobe is not None:
             self.strobes.append(strobe)
         return strobe
