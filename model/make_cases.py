@@ -204,12 +204,12 @@ def require(condition, message):
 
 # island queue timing
 
-def queue_departures(config, samples, cycles):
+def queue_departures(config, samples, cycles, hyps=None):
     """Cycle in which each resampled point leaves its island's queue, as {(hyp, index, order): cycle}.
 
     Sample i arrives in cycles[i], every hypothesis restarts on sample 0, and a queue sends one point a cycle."""
     leaves = {}
-    for hyp in range(model.HYPOTHESES):
+    for hyp in range(model.HYPOTHESES) if hyps is None else hyps:
         resampler = model.Resampler(config.steps[hyp])
         resampler.restart(samples[0])
         last = None
@@ -761,6 +761,53 @@ def case_window(num_bins, attempt=0):
         windows, _ = live_search(results, config.threshold, 0, 10 ** 6)
         require(len(windows) == 1 and (windows[0][-1].hyp, windows[0][-1].bin) == (hyp, bin_),
                 "length %d lock" % length)
+        case.expect_exact(windows, 0)
+        case.close()
+
+    # One sample per clock with three steps below nominal. Hypotheses 2 and 3 then report up to two samples
+    # late, so a better result for an address just before the first strobe can arrive after it. The window
+    # must still end on the lock that address order gives, by a tie on the score or a higher one. Hypothesis
+    # 0 overflows every few dozen samples and never gives a result.
+    config = Config(threshold=98, sync_word=0xA974, sync_len=16, steps=[model.STEP_MIN, 32838, 32617, 32644],
+                    slices=[(21, -3, 2), (13, -4, -1), (8, -3, -3), (13, 0, 0)])
+    rates = [32617, 32644, 32700, 32768, 32838]
+    reporting = [1, 2, 3]
+    for late, tie in ((2, True), (2, False), (3, True), (3, False)):
+        found = None
+        # Hypothesis 2 is two samples late from input 217 and hypothesis 3 from input 264. Hypothesis 2 has
+        # the lowest gain, so it wins only on offsets near its last bins.
+        offsets = [-18, -15, -12, -9, -6] if late == 2 else [-9, -6, -3, 0, 2]
+        for attempt in range(400):
+            lead = 92 + rng.randrange(160) if late == 2 else 150 + rng.randrange(100)
+            samples = model.idle(lead, 0, 3.0, rng)
+            samples += model.fsk(model.word_bits(0xA974, 16), rng.choice(rates), rng.choice(offsets),
+                                 rng.choice([14, 20, 30, 40]), rng.choice([1.0, 2.0, 3.0, 5.0]), rng,
+                                 lead=rng.random())
+            samples += model.idle(40, 0, 3.0, rng)
+            results = model.correlate(config, samples, 0, len(samples), num_bins, hyps=reporting)
+            leaves = queue_departures(config, samples, list(range(len(samples))), hyps=reporting)
+            groups = timed_cycles(results, leaves)
+            windows, _ = live_search(results, config.threshold, 0, 10 ** 6, groups=groups)
+            ordered, _ = live_search(results, config.threshold, 0, 10 ** 6)
+            if len(windows) != 1 or len(ordered) != 1:
+                continue
+            # the final lock lies before the result that opened the window, which need not strobe itself
+            qualified = [result for group in groups for result in sorted(group, key=lambda r: (r.index, r.order))
+                         if result.score >= config.threshold]
+            opener = qualified[0]
+            first = windows[0][0]
+            final = ordered[0][-1]
+            if final.hyp != late or model.distance(final.addr, opener.addr) <= model.CLOSE_MAX:
+                continue
+            if (final.score == first.score) != tie:
+                continue
+            require(windows[0][-1].key() == final.key(), "report order changes the lock")
+            found = samples, windows
+            break
+        require(found is not None, "no late report of hypothesis %d found" % late)
+        samples, windows = found
+        segment = case.segment(config, {0: late, 1: 1 if tie else 0})
+        case.add(samples)
         case.expect_exact(windows, 0)
         case.close()
     return case
