@@ -219,6 +219,12 @@ module sync_bank_tb;
   int stray_beats;
   longint abort_edge;
   int abort_words;
+  bit rq_quiet;
+  string rq_fault;
+  int sweep_faults;
+  logic [15:0] noise_lfsr;
+  bit input_stop;
+  logic [7:0] steady_value;
 
   // clocks and bench time
 
@@ -744,6 +750,13 @@ module sync_bank_tb;
     return gap >= 1 && 4 * gap + written <= fill_count;
   endfunction
 
+  // In a sweep the first fault of each request is kept for the sweep to report, so that a rule broken in
+  // every case does not use up the run's error budget.
+  function automatic void rewind_fault(input string message);
+    if (!rq_quiet) fail(message);
+    else if (rq_fault == "") rq_fault = message;
+  endfunction
+
   initial begin
     rwd_ready = 1'b0;
     stall_lfsr = 16'hACE1;
@@ -777,35 +790,35 @@ module sync_bank_tb;
           stray_beats++;
         end else if (rwd_err === 1'b1) begin
           if (rwd_last !== 1'b1 || rwd_data !== '0) fail("error beat without rwd_last or with data");
-          if (rq_mode == RW_FULL) fail($sformatf("rewind ended with rwd_err after %0d of %0d words", rq_beats,
-                                                 rq_len + 1));
-          if (rq_mode == RW_ERR_FIRST && rq_beats != 0) fail("rewind error came after data");
+          if (rq_mode == RW_FULL)
+            rewind_fault($sformatf("rewind ended with rwd_err after %0d of %0d words", rq_beats, rq_len + 1));
+          if (rq_mode == RW_ERR_FIRST && rq_beats != 0) rewind_fault("rewind error came after data");
           rq_result = 2;
           rq_active = 0;
           rq_last_edge = cyc + 1;
           rq_done_count++;
         end else begin
           abs_word = rq_first_abs + rq_beats;
-          if (rq_mode == RW_ERR_FIRST) fail("rewind delivered a word where an error was expected");
+          if (rq_mode == RW_ERR_FIRST) rewind_fault("rewind delivered a word where an error was expected");
           if (4 * abs_word + 3 >= abs_count || abs_word < 0) begin
-            fail($sformatf("rewind delivered word %0d before it was complete", abs_word % 2048));
+            rewind_fault($sformatf("rewind delivered word %0d before it was complete", abs_word % 2048));
             rq_result = 3;
           end else begin
             for (int byte_index = 0; byte_index < 4; byte_index++)
               expected[8 * byte_index +: 8] = smp_value[4 * abs_word + byte_index];
             if (!(smp_taken[4 * abs_word] && smp_taken[4 * abs_word + 3]))
-              fail($sformatf("rewind delivered word %0d, which was not captured", abs_word % 2048));
+              rewind_fault($sformatf("rewind delivered word %0d, which was not captured", abs_word % 2048));
             if (rwd_data !== expected) begin
-              fail($sformatf("rewind word %0d reads 0x%08x, expected 0x%08x", abs_word % 2048, rwd_data,
-                             expected));
+              rewind_fault($sformatf("rewind word %0d reads 0x%08x, expected 0x%08x", abs_word % 2048, rwd_data,
+                                     expected));
               rq_result = 3;
             end
             if (beat_seen_cycle <= smp_abs_time[4 * abs_word + 3] + 1)
-              fail($sformatf("rewind word %0d presented at cycle %0d, its last sample was taken at %0d",
-                             abs_word % 2048, beat_seen_cycle, smp_abs_time[4 * abs_word + 3] + 1));
+              rewind_fault($sformatf("rewind word %0d presented at cycle %0d, its last sample was taken at %0d",
+                                     abs_word % 2048, beat_seen_cycle, smp_abs_time[4 * abs_word + 3] + 1));
           end
           if ((rwd_last === 1'b1) != (rq_beats == rq_len))
-            fail($sformatf("rwd_last %b on beat %0d of %0d", rwd_last, rq_beats, rq_len + 1));
+            rewind_fault($sformatf("rwd_last %b on beat %0d of %0d", rwd_last, rq_beats, rq_len + 1));
           rq_beats++;
           if (rwd_last === 1'b1) begin
             if (rq_result == 0) rq_result = 1;
@@ -846,8 +859,10 @@ module sync_bank_tb;
         rq_beats = 0;
         rq_result = 0;
         rq_accept_edge = cyc + 1;
+        rq_fault = "";
         if (forced_mode >= 0) rq_mode = rewind_mode_t'(forced_mode);
-        else if (held || (writer && capture_on)) rq_mode = RW_FULL;
+        // the writer's word is served only if every sample of it so far was captured
+        else if (held || (writer && capture_on && (writer_abs & 3) <= fill_count)) rq_mode = RW_FULL;
         else rq_mode = RW_ERR_FIRST;
         rq_active = 1;
         break;
@@ -925,10 +940,11 @@ module sync_bank_tb;
     return starts.size() - 1;
   endfunction
 
-  function automatic bit beats(input strobe_t candidate, input strobe_t locked, input int anchor);
+  // Two strobes of one window lie a few samples apart, on either side of the first strobe, so the shorter
+  // way round the history orders their addresses.
+  function automatic bit beats(input strobe_t candidate, input strobe_t locked);
     if (candidate.score != locked.score) return candidate.score > locked.score;
-    if (distance(candidate.addr, anchor) != distance(locked.addr, anchor))
-      return distance(candidate.addr, anchor) < distance(locked.addr, anchor);
+    if (candidate.addr != locked.addr) return distance(candidate.addr, locked.addr) > 4096;
     return candidate.hyp < locked.hyp;
   endfunction
 
@@ -971,7 +987,7 @@ module sync_bank_tb;
       if (!first_ok) ok = 0;
       if (ok && !entry_matches(final_index, base, strobes[to - 1])) ok = 0;
       for (int i = from + 1; ok && i < to; i++)
-        if (!beats(strobes[i], strobes[i - 1], strobes[from].addr)) ok = 0;
+        if (!beats(strobes[i], strobes[i - 1])) ok = 0;
     end
     if (!ok && report) begin
       fail($sformatf("%s: window %0d does not match the model", what, window));
@@ -1071,6 +1087,149 @@ module sync_bank_tb;
   task automatic align_word();
     set_ctrl(0, 0);
     if (abs_count % 4 != 0) send_value(8'h00, 4 - abs_count % 4, 2);
+  endtask
+
+  // reg_clk rises at the core edges of odd cycle numbers
+  function automatic string parity_text(input longint cycle);
+    return cycle % 2 == 0 ? "reg_clk edge at the end of its cycle" : "reg_clk edge at its start";
+  endfunction
+
+  // edge offsets as in E+4 or A-1
+  function automatic string edge_offset(input int offset);
+    return offset < 0 ? $sformatf("-%0d", -offset) : $sformatf("+%0d", offset);
+  endfunction
+
+  // A rule swept over many cases reports its first three faults and then their count, so that one broken rule
+  // leaves room in the error budget for the checks after it.
+  function automatic void sweep_fail(input string message);
+    sweep_faults++;
+    if (sweep_faults <= 3) fail(message);
+  endfunction
+
+  function automatic void sweep_end(input string what, input int cases);
+    if (sweep_faults > 3) fail($sformatf("%s: %0d faults over %0d cases", what, sweep_faults, cases));
+    sweep_faults = 0;
+  endfunction
+
+  // The shortest sync word with every step and slice at its reset value, so that all four hypotheses give
+  // the same result at every sample. Call with the search off.
+  task automatic configure_flat(input int threshold, input int word);
+    axi_write(THRESHOLD, threshold);
+    axi_write(SYNC_WORD, word);
+    axi_write(SYNC_LEN, 15);
+    for (int hyp = 0; hyp < 4; hyp++) begin
+      axi_write(HYP_STEP0 + 8'(4 * hyp), 'h8000);
+      axi_write(HYP_SLICE0 + 8'(4 * hyp), 'h10);
+    end
+  endtask
+
+  // Noise within +-4, which keeps every score of the flat configuration at 64 or below
+  function automatic logic [7:0] noise_sample();
+    noise_lfsr = {noise_lfsr[14:0], noise_lfsr[15] ^ noise_lfsr[13] ^ noise_lfsr[12] ^ noise_lfsr[10]};
+    return 8'(int'(noise_lfsr[7:0]) % 9 - 4);
+  endfunction
+
+  task automatic send_noise(input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      @(drive_ev);
+      present(noise_sample());
+      for (int j = 1; j < spacing; j++) begin
+        @(drive_ev);
+        smp_valid = 1'b0;
+      end
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+  endtask
+
+  // A 16-bit sync word, eight samples of +-60 a symbol, first bit first. At the nominal step the full word
+  // scores 112 first at the point tagged 121 samples after its first sample, because a point of phase 0
+  // takes its value from the sample before the one it is tagged with.
+  task automatic send_word(input logic [15:0] word, input int spacing);
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      for (int i = 0; i < 8; i++) begin
+        @(drive_ev);
+        present(word[bit_index] ? 8'd60 : 8'hC4);
+        for (int j = 1; j < spacing; j++) begin
+          @(drive_ev);
+          smp_valid = 1'b0;
+        end
+      end
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+  endtask
+
+  // One sample of steady_value in every cycle until input_stop is set. The value is not an argument, because
+  // an argument read inside join_none keeps the bench out of Verilator's inlining, and its main process then
+  // takes minutes to compile.
+  task automatic send_until_stopped();
+    input_stop = 0;
+    sending = 1;
+    fork
+      begin
+        while (!input_stop) begin
+          @(drive_ev);
+          present(steady_value);
+        end
+        @(drive_ev);
+        smp_valid = 1'b0;
+        sending = 0;
+      end
+    join_none
+    @(drive_ev);
+  endtask
+
+  // Writes presented back to back, each as soon as the slave takes it, so that they take effect four core
+  // cycles apart. effect[k] returns the edge at which write k takes effect. With stop_input the sample
+  // sender stops at the first response.
+  task automatic axi_write_chain(input logic [7:0] addrs [4], input logic [31:0] values [4], input int count,
+                                 input bit stop_input, output longint effect [4]);
+    int taken;
+    int answered;
+    bit aw_done;
+    bit w_done;
+    int step;
+    taken = 0;
+    answered = 0;
+    aw_done = 0;
+    w_done = 0;
+    step = 0;
+    while (answered < count && step <= axi_timeout) begin
+      reg_drive_point();
+      s_axi_awvalid = taken < count && !aw_done;
+      s_axi_wvalid = taken < count && !w_done;
+      if (taken < count) begin
+        s_axi_awaddr = addrs[taken];
+        s_axi_wdata = values[taken];
+      end
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1'b1;
+      reg_sample_point();
+      if (s_axi_bvalid === 1'b1) begin
+        effect[answered] = cyc - 1;
+        answered++;
+        last_b_edge = cyc + 1;
+        if (stop_input) input_stop = 1;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1;
+      if (aw_done && w_done) begin
+        taken++;
+        aw_done = 0;
+        w_done = 0;
+      end
+      step++;
+    end
+    reg_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    check(answered == count, $sformatf("write chain: %0d responses for %0d writes", answered, count));
+    for (int k = 1; k < answered; k++)
+      check(effect[k] == effect[k - 1] + 4,
+            $sformatf("write chain: write %0d took effect %0d core cycles after the one before it", k,
+                      effect[k] - effect[k - 1]));
   endtask
 
   // sustained workload: full replay with every step at 31,457
@@ -1541,6 +1700,8 @@ module sync_bank_tb;
     // aborts against the end of a stream, and requests checked across a capture restart
     rewind_abort_sweep();
     rewind_restart_sweep(next);
+    rewind_partial_word_sweep(next);
+    rewind_lap_sweep(next);
   endtask
 
   // An abort acts in the cycle that starts at last_b_edge. The request is taken request_delay + 2 cycles after
@@ -1659,6 +1820,187 @@ module sync_bank_tb;
         check(rq_result == 2 && rq_beats == 0, $sformatf("%s: %0d words delivered", what, rq_beats));
       end
     end
+    clear_status();
+  endtask
+
+  // case samples from position next on, one per clock, wrapping at the end of the case
+  task automatic send_rewind_samples(inout int next, input int count);
+    for (int i = 0; i < count; i++) begin
+      @(drive_ev);
+      present(smp_mem[next % seg_count(0)][7:0]);
+      next++;
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+  endtask
+
+  // Capture is enabled with the writer at sample p of word w, after a CTRL write or a register reset has
+  // disabled it. The samples that complete w follow at several spacings from E or a few cycles later, and
+  // requests for w are taken from E-1 to five cycles after its last sample. Word w is never held, since its
+  // first p samples came before capture was enabled, so each request ends with the error beat and delivers
+  // no word.
+  task automatic rewind_partial_word_sweep(inout int next);
+    int spacings [8];
+    int starts [8];
+    int word;
+    int spacing;
+    int start;
+    int last;
+    int request_edges [5];
+    int trials;
+    longint restart_edge;
+    string clearing;
+    string what;
+    // kinds 0 to 5 clear capture by a CTRL write, 6 and 7 by a register reset
+    spacings = '{1, 2, 4, 7, 1, 3, 1, 2};
+    starts = '{0, 0, 0, 0, 3, 3, 0, 2};
+    rq_quiet = 1;
+    trials = 0;
+    set_ctrl(1, 0);
+    for (int position = 1; position < 4; position++) begin
+      for (int kind = 0; kind < 8; kind++) begin
+        spacing = spacings[kind];
+        start = starts[kind];
+        for (int request = 0; request < 5; request++) begin
+          // request edges relative to E: E-1, E+1, and the last sample's edge plus 0, 2 and 5
+          last = start + (3 - position) * spacing;
+          request_edges = '{-1, 1, last, last + 2, last + 5};
+          clearing = "CTRL write";
+          if (kind >= 6) clearing = "register reset";
+          what = $sformatf("word with %0d samples before capture, %s, the rest from E+%0d, %0d cycles apart, %s E%s",
+                           position, clearing, start, spacing, "request at", edge_offset(request_edges[request]));
+
+          // captured words, then capture off with the writer at sample p
+          send_rewind_samples(next, 40);
+          if (kind < 6) begin
+            set_ctrl(0, 0);
+          end else begin
+            reg_reset_begin();
+            cycles(6);
+            reg_reset_end();
+            set_irq_enable(ST_REWIND_ERR);
+          end
+          send_value(8'h00, (position - abs_count % 4 + 4) % 4, 1);
+          word = (abs_count >> 2) % 2048;
+
+          // CTRL 1 at edge E, the samples of word w from E on, and the request
+          reg_drive_point();
+          restart_edge = cyc + 6;
+          fork
+            axi_write(CTRL, CAPTURE_EN);
+            for (int i = 0; i < 6 + last + 6; i++) begin
+              @(drive_ev);
+              if (cyc == restart_edge - 1) begin
+                capture_on = 1;
+                fill_count = 0;
+                writer_abs = abs_count;
+              end
+              smp_valid = 1'b0;
+              if (cyc + 1 >= restart_edge + start && (cyc + 1 - restart_edge - start) % spacing == 0
+                  && cyc + 1 - restart_edge <= last) begin
+                present(smp_mem[next % seg_count(0)][7:0]);
+                next++;
+              end
+              if (cyc + 2 == restart_edge + request_edges[request]) begin
+                fork
+                  rewind_request(word, 0, -1);
+                join_none
+              end
+            end
+          join
+          @(drive_ev);
+          smp_valid = 1'b0;
+          rewind_wait(300, 0, what);
+          trials++;
+          if (last_b_edge - 2 != restart_edge || rq_accept_edge != restart_edge + request_edges[request])
+            sweep_fail($sformatf("%s: CTRL at edge %0d, request at %0d, planned %0d and %0d", what, last_b_edge - 2,
+                                 rq_accept_edge, restart_edge, restart_edge + request_edges[request]));
+          else if (rq_mode != RW_ERR_FIRST)
+            sweep_fail({what, ": the bench classed word w as held"});
+          else if (rq_fault != "" || rq_result != 2 || rq_beats != 0)
+            sweep_fail($sformatf("%s: %0d words delivered, and %s", what, rq_beats,
+                                 rq_fault == "" ? "no error beat" : rq_fault));
+        end
+      end
+    end
+    rq_quiet = 0;
+    sweep_end("requests for a word begun before capture", trials);
+    clear_status();
+  endtask
+
+  // Full history at one sample per clock. A is the edge that accepts the sample completing word W, after
+  // which the writer fills W+1, until then the oldest word held. A request for W+1, or one that streams
+  // into it from W or W-1, taken from A-4 to A+5, gets the samples just accepted for W+1 or the error beat,
+  // never its previous lap.
+  task automatic rewind_lap_sweep(inout int next);
+    int lead;
+    int offset;
+    int trials;
+    int delivered;
+    int ended;
+    int word;
+    int trigger;
+    int stage;
+    longint accept_edge;
+    string words;
+    string what;
+    set_ctrl(1, 0);
+    send_rewind_samples(next, 8200);
+    check(fill_count == 8192, "lap sweep: history not full");
+    rq_quiet = 1;
+    trials = 0;
+    delivered = 0;
+    ended = 0;
+    lead = 0;
+    offset = 0;
+    stage = 0;
+    while (lead < 3) begin
+      @(drive_ev);
+      present(smp_mem[next % seg_count(0)][7:0]);
+      next++;
+      case (stage)
+        0: if (!rq_active && !rq_presenting) begin
+          // word W three words ahead, the request planned for edge A + offset
+          word = (abs_count >> 2) + 3;
+          trigger = 4 * word + 2 + offset;
+          words = "W+1";
+          if (lead == 1) words = "W and W+1";
+          if (lead == 2) words = "W-1 to W+1";
+          what = $sformatf("request for %s taken at A%s, full history at one sample per clock", words,
+                           edge_offset(offset));
+          stage = 1;
+        end
+        1: if (abs_count - 1 == trigger) begin
+          fork
+            rewind_request((word + 1 - lead) % 2048, lead, RW_ANY);
+          join_none
+          stage = 2;
+        end
+        default: if (!rq_presenting && !rq_active) begin
+          trials++;
+          accept_edge = smp_abs_time[4 * word + 3] + 1 + offset;
+          if (rq_accept_edge != accept_edge)
+            sweep_fail($sformatf("%s: request taken at edge %0d, planned %0d", what, rq_accept_edge, accept_edge));
+          else if (rq_fault != "" || rq_result == 3)
+            sweep_fail($sformatf("%s: %s", what, rq_fault == "" ? "a word other than its samples" : rq_fault));
+          if (rq_result == 2) ended++;
+          else delivered++;
+          // next case: offsets 0 to 5 with no lead, -3 to 3 from W, -4 to 3 from W-1
+          offset++;
+          if (offset > (lead == 0 ? 5 : 3)) begin
+            lead++;
+            offset = lead == 1 ? -3 : -4;
+          end
+          stage = 0;
+        end
+      endcase
+    end
+    @(drive_ev);
+    smp_valid = 1'b0;
+    rq_quiet = 0;
+    $display("lap sweep: %0d requests, %0d delivered the new samples, %0d ended with rwd_err", trials, delivered,
+             ended);
+    sweep_end("requests at the word the writer has just entered", trials);
     clear_status();
   endtask
 
@@ -1804,6 +2146,85 @@ module sync_bank_tb;
     cycles(60);
     rewind_wait(200, 1, "rewind after the register reset");
     check_windows(4, base, 0, 1, from, "replay after the register reset");
+    core_reset_event_sweep();
+  endtask
+
+  // The pin falls delay_ns after the caller's clock edge, off the bench's drive points.
+  task automatic core_reset_fall(input real delay_ns);
+    #(delay_ns);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    smp_valid = 1'b0;
+    rwd_req_valid = 1'b0;
+    @(drive_ev);
+    core_in_reset_settled = 1'b1;
+  endtask
+
+  // Core resets alone, each after one lock event, so that the lock toggle is 1 while STATUS is clear and
+  // IRQ_ENABLE[0] is set. A reset falling at any point of a reg_clk period sets no sticky bit and leaves irq
+  // low. A lock strobe in the core cycle before the one in which the pin falls, or in the cycle before that, is
+  // recorded in STATUS.LOCK.
+  task automatic core_reset_event_sweep();
+    logic [31:0] data;
+    longint quiet_from;
+    int from;
+    int parities;
+    real delay;
+    set_ctrl(0, 0);
+    configure_flat(100, 'hFFFF);
+    set_irq_enable(ST_LOCK);
+    clear_status();
+    set_ctrl(0, 1);
+
+    // pin falling every 0.5 ns over a reg_clk period, no event near it
+    for (int step = 0; step < 54; step++) begin
+      delay = 0.5 * step;
+      from = strobes.size();
+      send_value(8'h64, 125, 1);
+      cycles(30);
+      if (strobes.size() == from) sweep_fail($sformatf("no lock before the core reset at %0.1f ns", delay));
+      expect_reg(STATUS, ST_LOCK, ST_LOCK, "lock event before a core reset");
+      axi_write(STATUS, ST_LOCK);
+      cycles(4);
+      quiet_from = cyc;
+      @(posedge reg_clk);
+      core_reset_fall(delay);
+      cycles(4);
+      core_reset_end();
+      cycles(12);
+      axi_read(STATUS, data);
+      if ((data & 'h1F) != 0 || irq_rise_cycle >= quiet_from)
+        sweep_fail($sformatf("core reset alone, falling %0.1f ns after a reg_clk edge: STATUS 0x%02x, %s %0d, %s %0d",
+                             delay, data & 'h1F, "last irq rise in cycle", irq_rise_cycle, "quiet from", quiet_from));
+    end
+    sweep_end("core resets alone", 54);
+
+    // pin falling 0.5 to 26.5 ns after the edge that ends a lock strobe, strobes on both reg_clk phases
+    parities = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int step = 1; step < 54; step++) begin
+        delay = 0.5 * step;
+        reg_drive_point();
+        cycles(parity);
+        from = strobes.size();
+        send_value(8'h64, 125, 1);
+        do @(sample_ev); while (lock_valid !== 1'b1 && cyc < watchdog_cycles);
+        parities |= 1 << (cyc % 2);
+        @(posedge core_clk);
+        core_reset_fall(delay);
+        cycles(4);
+        core_reset_end();
+        cycles(12);
+        axi_read(STATUS, data);
+        if ((data & ST_LOCK) == 0)
+          sweep_fail($sformatf("core reset falling %0.1f ns after the edge that ends a lock strobe, %s: %s", delay,
+                               parity_text(strobes[from].cycle), "LOCK not recorded"));
+        axi_write(STATUS, ST_LOCK);
+      end
+    end
+    check(parities == 3, "lock strobes before the core resets did not fall on both core edge parities");
+    sweep_end("lock events just before a core reset", 106);
+    set_ctrl(0, 0);
   endtask
 
   // overflow and replay overrun at one sample per clock
@@ -1887,6 +2308,7 @@ module sync_bank_tb;
   // window rules, ties, re-arm, sync length
 
   task automatic test_window();
+    string what;
     int second;
     int base;
     int from;
@@ -1952,8 +2374,213 @@ module sync_bank_tb;
       check_windows(segment, base, 0, 1, from, $sformatf("sync length %0d", seg_param(segment, 0)));
       check_final_registers($sformatf("sync length %0d", seg_param(segment, 0)));
     end
+
+    // One sample per clock, with hypotheses 2 and 3 reporting up to two samples late. The better result for
+    // the address before the first strobe arrives after it, and the window must end on it.
+    for (int segment = 4; segment < 8; segment++) begin
+      what = $sformatf("hypothesis %0d reporting late with a higher score: final lock as in address order",
+                       seg_param(segment, 0));
+      if (seg_param(segment, 1) != 0)
+        what = $sformatf("hypothesis %0d reporting late with an equal score: final lock as in address order",
+                         seg_param(segment, 0));
+      set_ctrl(0, 0);
+      configure(segment);
+      set_ctrl(0, 1);
+      base = write_addr();
+      from = strobes.size();
+      send(seg_start(segment), seg_count(segment), 1);
+      cycles(40);
+      check_windows(segment, base, 0, 1, from, what);
+    end
     test_edges();
     measure_latency = 0;
+    search_restart_sweep();
+    frozen_replay_sweep();
+  endtask
+
+  // The search is cleared and set again by writes that take effect four core cycles apart, while results of
+  // the stopped search are still on their way to the winner select. Every sample scores 112, so any of those
+  // results would lock. No strobe may follow the cycle after the clear until the restarted search has seen
+  // 8(L-1)+1 = 121 points.
+  task automatic search_restart_sweep();
+    logic [7:0] addrs [4];
+    logic [31:0] values [4];
+    longint effect [4];
+    int count;
+    int rise;
+    bit replay;
+    int score;
+    longint stop_edge;
+    longint rise_edge;
+    longint accepted;
+    int oldest;
+    int from;
+    int restarted;
+    bit faulty;
+    string what;
+    set_ctrl(0, 0);
+    configure_flat(100, 'hFFFF);
+    for (int variant = 0; variant < 4; variant++) begin
+      // CTRL 1 and 3; with THRESHOLD between; with SYNC_WORD and THRESHOLD between; with REPLAY after them
+      replay = variant == 3;
+      score = 112;
+      addrs[0] = CTRL;
+      values[0] = CAPTURE_EN;
+      case (variant)
+        0: begin
+          addrs[1] = CTRL;
+          values[1] = CAPTURE_EN | SEARCH_EN;
+          count = 2;
+          rise = 1;
+        end
+        1: begin
+          addrs[1] = THRESHOLD;
+          values[1] = 96;
+          addrs[2] = CTRL;
+          values[2] = CAPTURE_EN | SEARCH_EN;
+          count = 3;
+          rise = 2;
+        end
+        2: begin
+          // the new word misses its first symbol, so a result of the restarted search scores 98
+          addrs[1] = SYNC_WORD;
+          values[1] = 'h7FFF;
+          addrs[2] = THRESHOLD;
+          values[2] = 96;
+          addrs[3] = CTRL;
+          values[3] = CAPTURE_EN | SEARCH_EN;
+          count = 4;
+          rise = 3;
+          score = 98;
+        end
+        default: begin
+          addrs[1] = CTRL;
+          values[1] = CAPTURE_EN | SEARCH_EN;
+          addrs[2] = COMMAND;
+          values[2] = REPLAY;
+          count = 3;
+          rise = 1;
+        end
+      endcase
+      what = $sformatf("search cleared at E and set at E+%0d", 4 * rise);
+      if (replay) what = {what, ", REPLAY at once"};
+
+      // a closed window and ARM, which opens the next one at once
+      clear_status();
+      set_ctrl(1, 1);
+      from = strobes.size();
+      steady_value = 8'h64;
+      send_until_stopped();
+      while (strobes.size() == from && cyc < watchdog_cycles) @(drive_ev);
+      cycles(30);
+      arm_sequence(what);
+
+      // stop and restart, with the samples going on, or stopping at the clear for the replay
+      from = strobes.size();
+      axi_write_chain(addrs, values, count, replay, effect);
+      stop_edge = effect[0];
+      rise_edge = effect[rise];
+      if (replay) begin
+        oldest = (writer_abs - fill_count) % 8192;
+        wait_status(ST_REPLAY_DONE, 4000, what);
+      end else begin
+        while (cyc < rise_edge + 240) @(drive_ev);
+        input_stop = 1;
+      end
+      wait_sending();
+      cycles(40);
+
+      // Strobes after the cycle that starts at E+1. The replay sends at most one sample a cycle from its oldest
+      // one, and a live result belongs to the restarted search only if its sample came after the rise.
+      restarted = 0;
+      faulty = 0;
+      for (int i = from; i < strobes.size() && !faulty; i++) begin
+        if (strobes[i].cycle < stop_edge + 2) continue;
+        accepted = smp_time[strobes[i].addr] + 1;
+        faulty = 1;
+        if (strobes[i].cycle < rise_edge + 121)
+          sweep_fail($sformatf("%s: lock strobe in cycle E+%0d, before the restarted search has seen 121 points: %s",
+                               what, strobes[i].cycle - stop_edge, strobe_text(strobes[i])));
+        else if (!replay && accepted < rise_edge + 120)
+          sweep_fail($sformatf("%s: lock strobe for the sample accepted at E%s, which the stopped search took: %s",
+                               what, edge_offset(int'(accepted - stop_edge)), strobe_text(strobes[i])));
+        else if (replay && distance(strobes[i].addr, oldest) < 120)
+          sweep_fail($sformatf("%s: replay lock %0d samples after its first sample: %s", what,
+                               distance(strobes[i].addr, oldest), strobe_text(strobes[i])));
+        else if (restarted == 0 && strobes[i].score != score)
+          sweep_fail($sformatf("%s: first lock of the restarted search scores %0d, its configuration gives %0d", what,
+                               strobes[i].score, score));
+        else
+          faulty = 0;
+        restarted++;
+      end
+      if (restarted == 0) sweep_fail({what, ": the restarted search never locked"});
+      set_ctrl(0, 0);
+      if (variant == 1 || variant == 2) configure_flat(100, 'hFFFF);
+    end
+    sweep_end("search restarts", 4);
+  endtask
+
+  // A history captured with the search off and frozen, then replayed with the writer's address far from it.
+  // The first live result after the replay must close the window wherever the live addresses lie, so that
+  // ARM arms and the next word locks.
+  task automatic frozen_replay_sweep();
+    int distances [5];
+    int word_start;
+    int target;
+    int from;
+    logic [31:0] status;
+    string what;
+    distances = '{100, 3000, 4100, 5000, 8000};
+    for (int i = 0; i < 5; i++) begin
+      what = $sformatf("replay of a frozen history, live addresses %0d samples after its lock", distances[i]);
+
+      // sniff, freeze, and let the addresses run on
+      set_ctrl(0, 0);
+      configure_flat(90, 'hD391);
+      clear_status();
+      set_ctrl(1, 0);
+      send_noise(600, 1);
+      word_start = write_addr();
+      send_word('hD391, 1);
+      send_noise(2, 1);
+      set_ctrl(0, 0);
+      target = (word_start + 121 + distances[i]) % 8192;
+      send_noise((target - write_addr() + 8192) % 8192, 1);
+
+      // wake-up replay, which locks on the word
+      set_ctrl(0, 1);
+      from = strobes.size();
+      command(REPLAY);
+      wait_status(ST_REPLAY_DONE, 3000, what);
+      cycles(30);
+      if (strobes.size() != from + 1 || strobes[from].addr != (word_start + 121) % 8192 || strobes[from].score != 112)
+        sweep_fail($sformatf("%s: replay gave %0d strobes, the first %s, expected one of score 112 at address %0d",
+                             what, strobes.size() - from, strobes.size() > from ? strobe_text(strobes[from]) : "none",
+                             (word_start + 121) % 8192));
+
+      // live samples every two cycles, then ARM and the word again
+      send_noise(200, 2);
+      axi_read(STATUS, status);
+      if ((status & (ST_LOCK | ST_ARMED)) != ST_LOCK)
+        sweep_fail($sformatf("%s: STATUS 0x%08x after 200 live samples, the window is still open", what, status));
+      axi_write(STATUS, ST_LOCK);
+      command(ARM);
+      axi_read(STATUS, status);
+      if ((status & ST_ARMED) == 0) sweep_fail({what, ": ARM did not arm"});
+      from = strobes.size();
+      word_start = write_addr();
+      send_word('hD391, 2);
+      send_noise(40, 2);
+      cycles(40);
+      if (strobes.size() != from + 1 || strobes[from].hyp != 0 || strobes[from].bin != 0
+          || strobes[from].score != 112 || strobes[from].addr != (word_start + 121) % 8192)
+        sweep_fail($sformatf("%s: %0d strobes for the live word, the first %s, expected one of score 112 at %0d",
+                             what, strobes.size() - from, strobes.size() > from ? strobe_text(strobes[from]) : "none",
+                             (word_start + 121) % 8192));
+    end
+    set_ctrl(0, 0);
+    sweep_end("frozen replays", 5);
   endtask
 
   // Pads with samples that the search and the history do not take, so that the next segment starts at an
@@ -2295,13 +2922,17 @@ module sync_bank_tb;
     irq_rise_cycle = -1;
     irq_mask = 0;
     lock_seen_since_reset = 0;
+    rq_quiet = 0;
+    sweep_faults = 0;
+    noise_lfsr = 16'h5A3C;
+    input_stop = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "live": watchdog_cycles = 450000;
       "replay": watchdog_cycles = 300000;
-      "window": watchdog_cycles = 160000;
-      "reset": watchdog_cycles = 100000;
+      "window": watchdog_cycles = 300000;
+      "reset": watchdog_cycles = 200000;
       default: watchdog_cycles = 80000;
     endcase
     case (test_name)
