@@ -2383,7 +2383,8 @@ module sync_bank_tb;
       if (seg_param(segment, 1) != 0)
         what = $sformatf("hypothesis %0d reporting late with an equal score: final lock as in address order",
                          seg_param(segment, 0));
-      set_ctrl(0, 0);
+      align_block(16);
+      if (seg_param(segment, 2) != 0) send_value(8'h00, seg_param(segment, 2), 2);
       configure(segment);
       set_ctrl(0, 1);
       base = write_addr();
@@ -2401,7 +2402,8 @@ module sync_bank_tb;
   // The search is cleared and set again by writes that take effect four core cycles apart, while results of
   // the stopped search are still on their way to the winner select. Every sample scores 112, so any of those
   // results would lock. No strobe may follow the cycle after the clear until the restarted search has seen
-  // 8(L-1)+1 = 121 points.
+  // 8(L-1)+1 = 121 points. The last two cases run every step at 32,617, which at one sample per clock keeps
+  // two points in each island queue from input 217, so the stopped search's results arrive two cycles later.
   task automatic search_restart_sweep();
     logic [7:0] addrs [4];
     logic [31:0] values [4];
@@ -2415,18 +2417,22 @@ module sync_bank_tb;
     longint accepted;
     int oldest;
     int from;
+    int started;
     int restarted;
+    bit deep;
     bit faulty;
     string what;
     set_ctrl(0, 0);
     configure_flat(100, 'hFFFF);
-    for (int variant = 0; variant < 4; variant++) begin
-      // CTRL 1 and 3; with THRESHOLD between; with SYNC_WORD and THRESHOLD between; with REPLAY after them
+    for (int variant = 0; variant < 6; variant++) begin
+      // CTRL 1 and 3; with THRESHOLD between; with SYNC_WORD and THRESHOLD between; with REPLAY after them;
+      // the first two again with the queues two points deep
+      deep = variant >= 4;
       replay = variant == 3;
       score = 112;
       addrs[0] = CTRL;
       values[0] = CAPTURE_EN;
-      case (variant)
+      case (deep ? variant - 4 : variant)
         0: begin
           addrs[1] = CTRL;
           values[1] = CAPTURE_EN | SEARCH_EN;
@@ -2464,16 +2470,22 @@ module sync_bank_tb;
       endcase
       what = $sformatf("search cleared at E and set at E+%0d", 4 * rise);
       if (replay) what = {what, ", REPLAY at once"};
+      if (deep) begin
+        what = {what, ", queues two points deep"};
+        for (int hyp = 0; hyp < 4; hyp++) axi_write(HYP_STEP0 + 8'(4 * hyp), 32617);
+      end
 
-      // a closed window and ARM, which opens the next one at once
+      // a closed window and ARM, which opens the next one at once, and the clear after input 260
       clear_status();
       set_ctrl(1, 1);
       from = strobes.size();
+      started = abs_count;
       steady_value = 8'h64;
       send_until_stopped();
       while (strobes.size() == from && cyc < watchdog_cycles) @(drive_ev);
       cycles(30);
       arm_sequence(what);
+      while (abs_count - started < 260) @(drive_ev);
 
       // stop and restart, with the samples going on, or stopping at the clear for the replay
       from = strobes.size();
@@ -2516,9 +2528,9 @@ module sync_bank_tb;
       end
       if (restarted == 0) sweep_fail({what, ": the restarted search never locked"});
       set_ctrl(0, 0);
-      if (variant == 1 || variant == 2) configure_flat(100, 'hFFFF);
+      if (variant != 0 && variant != 3) configure_flat(100, 'hFFFF);
     end
-    sweep_end("search restarts", 4);
+    sweep_end("search restarts", 6);
   endtask
 
   // A history captured with the search off and frozen, then replayed with the writer's address far from it.
@@ -2602,6 +2614,7 @@ module sync_bank_tb;
     for (int segment = 0; segment < 2; segment++) begin
       what = segment == 0 ? "window edges" : "threshold at the score";
       align_block(16);
+      if (seg_param(segment, 2) != 0) send_value(8'h00, seg_param(segment, 2), 2);
       configure(segment);
       set_ctrl(0, 1);
       base = write_addr();
