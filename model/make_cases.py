@@ -802,11 +802,14 @@ def case_window(num_bins, attempt=0):
             if (final.score == first.score) != tie:
                 continue
             require(windows[0][-1].key() == final.key(), "report order changes the lock")
-            found = samples, windows
+            found = samples, windows, opener
             break
         require(found is not None, "no late report of hypothesis %d found" % late)
-        samples, windows = found
-        segment = case.segment(config, {0: late, 1: 1 if tie else 0})
+        samples, windows, opener = found
+        # The segment starts this many samples after a multiple of 16, which puts the opening result at
+        # offset 8 of its block, or with a higher score at offset 0, so that the base moves back a block.
+        shift = ((8 if tie else 0) - opener.addr) % 16
+        segment = case.segment(config, {0: late, 1: 1 if tie else 0, 2: shift})
         case.add(samples)
         case.expect_exact(windows, 0)
         case.close()
