@@ -792,7 +792,8 @@ def case_window(num_bins, attempt=0):
             if len(windows) != 1 or len(ordered) != 1:
                 continue
             # the final lock lies before the result that opened the window, which need not strobe itself
-            qualified = [result for group in groups for result in sorted(group, key=lambda r: (r.index, r.order))
+            qualified = [result for group in groups
+                         for result in sorted(group, key=lambda result: (result.index, result.order))
                          if result.score >= config.threshold]
             opener = qualified[0]
             first = windows[0][0]
