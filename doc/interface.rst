@@ -303,7 +303,9 @@ that belongs to normal operation is stated in its own section above, and its row
 Times are counted in core edges. A register write takes effect at core edge E, the rising edge of ``reg_clk`` that ends
 cycle h+1 (see Register port), and E+1, E+2 and so on are the core edges after it. A is the core edge at which a sample
 is accepted. The core acts on an ``ARM`` command in the core cycle that starts at E+1, and on ``REPLAY`` and
-``REWIND_ABORT`` in the cycle that starts at E+2. A command *meets* a core event when both fall in that cycle.
+``REWIND_ABORT`` in the cycle that starts at E+2. The search is armed from the end of the cycle that starts at E+1, so a
+result of that cycle does not see it, and the first strobe that the ``ARM`` allows is in the cycle that starts at E+3. A
+command *meets* a core event when both fall in that cycle.
 
 The last column gives the testbench run (``test=NAME``) that covers the rule, with the check that fails on any other
 outcome. A case that a run reaches without such a check is marked as exercised but not checked.
@@ -374,6 +376,15 @@ History and memory ports
      - The order is covered by ``test=rewind`` and ``test=live``: the data check "rewind word W reads X, expected Y"
        fails on a word read before its write. The timing is exercised but not checked, since the testbench only fails
        a beat presented at or before edge A. The overwrite is covered by ``test=rewind`` ("overwritten request").
+   * - A request or stream meets the samples that start the next lap of its word (full history)
+     - Let A accept the last sample of word W. A request for W+1 accepted at A-1 or earlier reads W+1 at once and
+       delivers its previous lap. One accepted at A is checked with W+1 held but cannot read it before the writer
+       enters it, and ends with the ``rwd_err`` beat before any word. One accepted at A+1 or later finds W+1 as the
+       writer's word, waits for it and delivers its new samples. A stream held up until the writer enters its next
+       word ends with the ``rwd_err`` beat. No delivered word holds a replaced sample.
+     - Covered by ``test=rewind`` at a full history and one sample per clock: the check "request for W+1 taken at
+       A+N" fails on any word other than W+1's new samples or the ``rwd_err`` beat (requests at A to A+5, streams
+       from W or W-1 taken at A-4 to A+3).
    * - A replay read on port 0 and a rewind read on port 1 address one word in one cycle
      - Both return the stored word. The order is free.
      - Not covered. ``test=reset`` runs a replay and a rewind stream at once, on other words.
@@ -383,10 +394,12 @@ History and memory ports
        restart by E+1 and ends in the same way. One accepted at E+1 to E+3 waits until E+4 and is then checked
        against the restarted writer, so it also ends with the ``rwd_err`` beat unless its first word is the writer's
        new word with k at most ``FILL``. The check waits that long because a word completed by the sample accepted at
-       E shows as written only once its write has issued.
-     - Covered by ``test=rewind``: the checks "capture enabled again during a request" (a streaming request) and
-       "old words requested at E+N with sample K of a word at E" (requests taken from E to E+7, with each of the
-       four samples of a word accepted at E) fail.
+       E shows as written only once its write has issued. A word whose first samples came before E is never held,
+       so a request for it ends with the ``rwd_err`` beat, whether it is accepted before or after the word completes.
+     - Covered by ``test=rewind``: the checks "capture enabled again during a request" (a streaming request), "old
+       words requested at E+N with sample K of a word at E" (requests taken from E to E+7, with each of the four
+       samples of a word accepted at E) and "word with P samples before capture, request at E+N" (positions 1 to 3,
+       capture cleared by ``CTRL`` or by a register reset, several spacings, requests from E-1) fail.
    * - A ``CTRL`` write clears ``CAPTURE_EN`` while a stream waits at the writer's word
      - A word completed by the samples accepted up to E-1 is still delivered. A stream that still waits at the
        writer's word in the cycle that starts at E+4 ends with the ``rwd_err`` beat.
@@ -442,10 +455,22 @@ Commands
      - Ignored in every case. A window that closes in that cycle still counts as open, so the search stays disarmed
        until the next ``ARM``. After the close, ``ARM`` arms the search (see Commands).
      - Re-arming is covered by ``test=live``, ``test=window`` and ``test=replay``: the check "ARM did not arm" fails.
-       The ignored cases are not covered, because every ``ARM`` in the testbench follows a closed window.
+       ``test=window`` also replays a frozen history with live addresses 100 to 8,000 samples after its lock, where
+       the checks "the window is still open" and "ARM did not arm" fail. The ignored cases are not covered, because
+       every ``ARM`` in the testbench follows a closed window.
    * - Clearing ``SEARCH_EN`` meets a result at the winner select
      - A strobe can still appear in the cycle that starts at E+1. None appears after it.
      - Not covered.
+   * - A ``CTRL`` write sets ``SEARCH_EN`` while results of points taken before the last clear are still in the
+       partitions
+     - The search arms at once, but no result is taken in the cycles that start at E+1 to E+6, so the earliest strobe
+       is in the cycle that starts at E+8. The last result of a search cleared at an edge C reaches the winner select
+       in the cycle that starts at C+10, and the search can be set again at C+4 at the earliest (C+6 after a register
+       reset), so no such result raises a strobe. The first result of the restarted search, or of a replay started
+       just after it, follows at least 8(L-1)+1 points later.
+     - Covered by ``test=window``: the checks "search cleared at E and set at E+N: lock strobe in cycle E+M, before
+       the restarted search has seen 121 points" and "which the stopped search took" fail (sets at E+4, E+8 and E+12,
+       configuration writes between, ``REPLAY`` after the rise, and queues two points deep).
    * - One ``COMMAND`` write with several bits set
      - Each command acts as if it had been written alone, so ``ARM`` acts one cycle ahead of the others.
      - Not covered. ``test=axi`` and ``test=reset`` write several bits only where every command is ignored or dropped.
@@ -539,9 +564,20 @@ at the edge that ends it.
      - Not recorded. An event from a core cycle that ends at R or earlier is lost, and one from a cycle that ends at
        R+1 or later sets its bit.
      - Not covered. No event falls in a register reset in any run.
-   * - A reset of either domain clears its side of the crossings between the domains
-     - No command is issued and no sticky bit is set by the reset (see Resets of one domain).
-     - Not covered by a check.
+   * - A core event meets the start of a core reset alone
+     - An event from a core cycle that ends before ``core_rst_n`` falls sets its bit at the next ``reg_clk`` edge,
+       which can lie in the reset, and ``irq`` follows. An event from the cycle in which ``core_rst_n`` falls is
+       lost. When the pin falls at the edge that ends the event's cycle, either outcome can occur.
+     - Covered by ``test=reset``: the check "core reset falling N ns after the edge that ends a lock strobe: LOCK not
+       recorded" fails (0.5 to 26.5 ns, strobes on both ``reg_clk`` phases). Events cut short by the reset are not
+       covered.
+   * - A reset of either domain meets the crossings between the domains
+     - No command is issued and no sticky bit is set by the reset, whatever the phase of its pin (see Resets of one
+       domain). A core reset leaves the event crossing as it is, and a register reset clears both of its ends.
+     - The core reset is exercised by ``test=reset``: the check "core reset alone, falling N ns after a reg_clk edge"
+       fails on a sticky bit or ``irq`` (every 0.5 ns of a ``reg_clk`` period). The simulation has no wire delay, so
+       it cannot show a race between two paths of one reset, and this check also passes on the RTL before the event
+       toggles lost their core reset.
    * - Both resets, with both pins rising together
      - The core domain leaves reset one or two core cycles before the register domain (R is X+1 or X+2). Each
        domain's first cycle then acts as after its own reset, with ``CTRL`` at 0. A sample is accepted but not

@@ -41,10 +41,30 @@ at another), lent clock delay to input-port registers in the ECO, and mended met
 own check passes.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
-reason from a report, a review or a failing test. One has been made since: at commit 734f6c1 the rewind engine ignores
-`REWIND_ABORT` once a request's last word has been read (an abort against the end of a stream had sent an error beat
-behind the last beat), and its first-word check waits three cycles after a capture restart (a request had been served
-words of the discarded history). Both were found by directed runs, and `test=rewind` now sweeps both cases.
+reason from a report, a review or a failing test. These have been made since, each found by simulation at the top's
+ports and each now checked by the bench:
+
+- Commit 734f6c1: the rewind engine ignores `REWIND_ABORT` once a request's last word has been read (an abort against
+  the end of a stream had sent an error beat behind the last beat), and its first-word check waits three cycles after
+  a capture restart (a request had been served words of the discarded history). `test=rewind` sweeps both cases.
+- Commit 29ca35c: the winner select ignores results in the first six cycles after the search is enabled. Results of
+  points taken before `SEARCH_EN` was last cleared were still in the island queues and the partitions, and one opened
+  the restarted search's window, possibly with the old sync word.
+- Commits c1035cc and d9746ac: the lock window reaches three samples back from its base, a qualifying result there
+  moves the base back, and every result outside 3 before to 11 after the base closes the window. Results 4,096 to
+  8,191 samples after the base had neither joined nor closed it, so after a replay of a history frozen before the
+  wake-up the window stayed open until the live addresses wrapped. And a better result for an earlier address that
+  arrived a cycle late, as the island queues allow, had been dropped, so the lock depended on the partitions' report
+  order.
+- Commit 59b9254: the writer's word passes the rewind engine's first-word check only when all its samples so far were
+  captured (k at most `FILL`). A word whose first samples came before `CAPTURE_EN` was set had been delivered with
+  stale bytes.
+- Commit 49a1f74: the rewind engine judges and reads words against the writer's own position, counting the sample
+  being taken. Its copy of the writer lagged the accepted samples by up to three cycles, so with a full history a
+  request for the word that the writer had just entered delivered that word's previous lap.
+- Commit 7cb9351: the core event toggles have no core reset and are cleared on `core_clk` while the register domain
+  is in reset, and the register block's comparison lost its core reset mask. The toggles' asynchronous clear and the
+  mask reached the sticky bits by two untimed branches, so a core reset alone could set a sticky bit and raise `irq`.
 
 ## Targets and results
 
