@@ -1,6 +1,6 @@
 // Rewind read port toward the packet handler. An accepted request has its first word checked
 // against the held range, then its words are read on port 1 of the history SRAMs while the
-// four-entry output queue has room, waiting at the writer's word until that word is committed.
+// five-entry output queue has room, waiting at the writer's word until that word is committed.
 // Overwrites are judged on every sample the writer has taken, and a request that cannot be
 // served is ended by an error beat after the beat already presented.
 module rewind_engine (
@@ -163,11 +163,13 @@ module rewind_engine (
     reg [1:0] read_bank_2;
     reg [1:0] read_bank_3;
 
-    // queue room, counting reads in flight and this cycle's pop
+    // Queue room, counting reads in flight. The queue holds one beat more than the reads in flight and the
+    // port need for a word every cycle, so that room does not wait for this cycle's pop: rwd_ready arrives
+    // late in the cycle, and the issue decision fans out to the whole stream state.
     wire       pop;
-    wire [2:0] queued;
-    wire [2:0] in_flight;
-    wire [2:0] occupancy;
+    wire [3:0] queued;
+    wire [3:0] in_flight;
+    wire [3:0] occupancy;
     wire       room;
     wire       issue;
     wire       issue_last;
@@ -175,12 +177,14 @@ module rewind_engine (
     reg        entry_valid_1;
     reg        entry_valid_2;
     reg        entry_valid_3;
+    reg        entry_valid_4;
 
     assign pop        = rwd_valid & rwd_ready;
-    assign queued     = {2'd0, rwd_valid} + {2'd0, entry_valid_1} + {2'd0, entry_valid_2} + {2'd0, entry_valid_3};
-    assign in_flight  = {2'd0, read_valid[0]} + {2'd0, read_valid[1]} + {2'd0, read_valid[2]};
+    assign queued     = {3'd0, rwd_valid} + {3'd0, entry_valid_1} + {3'd0, entry_valid_2} + {3'd0, entry_valid_3} +
+                        {3'd0, entry_valid_4};
+    assign in_flight  = {3'd0, read_valid[0]} + {3'd0, read_valid[1]} + {3'd0, read_valid[2]};
     assign occupancy  = queued + in_flight;
-    assign room       = (occupancy < 3'd4) | ((occupancy == 3'd4) & pop);
+    assign room       = occupancy < 4'd5;
     assign issue      = streaming & ~fail_streaming & readable & room;
     assign issue_last = issue & (remaining == 11'd0);
 
@@ -338,12 +342,15 @@ module rewind_engine (
     reg [31:0] entry_data_1;
     reg [31:0] entry_data_2;
     reg [31:0] entry_data_3;
+    reg [31:0] entry_data_4;
     reg        entry_last_1;
     reg        entry_last_2;
     reg        entry_last_3;
+    reg        entry_last_4;
     reg        entry_err_1;
     reg        entry_err_2;
     reg        entry_err_3;
+    reg        entry_err_4;
 
     wire        push;
     wire [33:0] push_entry;
@@ -353,30 +360,33 @@ module rewind_engine (
     assign push       = rewind_error | read_valid[2];
     assign push_entry = rewind_error ? {32'd0, 1'b1, 1'b1} : {ram_word, read_last[2], 1'b0};
 
-    reg [3:0]  next_valid;
+    reg [4:0]  next_valid;
     reg [33:0] next_entry_0;
     reg [33:0] next_entry_1;
     reg [33:0] next_entry_2;
     reg [33:0] next_entry_3;
+    reg [33:0] next_entry_4;
 
     always @(*) begin
         if (pop) begin
-            next_valid   = {1'b0, entry_valid_3, entry_valid_2, entry_valid_1};
+            next_valid   = {1'b0, entry_valid_4, entry_valid_3, entry_valid_2, entry_valid_1};
             next_entry_0 = {entry_data_1, entry_last_1, entry_err_1};
             next_entry_1 = {entry_data_2, entry_last_2, entry_err_2};
             next_entry_2 = {entry_data_3, entry_last_3, entry_err_3};
-            next_entry_3 = {entry_data_3, entry_last_3, entry_err_3};
+            next_entry_3 = {entry_data_4, entry_last_4, entry_err_4};
+            next_entry_4 = {entry_data_4, entry_last_4, entry_err_4};
         end else begin
-            next_valid   = {entry_valid_3, entry_valid_2, entry_valid_1, rwd_valid};
+            next_valid   = {entry_valid_4, entry_valid_3, entry_valid_2, entry_valid_1, rwd_valid};
             next_entry_0 = {rwd_data, rwd_last, rwd_err};
             next_entry_1 = {entry_data_1, entry_last_1, entry_err_1};
             next_entry_2 = {entry_data_2, entry_last_2, entry_err_2};
             next_entry_3 = {entry_data_3, entry_last_3, entry_err_3};
+            next_entry_4 = {entry_data_4, entry_last_4, entry_err_4};
         end
 
         // only the presented beat survives an early end
         if (rewind_error) begin
-            next_valid = {3'b000, next_valid[0] & ~pop};
+            next_valid = {4'b0000, next_valid[0] & ~pop};
         end
 
         if (push) begin
@@ -389,9 +399,12 @@ module rewind_engine (
             end else if (!next_valid[2]) begin
                 next_valid[2] = 1'b1;
                 next_entry_2  = push_entry;
-            end else begin
+            end else if (!next_valid[3]) begin
                 next_valid[3] = 1'b1;
                 next_entry_3  = push_entry;
+            end else begin
+                next_valid[4] = 1'b1;
+                next_entry_4  = push_entry;
             end
         end
     end
@@ -405,11 +418,13 @@ module rewind_engine (
             entry_valid_1 <= 1'b0;
             entry_valid_2 <= 1'b0;
             entry_valid_3 <= 1'b0;
+            entry_valid_4 <= 1'b0;
         end else begin
             rwd_valid     <= next_valid[0];
             entry_valid_1 <= next_valid[1];
             entry_valid_2 <= next_valid[2];
             entry_valid_3 <= next_valid[3];
+            entry_valid_4 <= next_valid[4];
             if ((~rwd_valid | pop) & next_valid[0]) begin
                 rwd_data <= next_entry_0[33:2];
                 rwd_last <= next_entry_0[1];
@@ -429,6 +444,9 @@ module rewind_engine (
         entry_data_3 <= next_entry_3[33:2];
         entry_last_3 <= next_entry_3[1];
         entry_err_3  <= next_entry_3[0];
+        entry_data_4 <= next_entry_4[33:2];
+        entry_last_4 <= next_entry_4[1];
+        entry_err_4  <= next_entry_4[0];
     end
 
 endmodule
