@@ -22,6 +22,12 @@ set eco_rows 2
 # routed top had one of 1,767 um, whose far leaves took a slow edge into their buffers: 161 ps at the
 # registers behind them, over the 150 ps clock slew limit.
 set clock_net_span_limit 1200.0
+# A leaf net of the tree whose loads read a slew over this at the typical corner (ns), where sign-off's clock
+# slew limit of 150 ps applies, is split the same way. In clean-signoff-21 a leaf of 16 loads over 220 um, its
+# clkbuf_16 driving 0.14 pF, read 158 ps at every load. Only leaves are split: a rule for every clock net over
+# 135 ps split nets inside the taps' trees and did not converge.
+set clock_leaf_slew_limit 0.140
+set typical_corner tt_025C_1v80
 # A register clock pin further than this (um, x plus y) from its leaf buffer moves to a nearer leaf.
 set clock_sink_limit 200.0
 # Inputs held constant by case analysis in every mode, which get repeaters of their own
@@ -146,8 +152,24 @@ set timing_met [expr {[worst max] >= $eco_setup_margin && [worst min] >= $eco_ho
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "$block_name 7_eco: before, $electrical slew and capacitance violations"
 
-# Clock nets of the tree builder that span too far, with their loads split in two groups by x (two-means)
-proc long_clock_nets {limit} {
+# Clock nets of the tree builder that span too far, and leaves that are too slow, with their loads split in
+# two groups by x (two-means)
+proc leaf_slew {loads} {
+    set scene [sta::find_scene $::typical_corner]
+    set worst 0.0
+    foreach load $loads {
+        set pin [get_pins -quiet [[lindex $load 0] getName]]
+        if {![llength $pin]} continue
+        foreach vertex [$pin vertices] {
+            set slew [sta::Vertex_slew_scenes_string $vertex rise [list $scene] max 0 4]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
+proc long_clock_nets {limit slew_limit} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
@@ -172,7 +194,13 @@ proc long_clock_nets {limit} {
         lassign $box x0 y0 x1 y1
         set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
         if {$span > $limit} {
-            lappend found [list $net $driver $loads $span]
+            lappend found [list $net $driver $loads [format "%.0f um" $span]]
+        } elseif {[string match clknet_leaf_* [$net getName]]} {
+            set slew [leaf_slew $loads]
+            if {$slew > $slew_limit} {
+                lappend found [list $net $driver $loads [format "%.0f um, %.0f ps at %s" $span [expr {1000 * $slew}] \
+                    $::typical_corner]]
+            }
         }
     }
     return $found
@@ -238,7 +266,7 @@ proc far_clock_sinks {limit} {
     }
     return $moves
 }
-set clock_splits [long_clock_nets $clock_net_span_limit]
+set clock_splits [long_clock_nets $clock_net_span_limit $clock_leaf_slew_limit]
 set sink_moves [far_clock_sinks $clock_sink_limit]
 
 # SRAM outputs whose loads stand far from the pin, or whose load passes the fraction of the limit, with
@@ -371,7 +399,7 @@ foreach split $clock_splits {
     # The split net keeps its driver and the rest of its loads, whose cells don't move: its old wires
     # still reach the loads that left, so it is routed again too.
     lappend split_nets $net
-    set line [format "%s 7_eco: clock net %s (%.0f um) split, %d loads to %s at (%.1f, %.1f)" $block_name \
+    set line [format "%s 7_eco: clock net %s (%s) split, %d loads to %s at (%.1f, %.1f)" $block_name \
         [$net getName] $span [llength $far] [$copy getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
     puts $line
     puts $report $line
