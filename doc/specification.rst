@@ -104,7 +104,9 @@ Rewind engine
 ~~~~~~~~~~~~~
 
 It accepts a request, checks its first word against the held range of the interface page, and then reads one word per
-free cycle on port 1 of the selected SRAM while its output skid buffer has room. Port-1 read data is captured in the
+free cycle on port 1 of the selected SRAM while its output queue has room. The queue holds five words, one more than the
+three reads in flight and the port need for a word in every cycle, so that room does not count this cycle's pop and
+``rwd_ready``, which arrives late in the cycle, stays off the issue decision. Port-1 read data is captured in the
 wrapper in the north or south channel and returns to the engine up the SRAM block's east side. Its word pointer has a
 lap bit like the writer's. A word is read only once the committed word (``wr_word_ptr``, held while a finished word
 waits in the write buffer) has moved past it. The writer's own position and ``FILL`` are copied every cycle from the

@@ -41,8 +41,10 @@ at another), lent clock delay to input-port registers in the ECO, and mended met
 own check passes.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
-reason from a report, a review or a failing test. These have been made since, each found by simulation at the top's
-ports and each now checked by the bench:
+reason from a report, a review or a failing test. These have been made since. All but the last were found by simulation
+at the top's ports, and the bench now has a check for each that fails on the RTL before it (for the core reset, only
+through an event just before the reset: the race itself needs wire delays that the bench has not); the last comes from a
+sign-off timing report:
 
 - Commit 734f6c1: the rewind engine ignores `REWIND_ABORT` once a request's last word has been read (an abort against
   the end of a stream had sent an error beat behind the last beat), and its first-word check waits three cycles after
@@ -65,6 +67,10 @@ ports and each now checked by the bench:
 - Commit 7cb9351: the core event toggles have no core reset and are cleared on `core_clk` while the register domain
   is in reset, and the register block's comparison lost its core reset mask. The toggles' asynchronous clear and the
   mask reached the sticky bits by two untimed branches, so a core reset alone could set a sticky bit and raise `irq`.
+- Commit 6c4125a: the rewind engine's output queue holds five words instead of four, so that a read issues whenever
+  fewer than five words are queued or in flight, without waiting for `rwd_ready`. Run clean-signoff-21 missed setup
+  at ss by 0.0995 ns on `rwd_ready` into the stream registers, whose issue decision the mend of 49a1f74 had widened.
+  The change is invisible at the ports: the stream reads at most one word further ahead while `rwd_ready` is low.
 
 ## Targets and results
 
@@ -211,8 +217,9 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   puts the entry buffers back beside their pins and takes gate cloning out of the ECO. Its run clean-signoff-20
   (f917bdf) passed the partition and every own check, with all `core_clk` registers 6.338 to 7.019 ns at ss and clock
   slew at tt 114.74 ps, but the top failed slew at ss on six scan enable pins (1.552 ns against 1.5) after the ECO's
-  third round. A fourth round on a copy of that database passed the top's sign-off; the branch now runs four
-  (90a8859), and has no clean run yet. The SRAM station's leaves are not addressed there either.
+  third round. A fourth round on a copy of that database passed the top's sign-off; the branch then ran four
+  (90a8859), with no clean run. The branch was kept only on the machine that ran it and is not in this repository;
+  its steps are described in that run record. The SRAM station's leaves are not addressed there either.
 - Runs do not repeat exactly at a fixed thread count, as this README's usage section assumed: the partition's
   detailed route came out one cell apart between runs of one commit (clean-signoff-17 to -20), and the top's
   placement and spare groups followed its views. On one such placement (clean-signoff-18) `spare-check` failed a
