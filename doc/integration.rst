@@ -134,26 +134,36 @@ Against release 1.2 the ``reg_clk`` registers arrive about 0.5 ns later at ss (m
 it was read from the databases: at the top's final stage, before the ECO, the top's own report gives a mean 0.19 ns
 later than release 1.2's (7.020 against 6.830 ns), with four spare flops on ``reg_clk`` in two groups at the west end
 and 1,745 um along the strip, and the ECO of release 1.3 splits the tree's root net (1,321 um) in its second round,
-which release 1.2's did not. The share of each was not measured, so the release 1.2 figures for the crossings below
-do not hold for release 1.3 and were not measured again. Sign-off of release 1.3 passes hold on every path, crossings
-included, with +0.104 ns at worst (run clean-signoff-13).
+which release 1.2's did not. The share of each was not measured. The skew limits of the crossings below were measured on run clean-signoff-23, not
+on release 1.3. Sign-off of release 1.3 passes hold on every path, crossings included, with +0.104 ns at worst (run
+clean-signoff-13).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
 13.333 ns paths, without synchronizers, and sign-off timed them with the two pins' edges aligned. Skew between the
 pins adds to those paths inside the block, where the chip's timing of the Liberty views cannot see it.
 
-Among the endpoints whose worst path crosses between the two clocks, the sign-off of release 1.2 (run
-clean-signoff-8) finds the least hold margin at ff on a path from ``core_clk`` to ``reg_clk`` registers, 0.072 ns
-(from ``u_core_events`` into ``u_register_block``). That path is also the block's worst hold path over all
-endpoints. The least margin the other way, from ``reg_clk`` to ``core_clk``, is 0.210 ns (from ``u_register_block``
-into ``u_island_2``). A ``reg_clk`` edge that comes late uses up the first margin, and one that comes early uses up
-the second. The block therefore needs each ``reg_clk`` edge at its pin less than 0.072 ns after the matching
-``core_clk`` edge and less than 0.21 ns before it. Setup on the crossing paths leaves 5.38 ns or more at ss from
-``reg_clk`` to ``core_clk`` (the least on the path from the register reset's synchronizer into ``u_core_commands``).
-The other way it leaves 4.26 ns or more, the least on the scan path from the lockup latch ``scan_lockup_2`` into the
-register reset's synchronizer, which the functional mode times as well. The least on a functional path that way is
-5.70 ns, from the core reset's synchronizer into ``u_register_block``.
+``make clock-skew`` measures how far the two pins may move apart. It times both levels flat on the extracted
+parasitics, takes the worst setup and hold slack of the register-to-register paths each way between the clocks, in
+both modes at ss, tt and ff, and reports how late and how early a ``reg_clk`` edge may come against its ``core_clk``
+edge, beyond the constraints' uncertainty. A late ``reg_clk`` edge uses up the hold margin into ``reg_clk`` registers
+and the setup margin out of them, and an early one the other two. On the top of run clean-signoff-23 (commit cf7670b,
+whose top sign-off still has two open items, so these figures are not yet a signed-off release's):
+
+==========  ====================  ====================  ======================================================
+Corner      ``reg_clk`` late by   ``reg_clk`` early by  Binding paths (functional mode)
+==========  ====================  ====================  ======================================================
+ss          0.106 ns              0.972 ns              hold ``u_core_events`` into ``u_register_block``; hold
+                                                        ``u_register_block`` into ``u_winner_select``
+tt          0.023 ns              0.376 ns              hold ``u_core_events`` into ``u_register_block``; hold of
+                                                        the scan path from ``scan_lockup_1`` into ``u_island_3``
+ff          0.047 ns              0.208 ns              hold ``u_core_events`` into ``u_register_block``; hold
+                                                        ``u_register_block`` into ``u_winner_select``
+==========  ====================  ====================  ======================================================
+
+The block therefore needs each ``reg_clk`` edge at its pin less than 0.023 ns after the matching ``core_clk`` edge and
+less than 0.208 ns before it. Setup leaves 3.07 ns or more on every crossing path at every corner. Shift mode allows
+the same lag and as much or more lead.
 
 In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 changes between ``reg_clk`` and
 ``core_clk`` flops three times, each time through a lockup latch (scan chain table below).

@@ -67,6 +67,11 @@ clean-signoff-19    sync_bank   route          (none)    (none)    (none)    0  
 clean-signoff-20    correlator  sign-off pass  +0.439 *  0         +0.102 *  0         0 (drc)     260,947 um2 of cells, f917bdf
 clean-signoff-20    sync_bank   sign-off fail  +0.291 *  0 *       +0.061 *  0         0 (drc)     212,568 um2 of cells, f917bdf
 clean-signoff-20 E  sync_bank   sign-off pass  +0.291 *  0 *       +0.063 *  0         0 (drc)     212,586 um2, 4th ECO round (copy)
+clean-signoff-21    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 4d0fb1c
+clean-signoff-21    sync_bank   sign-off fail  -0.100 *  -0.260 *  +0.066 *  0         0 (drc)     210,920 um2 of cells, 4d0fb1c
+clean-signoff-22    sync_bank   ECO            -0.362    -1.340    +0.105    0         0 (router)  4d0fb1c, 6 threads, stopped
+clean-signoff-23    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, cf7670b
+clean-signoff-23    sync_bank   sign-off fail  +0.028    0         +0.047    0         see record  cf7670b (ECO figures)
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -150,6 +155,13 @@ Records
   (clean-signoff-17), on ``reg_clk``'s port net (clean-signoff-18), and on six scan enable pins at 1.552 ns of slew
   at ss (clean-signoff-20, every own check passing). A fourth ECO round on a copy of clean-signoff-20's database
   passed the top's sign-off (row E). The runs did not repeat exactly at a fixed thread count.
+- ``clean-signoff-21.rst``: ``make signoff`` from an empty build after the RTL mends of the search restart, rewind,
+  window and core reset faults, on a new machine (a check at release 1.3's commit gave its partition figures again).
+  clean-signoff-21 and -22 (4d0fb1c, 8 and 6 threads, equal up to where -22 was stopped) failed the top's setup on
+  ``rwd_ready`` by 0.0995 ns and clock slew at tt (157.9 ps); commit 6c4125a gives the rewind queue a fifth entry and
+  cf7670b has the ECO split slow clock leaves. clean-signoff-23 (cf7670b) passed setup and hold and failed one pin's
+  slew (1.625 ns) and one spare flop's clock slew at tt (151.63 ps), both in ``signoff/pending``. A third ECO round on
+  copies of -21's and -23's databases left setup at -0.820 and -0.185 ns.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

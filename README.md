@@ -9,15 +9,19 @@ resampler, winner, rewind and register logic.
 
 ![Placement of the top after its ECO (run clean-signoff-13, release 1.3): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: release 1.3 is signed off.** It adds spare cell groups to both levels for a metal-only ECO. `make
-signoff` from an empty build at commit 8a772bd (run clean-signoff-13, about two hours and a quarter at 8 threads)
-gives SIGNOFF PASS for both levels (28 and 30 checks) and every own check passes: `xcheck`, `scan-check`,
-`spare-check`, `flat-timing` (48 of 48 items), `clock-report` and `ir-sum`. `runs/signoff.csv` was recorded again
-from that build, and `signoff run --release` at the release commit 1466c84 on the same build gives SIGNOFF PASS for
-both levels (29 and 31 checks): release 1.3, tagged `v1.3`. `make handoff` at that commit wrote every view of both
-levels from the run's build. `signoff/pending` is empty. An earlier candidate at commit 61e0951 (run
-clean-signoff-11) passed `signoff run --release` too, but missed flat hold by 0.002 ns; the tag `v1.3` was moved from
-it to 1466c84.
+**Status: main is not signed off; release 1.3 is, with six functional faults that main mends.** Main carries the RTL
+mends listed under the freeze note below, a five-entry rewind queue for timing, and an ECO rule that splits slow
+clock leaves. `make signoff` from an empty build at commit cf7670b (run clean-signoff-23, about two hours and a
+quarter at 8 threads) gives SIGNOFF PASS for the partition (28 checks); the top fails two items by small margins, one
+pin at 1.625 ns of slew at ss (limit 1.5) and one spare flop's clock pin at 151.63 ps at tt (limit 150), and passes
+every other check, setup and hold included. Both misses stand in `signoff/pending`. The run's own checks are given
+in `runs/clean-signoff-21.rst`. No release was made from main, and the hand-off views, generated tables and
+`runs/signoff.csv` are still release 1.3's.
+
+Release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13) is signed off: `make signoff` from an empty build at
+commit 8a772bd gave SIGNOFF PASS for both levels and every own check passed, and `signoff run --release` at 1466c84
+on the same build passed both levels. Its RTL has the faults that main mends (freeze note), so its lock window, rewind
+words and status bits differ from what the interface page now states in the cases named there.
 
 Against release 1.2 (commit 608e4ab, tagged `v1.2`, run clean-signoff-8), release 1.3 places 13 spare groups in
 the partition and 29 at the top after global placement (`flow/lib/spares.tcl`), by the plan in the specification's
@@ -81,7 +85,7 @@ sign-off timing report:
 | Core clock, top | as the partition | setup +0.141 ns (sign-off); flat, both levels' parasitics: +0.259 ns | clean-signoff-13 |
 | Hold, top | as the partition | +0.104 ns (sign-off); flat +0.059 ns at ff | clean-signoff-13 |
 | Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.573 ns setup, +0.097 ns hold | clean-signoff-13 |
-| Lock latency, pins to pins | at most 18 cycles | 15 (14 for a single resampled point); per hypothesis 14 or 15 on RTL and on the final netlists (table in the specification, from clean-signoff-2) | bench `test=live`, sign-off of clean-signoff-13 |
+| Lock latency, pins to pins | at most 18 cycles | Outside a replay: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream | bench `test=live`, sign-off of clean-signoff-23 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-13 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-13 |
 | Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-13 |
@@ -146,7 +150,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 | `make BLOCK=sync_bank final` | top to a routed database (`6_final`), on the partition's views |
 | `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to two rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
 | `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
-| `make xcheck`, `scan-check`, `spare-check`, `flat-timing`, `clock-report`, `ir-sum` | the project's own checks |
+| `make xcheck`, `scan-check`, `spare-check`, `flat-timing`, `clock-report`, `clock-skew`, `ir-sum` | the project's own checks |
 | `make clock-split` | the flat clock report's arrivals split by part of the tree, with each register's parts in `build/checks/flat/split` |
 | `make spare-table RUN_NAME=...` | the integration notes' spare group tables (`doc/spares_correlator.rst`, `doc/spares_sync_bank.rst`), from `spare-check` |
 | `make bus-plan` | bus plan figures from the routed top and flat timing, after `make flat-timing` |
@@ -173,6 +177,7 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 | Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 29 at the top; at the top every unit's gates and registers within 362 um of a group (reach 400 um), each control unit 73% to 98% within 150 um. In run clean-signoff-11 (757730a) it failed, since it counted fill and decap cells as band cells and took a resized spare flop for a missing one; mended before this run |
 | Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.259 ns (func, ss), hold +0.059 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.573 ns (`u_correlator_3`, ss), worst result hold margin +0.097 ns (`u_correlator_1`, ss). In run clean-signoff-11 it failed hold by 0.002 ns at ff (`rwd_req_addr[8]`), which the ECO's hold count of the inputs now mends |
 | Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.342 to 7.222 ns, the partitions' top stations 6.551 to 6.791 ns, the SRAM clock pins 6.342 to 6.725 ns |
+| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | run clean-signoff-23 (not signed off): `reg_clk` may come at most 0.023 ns after `core_clk` (tt) and 0.208 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
 | IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.026% = 1.046%, VSS 0.017% + 1.015% = 1.032%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
@@ -224,6 +229,20 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   detailed route came out one cell apart between runs of one commit (clean-signoff-17 to -20), and the top's
   placement and spare groups followed its views. On one such placement (clean-signoff-18) `spare-check` failed a
   history controller cell 460 um from its nearest spare group, against a reach of 400 um. Neither cause is traced.
+  On the machine of clean-signoff-21 to -23, two runs of one commit at 8 and 6 threads gave equal figures at every
+  stage that both reached, and release 1.3's commit gave release 1.3's partition figures again
+  (`runs/clean-signoff-21.rst`).
+- The core-reset part of the bench's test for the event crossing (`test=reset`, a core reset falling at every 0.5 ns
+  of a `reg_clk` period) also passes on the RTL before the mend: the race between the toggles' clear and the mask
+  needs wire delays, which the bench's zero-delay simulation has not. The fault was shown, and its absence after the
+  mend, only by a module-level simulation with delays added to the two branches, which is not in the repository.
+- A register read whose address is taken at the edge at which a core reset begins can return core-domain values
+  (`FILL`, `WRITE_ADDR`, the lock registers, `OVERFLOWS`, `STATUS[10:8]`) with some bits old and some at their reset
+  value, since the core reset clears them asynchronously; the interface page states it. No test reaches that edge.
+- One case of the window rule's fault seen in simulation before the mend (hypothesis 3 with score 45 at address 191
+  losing to hypothesis 1 with 43 at 192) was not reproduced by the bench from address 0 with the same steps; the
+  bench's four out-of-order window segments cover results one and two samples late. The rewind engine's three-cycle wait after a capture restart is kept, though the mend of 49a1f74 would allow
+  two.
 - The scan enable reaches every scan flop through placement repair's `buf_2` and `buf_4` cells, about 1.1 ns a
   stage at ss along the band. In release 1.3 (clean-signoff-13) its worst functional path keeps +0.360 ns at ss
   (flat timing, `scan_en` to `u_island_1/u_resampler/_752_`); clean-signoff-12 missed by 0.333 ns on such paths.
