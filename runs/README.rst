@@ -71,7 +71,7 @@ clean-signoff-21    correlator  sign-off pass  +0.527 *  0         +0.112 *  0  
 clean-signoff-21    sync_bank   sign-off fail  -0.100 *  -0.260 *  +0.066 *  0         0 (drc)     210,920 um2 of cells, 4d0fb1c
 clean-signoff-22    sync_bank   ECO            -0.362    -1.340    +0.105    0         0 (router)  4d0fb1c, 6 threads, stopped
 clean-signoff-23    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, cf7670b
-clean-signoff-23    sync_bank   sign-off fail  +0.028    0         +0.047    0         see record  cf7670b (ECO figures)
+clean-signoff-23    sync_bank   sign-off fail  +0.031 *  0         +0.022 *  0         0 (drc)     215,590 um2 of cells, cf7670b
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -160,7 +160,8 @@ Records
   clean-signoff-21 and -22 (4d0fb1c, 8 and 6 threads, equal up to where -22 was stopped) failed the top's setup on
   ``rwd_ready`` by 0.0995 ns and clock slew at tt (157.9 ps); commit 6c4125a gives the rewind queue a fifth entry and
   cf7670b has the ECO split slow clock leaves. clean-signoff-23 (cf7670b) passed setup and hold and failed one pin's
-  slew (1.625 ns) and one spare flop's clock slew at tt (151.63 ps), both in ``signoff/pending``. A third ECO round on
+  slew (1.625 ns), one spare flop's clock slew at tt (151.63 ps) and ``record`` (cell count and area over release
+  1.3's recorded figures), all in ``signoff/pending``. A third ECO round on
   copies of -21's and -23's databases left setup at -0.820 and -0.185 ns.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).

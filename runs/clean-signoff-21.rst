@@ -12,7 +12,7 @@ Run               Commit    Threads  Time            Result
 machine check     b282d50   8        05:04 to 05:58  release 1.3's RTL and flow; stopped in the top's ECO
 clean-signoff-21  4d0fb1c   8        05:58 to 08:01  partition PASS; top FAIL (slack, clocks); own checks pass
 clean-signoff-22  4d0fb1c   6        05:58 to 07:23  stopped in the top's ECO, equal to -21 up to there
-clean-signoff-23  cf7670b   8        08:07 to 10:45  partition PASS; top FAIL (electrical, clocks)
+clean-signoff-23  cf7670b   8        08:07 to 10:45  partition PASS; top FAIL (electrical, clocks, record)
 ================  ========  =======  ==============  ==============================================================
 
 Machine check
@@ -59,9 +59,10 @@ clean-signoff-23
 
 Commit cf7670b has both mends. The partition passed again (28 checks). The top's ECO met setup where -21's had
 not: after its first round +0.128 ns at ss with the partitions' outputs at their budgets, after its second +0.028 ns,
-and sign-off's ``slack`` passed all 42 items. The leaf rule split one leaf in the first round
+and sign-off's ``slack`` passed all 42 items (setup +0.031 ns, hold +0.022 ns). The leaf rule split one leaf in the first round
 (``clknet_leaf_26_clock_tap_u_correlator_1_out (367 um, 203 ps at tt_025C_1v80) split, 1 loads``). Two items still
-failed, each on one pin::
+failed, each on one pin, and ``record`` failed because the mended RTL's cells (14,923 synthesized, 215,590 um2 placed)
+lie over 2% above release 1.3's recorded figures (14,481 and 210,520 um2)::
 
     FAIL  electrical   17 of 19 items passed
             fail slew/func/ss_100C_1v60: 1 pins over; worst place5534/A 1.625 ns (at most 1.5)

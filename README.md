@@ -12,9 +12,10 @@ resampler, winner, rewind and register logic.
 **Status: main is not signed off; release 1.3 is, with six functional faults that main mends.** Main carries the RTL
 mends listed under the freeze note below, a five-entry rewind queue for timing, and an ECO rule that splits slow
 clock leaves. `make signoff` from an empty build at commit cf7670b (run clean-signoff-23, about two hours and a
-quarter at 8 threads) gives SIGNOFF PASS for the partition (28 checks); the top fails two items by small margins, one
-pin at 1.625 ns of slew at ss (limit 1.5) and one spare flop's clock pin at 151.63 ps at tt (limit 150), and passes
-every other check, setup and hold included. Both misses stand in `signoff/pending`. The run's own checks are given
+half at 8 threads) gives SIGNOFF PASS for the partition (28 checks); the top fails two items by small margins, one
+pin at 1.625 ns of slew at ss (limit 1.5) and one spare flop's clock pin at 151.63 ps at tt (limit 150), and `record`,
+whose figures are still release 1.3's (the mended RTL has 3% more cells), and passes every other check, setup
+(+0.031 ns) and hold (+0.022 ns) included. The three stand in `signoff/pending`. The run's own checks are given
 in `runs/clean-signoff-21.rst`. No release was made from main, and the hand-off views, generated tables and
 `runs/signoff.csv` are still release 1.3's.
 
