@@ -76,6 +76,11 @@ database, split no leaf, cleared the slew violation and left setup at -0.185 ns 
 taken. Both misses stand in ``signoff/pending``. ``make clock-skew`` on the run's top gave the limits that the
 integration notes table: ``reg_clk`` at most 0.023 ns late (tt) and 0.208 ns early (ff).
 
+Own checks: ``xcheck``, both levels' ``scan-check`` (18 chains at the top, 29,621 flops), ``flat-timing`` (setup
++0.034 ns at ss, hold +0.047 ns at ff, every partition budget met), ``clock-report`` (all ``core_clk`` registers 6.342
+to 7.228 ns at ss), ``clock-skew`` and ``ir-sum`` passed. ``spare-check`` failed one item, as in clean-signoff-18:
+``reach/history_controller``, a cell 490 um from its nearest group (reach 400 um); it stands in ``signoff/pending``.
+
 Stage times at the top: detailed route 36 minutes, the ECO's first round 41 minutes (105 registers given clock delay
 cells on input port paths) and its second 18.
 

@@ -15,8 +15,9 @@ clock leaves. `make signoff` from an empty build at commit cf7670b (run clean-si
 half at 8 threads) gives SIGNOFF PASS for the partition (28 checks); the top fails two items by small margins, one
 pin at 1.625 ns of slew at ss (limit 1.5) and one spare flop's clock pin at 151.63 ps at tt (limit 150), and `record`,
 whose figures are still release 1.3's (the mended RTL has 3% more cells), and passes every other check, setup
-(+0.031 ns) and hold (+0.022 ns) included. The three stand in `signoff/pending`. The run's own checks are given
-in `runs/clean-signoff-21.rst`. No release was made from main, and the hand-off views, generated tables and
+(+0.031 ns) and hold (+0.022 ns) included. The three stand in `signoff/pending`. Every own check passes but
+`spare-check`, which fails one reach item (a history controller cell 490 um from a spare group, reach 400), also
+pending (`runs/clean-signoff-21.rst`). No release was made from main, and the hand-off views, generated tables and
 `runs/signoff.csv` are still release 1.3's.
 
 Release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13) is signed off: `make signoff` from an empty build at
