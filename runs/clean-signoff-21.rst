@@ -12,7 +12,7 @@ Run               Commit    Threads  Time            Result
 machine check     b282d50   8        05:04 to 05:58  release 1.3's RTL and flow; stopped in the top's ECO
 clean-signoff-21  4d0fb1c   8        05:58 to 08:01  partition PASS; top FAIL (slack, clocks); own checks pass
 clean-signoff-22  4d0fb1c   6        05:58 to 07:23  stopped in the top's ECO, equal to -21 up to there
-clean-signoff-23  cf7670b   8        08:07 to 10:45  partition PASS; top FAIL (electrical, clocks, record)
+clean-signoff-23  cf7670b   8        08:07 to 10:50  partition PASS; top FAIL (electrical, clocks, record)
 ================  ========  =======  ==============  ==============================================================
 
 Machine check
