@@ -172,7 +172,7 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank.png`` shows the top of release 1.3 (run clean-signoff-11) after its ECO
+Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-23 (cf7670b, not signed off) after its ECO
 (``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
 (``make picture PICTURE_GDS=build/correlator/6_final.gds``);
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

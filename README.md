@@ -7,7 +7,7 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the top after its ECO (run clean-signoff-13, release 1.3): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the top after its ECO (run clean-signoff-23, commit cf7670b, not signed off): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
 **Status: main is not signed off; release 1.3 is, with six functional faults that main mends.** Main carries the RTL
 mends listed under the freeze note below, a five-entry rewind queue for timing, and an ECO rule that splits slow
