@@ -80,6 +80,11 @@ sign-off timing report:
 
 ## Targets and results
 
+The table gives release 1.3's signed-off figures (run clean-signoff-13, commit 8a772bd), except where a row names
+another run. Main's run clean-signoff-23 (commit cf7670b) is not signed off; its figures are in
+`runs/clean-signoff-21.rst` and the run table: top setup +0.031 ns and hold +0.022 ns in sign-off, flat timing
++0.034 ns and +0.047 ns, 215,590 um2 of top cells, with the misses listed in `signoff/pending`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-13 |
