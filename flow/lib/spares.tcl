@@ -6,29 +6,43 @@ proc spare_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cells of a unit: instances whose name, or registers whose output net's name, matches one of its patterns.
-# Global placement leaves a few cells over macros, where legalisation will move them; they are left out.
-proc spare_unit_cells {instance_patterns net_patterns} {
-    set macros {}
+# Where a cell will stand: its centre, or for a cell that global placement left over a macro, the nearest
+# point past the macro's edge and halo, where legalisation moves it. Leaving such cells out, as the first
+# spare placement did, let an inverter of u_history_ram_3 that global placement had left at the SRAM's corner
+# end 492 um from its nearest group in run clean-signoff-23, over the reach of 400 um.
+proc spare_point {inst macros} {
+    lassign [spare_centre $inst] x y
+    set gap [ord::microns_to_dbu [expr {([info exists ::macro_halo] ? $::macro_halo : 0) + $::row_height}]]
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [lsort -integer -index 0 [list [list [expr {$x - $x0}] [expr {$x0 - $gap}] $y] \
+            [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] [list [expr {$y - $y0}] $x [expr {$y0 - $gap}]] \
+            [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]]
+        return [lrange [lindex $moves 0] 1 2]
+    }
+    return [list $x $y]
+}
+
+# The macros' outlines, {x0 y0 x1 y1} in dbu
+proc spare_macro_boxes {} {
+    set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    return $boxes
+}
+
+# Cells of a unit: instances whose name, or registers whose output net's name, matches one of its patterns
+proc spare_unit_cells {instance_patterns net_patterns} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[string match spare* [$inst getName]]} continue
-        lassign [spare_centre $inst] x y
-        set inside 0
-        foreach box $macros {
-            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-                set inside 1
-                break
-            }
-        }
-        if {$inside} continue
         set match 0
         foreach pattern $instance_patterns {
             if {[regexp $pattern [$inst getName]]} {
@@ -401,13 +415,14 @@ proc insert_spares {} {
     set everything {}
     set unit_points {}
     set control_reach [ord::microns_to_dbu $::spare_control_reach]
+    set macros [spare_macro_boxes]
     foreach unit $::spare_units {
         lassign $unit name kind instance_patterns net_patterns
         set cells [spare_unit_cells $instance_patterns $net_patterns]
         if {![llength $cells]} {
             error "spares: unit $name has no cells"
         }
-        set points [lmap inst $cells {concat [spare_centre $inst] $inst}]
+        set points [lmap inst $cells {concat [spare_point $inst $macros] $inst}]
         dict set unit_points $name $points
         lappend everything {*}$points
         if {$kind ne "control"} continue

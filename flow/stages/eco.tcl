@@ -152,6 +152,18 @@ set timing_met [expr {[worst max] >= $eco_setup_margin && [worst min] >= $eco_ho
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "$block_name 7_eco: before, $electrical slew and capacitance violations"
 
+# The tree that a leaf net of the tree builder belongs to, or "" for any other net. The builder names a leaf
+# clknet_leaf_N_TREE below its clustering levels, and clknet_N_N__leaf_TREE where a level of its top tree
+# drives registers itself; an earlier round's split adds _split or _splitN. Judging only the first form left
+# 28 leaves of run clean-signoff-23 unread, one of them with a spare flop 510 um from its clkbuf_16, whose
+# 151.6 ps at tt broke sign-off's clock slew limit.
+proc clock_leaf_tree {name} {
+    if {[regexp {^clknet_(?:leaf_\d+|\d+(?:_\d+)*__leaf)_(.+?)(?:_split\d*)?$} $name -> tree]} {
+        return $tree
+    }
+    return ""
+}
+
 # Clock nets of the tree builder that span too far, and leaves that are too slow, with their loads split in
 # two groups by x (two-means)
 proc leaf_slew {loads} {
@@ -195,7 +207,7 @@ proc long_clock_nets {limit slew_limit} {
         set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
         if {$span > $limit} {
             lappend found [list $net $driver $loads [format "%.0f um" $span]]
-        } elseif {[string match clknet_leaf_* [$net getName]]} {
+        } elseif {[clock_leaf_tree [$net getName]] ne ""} {
             set slew [leaf_slew $loads]
             if {$slew > $slew_limit} {
                 lappend found [list $net $driver $loads [format "%.0f um, %.0f ps at %s" $span [expr {1000 * $slew}] \
@@ -230,11 +242,11 @@ proc far_clock_sinks {limit} {
     set block [ord::get_db_block]
     set leaves {}
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} continue
+        set tree [clock_leaf_tree [$net getName]]
+        if {$tree eq ""} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [$iterm getAvgXY] ok x y
-                regsub {^clknet_leaf_\d+_} [$net getName] {} tree
                 dict lappend leaves $tree [list $net $x $y]
             }
         }
@@ -559,8 +571,71 @@ proc violating_nets {slew_limit} {
     }
     return [dict values $nets]
 }
+# A net whose loads stand together (within half a segment of their centre) further from the driver than the
+# segment length gets a chain of repeaters along an L-shaped path instead, evenly spaced, the last taking all
+# the loads. In run clean-signoff-23 a
+# buf_8 that the second round had put beside its driver still drove 2,080 um of wire (0.41 pF) to one buf_16
+# on the smp_valid path, 1.625 ns at ss: a repeater at the driver doesn't shorten the wire. A buf_8 drove
+# about 1,000 um of the band at 0.7 ns there.
+set repeater_segment_um 800.0
+# A point outside every macro and its halo: a point inside goes to the nearest edge of the box.
+proc outside_macros {x y} {
+    set gap [ord::microns_to_dbu [expr {$::macro_halo + 2 * $::row_height}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $gap}]
+        set y0 [expr {[$box yMin] - $gap}]
+        set x1 [expr {[$box xMax] + $gap}]
+        set y1 [expr {[$box yMax] + $gap}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+        lassign [lindex $moves 0] distance x y
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+# Points along an L-shaped path from (x0, y0) to (x1, y1), count of them, evenly spaced: of the two L paths,
+# the one whose points fall inside fewer macros
+proc repeater_points {x0 y0 x1 y1 count} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set best ""
+    foreach first {x y} {
+        set points {}
+        set inside 0
+        for {set k 1} {$k <= $count} {incr k} {
+            set along [expr {double($length) * $k / ($count + 1)}]
+            if {$first eq "x"} {
+                set leg [expr {abs($x1 - $x0)}]
+                if {$along <= $leg} {
+                    set point [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}] $y0]
+                } else {
+                    set point [list $x1 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $leg))}]]
+                }
+            } else {
+                set leg [expr {abs($y1 - $y0)}]
+                if {$along <= $leg} {
+                    set point [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $along)}]]
+                } else {
+                    set point [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $leg))}] $y1]
+                }
+            }
+            set moved [outside_macros {*}$point]
+            if {$moved ne $point} {
+                incr inside
+            }
+            lappend points $moved
+        }
+        if {$best eq "" || $inside < [lindex $best 0]} {
+            set best [list $inside $points]
+        }
+    }
+    return [lindex $best 1]
+}
 set strengthened 0
 set buffered 0
+set chained 0
 foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -574,26 +649,59 @@ foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    lassign [$driver getAvgXY] ok dx dy
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set cx [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set cy [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    set spread 0
+    foreach x $xs y $ys {
+        set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+    }
+    set far [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    set count [expr {int(ceil($far / $repeater_segment_um)) - 1}]
+    if {$count > 0 && [ord::dbu_to_microns $spread] <= $repeater_segment_um / 2 && ![[$inst getMaster] isBlock]} {
+        set feed $net
+        set index 0
+        set width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+        foreach point [repeater_points $dx $dy $cx $cy $count] {
+            lassign $point x y
+            set buffer [insert_repeater $repeater_cell ${eco_prefix}_repeater_${buffered}_[incr index] $feed $loads \
+                [expr {$x - $width / 2}] $y]
+            set feed [[$buffer findITerm X] getNet]
+        }
+        set line [format "%s 7_eco: %s runs %.0f um from its driver to its loads, %d repeaters along it" \
+            $block_name [$net getName] $far $count]
+        puts $line
+        puts $report $line
+        lappend repeated_nets $net
+        incr buffered
+        incr chained
+        continue
+    }
     if {[regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master -> size] && $size < 8} {
         $inst swapMaster [[ord::get_db] findMaster $repeater_cell]
         incr strengthened
         continue
     }
-    lassign [$driver getAvgXY] ok x y
+    set x $dx
+    set y $dy
     if {[[$inst getMaster] isBlock]} {
         lassign [beside_macro_pin $inst $repeater_cell $x $y] x y
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            lappend loads $iterm
-        }
     }
     insert_repeater $repeater_cell ${eco_prefix}_repeater_$buffered $net $loads $x $y
     lappend repeated_nets $net
     incr buffered
 }
-set line "$block_name 7_eco: after the drivers of violating nets were strengthened ($strengthened) or buffered ($buffered),[slack_line]"
+set line "$block_name 7_eco: after the drivers of violating nets were strengthened ($strengthened) or buffered ($buffered, $chained of them along the net),[slack_line]"
 puts $line
 puts $report $line
 
