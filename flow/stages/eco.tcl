@@ -152,16 +152,25 @@ set timing_met [expr {[worst max] >= $eco_setup_margin && [worst min] >= $eco_ho
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "$block_name 7_eco: before, $electrical slew and capacitance violations"
 
-# The tree that a leaf net of the tree builder belongs to, or "" for any other net. The builder names a leaf
-# clknet_leaf_N_TREE below its clustering levels, and clknet_N_N__leaf_TREE where a level of its top tree
-# drives registers itself; an earlier round's split adds _split or _splitN. Judging only the first form left
-# 28 leaves of run clean-signoff-23 unread, one of them with a spare flop 510 um from its clkbuf_16, whose
-# 151.6 ps at tt broke sign-off's clock slew limit.
-proc clock_leaf_tree {name} {
-    if {[regexp {^clknet_(?:leaf_\d+|\d+(?:_\d+)*__leaf)_(.+?)(?:_split\d*)?$} $name -> tree]} {
-        return $tree
+# The tree that a leaf net of the tree builder belongs to, or "" for any other net. A leaf is a net of the
+# builder's (clknet_*) that drives no further net of the tree: registers, and the builder's dummy loads. The
+# builder names most leaves clknet_leaf_N_TREE, but a net of its top levels, clknet_N_N__leaf_TREE, can be one
+# too, and most of those drive leaf buffers instead; an earlier round's split adds _split or _splitN. Judging
+# leaves by the first name alone left one of run clean-signoff-23 unread, with a spare flop 510 um from its
+# clkbuf_16, whose 151.6 ps at tt broke sign-off's clock slew limit.
+proc clock_leaf_tree {net} {
+    if {![regexp {^clknet_(?:leaf_\d+|\d+(?:_\d+)*__leaf)_(.+?)(?:_split\d*)?$} [$net getName] -> tree]} {
+        return ""
     }
-    return ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                return ""
+            }
+        }
+    }
+    return $tree
 }
 
 # Clock nets of the tree builder that span too far, and leaves that are too slow, with their loads split in
@@ -207,7 +216,7 @@ proc long_clock_nets {limit slew_limit} {
         set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
         if {$span > $limit} {
             lappend found [list $net $driver $loads [format "%.0f um" $span]]
-        } elseif {[clock_leaf_tree [$net getName]] ne ""} {
+        } elseif {[clock_leaf_tree $net] ne ""} {
             set slew [leaf_slew $loads]
             if {$slew > $slew_limit} {
                 lappend found [list $net $driver $loads [format "%.0f um, %.0f ps at %s" $span [expr {1000 * $slew}] \
@@ -242,7 +251,7 @@ proc far_clock_sinks {limit} {
     set block [ord::get_db_block]
     set leaves {}
     foreach net [$block getNets] {
-        set tree [clock_leaf_tree [$net getName]]
+        set tree [clock_leaf_tree $net]
         if {$tree eq ""} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
