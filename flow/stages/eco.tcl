@@ -714,6 +714,90 @@ set line "$block_name 7_eco: after the drivers of violating nets were strengthen
 puts $line
 puts $report $line
 
+# Output ports behind a buffer tree
+# An output port's worst path that misses the setup margin and reaches a gate through two or more buffers of a
+# tree (placement repair's buffering of a high-fanout net) gets a chain of repeaters of its own from the tree's
+# root net to that gate, spaced as above, and the gate leaves the tree. In run clean-signoff-24 rwd_req_ready,
+# the AND of the rewind engine's accept flag with the core reset, took the reset 3,800 um from its synchronizer in
+# the west through three buffers of its tree (buf_16 and buf_12, 18 and 19 loads each, 2.7 ns at ss) and missed
+# by 0.337 ns after the first round; that round's repair had sized the tree's buffers and read +0.173 ns on its
+# estimate, which leaves the rerouted nets' wires out. A chain of the round's own, named *_output_chain_*, is
+# never rebuilt.
+proc buffer_cell {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+}
+proc output_chain_candidates {margin} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [all_outputs] {
+        set paths [find_timing_paths -to $port -path_delay max -corner $::slow_corner -group_path_count 1]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        if {[get_property $path slack] >= $margin} continue
+        set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+        # The last gate input on the path whose net a buffer drives, behind at least two buffers in a row
+        for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+            set iterm [$block findITerm [lindex $pins $index]]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+            set gate [$iterm getInst]
+            if {[buffer_cell $gate] || [[$gate getMaster] isBlock]} continue
+            set net [$iterm getNet]
+            set depth 0
+            set own 0
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![buffer_cell $driver]} break
+                if {[string match *_output_chain_* [$driver getName]]} {
+                    set own 1
+                }
+                incr depth
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$depth >= 2 && !$own && $net ne "NULL"} {
+                lappend found [list [get_full_name $port] $iterm $net $depth [get_property $path slack]]
+            }
+            break
+        }
+    }
+    return $found
+}
+set output_chains 0
+foreach candidate [output_chain_candidates $eco_setup_margin] {
+    lassign $candidate port iterm root depth slack
+    set driver ""
+    foreach other [$root getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$iterm getAvgXY] ok gx gy
+    set far [ord::dbu_to_microns [expr {abs($gx - $dx) + abs($gy - $dy)}]]
+    set count [expr {max(1, int(ceil($far / $repeater_segment_um)) - 1)}]
+    set width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+    lappend repeated_nets [$iterm getNet]
+    set feed $root
+    set index 0
+    foreach point [repeater_points $dx $dy $gx $gy $count] {
+        lassign $point x y
+        set buffer [insert_repeater $repeater_cell ${eco_prefix}_output_chain_${output_chains}_[incr index] $feed \
+            [list $iterm] [expr {$x - $width / 2}] $y]
+        set feed [[$buffer findITerm X] getNet]
+    }
+    lappend repeated_nets $root
+    incr output_chains
+    set line [format "%s 7_eco: %s (%.3f ns at %s): %s leaves a tree of %d buffers for %d repeaters from %s, %.0f um" \
+        $block_name $port $slack $slow_corner [$iterm getName] $depth $count [$root getName] $far]
+    puts $line
+    puts $report $line
+}
+
 # Useful skew for input port paths
 # A register that misses the setup margin on a path from an input port, and whose own paths keep
 # clock_lend_slack at the slow corner, gets a delay cell on its clock pin, once: a register whose clock pin an
