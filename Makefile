@@ -50,6 +50,10 @@ GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl $(TOP_B
 ROUTE_INPUTS = $(SESSION_TCL) flow/lib/eco.tcl flow/stages/route.tcl
 FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
 ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl $(TOP_BUDGETS)
+# Rounds of the top's timing ECO. In clean-signoff-24 the second round left tt hold at 0.000 ns and one hold
+# buffer's net at 1.517 ns of slew; on a copy of clean-signoff-23's final database a third round mended the
+# second's -0.007 ns of hold at tt and left setup at +0.176 ns.
+ECO_ROUNDS = 3
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
 # The top's repair stages read the partition's output budgets.
@@ -76,7 +80,7 @@ $(eval $(call stamp_rule,cts,$(CTS_INPUTS)))
 $(eval $(call stamp_rule,global_route,$(GLOBAL_ROUTE_INPUTS)))
 $(eval $(call stamp_rule,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp_rule,final,$(FINAL_INPUTS)))
-$(eval $(call stamp_rule,eco,$(ECO_INPUTS)))
+$(eval $(call stamp_rule,eco,$(ECO_INPUTS),rounds=$(ECO_ROUNDS)))
 $(eval $(call stamp_rule,gds,$(GDS_INPUTS)))
 $(eval $(call stamp_rule,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE)))
 
@@ -152,8 +156,7 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(BUILD)/6_f
 # The ECO edits in one session and routes in others: a route session that meets a pin without an access
 # point writes 7_eco_retry.odb and ends with status 3, and the next session starts from that database.
 # A second round starts from the first one's 7_eco.odb; its edit session writes no 7_eco_edit.odb when
-# there is nothing left to repair, and the rounds end there.
-ECO_ROUNDS = 2
+# there is nothing left to repair, and the rounds end there (ECO_ROUNDS, with the stage's inputs above).
 ECO_ROUTE_SESSIONS = 10
 $(BUILD)/7_eco.odb: $(STAMPS)/eco $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
