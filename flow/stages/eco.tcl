@@ -863,9 +863,23 @@ set line [format "%s 7_eco: %d registers on input port paths get a delay cell on
 puts $line
 puts $report $line
 
+# The output chains are held against timing repair, this round's and earlier ones': in clean-signoff-24 the
+# first round's repair hung 33 loads of the reset tree on the last repeater of rwd_req_ready's new chain (0.59 ns
+# there and 0.78 ns in the AND gate behind it), and the port missed by 0.166 ns once routed.
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match *_output_chain_* [$inst getName]]} continue
+    lappend held $inst [[$inst findITerm X] getNet]
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
 if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $hold_buffer_percent -verbose
+}
+foreach object $held {
+    $object setDoNotTouch 0
 }
 set line "$block_name 7_eco: after repair_timing (new nets unextracted),[slack_line]"
 puts $line
