@@ -1,0 +1,73 @@
+clean-signoff-24: every clock leaf judged, repeater chains along long nets, spares for cells over macros
+========================================================================================================
+
+``make signoff`` from an empty build, on the machine of clean-signoff-21 to -23, after the three misses of
+clean-signoff-23 (README, status) were traced. Times are the make logs' and files' times, UTC. The RTL is main's
+(the mends of the freeze note); the partition's flow is unchanged.
+
+====================  ========  =======  ==============  ==========================================================
+Run                   Commit    Threads  Time            Result
+====================  ========  =======  ==============  ==========================================================
+clean-signoff-24      6d691c9   8        11:47 to 13:31  flow to the ECO's second round; stopped in the top's
+                      52190da                            sign-off (ECO left setup -0.346 ns, 13 slew violations)
+clean-signoff-24 (b)  5e49e81   8        13:31 to 13:57  the ECO again on the same final database; stopped in
+                                                         round 2 (round 1 left setup -0.166 ns)
+clean-signoff-24 (c)  e3a7d2f   8        13:58 to        the ECO again, then sign-off and the own checks
+====================  ========  =======  ==============  ==========================================================
+
+Each restart took a new commit into the run's checkout and ran ``make signoff`` again; the stages' stamps kept the
+partition and every top stage up to ``6_final`` (only the ECO's files changed), so the three parts are one build of
+commit e3a7d2f. Trials on copies of databases ran beside it at 6 threads (below).
+
+The three misses of clean-signoff-23
+------------------------------------
+
+Clock slew at tt (151.63 ps at ``spare28_sdfrtp_1_1/CLK``). The flop's leaf was
+``clknet_4_7__leaf_clock_tap_u_correlator_0_out``: a net of the tree builder's top levels that drives registers
+itself (ten queue registers and the spare flop, which stood 510 um from the ``clkbuf_16``). The ECO judged only nets
+named ``clknet_leaf_*`` as leaves, for slew and for far sinks, so it never read this one; its own extraction read
+0.15 ns at tt at the flop, as sign-off did. Commit 6d691c9 judged every ``clknet_*leaf_*`` net. Its edit session on
+a copy of clean-signoff-23's final database split twelve nets of that form that drive leaf buffers (150 to 235 ps at
+the buffers' inputs, which sign-off does not judge) and moved a register onto one, and was stopped. Commit 52190da
+takes a leaf to be a builder's net that drives no further net of the tree; the same session then split the two
+leaves holding spare flops about 510 um out, and the clean-signoff-21 leaf rule's split of
+``clknet_leaf_26_clock_tap_u_correlator_1_out``, and nothing else.
+
+Slew at ss (1.625 ns at ``place5534/A``). The second round had found the net from the ``smp_valid`` path's port
+buffers to ``place5534`` over its margin and, its driver being a ``buf_8`` already, put a ``buf_8`` repeater beside
+the driver. That left the 2,080 um of wire (0.41 pF) behind the repeater. Commit 6d691c9 gives such a net, whose loads
+stand together further from the driver than 800 um, a chain of ``buf_8`` repeaters along an L-shaped path that
+avoids the macros.
+
+``spare-check`` (a history controller cell 490 um from a group). The cell was ``u_history_ram_3/_04_``, the
+inverter on SRAM 3's ``csb1``, which global placement had left over the SRAM's north-east corner. The spare
+placement left cells over macros out, and legalisation then put this one 5 um above the SRAM, out of the groups'
+reach. Commit 6d691c9 counts such a cell at the nearest point past the macro's edge and halo. On clean-signoff-23's
+global placement the history controller's farthest cell then lay 377 um from a group (31 groups instead of 30);
+clean-signoff-24's own global placement took 32 groups (448 spare cells).
+
+ECO trials on a copy of clean-signoff-23's final database
+---------------------------------------------------------
+
+At 52190da (6 threads): round 1 read +0.154 ns of setup once routed, round 2 +0.178 ns with no slew or capacitance
+violation but -0.007 ns of hold at tt, on a ``core_events`` to ``register_block`` crossing whose ``reg_clk`` side
+runs through the tree level that the span rule had split in both rounds. A third round (same commit) split
+``clknet_0_clock_entry_reg_clk_out`` (1,346 um) and ended at setup +0.176 ns, hold +0.019 ns at ss, +0.124 ns at tt
+and +0.052 ns at ff, no slew or capacitance violation, on the ECO's own count. Commit 5e49e81 runs three rounds.
+
+clean-signoff-24's ECO
+----------------------
+
+Up to the final database the run matched clean-signoff-23's figures closely (global route: setup -0.376 ns at ss
+against -0.258 ns). Its ECO's first round (52190da) read +0.173 ns on its estimate and -0.337 ns once routed, on
+``rwd_req_ready``: the AND of the rewind engine's accept flag with the core reset
+(``assign rwd_req_ready = accept_open & core_rst_n_sync``), whose reset came from the synchronizer in the west
+(x = 730 um) to the gate at x = 4,487 um through three buffers of placement repair's reset tree (``buf_16`` and
+``buf_12`` with 18 and 19 loads, 2.7 ns at ss). The round had sized that tree's buffers, and its estimate leaves the
+rerouted nets' wires out. The second round ended at -0.346 ns with 13 pins at 1.517 ns of slew behind a hold buffer.
+
+Commit 7889e97 gives an output port whose worst path reaches a gate through two or more buffers a chain of repeaters
+of its own from the tree's root net (five ``buf_8``, 4,194 um). Run again from the same final database (b), the
+first round read -0.166 ns once routed: timing repair had hung 33 loads of the reset tree on the chain's last
+repeater (0.59 ns there, 0.78 ns in the AND gate). Commit e3a7d2f holds the chains against repair (dont_touch on
+their cells and nets during ``repair_timing``).
