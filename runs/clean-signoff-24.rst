@@ -68,6 +68,23 @@ rerouted nets' wires out. The second round ended at -0.346 ns with 13 pins at 1.
 
 Commit 7889e97 gives an output port whose worst path reaches a gate through two or more buffers a chain of repeaters
 of its own from the tree's root net (five ``buf_8``, 4,194 um). Run again from the same final database (b), the
-first round read -0.166 ns once routed: timing repair had hung 33 loads of the reset tree on the chain's last
-repeater (0.59 ns there, 0.78 ns in the AND gate). Commit e3a7d2f holds the chains against repair (dont_touch on
-their cells and nets during ``repair_timing``).
+first round read -0.166 ns once routed: the chain's last repeater drove 34 pins, the AND gate and 33 antenna diodes
+that the route session's antenna repair had put on its 700 um wire to the gate (0.18 pF; 0.59 ns in the repeater,
+0.78 ns in the gate). Commit e3a7d2f holds the chains against repair (dont_touch on their cells and nets during
+``repair_timing``); its message takes the 34 pins for loads of the reset tree, which they were not, and the hold
+changed nothing in this run (c), whose first round again ended at -0.166 ns.
+
+The ECO of (c), three rounds at e3a7d2f (routed figures, the ECO's own count, partition outputs at their budgets):
+
+=====  =========================================================================================================
+Round  Result
+=====  =========================================================================================================
+1      setup -0.166 ns at ss (``rwd_req_ready``); hold +0.029, +0.101, +0.093 ns at ss, tt, ff; no slew violation
+2      split ``reg_clk``'s ``clknet_1_0_0`` again (1,439 um); setup -0.286 ns, hold -0.012 ns at tt, 26 slew and 2
+       capacitance violations
+3      split ``reg_clk``'s ``clknet_0`` (1,348 um); setup +0.200 ns, hold +0.062, +0.126, +0.092 ns; no slew or
+       capacitance violation
+=====  =========================================================================================================
+
+Commit 649332a puts the chain's last repeater beside its gate, so that no long wire ends on the gate's input. It
+was tried on a copy of the run's final database at 6 threads (below); the run itself is e3a7d2f's.

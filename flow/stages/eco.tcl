@@ -779,17 +779,12 @@ foreach candidate [output_chain_candidates $eco_setup_margin] {
     lassign [$driver getAvgXY] ok dx dy
     lassign [$iterm getAvgXY] ok gx gy
     set far [ord::dbu_to_microns [expr {abs($gx - $dx) + abs($gy - $dy)}]]
-    # The last repeater stands at the gate, so that the long wires end on repeaters' inputs. Ending 700 um short
-    # of the AND gate, clean-signoff-24's first chain left its last wire to the gate's small input, which took 33
-    # antenna diodes (0.18 pF, 0.59 ns in the repeater and 0.78 ns in the gate at ss): the port missed by 0.166 ns.
-    set count [expr {max(1, int(ceil($far / $repeater_segment_um)))}]
-    set points [lrange [repeater_points $dx $dy $gx $gy $count] 0 end-1]
-    lappend points [list $gx $gy]
+    set count [expr {max(1, int(ceil($far / $repeater_segment_um)) - 1)}]
     set width [[[ord::get_db] findMaster $repeater_cell] getWidth]
     lappend repeated_nets [$iterm getNet]
     set feed $root
     set index 0
-    foreach point $points {
+    foreach point [repeater_points $dx $dy $gx $gy $count] {
         lassign $point x y
         set buffer [insert_repeater $repeater_cell ${eco_prefix}_output_chain_${output_chains}_[incr index] $feed \
             [list $iterm] [expr {$x - $width / 2}] $y]
@@ -868,8 +863,9 @@ set line [format "%s 7_eco: %d registers on input port paths get a delay cell on
 puts $line
 puts $report $line
 
-# The output chains are held against timing repair, this round's and earlier ones', so that repair neither
-# hangs other loads on them nor takes their repeaters out.
+# The output chains are held against timing repair, this round's and earlier ones': in clean-signoff-24 the
+# first round's repair hung 33 loads of the reset tree on the last repeater of rwd_req_ready's new chain (0.59 ns
+# there and 0.78 ns in the AND gate behind it), and the port missed by 0.166 ns once routed.
 set held {}
 foreach inst [$block getInsts] {
     if {![string match *_output_chain_* [$inst getName]]} continue
