@@ -61,7 +61,7 @@ Pins                                                                Edge        
 ``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
 ==================================================================  ==========  =====  ================================
 
-The spans above and the full table below are those of the top's database of run clean-signoff-13 (release 1.3). The
+The spans above and the full table below are those of the top's database of run clean-signoff-24 (release 1.4). The
 table is generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from
 the top's database and its sign-off reports.
 
@@ -76,8 +76,8 @@ drop depends on them. The core is inset 10.12 um from the west and east edges an
 edges, and that margin holds no cells.
 
 The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
-``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-13 that is a
-``dlygate4sd3_1`` (gate area 0.126 um2) on 14 inputs of the rewind request, 47 of the register port and
+``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-24 that is a
+``dlygate4sd3_1`` (gate area 0.126 um2) on 12 inputs of the rewind request, 46 of the register port and
 ``scan_in[16]``, and a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2) on two inputs and six outputs. On
 those pins the chip's antenna check with the LEF is optimistic and should take the cell's own figures.
 
@@ -90,14 +90,14 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of release 1.3 (run clean-signoff-13). It holds every shape at the ideal supply. The
-straps over the partitions carry about three quarters of the current (60.7 of 78.1 mA on ``VDD``).
+from the static IR analysis of release 1.4 (run clean-signoff-24). It holds every shape at the ideal supply. The
+straps over the partitions carry about three quarters of the current (60.4 of 78.1 mA on ``VDD``).
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-13
-adds the levels to 1.046% for ``VDD`` (0.020% + 1.026%) and 1.032% for ``VSS`` (0.017% + 1.015%). The drop in the
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-24
+adds the levels to 1.045% for ``VDD`` (0.020% + 1.025%) and 1.031% for ``VSS`` (0.017% + 1.013%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
 its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
 covers a ring that feeds one end only or feeds the ends unequally.
@@ -109,15 +109,15 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` in run clean-signoff-13, the partitions' registers
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-24, the partitions' registers
 and the spare flops included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,263 registers        6.342 to 7.222 ns, mean 6.613  2.352 to 2.706 ns, mean 2.465
-``core_clk``              8 SRAM clock pins       6.342 to 6.725 ns              2.352 to 2.492 ns
-``reg_clk``               320 registers           7.132 to 7.655 ns, mean 7.334  2.531 to 2.712 ns, mean 2.597
+``core_clk``              29,307 registers        6.354 to 7.078 ns, mean 6.626  2.360 to 2.626 ns, mean 2.465
+``core_clk``              8 SRAM clock pins       6.366 to 6.764 ns              2.360 to 2.499 ns
+``reg_clk``               319 registers           6.595 to 7.406 ns, mean 7.175  2.356 to 2.633 ns, mean 2.554
 ========================  ======================  =============================  =============================
 
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival. In
@@ -127,16 +127,16 @@ after the edge at its pin. The budgets below hold when the neighbours' port regi
 those reference registers. The chip's clock tree must therefore treat the ``core_clk`` pin as a sink with about 6.4
 ns of insertion delay at ss and 2.4 ns at ff, and the ``reg_clk`` pin as one with about 6.4 ns and 2.3 ns.
 
-The Liberty views carry this in their arcs. In the top's ss view of the hand-off of release 1.3 (run
-clean-signoff-13), for example, ``smp_valid`` must be held 4.16 ns (rising) and 4.44 ns (falling) after the edge at
-the ``core_clk`` pin, and ``lock_valid`` changes 9.08 to 9.30 ns after it at the lightest load of the table (0.5 fF).
-Against release 1.2 the ``reg_clk`` registers arrive about 0.5 ns later at ss (mean 7.334 against 6.830 ns). Part of
+The Liberty views carry this in their arcs. In the top's ss view of the hand-off of release 1.4 (run
+clean-signoff-24), for example, ``smp_valid`` must be held 4.11 ns (rising) and 4.42 ns (falling) after the edge at
+the ``core_clk`` pin, and ``lock_valid`` changes 9.12 to 9.42 ns after it at the lightest load of the table (0.5 fF).
+In release 1.3 the ``reg_clk`` registers arrived about 0.5 ns later at ss than in release 1.2 (mean 7.334 against
+6.830 ns; 7.175 ns in release 1.4). Part of
 it was read from the databases: at the top's final stage, before the ECO, the top's own report gives a mean 0.19 ns
 later than release 1.2's (7.020 against 6.830 ns), with four spare flops on ``reg_clk`` in two groups at the west end
 and 1,745 um along the strip, and the ECO of release 1.3 splits the tree's root net (1,321 um) in its second round,
-which release 1.2's did not. The share of each was not measured. The skew limits of the crossings below were measured on run clean-signoff-23, not
-on release 1.3. Sign-off of release 1.3 passes hold on every path, crossings included, with +0.104 ns at worst (run
-clean-signoff-13).
+which release 1.2's did not. The share of each was not measured for release 1.4. Sign-off of release 1.4 passes hold
+on every path, crossings included, with +0.092 ns at worst (run clean-signoff-24).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
@@ -147,23 +147,22 @@ pins adds to those paths inside the block, where the chip's timing of the Libert
 parasitics, takes the worst setup and hold slack of the register-to-register paths each way between the clocks, in
 both modes at ss, tt and ff, and reports how late and how early a ``reg_clk`` edge may come against its ``core_clk``
 edge, beyond the constraints' uncertainty. A late ``reg_clk`` edge uses up the hold margin into ``reg_clk`` registers
-and the setup margin out of them, and an early one the other two. On the top of run clean-signoff-23 (commit cf7670b,
-whose top sign-off still has two open items, so these figures are not yet a signed-off release's):
+and the setup margin out of them, and an early one the other two. On the top of release 1.4 (run clean-signoff-24, signed off):
 
 ==========  ====================  ====================  ======================================================
 Corner      ``reg_clk`` late by   ``reg_clk`` early by  Binding paths (functional mode)
 ==========  ====================  ====================  ======================================================
-ss          0.106 ns              0.972 ns              hold ``u_core_events`` into ``u_register_block``; hold
-                                                        ``u_register_block`` into ``u_winner_select``
-tt          0.023 ns              0.376 ns              hold ``u_core_events`` into ``u_register_block``; hold of
-                                                        the scan path from ``scan_lockup_1`` into ``u_island_3``
-ff          0.047 ns              0.208 ns              hold ``u_core_events`` into ``u_register_block``; hold
-                                                        ``u_register_block`` into ``u_winner_select``
+ss          0.726 ns              1.358 ns              hold ``u_core_events`` into ``u_register_block``; hold
+                                                        ``u_register_block`` into ``u_island_0``
+tt          0.301 ns              0.590 ns              the same two paths
+ff          0.214 ns              0.301 ns              the same two paths
 ==========  ====================  ====================  ======================================================
 
-The block therefore needs each ``reg_clk`` edge at its pin less than 0.023 ns after the matching ``core_clk`` edge and
-less than 0.208 ns before it. Setup leaves 3.07 ns or more on every crossing path at every corner. Shift mode allows
-the same lag and as much or more lead.
+The block therefore needs each ``reg_clk`` edge at its pin less than 0.214 ns after the matching ``core_clk`` edge and
+less than 0.301 ns before it. Setup leaves 3.37 ns or more on every crossing path at every corner. Shift mode allows
+the same lag and lead (``make clock-skew`` reads the same binding paths there). On the unsigned run clean-signoff-23
+the same measure gave 0.023 ns and 0.208 ns, set by the same ``u_core_events`` crossing; the ECO's third round of
+release 1.4 left that path with more hold.
 
 In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 changes between ``reg_clk`` and
 ``core_clk`` flops three times, each time through a lockup latch (scan chain table below).
@@ -216,7 +215,7 @@ The demodulator uses the lock output to correct its next sample, and the bank gi
 after the completing sample is on ``smp_data`` (14, 15 for the second of two points from one input, up to 16 when
 points wait in an island's queue). The bound holds outside a replay. A sync word completed by a sample accepted during
 a replay is found only when the replay sends that sample, up to the replay's length later. The bench measured 15 in
-the sign-off of release 1.3 (run clean-signoff-13).
+the sign-off of release 1.4 (run clean-signoff-24).
 
 Scan
 ----
@@ -229,7 +228,7 @@ the partition's final netlists and takes the clock of each of the top's flops fr
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both
 clocks run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,672 shifts fill the
-longest chain of run clean-signoff-13, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The
+longest chain of run clean-signoff-24, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The
 clock gates are ``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are
 constrained, so capture cycles have not been timed.
 
@@ -269,30 +268,30 @@ are the top's Liberty views at every corner.
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project
 sets no figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port
 whatever the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the sign-off of
-release 1.3 (run clean-signoff-13), 16.6 mW of the block's 140.6 mW, and the IR drop and the feed currents above rest
+release 1.4 (run clean-signoff-24), 16.6 mW of the block's 140.7 mW, and the IR drop and the feed currents above rest
 on it. Each partition counts with the 24.9 mW of its own sign-off in that release rather than the top's activity,
 and glitch power is left out.
 
 Checks run and not run
 ----------------------
 
-On the databases of run clean-signoff-13 (``make signoff`` from an empty build at commit 8a772bd), ``signoff run
---release`` passes on both levels at commit 1466c84, the partition with 29 checks and the top with 31, with
-nothing open. No flow file changed between the two commits, and the run's own sign-off passed every check of both
-levels; ``runs/signoff.csv`` was recorded again from the same build before the release run, since the top's hold had
-moved. That is release 1.3 (tag ``v1.3``). An earlier candidate of release 1.3 (commit 61e0951, on the build of run
-clean-signoff-11) passed ``signoff run --release`` too, but missed flat hold by 0.002 ns; the tag moved to 1466c84.
-Release 1.2 (run clean-signoff-8) passed with 29 and 31, release 1.1 (run clean-signoff-7) with 28 and 30, and
-release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or run where they were
-measured, and the pin, supply feed, scan chain and spare group tables are generated from the build of run
-clean-signoff-13. Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both modes
+On the databases of run clean-signoff-24 (``make signoff`` from an empty build, flow of commit e3a7d2f), ``signoff
+run --release`` passes on both levels at commit b335a26, the partition with 28 checks and the top with 30, with
+nothing open. No flow file changed between the two commits. The run's own sign-off passed the partition and every
+check of the top but ``record``, whose figures were release 1.3's, and two rows of the pending list under which
+nothing failed any more; ``runs/signoff.csv`` was recorded from the same build and the rows removed before the
+release run. That is release 1.4 (tag ``v1.4``). Release 1.3 (run clean-signoff-13, tag ``v1.3`` at 1466c84) passed
+with 29 and 31 checks, release 1.2 (run clean-signoff-8) with 29 and 31, release 1.1 (run clean-signoff-7) with 28 and
+30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or run where
+they were measured, and the pin, supply feed, scan chain and spare group tables are generated from the build of run
+clean-signoff-24. Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both modes
 at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the power
 grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the SRAMs as
-black boxes. Its DRC does not check density. Of the project's own checks in run clean-signoff-13, ``scan-check``,
-``xcheck``, ``spare-check``, ``flat-timing`` (48 of 48 items, hold +0.059 ns at ff), ``clock-report`` and ``ir-sum``
-pass. Every partition port budget is met at all four placements.
+black boxes. Its DRC does not check density. Of the project's own checks in run clean-signoff-24, ``scan-check``,
+``xcheck``, ``spare-check``, ``flat-timing`` (48 of 48 items, hold +0.083 ns at ff), ``clock-report``,
+``clock-skew`` and ``ir-sum`` pass. Every partition port budget is met at all four placements.
 
-``make handoff RUN_NAME=clean-signoff-13`` ran at the release commit 1466c84 on the run's build, in a clean checkout,
+``make handoff RUN_NAME=clean-signoff-24`` ran at the release commit b335a26 on the run's build, in a clean checkout,
 as its manifest notes with the commit and the run. It wrote the views of both levels (GDS, LEF, Liberty at the
 three corners each in a session of its own, netlists with and without supply pins, SPEF at three corners, SDC of
 both modes), checked that each abstract view came from the stage handed off, and that the netlists, LEF and Liberty
@@ -302,4 +301,5 @@ are those that the run wrote and the top's flow read.
 Not done: a check of the top's LEF and Liberty views against the layout or against flat timing, LVS of the supply
 netlist (sign-off compared its own export of the same database), a comparison of the hand-off SPEF with sign-off's
 own extraction, timing of capture cycles, current density, and analysis of the block with the chip's ring. The
-crossings between ``core_clk`` and ``reg_clk`` have not been timed with skew between the pins.
+crossings between ``core_clk`` and ``reg_clk`` are timed with skew between the pins only by ``make clock-skew``
+(above), not by sign-off.

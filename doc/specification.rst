@@ -537,23 +537,21 @@ The flat clock report gives every ``core_clk`` register clock pin of both levels
 four placements included. ``make clock-split`` splits each arrival into the parts of the tree that its path runs
 through, reading the flat design with both levels' extracted parasitics as the clock report does. At ss:
 
-=================================  ==========================  ==========================  ====================
-Part                               clean-signoff-8 (release     clean-signoff-13 (release   Origin
-                                   1.2, rebuilt at b9016e9)     1.3)
-=================================  ==========================  ==========================  ====================
-All register clock pins            5.979 to 7.129 ns (mean      6.348 to 7.222 ns (mean     
-                                   6.499)                       6.613)
-Trunk to the station               0.350 to 2.763 ns            0.435 to 2.810 ns           floorplan
-Balance stages ahead of a tap      1.087 to 4.968 ns            1.080 to 5.078 ns           choice, 0.22 ns steps
-or partition pin
-Top leaf tree below a tap          0.009 to 2.287 ns            0.610 to 2.306 ns           tree builder
-SRAM station's leaves              0.494 ns apart               0.360 ns apart              tree builder
-Partition, pin to registers        2.18 to 2.53 ns              2.24 to 2.63 ns             tree builder
-One partition's registers          0.349 ns apart               0.392 ns apart              tree builder
-ECO useful-skew cells              0.194 to 0.515 ns on 14      0.391 to 0.574 ns on 8      choice
-                                   registers                    registers
-Spread at ff                       0.489 ns                     0.351 ns
-=================================  ==========================  ==========================  ====================
+=================================  ==================================  ==================================  =====================
+Part                               clean-signoff-13 (release 1.3)      clean-signoff-24 (release 1.4)      Origin
+=================================  ==================================  ==================================  =====================
+All register clock pins            6.348 to 7.222 ns (mean 6.613)      6.354 to 7.078 ns (mean 6.626)
+Trunk to the station               0.435 to 2.810 ns                   0.404 to 2.826 ns                   floorplan
+Balance stages ahead of a tap or   1.080 to 5.078 ns                   1.086 to 5.426 ns                   choice, 0.22 ns steps
+partition pin
+Top leaf tree below a tap          0.610 to 2.306 ns                   0.459 to 2.302 ns                   tree builder
+SRAM station's leaves              0.360 ns apart                      0.554 ns apart (leaf part of the    tree builder
+                                                                       SRAM tap's 790 registers)
+Partition, pin to registers        2.24 to 2.63 ns                     2.24 to 2.65 ns                     tree builder
+One partition's registers          0.392 ns apart                      0.390 ns apart                      tree builder
+ECO useful-skew cells              0.391 to 0.574 ns on 8 registers    none                                choice
+Spread at ff                       0.351 ns                            0.266 ns
+=================================  ==================================  ==================================  =====================
 
 The trunk and the balance stages are large, but they cancel by design: each station's stages bring its registers to
 a common target, so what is left of them is the spread between the groups' means (28% of the variance at ss in
@@ -577,7 +575,11 @@ at ss (2.390 to 2.656 ns at ff); the partition and every own check passed, but t
 (170.52 ps against 150 on nine pins of one leaf net of ``u_correlator_1``'s tap that spans 375 um, which no ECO rule judges),
 so the slew miss of clean-signoff-12 did not come from the leaf buffers alone. Neither fix is in release 1.3, so the
 parts above stand as built. An ECO on this release works with a flat hold margin of +0.059 ns at ff (run
-clean-signoff-13). The figures come from ``make clock-split`` on each run's build.
+clean-signoff-13). The figures come from ``make clock-split`` on each run's build; release 1.2's column (run
+clean-signoff-8, rebuilt at b9016e9) stands in this table at tag ``v1.3``. In release 1.4 the SRAM station's row is read
+as the spread of the leaf part among the registers of the SRAM block's tap, since the basis of the earlier column was
+not read again, and the ECO lent no register clock delay. Release 1.4 builds the trees as release 1.3 did; its ECO's
+leaf splits and the span rule's splits of ``reg_clk``'s tree are its only changes to them.
 
 Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
 bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are

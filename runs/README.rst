@@ -72,6 +72,9 @@ clean-signoff-21    sync_bank   sign-off fail  -0.100 *  -0.260 *  +0.066 *  0  
 clean-signoff-22    sync_bank   ECO            -0.362    -1.340    +0.105    0         0 (router)  4d0fb1c, 6 threads, stopped
 clean-signoff-23    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, cf7670b
 clean-signoff-23    sync_bank   sign-off fail  +0.031 *  0         +0.022 *  0         0 (drc)     215,590 um2 of cells, cf7670b
+clean-signoff-24    correlator  release pass   +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 6d691c9
+clean-signoff-24    sync_bank   ECO (round 2)  -0.346    -0.346    +0.036    0         0 (router)  52190da, stopped, see record
+clean-signoff-24    sync_bank   release pass   +0.200 *  0         +0.092 *  0         0 (drc)     214,296 um2 of cells, e3a7d2f
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -163,6 +166,16 @@ Records
   slew (1.625 ns), one spare flop's clock slew at tt (151.63 ps) and ``record`` (cell count and area over release
   1.3's recorded figures), all in ``signoff/pending``. A third ECO round on
   copies of -21's and -23's databases left setup at -0.820 and -0.185 ns.
+- ``clean-signoff-24.rst``: ``make signoff`` from an empty build at 6d691c9, the top's ECO run again at 52190da,
+  5e49e81 and e3a7d2f on the same final database (stamps kept every earlier stage). The ECO judges every clock
+  leaf whatever its name, chains repeaters along long nets and gives ``rwd_req_ready`` a repeater chain of its own
+  from the core reset's root, in up to three rounds; the spare placement counts cells left over macros. The
+  partition signed off, and the top passed every check but ``record`` and two stale pending rows. Release 1.4:
+  ``runs/signoff.csv`` recorded from the build, the rows removed, and ``signoff run --release`` at b335a26 on the
+  same build passed both levels (partition 28 checks, top below); tag ``v1.4``. ``make handoff
+  RUN_NAME=clean-signoff-24`` at b335a26 in a clean checkout on the same build wrote every view of both levels.
+  Trials on copies: ECO rounds on clean-signoff-23's final database (52190da, three rounds) and the first round of
+  649332a on this run's (-0.130 ns, reverted).
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
@@ -172,7 +185,7 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-23 (cf7670b, not signed off) after its ECO
+Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-24 (release 1.4) after its ECO
 (``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
 (``make picture PICTURE_GDS=build/correlator/6_final.gds``);
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

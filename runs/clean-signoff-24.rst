@@ -12,7 +12,7 @@ clean-signoff-24      6d691c9   8        11:47 to 13:31  flow to the ECO's secon
                       52190da                            sign-off (ECO left setup -0.346 ns, 13 slew violations)
 clean-signoff-24 (b)  5e49e81   8        13:31 to 13:57  the ECO again on the same final database; stopped in
                                                          round 2 (round 1 left setup -0.166 ns)
-clean-signoff-24 (c)  e3a7d2f   8        13:58 to        the ECO again, then sign-off and the own checks
+clean-signoff-24 (c)  e3a7d2f   8        13:58 to 15:18  the ECO again, then sign-off and the own checks
 ====================  ========  =======  ==============  ==========================================================
 
 Each restart took a new commit into the run's checkout and ran ``make signoff`` again; the stages' stamps kept the
@@ -88,3 +88,44 @@ Round  Result
 
 Commit 649332a puts the chain's last repeater beside its gate, so that no long wire ends on the gate's input. It
 was tried on a copy of the run's final database at 6 threads (below); the run itself is e3a7d2f's.
+
+Sign-off of (c)
+---------------
+
+The partition passed (28 checks, setup +0.527 ns, hold +0.112 ns, its figures of clean-signoff-21 and -23). The
+top passed every check but three items: ``record`` (open: the figures were release 1.3's) and, in ``electrical`` and
+``clocks``, the pending rows of clean-signoff-23's two misses, under which nothing failed any more::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row sync_bank:electrical:slew/*/ss_100C_1v60: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*/tt_025C_1v80: nothing fails under the pending row sync_bank:clocks:slew/*/tt_025C_1v80: remove the row
+    OPEN  record       15 of 17 items passed
+    SIGNOFF FAIL sync_bank (not signed off): 27 passed; failed: clocks, electrical; open: record
+
+Its figures: setup +0.200 ns at ss and hold +0.092 ns, 14,923 synthesized cells, 214,296 um2 of cells, 140.68 mW,
+DRC and LVS clean (DRC 1,539 s). Every own check passed: ``xcheck``; ``scan-check`` (29,625 flops on 18 chains at the
+top); ``spare-check`` (32 groups at the top, the history controller within 377 um of a group, every control unit 78%
+to 95% within 150 um); ``flat-timing`` (48 of 48: setup +0.058 ns at ss, hold +0.061 ns at ss and +0.083 ns at ff;
+worst result setup margin +0.338 ns, ``u_correlator_3``); ``clock-report`` (all ``core_clk`` registers 6.354 to
+7.078 ns at ss); ``clock-skew`` (``reg_clk`` may lag by 0.214 ns and lead by 0.301 ns, both at ff); ``ir-sum``
+(1.045% and 1.031%).
+
+Release 1.4
+-----------
+
+``signoff run --record --only size,placement,routing,slack,power,constrained,exceptions,bench`` on both levels of the
+run's build wrote ``runs/signoff.csv``, and the two stale rows, the record row and the spare-check row left
+``signoff/pending``, which is gone (commits 3a70a0f and b335a26). ``signoff run --release`` at b335a26 on the same
+build, in a checkout of that commit, with ``--out`` folders of their own::
+
+    SIGNOFF PASS correlator: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS sync_bank: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+No flow file differs between e3a7d2f and b335a26 (only the run record, the pending rows and ``runs/signoff.csv``).
+Tag ``v1.4`` is on b335a26. ``make handoff RUN_NAME=clean-signoff-24`` in that checkout on the same build wrote 24
+files and its manifest (commit b335a26, tree clean), with 128 signal ports alike in the partition's netlists, LEF
+and three Liberty views and 242 at the top. The generated tables of the integration notes and the specification
+(pins, supply feeds, scan chains, spare groups, bus plan, port budgets) and the clock split column come from this
+build (``make integration-tables``, ``scan-table``, ``spare-table``, ``bus-plan``, ``spec-tables``, ``clock-split``).

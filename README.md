@@ -7,23 +7,35 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the top after its ECO (run clean-signoff-23, commit cf7670b, not signed off): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the top after its ECO (run clean-signoff-24, signed off): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: main is not signed off; release 1.3 is, with six functional faults that main mends.** Main carries the RTL
-mends listed under the freeze note below, a five-entry rewind queue for timing, and an ECO rule that splits slow
-clock leaves. `make signoff` from an empty build at commit cf7670b (run clean-signoff-23, about two hours and a
-half at 8 threads) gives SIGNOFF PASS for the partition (28 checks); the top fails two items by small margins, one
-pin at 1.625 ns of slew at ss (limit 1.5) and one spare flop's clock pin at 151.63 ps at tt (limit 150), and `record`,
-whose figures are still release 1.3's (the mended RTL has 3% more cells), and passes every other check, setup
-(+0.031 ns) and hold (+0.022 ns) included. The three stand in `signoff/pending`. Every own check passes but
-`spare-check`, which fails one reach item (a history controller cell 490 um from a spare group, reach 400), also
-pending (`runs/clean-signoff-21.rst`). No release was made from main, and the hand-off views, generated tables and
-`runs/signoff.csv` are still release 1.3's.
+**Status: release 1.4 is signed off, with the six functional faults of release 1.3 mended.** `make signoff` from an
+empty build (run clean-signoff-24, `runs/clean-signoff-24.rst`; flow and RTL of commit e3a7d2f, about three hours
+and a half at 8 threads with two restarts of the top's ECO) gave SIGNOFF PASS for the partition (28 checks); the top
+passed every check but `record`, whose figures were still release 1.3's, and two rows of `signoff/pending` that
+nothing failed under any more. With `runs/signoff.csv` recorded from that build and the rows gone,
+`signoff run --release` at commit b335a26 on the same build passed both levels, and every own check passed on it.
+Top setup +0.200 ns and hold +0.092 ns in sign-off, flat timing +0.058 ns and +0.083 ns.
 
-Release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13) is signed off: `make signoff` from an empty build at
-commit 8a772bd gave SIGNOFF PASS for both levels and every own check passed, and `signoff run --release` at 1466c84
-on the same build passed both levels. Its RTL has the faults that main mends (freeze note), so its lock window, rewind
-words and status bits differ from what the interface page now states in the cases named there.
+Against release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13), release 1.4 has the RTL mends of the freeze
+note below and these flow changes, each traced to a miss of runs clean-signoff-21 to -24:
+
+- The ECO judges every leaf of the clock tree, a net of the tree builder's that drives no further net of the tree,
+  whatever its name; a leaf whose loads read over 0.140 ns of slew at tt is split, and a register far from its leaf
+  buffer moves to a nearer leaf. The first rule knew only nets named `clknet_leaf_*` and missed a leaf of the
+  builder's top levels that held a spare flop 510 um from its buffer (151.63 ps at tt in clean-signoff-23).
+- A net over the ECO's slew margin whose loads stand together far from the driver gets a chain of `buf_8` repeaters
+  along an L-shaped path past the macros (800 um segments), not one repeater beside the driver.
+- An output port whose worst path reaches a gate through two or more buffers of a tree gets a chain of repeaters of
+  its own from the tree's root net, held against the round's timing repair: `rwd_req_ready`, the rewind engine's
+  accept flag ANDed with the core reset 3,800 um from the reset synchronizer, missed setup by 0.337 ns without it.
+- The ECO runs up to three rounds (the third mended the second's tt hold and slew in clean-signoff-24).
+- The spare placement counts a cell that global placement left over a macro at the nearest point past the macro's
+  edge and halo instead of leaving it out; one such inverter had ended 490 um from its nearest group.
+
+Release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13) is signed off too, with the faults that release 1.4
+mends (freeze note), so its lock window, rewind words and status bits differ from what the interface page now states
+in the cases named there.
 
 Against release 1.2 (commit 608e4ab, tagged `v1.2`, run clean-signoff-8), release 1.3 places 13 spare groups in
 the partition and 29 at the top after global placement (`flow/lib/spares.tcl`), by the plan in the specification's
@@ -80,34 +92,32 @@ sign-off timing report:
 
 ## Targets and results
 
-The table gives release 1.3's signed-off figures (run clean-signoff-13, commit 8a772bd), except where a row names
-another run. Main's run clean-signoff-23 (commit cf7670b) is not signed off; its figures are in
-`runs/clean-signoff-21.rst` and the run table: top setup +0.031 ns and hold +0.022 ns in sign-off, flat timing
-+0.034 ns and +0.047 ns, 215,590 um2 of top cells, with the misses listed in `signoff/pending`.
+The table gives release 1.4's signed-off figures (run clean-signoff-24, `make signoff` from an empty build with the
+flow of commit e3a7d2f, judged again with `signoff run --release` at the release commit b335a26), except where a row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-13 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-13 |
-| Core clock, top | as the partition | setup +0.141 ns (sign-off); flat, both levels' parasitics: +0.259 ns | clean-signoff-13 |
-| Hold, top | as the partition | +0.104 ns (sign-off); flat +0.059 ns at ff | clean-signoff-13 |
-| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.573 ns setup, +0.097 ns hold | clean-signoff-13 |
-| Lock latency, pins to pins | at most 18 cycles | Outside a replay: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream | bench `test=live`, sign-off of clean-signoff-23 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-13 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-13 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.7% routed | clean-signoff-13 |
-| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-13 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.527 ns (sign-off) | clean-signoff-24 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.112 ns (sign-off) | clean-signoff-24 |
+| Core clock, top | as the partition | setup +0.200 ns (sign-off); flat, both levels' parasitics: +0.058 ns | clean-signoff-24 |
+| Hold, top | as the partition | +0.092 ns (sign-off); flat +0.083 ns at ff, +0.061 ns at ss | clean-signoff-24 |
+| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.338 ns setup (`u_correlator_3`), +0.074 ns hold (`u_correlator_2`), at ss | clean-signoff-24 |
+| Lock latency, pins to pins | at most 18 cycles | Outside a replay: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream | bench `test=live`, sign-off of clean-signoff-24 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-24 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-24 |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.8% routed | clean-signoff-24 |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-24 |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 88,844 of the function (4 x 16,651 partition + 22,240 top) and 1,134 spares (4 x 182 + 406), taps, decap and fill aside | clean-signoff-13 |
-| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 29 groups, 406 cells (1.8%) | spare-check, clean-signoff-13 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,416 each (one with 3 lockup latches); spare flops included | scan-check, clean-signoff-13 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.026% and 1.015% (sign-off) | clean-signoff-13 |
-| Top's own cells | about 10,000 (estimate) | 14,481 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-13 |
+| Placed cells | about 70,000 | 89,233 of the function (4 x 16,651 partition + 22,629 top) and 1,176 spares (4 x 182 + 448), taps, decap and fill aside | clean-signoff-24 |
+| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 32 groups, 448 cells (1.9%) | spare-check, clean-signoff-24 |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,443 (one lockup latch) and 1,442; spare flops included | scan-check, clean-signoff-24 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.025% and 1.013% (sign-off) | clean-signoff-24 |
+| Top's own cells | about 10,000 (estimate) | 14,923 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-24 |
 
-Every figure in the table comes from run clean-signoff-13: `make signoff` from an empty `build/` at commit 8a772bd,
-judged again with `signoff run --release` at the release commit (`runs/clean-signoff-13.rst`), except where the row
-names another. Up to the top's ECO that run repeats clean-signoff-11 (release 1.3's first candidate) exactly. Figures at the top that include the SRAMs rest on the macro's typical timing view with a 10% derate,
-so they are estimates.
+Every figure in the table comes from run clean-signoff-24, except where the row names another. Figures at the top
+that include the SRAMs rest on the macro's typical timing view with a 10% derate, so they are estimates. Release
+1.3's figures are in its run record (`runs/clean-signoff-13.rst`) and the run table.
 
 ### Outline at the utilisation targets
 
@@ -123,22 +133,21 @@ utilisation, at the plan's aspect, and the locked limits hold them as `die_area_
 ## Power
 
 Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
-clean-signoff-13): 24.9 mW for each partition, and 140.56 mW for the whole top, with its four partitions (99.7 mW)
+clean-signoff-24): 24.94 mW for each partition, and 140.68 mW for the whole top, with its four partitions (99.7 mW)
 and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 24 mW to the top's own logic
 and clock tree. The SRAM figure is an estimate, since the macro has only a typical view, and glitch power is left
-out. Against release 1.2 (137.57 mW) the spares cost about 0.55 mW a partition, of which 0.09 mW is the spare flops'
-own clock pins and leakage and 0.45 mW the partition's clock tree, which now reaches the spare flops across the whole
-partition.
+out. Release 1.3 read 140.56 mW (clean-signoff-13); against release 1.2 (137.57 mW) the spares cost about 0.55 mW a
+partition, of which 0.09 mW is the spare flops' own clock pins and leakage and 0.45 mW the partition's clock tree,
+which reaches the spare flops across the whole partition.
 
 ## Size
 
-The top's own logic was planned at about 10,000 cells. It synthesizes to 14,481 cells, of which the four resampler
-islands take about 2,000 each; the rest is the input station, history controller, rewind engine, winner select and
-register block. Placed, the top holds 22,240 cells of its own (timing repair, port and repeater buffers, clock tree
-and antenna diodes included) beside 4 x 16,651 in the partitions, 88,844 in all against the plan's 70,000 (run
-clean-signoff-13). The spare cells are counted apart: 182 in each partition (13 groups, 2,066 um2) and 406 at the top
-(29 groups, 4,613 um2), 1,134 in all. Against release 1.2 the function's cells grew by 236 a partition and 372 at the
-top, mostly hold and repair buffers of placements that changed with the spares.
+The top's own logic was planned at about 10,000 cells. It synthesizes to 14,923 cells (14,481 in release 1.3,
+before the RTL mends), of which the four resampler islands take about 2,000 each; the rest is the input station,
+history controller, rewind engine, winner select and register block. Placed, the top holds 22,629 cells of its own
+(timing repair, port and repeater buffers, clock tree and antenna diodes included) beside 4 x 16,651 in the
+partitions, 89,233 in all against the plan's 70,000 (run clean-signoff-24). The spare cells are counted apart: 182 in
+each partition (13 groups, 2,066 um2) and 448 at the top (32 groups, 5,087 um2), 1,176 in all.
 
 ## Using the repository
 
@@ -155,7 +164,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make BLOCK=correlator final views` | partition to a routed database, GDS and hand-off views in `build/correlator` |
 | `make BLOCK=sync_bank final` | top to a routed database (`6_final`), on the partition's views |
-| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to two rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
+| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to three rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
 | `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
 | `make xcheck`, `scan-check`, `spare-check`, `flat-timing`, `clock-report`, `clock-skew`, `ir-sum` | the project's own checks |
 | `make clock-split` | the flat clock report's arrivals split by part of the tree, with each register's parts in `build/checks/flat/split` |
@@ -174,18 +183,18 @@ items). `signoff run signoff/sync_bank.toml -D last=6_final` judges the top's ro
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-13
-(commit 8a772bd, `make signoff` from an empty build).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-24
+(`make signoff` from an empty build, flow of commit e3a7d2f).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
-| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,572 flops with the spare flops |
-| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 29 at the top; at the top every unit's gates and registers within 362 um of a group (reach 400 um), each control unit 73% to 98% within 150 um. In run clean-signoff-11 (757730a) it failed, since it counted fill and decap cells as band cells and took a resized spare flop for a missing one; mended before this run |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.259 ns (func, ss), hold +0.059 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.573 ns (`u_correlator_3`, ss), worst result hold margin +0.097 ns (`u_correlator_1`, ss). In run clean-signoff-11 it failed hold by 0.002 ns at ff (`rwd_req_addr[8]`), which the ECO's hold count of the inputs now mends |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.342 to 7.222 ns, the partitions' top stations 6.551 to 6.791 ns, the SRAM clock pins 6.342 to 6.725 ns |
-| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | run clean-signoff-23 (not signed off): `reg_clk` may come at most 0.023 ns after `core_clk` (tt) and 0.208 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.026% = 1.046%, VSS 0.017% + 1.015% = 1.032%; utilisation 49.3% and 46.1% |
+| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,625 flops with the spare flops |
+| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 32 at the top; at the top every unit's gates and registers within 377 um of a group (reach 400 um), each control unit 78% to 95% within 150 um. In run clean-signoff-23 it failed on a history controller cell 490 um from a group, which the spare placement now counts where legalisation puts it |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.058 ns (func, ss), hold +0.061 ns (func, ss) and +0.083 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.338 ns (`u_correlator_3`, ss), worst result hold margin +0.074 ns (`u_correlator_2`, ss) |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.354 to 7.078 ns, the partitions' top stations 6.622 to 7.058 ns, the SRAM clock pins 6.366 to 6.764 ns |
+| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | passes: `reg_clk` may come at most 0.214 ns after `core_clk` (ff) and 0.301 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.025% = 1.045%, VSS 0.017% + 1.013% = 1.031%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
 
@@ -217,7 +226,7 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   flops and on clock slew at tt; balancing the bins alone, with the scan enable's buffers upsized in the ECO (run
   clean-signoff-14, commit 522b31a on a side branch), brought the bins within 0.072 ns and all registers to 6.389 to
   7.059 ns at ss, and passed the partition and every own check, but the top failed clock slew at tt (170.52 ps on
-  nine pins of one leaf net that spans 375 um). No ECO rule judges clock slew. A rule that splits every clock net over
+  nine pins of one leaf net that spans 375 um). Release 1.3's ECO judged no clock slew. A rule that splits every clock net over
   135 ps at tt (commit bbb03e1, tried on a copy of that build's ECO) did not converge: it split 27 nets, most of them
   inside the taps' trees, then 18, and left hold at -0.185 ns at ss (`runs/clean-signoff-13.rst`). Bounding the
   leaves' extent at the tree stage (branch `leaves`, not on main; `runs/clean-signoff-15.rst`) met the clock slew
@@ -235,7 +244,9 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 - Runs do not repeat exactly at a fixed thread count, as this README's usage section assumed: the partition's
   detailed route came out one cell apart between runs of one commit (clean-signoff-17 to -20), and the top's
   placement and spare groups followed its views. On one such placement (clean-signoff-18) `spare-check` failed a
-  history controller cell 460 um from its nearest spare group, against a reach of 400 um. Neither cause is traced.
+  history controller cell 460 um from its nearest spare group, against a reach of 400 um. The run-to-run difference
+  is not traced; the reach miss came from a cell left over a macro by global placement, which the spare placement
+  now counts (clean-signoff-23 had the same miss, `runs/clean-signoff-24.rst`).
   On the machine of clean-signoff-21 to -23, two runs of one commit at 8 and 6 threads gave equal figures at every
   stage that both reached, and release 1.3's commit gave release 1.3's partition figures again
   (`runs/clean-signoff-21.rst`).
@@ -263,8 +274,21 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   can send an error beat behind the last beat and reopen `rwd_req_ready` inside the next request, and a request
   checked in the third cycle after capture is enabled again can be served words of the discarded history when the
   restart's own sample completes a word. The interface page describes the fixed behaviour.
-- The integration notes' generated tables (pins, supply feeds, scan chains, spare groups) are from the build of
-  run clean-signoff-13, and the hand-off was written from it at the release commit (`runs/README.rst`).
+- The ECO's edit session judges its repairs on an estimate that leaves the wires of every rerouted and new net out,
+  so a round can read far better than it routes: in clean-signoff-24 the first round read +0.173 ns and routed at
+  -0.337 ns (without the output chain) and -0.166 ns (with it), and the second round read +0.150 ns and routed at
+  -0.286 ns. The third round met timing once routed. No check bounds this gap; more rounds are the only remedy in
+  the flow.
+- The ECO's span rule (a clock net over 1,200 um is split) splits `reg_clk`'s upper tree again in each round
+  (2,348, 1,439 and 1,348 um in clean-signoff-24), and each split moves the latency of every `reg_clk` register; the
+  second round's tt hold miss on a `core_events` to `register_block` crossing came with one. The rule is kept, since
+  the release's run passed with it; it does not converge by itself.
+- The output chain of `rwd_req_ready` ends 700 um short of its AND gate, and that last wire carries 33 antenna
+  diodes; the third round's repair met timing around it. Ending the chain at the gate (commit 649332a, reverted) was
+  tried on a copy of the run's final database and its first round still routed at -0.130 ns; it is not in the
+  release.
+- The integration notes' generated tables (pins, supply feeds, scan chains, spare groups) and the specification's
+  as-built bus plan and port budget tables are from the build of run clean-signoff-24.
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
   incremental route, and the route-session retry loop stays as a guard. In clean-signoff-11 and again in
