@@ -642,16 +642,21 @@ proc repeater_points {x0 y0 x1 y1 count} {
     }
     return [lindex $best 1]
 }
-set strengthened 0
-set buffered 0
-set chained 0
-foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
+# The cell pin that drives a net, or "" for a net driven by a port
+proc net_driver {net} {
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         }
     }
+    return $driver
+}
+set strengthened 0
+set buffered 0
+set chained 0
+foreach net [violating_nets [expr {$max_slew - $eco_slew_margin}]] {
+    set driver [net_driver $net]
     if {$driver eq ""} {
         puts $report "$block_name 7_eco: [$net getName] is driven by a port and left as it is"
         continue
@@ -745,13 +750,10 @@ proc output_chain_candidates {margin} {
             set depth 0
             set own 0
             while {$net ne "NULL"} {
-                set driver ""
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [$other getInst]
-                    }
-                }
-                if {$driver eq "" || ![buffer_cell $driver]} break
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set driver [$driver getInst]
+                if {![buffer_cell $driver]} break
                 if {[string match *_output_chain_* [$driver getName]]} {
                     set own 1
                 }
@@ -769,12 +771,7 @@ proc output_chain_candidates {margin} {
 set output_chains 0
 foreach candidate [output_chain_candidates $eco_setup_margin] {
     lassign $candidate port iterm root depth slack
-    set driver ""
-    foreach other [$root getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver $other
-        }
-    }
+    set driver [net_driver $root]
     if {$driver eq ""} continue
     lassign [$driver getAvgXY] ok dx dy
     lassign [$iterm getAvgXY] ok gx gy
@@ -863,9 +860,10 @@ set line [format "%s 7_eco: %d registers on input port paths get a delay cell on
 puts $line
 puts $report $line
 
-# The output chains are held against timing repair, this round's and earlier ones': in clean-signoff-24 the
-# first round's repair hung 33 loads of the reset tree on the last repeater of rwd_req_ready's new chain (0.59 ns
-# there and 0.78 ns in the AND gate behind it), and the port missed by 0.166 ns once routed.
+# The output chains are held against timing repair, this round's and earlier ones', so that repair neither
+# hangs other loads on them nor takes their repeaters out. In clean-signoff-24 the 33 extra pins on the last
+# repeater of rwd_req_ready's chain after the first round were antenna diodes of the route session, not loads
+# from repair, and this hold left that round's result unchanged (-0.166 ns routed, with or without it).
 set held {}
 foreach inst [$block getInsts] {
     if {![string match *_output_chain_* [$inst getName]]} continue
