@@ -129,3 +129,7 @@ files and its manifest (commit b335a26, tree clean), with 128 signal ports alike
 and three Liberty views and 242 at the top. The generated tables of the integration notes and the specification
 (pins, supply feeds, scan chains, spare groups, bus plan, port budgets) and the clock split column come from this
 build (``make integration-tables``, ``scan-table``, ``spare-table``, ``bus-plan``, ``spec-tables``, ``clock-split``).
+
+After the release, commit ca6653e folded the ECO's three new driver lookups into one procedure and corrected the
+comment on the output chains' hold. Its first-round edit session on a copy of this run's final database (8 threads)
+wrote the same 23 report lines as the run's own round 1; the release keeps e3a7d2f's text of ``flow/stages/eco.tcl``.
