@@ -512,6 +512,38 @@ def case_replay(num_bins, attempt=0):
     require(windows[0][0].index == 249 and windows[0][0].score == 6 * 32, "replay start strobe")
     case.expect_exact(windows, 0)
     case.close()
+
+    # Hand-over with live samples nearly as fast as the step allows: a history of noise, noise while the
+    # replay runs, and a word from REPLAY_DONE on. The bench sends the noise over and over until irq rises, so
+    # the word's place in the stream is only known there. Its final lock must be the same for every place,
+    # which is checked here for one input count of each resampler phase, and the bench checks the hypotheses,
+    # bin and address range written as parameters.
+    for steps, hyp, bin_ in (([model.STEP_MIN] * 4, 0, 5), ([31828, 31479, 31806, 31927], 1, 2)):
+        config = standard_config(num_bins, length=16, word=WORD16, threshold=75, steps=steps)
+        history = idle(rng, 640)
+        noise = idle(rng, 2048)
+        word = packet(rng, steps[hyp], bin_offset(num_bins, bin_), word=WORD16, length=16)
+        word += idle(rng, 60)
+        hyps = 0
+        bins = set()
+        places = set()
+        for count in range(200, 232):
+            stream = history[:120] + noise[:count] + word
+            results = model.correlate(config, stream, 0, len(stream), num_bins)
+            windows = model.window_outcome(config.threshold, results)
+            require(len(windows) == 1, "hand-over word window at input %d" % count)
+            final = windows[0][-1]
+            require(final.index >= 120 + count, "hand-over word locks on noise")
+            hyps |= 1 << final.hyp
+            bins.add(final.bin)
+            places.add(final.index - 120 - count)
+        require(bins == {bin_ % num_bins}, "hand-over word bin")
+        noise_results = model.correlate(config, history + noise * 2, 0, len(history) + 2 * len(noise), num_bins)
+        require(quiet(noise_results, config.threshold, 0, len(history) + 2 * len(noise)), "hand-over noise locks")
+        case.segment(config, {0: len(history), 1: len(noise), 2: len(word), 3: min(places), 4: max(places),
+                              5: hyps, 6: bin_ % num_bins})
+        case.add(history + noise + word)
+        case.close()
     return case
 
 

@@ -1,12 +1,16 @@
 // Bus capture and live or replay selection of a resampler island. In live mode the resampler
-// takes the live bus, or the hand-over buffer while that still holds samples. In replay mode
-// it takes replay samples while the buffer keeps the newest four live samples. After the
-// replay's last sample X the buffer drops every sample that is not after X, and the island
-// goes live again.
+// takes the live bus, or the hand-over buffer while that still holds samples, in which case
+// new live samples join the buffer. In replay mode it takes replay samples while the buffer
+// keeps the newest four live samples. After the replay's last sample X the buffer drops every
+// sample that is not after X, and the island goes live again. Until it has caught up, with the
+// buffer empty and the queue idle, an input waits in the buffer while its points would not fit
+// the queue, so the island catches up at the rate the queue drains.
 module island_handover (
     input  wire        core_clk,
     input  wire        core_rst_n_sync,
     input  wire        search_on,
+    input  wire        queue_hold,
+    input  wire        queue_idle,
 
     input  wire        live_valid,
     input  wire [7:0]  live_data,
@@ -109,7 +113,11 @@ module island_handover (
     wire [1:0]  write_index;
     wire        buffer_empty;
     wire        buffer_full;
+    wire        live_on;
+    wire        input_wait;
+    wire        buffer_take;
     wire        buffer_pop;
+    reg         catching;
     wire        buffer_push;
     wire        live_direct;
 
@@ -118,9 +126,24 @@ module island_handover (
     assign write_index  = read_index + buffer_count[1:0];
     assign buffer_empty = (buffer_count == 3'd0);
     assign buffer_full  = buffer_count[2];
-    assign buffer_pop   = search_on & mode_live & ~replay_take & ~buffer_empty;
-    assign live_direct  = search_on & mode_live & ~replay_take & buffer_empty & live_cap_valid;
-    assign buffer_push  = live_cap_valid & (replay_cycle | buffer_pop);
+    assign live_on      = search_on & mode_live & ~replay_take;
+    assign input_wait   = catching & queue_hold;
+    assign buffer_take  = live_on & ~buffer_empty;
+    assign live_direct  = live_on & buffer_empty & live_cap_valid & ~input_wait;
+    assign buffer_push  = live_cap_valid & (replay_cycle | buffer_take | (live_on & input_wait));
+
+    // A full buffer that must take a new live sample gives up its oldest one even when its points
+    // do not fit, and the queue then overflows as it would for any input that comes too fast.
+    assign buffer_pop   = buffer_take & (~input_wait | (buffer_full & live_cap_valid));
+
+    // catching up after a replay
+    always @(posedge core_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+            catching <= 1'b0;
+        end else begin
+            catching <= (mode_next == MODE_LIVE) & (handover | abandon | (catching & ~(buffer_empty & queue_idle)));
+        end
+    end
 
     // samples after X, where X is the replay's last address
     wire [12:0] after_0;
@@ -202,6 +225,8 @@ module island_handover (
             if (!live_cap_valid) begin
                 buffer_count_next = buffer_count - 3'd1;
             end
+        end else if (buffer_push) begin
+            buffer_count_next = buffer_count + 3'd1;
         end
     end
 

@@ -16,6 +16,8 @@ module island_queue (
     input  wire [12:0] point_addr,
 
     output wire        overflow_now,
+    output wire        full_next,
+    output wire        idle,
     output reg         smp_valid,
     output reg         smp_sof,
     output reg  [7:0]  smp_data,
@@ -96,6 +98,9 @@ module island_queue (
             endcase
         end
     end
+
+    assign full_next = (queue_count_next == 2'd2);
+    assign idle      = (queue_count == 2'd0) & ~point_first;
 
     // queue payload needs no reset, the count qualifies it
     always @(posedge core_clk) begin

@@ -1579,6 +1579,91 @@ module sync_bank_tb;
         fail($sformatf("step %0d: replays of %0d and %0d samples signal done %0d and %0d cycles after the command",
                        step, burst - 2, burst, spans[0], spans[1]));
     end
+
+    // hand-over at live rates just under the step's
+    // Every step at 31,457 with live samples in 15 of every 16 cycles, then the mixed steps of segment 6 with
+    // one live sample every third cycle. The live noise runs from the REPLAY write until irq rises on
+    // REPLAY_DONE, and the word follows at the same rate, so the islands work through their hand-over buffers
+    // while the word arrives. Neither may overflow a queue, and the word must lock.
+    for (int round = 0; round < 18; round++) begin
+      int segment;
+      int held;
+      int fast;
+      int period;
+      int noise_length;
+      int noise_index;
+      int word_index;
+      int word_base;
+      int slot;
+      int place;
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      strobe_t final_strobe;
+      segment = round < 6 ? 5 : 6;
+      held = segment == 5 ? seg_param(5, 0) - 104 * round : 478 + 2 * (round - 6);
+      fast = segment == 5 ? 30 + 3 * round : 36 + round % 9;
+      period = segment == 5 ? 16 : 3;
+      noise_length = seg_param(segment, 1);
+      set_ctrl(0, 0);
+      configure(segment);
+      clear_status();
+      set_irq_enable(ST_REPLAY_DONE);
+      set_ctrl(1, 0);
+      send(seg_start(segment), held - fast, 2);
+      send(seg_start(segment) + held - fast, fast, 1);
+      set_ctrl(1, 1);
+      axi_read(OVERFLOWS, counts_before);
+      from = strobes.size();
+      command(REPLAY);
+      b_edge = cyc;
+      noise_index = 0;
+      word_index = -1;
+      word_base = 0;
+      slot = round;
+      while (word_index < seg_param(segment, 2) && cyc - b_edge < 40000) begin
+        @(drive_ev);
+        slot++;
+        if (period == 16 ? slot % 16 == 0 : slot % 3 != 0) begin
+          smp_valid = 1'b0;
+        end else begin
+          if (word_index < 0 && irq === 1'b1) begin
+            word_index = 0;
+            word_base = write_addr();
+          end
+          if (word_index < 0) begin
+            present(smp_mem[seg_start(segment) + seg_param(segment, 0) + noise_index % noise_length][7:0]);
+            noise_index++;
+          end else begin
+            present(smp_mem[seg_start(segment) + seg_param(segment, 0) + noise_length + word_index][7:0]);
+            word_index++;
+          end
+        end
+      end
+      @(drive_ev);
+      smp_valid = 1'b0;
+      check(word_index >= 0, $sformatf("hand-over round %0d: REPLAY_DONE not seen", round));
+      cycles(60);
+      axi_read(OVERFLOWS, counts_after);
+      check(counts_after == counts_before,
+            $sformatf("hand-over round %0d (%0d held, %0d live samples before the word): OVERFLOWS 0x%08x, was 0x%08x",
+                      round, held, noise_index, counts_after, counts_before));
+      expect_reg(STATUS, ST_OVERFLOW | ST_LOCK | ST_REPLAY_OVERRUN, ST_LOCK,
+                 $sformatf("hand-over round %0d", round));
+      if (split_windows(from, strobes.size(), starts) != 1) begin
+        fail($sformatf("hand-over round %0d: %0d lock windows seen, 1 expected", round, starts.size() - 1));
+        for (int i = from; i < strobes.size(); i++) $display("  seen     %s", strobe_text(strobes[i]));
+      end else begin
+        final_strobe = strobes[strobes.size() - 1];
+        place = distance(final_strobe.addr, word_base);
+        if (((seg_param(segment, 5) >> final_strobe.hyp) & 1) == 0 || final_strobe.bin != seg_param(segment, 6)
+            || place < seg_param(segment, 3) || place > seg_param(segment, 4)
+            || final_strobe.score < seg_threshold(segment))
+          fail($sformatf("hand-over round %0d: final lock %s %0d samples into the word, expected bin %0d, %0d to %0d in",
+                         round, strobe_text(final_strobe), place, seg_param(segment, 6), seg_param(segment, 3),
+                         seg_param(segment, 4)));
+      end
+      $display("hand-over round %0d: %0d held, %0d live samples before the word", round, held, noise_index);
+    end
   endtask
 
   // rewind port
@@ -2943,7 +3028,7 @@ module sync_bank_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "live": watchdog_cycles = 450000;
-      "replay": watchdog_cycles = 300000;
+      "replay": watchdog_cycles = 500000;
       "window": watchdog_cycles = 300000;
       "reset": watchdog_cycles = 200000;
       default: watchdog_cycles = 80000;
