@@ -91,8 +91,8 @@ Every strobe appears at most 18 core cycles after its completing sample was on `
 15 for the second of two points that a resampler makes from one input, and up to 16 when points wait in the island's
 queue, which happens at one sample per cycle with a step below 32,768. The bound holds outside a replay. A sync word
 completed by a sample accepted while a replay runs is found when the replay sends that sample, before ``REPLAY_DONE``,
-and one completed by a sample that an island takes from its hand-over buffer at the end of the replay is found when the
-island takes it. Such words therefore come later than 18 cycles, by up to the length of the replay.
+and one completed by a sample that waits in an island's hand-over buffer after the replay is found when the island
+takes it. Such words therefore come later than 18 cycles, by up to the length of the replay.
 
 A *result* here is the best score over the offset bins of one hypothesis at one resampled point. Its address is that
 of the newest input sample used by the interpolation, which is the sample that completed the sync word.
@@ -256,10 +256,11 @@ Replay. A replay sends the N = min(``FILL``, 8,192) held samples, oldest first, 
 paced so that the hypothesis with the smallest step receives at most one point per cycle. Every hypothesis restarts on
 the first replayed sample. Samples that arrive during the replay are captured as usual, and the replay continues through
 them until it has sent the newest sample. Each hypothesis then continues on the live samples from the next address,
-without a restart, so a sync word that straddles the end of the replay is still found. ``REPLAY_DONE`` is set when the
-newest sample has been sent. With N = 0 it is set at once. A full replay of 8,192 samples with no live input takes at
-most 8,600 cycles with every step at 31,457. Live samples that arrive during the replay lengthen it by the time needed
-to send them as well.
+without a restart, so a sync word that straddles the end of the replay is still found. A hypothesis that is still a few
+samples behind the live input at that point catches up as fast as its queue drains, so it never overflows at a live rate
+that it accepts outside a replay. ``REPLAY_DONE`` is set when the newest sample has been sent. With N = 0 it is set at
+once. A full replay of 8,192 samples with no live input takes at most 8,600 cycles with every step at 31,457. Live
+samples that arrive during the replay lengthen it by the time needed to send them as well.
 
 If the writer overwrites a history word that the replay has not yet read, which needs a live rate above the replay
 rate, the replay stops, ``REPLAY_OVERRUN`` is set, and every hypothesis restarts on the live samples. Re-enabling
@@ -269,8 +270,9 @@ Overflow. Each hypothesis has a queue in which two resampled points can wait bes
 cycle that brings two points while two wait overflows the queue. At a live rate of one sample per cycle a step below
 32,768 gives more points than the partition accepts. When the queue would overflow, the hypothesis drops its stream,
 adds one to its ``OVERFLOWS`` count, sets ``STATUS.OVERFLOW`` and restarts from its next input sample. At the
-demodulator's 4 Msps this never happens, and during a replay the pacing prevents it. With a step of s, an input rate at
-or below s / 32,768 samples per cycle never overflows.
+demodulator's 4 Msps this never happens, during a replay the pacing prevents it, and after a replay the hypotheses catch
+up no faster than their queues drain. With a step of s, an input rate at or below s / 32,768 samples per cycle never
+overflows.
 
 Interrupt. ``irq`` is 1 while any bit of ``STATUS[4:0] & IRQ_ENABLE[4:0]`` is 1. Events from the core domain set the
 sticky bits whatever the phase of ``reg_clk``, so a one-cycle core event is never lost while the register domain runs.
@@ -367,6 +369,14 @@ History and memory ports
      - The continuation is covered by ``test=replay`` (window checks of the hand-over sweep and of the replay started
        at eight places with four delays). Its full-history rounds accept a window one sample later as well, so the
        point at which N is taken is exercised but not checked.
+   * - Live samples arrive while a hypothesis catches up after a replay
+     - The hypothesis takes its buffered samples as fast as its queue drains and queues new live samples behind them,
+       without a restart, so a live rate up to s / 32,768 overflows neither during nor after the hand-over (see
+       Replay and Overflow). A word completed by a buffered sample locks when the hypothesis takes that sample.
+     - Covered by ``test=replay`` after a normal end: the checks "hand-over round R" (``OVERFLOWS`` unchanged,
+       ``STATUS``, and the final lock of a word sent from ``REPLAY_DONE`` on) fail, with live samples in 15 of every 16
+       cycles at every step 31,457 and one in three cycles at mixed steps. After an overrun the catch-up runs in
+       ``test=overrun``, at one sample per clock only, so it is exercised but not checked near the step's rate.
    * - A rewind read on port 1 meets the writer on the same word
      - A word is never read in the cycle of its write. The stream reads the writer's word at the earliest two cycles
        after the write, and presents its beat at the earliest at edge A+8, where A accepted the word's last sample

@@ -1596,6 +1596,7 @@ module sync_bank_tb;
       int word_base;
       int slot;
       int place;
+      int latency;
       logic [31:0] counts_before;
       logic [31:0] counts_after;
       strobe_t final_strobe;
@@ -1658,11 +1659,16 @@ module sync_bank_tb;
         if (((seg_param(segment, 5) >> final_strobe.hyp) & 1) == 0 || final_strobe.bin != seg_param(segment, 6)
             || place < seg_param(segment, 3) || place > seg_param(segment, 4)
             || final_strobe.score < seg_threshold(segment))
-          fail($sformatf("hand-over round %0d: final lock %s %0d samples into the word, expected bin %0d, %0d to %0d in",
+          fail($sformatf("hand-over round %0d: final lock %s %0d samples into the word, expected bin %0d, %0d to %0d",
                          round, strobe_text(final_strobe), place, seg_param(segment, 6), seg_param(segment, 3),
                          seg_param(segment, 4)));
       end
-      $display("hand-over round %0d: %0d held, %0d live samples before the word", round, held, noise_index);
+      latency = 0;
+      for (int i = from; i < strobes.size(); i++)
+        if (strobes[i].cycle - smp_time[strobes[i].addr] > latency)
+          latency = int'(strobes[i].cycle - smp_time[strobes[i].addr]);
+      $display("hand-over round %0d: %0d held, %0d live samples before the word, lock latency up to %0d cycles", round,
+               held, noise_index, latency);
     end
   endtask
 
