@@ -515,9 +515,9 @@ def case_replay(num_bins, attempt=0):
 
     # Hand-over with live samples nearly as fast as the step allows: a history of noise, noise while the
     # replay runs, and a word from REPLAY_DONE on. The bench sends the noise over and over until irq rises, so
-    # the word's place in the stream is only known there. Its final lock must be the same for every place,
-    # which is checked here for one input count of each resampler phase, and the bench checks the hypotheses,
-    # bin and address range written as parameters.
+    # the word's place in the stream is only known there. The model locks the word at 128 places spread over
+    # the resampler phases, and the bench checks the final lock against the bin, hypotheses and address range
+    # seen there.
     for steps, hyp, bin_ in (([model.STEP_MIN] * 4, 0, 5), ([31828, 31479, 31806, 31927], 1, 2)):
         config = standard_config(num_bins, length=16, word=WORD16, threshold=75, steps=steps)
         history = idle(rng, 640)
@@ -527,7 +527,7 @@ def case_replay(num_bins, attempt=0):
         hyps = 0
         bins = set()
         places = set()
-        for count in range(200, 232):
+        for count in range(200, 584, 3):
             stream = history[:120] + noise[:count] + word
             results = model.correlate(config, stream, 0, len(stream), num_bins)
             windows = model.window_outcome(config.threshold, results)
