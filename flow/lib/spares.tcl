@@ -142,16 +142,23 @@ proc spare_kept_out {x y boxes} {
     return 0
 }
 
-# The point nearest to x y, in steps of a row along the axes and diagonals, that stands in the core and outside
-# the keep-outs
+# The point nearest to x y (Manhattan, on a grid of a row's height) that stands in the core and outside the
+# keep-outs. A walk along the axes and diagonals alone put the group for an output buffer at the south edge
+# beside partition 0 528 um away, past the reach, where a free point lay 269 um off the diagonals.
 proc spare_free_point {x y boxes} {
     set step [ord::microns_to_dbu $::row_height]
-    for {set distance 0} {$distance < 1000} {incr distance} {
-        foreach {dx dy} {0 -1 0 1 -1 0 1 0 -1 -1 1 -1 -1 1 1 1} {
-            set px [expr {$x + $dx * $distance * $step}]
-            set py [expr {$y + $dy * $distance * $step}]
-            if {![spare_kept_out $px $py $boxes]} {
-                return [list $px $py]
+    if {![spare_kept_out $x $y $boxes]} {
+        return [list $x $y]
+    }
+    for {set distance 1} {$distance < 1000} {incr distance} {
+        for {set dx [expr {-$distance}]} {$dx <= $distance} {incr dx} {
+            set rest [expr {$distance - abs($dx)}]
+            foreach dy [lsort -unique -integer [list [expr {-$rest}] $rest]] {
+                set px [expr {$x + $dx * $step}]
+                set py [expr {$y + $dy * $step}]
+                if {![spare_kept_out $px $py $boxes]} {
+                    return [list $px $py]
+                }
             }
         }
     }
