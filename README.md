@@ -59,10 +59,10 @@ at another), lent clock delay to input-port registers in the ECO, and mended met
 own check passes.
 
 **RTL freeze** is declared at commit 219dc13: the RTL in `rtl/` is frozen as it stands there. Later RTL changes need a
-reason from a report, a review or a failing test. These have been made since. All but the last were found by simulation
-at the top's ports, and the bench now has a check for each that fails on the RTL before it (for the core reset, only
-through an event just before the reset: the race itself needs wire delays that the bench has not); the last comes from a
-sign-off timing report:
+reason from a report, a review or a failing test. These have been made since. All but commit 6c4125a were found by
+simulation at the top's ports, and the bench now has a check for each that fails on the RTL before it (for the core
+reset, only through an event just before the reset: the race itself needs wire delays that the bench has not); 6c4125a
+comes from a sign-off timing report:
 
 - Commit 734f6c1: the rewind engine ignores `REWIND_ABORT` once a request's last word has been read (an abort against
   the end of a stream had sent an error beat behind the last beat), and its first-word check waits three cycles after
@@ -89,6 +89,13 @@ sign-off timing report:
   fewer than five words are queued or in flight, without waiting for `rwd_ready`. Run clean-signoff-21 missed setup
   at ss by 0.0995 ns on `rwd_ready` into the stream registers, whose issue decision the mend of 49a1f74 had widened.
   The change is invisible at the ports: the stream reads at most one word further ahead while `rwd_ready` is low.
+- Commit fb18efa: after a replay's hand-over, or a replay that ends with an overrun or with capture enabled again, an
+  island takes its buffered live samples no faster than its queue drains and queues new live samples behind them
+  until it has caught up. It had taken them one per cycle, so with every step at 31,457 and live samples in 15 of 16
+  cycles each queue overflowed about 32 cycles after the hand-over, every hypothesis restarted, and a word sent just
+  after `REPLAY_DONE` could be lost. The hand-over rounds of `test=replay` fail on the RTL before it (`OVERFLOWS`
+  moves in each of its six rounds at that rate). Its twelve rounds at mixed steps with one live sample every third
+  cycle pass on that RTL as well, so the fault's second, low-rate example is not reproduced by the bench.
 
 ## Targets and results
 
