@@ -3,13 +3,13 @@
 // new live samples join the buffer. In replay mode it takes replay samples while the buffer
 // keeps the newest four live samples. After the replay's last sample X the buffer drops every
 // sample that is not after X, and the island goes live again. Until it has caught up, with the
-// buffer empty and the queue idle, an input waits in the buffer while its points would not fit
+// buffer empty and the queue idle, an input waits in the buffer while two points will wait in
 // the queue, so the island catches up at the rate the queue drains.
 module island_handover (
     input  wire        core_clk,
     input  wire        core_rst_n_sync,
     input  wire        search_on,
-    input  wire        queue_hold,
+    input  wire        queue_full,
     input  wire        queue_idle,
 
     input  wire        live_valid,
@@ -127,7 +127,9 @@ module island_handover (
     assign buffer_empty = (buffer_count == 3'd0);
     assign buffer_full  = buffer_count[2];
     assign live_on      = search_on & mode_live & ~replay_take;
-    assign input_wait   = catching & queue_hold;
+    // Waiting on a full queue rather than on a full queue and two new points keeps the resampler's
+    // adder off the input select, and costs no rate: the queue still sends a point every cycle.
+    assign input_wait   = catching & queue_full;
     assign buffer_take  = live_on & ~buffer_empty;
     assign live_direct  = live_on & buffer_empty & live_cap_valid & ~input_wait;
     assign buffer_push  = live_cap_valid & (replay_cycle | buffer_take | (live_on & input_wait));

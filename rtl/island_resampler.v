@@ -15,7 +15,6 @@ module island_resampler (
     input  wire        stream_reset,
     input  wire        overflow_now,
 
-    output wire        two_points,
     output reg         point_first,
     output reg         point_second,
     output reg         point_sof,
@@ -53,7 +52,6 @@ module island_resampler (
 
     assign first         = ~position[15];
     assign second        = first & (position_one[16:15] == 2'b00);
-    assign two_points    = second;
     assign position_end  = second ? position_two :
                            first  ? position_one[15:0] :
                                     position;

@@ -54,9 +54,7 @@ module resampler_island (
     wire        in_restart;
     wire        stream_reset;
     wire        overflow_now;
-    wire        two_points;
     wire        queue_full_next;
-    wire        queue_hold;
     wire        queue_idle;
     wire        point_first;
     wire        point_second;
@@ -67,14 +65,11 @@ module resampler_island (
     wire [8:0]  point_diff;
     wire [12:0] point_addr;
 
-    // an input now that makes two points would find two waiting
-    assign queue_hold = two_points & queue_full_next;
-
     island_handover u_handover (
         .core_clk        (core_clk),
         .core_rst_n_sync (core_rst_n_sync),
         .search_on       (search_on),
-        .queue_hold      (queue_hold),
+        .queue_full      (queue_full_next),
         .queue_idle      (queue_idle),
         .live_valid      (live_valid),
         .live_data       (live_data),
@@ -102,7 +97,6 @@ module resampler_island (
         .in_restart      (in_restart),
         .stream_reset    (stream_reset),
         .overflow_now    (overflow_now),
-        .two_points      (two_points),
         .point_first     (point_first),
         .point_second    (point_second),
         .point_sof       (point_sof),

@@ -1581,11 +1581,11 @@ module sync_bank_tb;
     end
 
     // hand-over at live rates just under the step's
-    // Every step at 31,457 with live samples in 15 of every 16 cycles, then the mixed steps of segment 6 with
-    // one live sample every third cycle. The live noise runs from the REPLAY write until irq rises on
+    // Every step at 31,457 with live samples in 15 of every 16 cycles, once in 23 of every 24 (just under
+    // 31,457 / 32,768), then the mixed steps of segment 6 with one live sample every third cycle. The live noise runs from the REPLAY write until irq rises on
     // REPLAY_DONE, and the word follows at the same rate, so the islands work through their hand-over buffers
     // while the word arrives. Neither may overflow a queue, and the word must lock.
-    for (int round = 0; round < 18; round++) begin
+    for (int round = 0; round < 19; round++) begin
       int segment;
       int held;
       int fast;
@@ -1600,10 +1600,10 @@ module sync_bank_tb;
       logic [31:0] counts_before;
       logic [31:0] counts_after;
       strobe_t final_strobe;
-      segment = round < 6 ? 5 : 6;
-      held = segment == 5 ? seg_param(5, 0) - 104 * round : 478 + 2 * (round - 6);
+      segment = round < 7 ? 5 : 6;
+      held = segment == 6 ? 478 + 2 * (round - 7) : round < 6 ? seg_param(5, 0) - 104 * round : 120;
       fast = segment == 5 ? 30 + 3 * round : 36 + round % 9;
-      period = segment == 5 ? 16 : 3;
+      period = segment == 6 ? 3 : round < 6 ? 16 : 24;
       noise_length = seg_param(segment, 1);
       set_ctrl(0, 0);
       configure(segment);
@@ -1621,10 +1621,10 @@ module sync_bank_tb;
       word_index = -1;
       word_base = 0;
       slot = round;
-      while (word_index < seg_param(segment, 2) && cyc - b_edge < 40000) begin
+      while (word_index < seg_param(segment, 2) && cyc - b_edge < 100000) begin
         @(drive_ev);
         slot++;
-        if (period == 16 ? slot % 16 == 0 : slot % 3 != 0) begin
+        if (period == 3 ? slot % 3 != 0 : slot % period == 0) begin
           smp_valid = 1'b0;
         end else begin
           if (word_index < 0 && irq === 1'b1) begin
@@ -3034,7 +3034,7 @@ module sync_bank_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "live": watchdog_cycles = 450000;
-      "replay": watchdog_cycles = 500000;
+      "replay": watchdog_cycles = 600000;
       "window": watchdog_cycles = 300000;
       "reset": watchdog_cycles = 200000;
       default: watchdog_cycles = 80000;
