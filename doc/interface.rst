@@ -375,8 +375,9 @@ History and memory ports
        Replay and Overflow). A word completed by a buffered sample locks when the hypothesis takes that sample.
      - Covered by ``test=replay`` after a normal end: the checks "hand-over round R" (``OVERFLOWS`` unchanged,
        ``STATUS``, and the final lock of a word sent from ``REPLAY_DONE`` on) fail, with live samples in 15 of every 16
-       cycles at every step 31,457 and one in three cycles at mixed steps. After an overrun the catch-up runs in
-       ``test=overrun``, at one sample per clock only, so it is exercised but not checked near the step's rate.
+       cycles and in 23 of every 24 at every step 31,457, and one in three cycles at mixed steps. After an overrun the
+       catch-up runs in ``test=overrun``, at one sample per clock only, so it is exercised but not checked near the
+       step's rate.
    * - A rewind read on port 1 meets the writer on the same word
      - A word is never read in the cycle of its write. The stream reads the writer's word at the earliest two cycles
        after the write, and presents its beat at the earliest at edge A+8, where A accepted the word's last sample

@@ -136,11 +136,13 @@ whose address does not follow the previous input's, so no score ever spans a gap
 
 Catching up. When the island goes live after a replay it is behind the live bus by the samples in its buffer and the
 points in its queue. Until the buffer is empty and neither the queue nor the point stage holds a point, an input waits
-in any cycle in which it would make two points while two wait, and a live sample that arrives meanwhile joins the
-buffer behind the others. The island then catches up with whatever the queue's one point per cycle leaves over from the
-live input, so with a step of s a live rate up to s / 32,768 never overflows after a replay either. A full buffer that
-must take a live sample passes its oldest sample on even when it does not fit, and the queue then overflows as it would
-for any input that arrives too fast. Once caught up, the island takes live samples straight from the bus again.
+in any cycle at whose end two points will wait in the queue, and a live sample that arrives meanwhile joins the buffer
+behind the others. The queue still sends a point in every cycle while the island is behind, so the island catches up
+with whatever that leaves over from the live input, and with a step of s a live rate up to s / 32,768 never overflows
+after a replay either. The wait reads only registers, to keep the resampler's adder off the input select. A full buffer
+that must take a live sample passes its oldest sample on even then, and the queue overflows if that sample makes two
+points, as it would for any input that arrives too fast. Once caught up, the island takes live samples straight from the
+bus again.
 
 Resampler. The step s is the configured ``HYP_STEP``. The state is the previous input sample p and a 17-bit position
 q, in 1/32,768 of a sample after p. A restarting sample only sets p to it and q to 0, and marks the next point as the
