@@ -251,11 +251,14 @@ module island_handover (
 
     // resampler input
     assign in_valid     = replay_take | buffer_pop | live_direct;
+
+    // The select follows the buffer's fill and not the wait, which only gates in_valid, so that the
+    // queue's count stays off the paths through the data and the address.
     assign in_data      = replay_take ? rpl_cap_data :
-                          buffer_pop  ? buffer_head[20:13] :
+                          buffer_take ? buffer_head[20:13] :
                                         live_cap_data;
     assign in_addr      = replay_take ? rpl_cap_addr :
-                          buffer_pop  ? buffer_head[12:0] :
+                          buffer_take ? buffer_head[12:0] :
                                         live_cap_addr;
     assign in_restart   = replay_take & rpl_cap_sof;
     assign stream_reset = go_live | abandon;
