@@ -50,10 +50,10 @@ GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl $(TOP_B
 ROUTE_INPUTS = $(SESSION_TCL) flow/lib/eco.tcl flow/stages/route.tcl
 FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
 ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl $(TOP_BUDGETS)
-# Rounds of the top's timing ECO. In clean-signoff-24 the second round left tt hold at 0.000 ns and one hold
-# buffer's net at 1.517 ns of slew; on a copy of clean-signoff-23's final database a third round mended the
-# second's -0.007 ns of hold at tt and left setup at +0.176 ns.
-ECO_ROUNDS = 3
+# Rounds of the top's timing ECO. In clean-signoff-24 the third round mended the second's tt hold and slew; in
+# clean-signoff-25 the second round routed at -0.616 ns of setup after its estimate read +0.130 ns, so a round more
+# is allowed.
+ECO_ROUNDS = 4
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl
 # The top's repair stages read the partition's output budgets.

@@ -860,24 +860,12 @@ set line [format "%s 7_eco: %d registers on input port paths get a delay cell on
 puts $line
 puts $report $line
 
-# The output chains are held against timing repair, this round's and earlier ones', so that repair neither
-# hangs other loads on them nor takes their repeaters out. In clean-signoff-24 the 33 extra pins on the last
-# repeater of rwd_req_ready's chain after the first round were antenna diodes of the route session, not loads
-# from repair, and this hold left that round's result unchanged (-0.166 ns routed, with or without it).
-set held {}
-foreach inst [$block getInsts] {
-    if {![string match *_output_chain_* [$inst getName]]} continue
-    lappend held $inst [[$inst findITerm X] getNet]
-}
-foreach object $held {
-    $object setDoNotTouch 1
-}
+# The output chains are left to timing repair like any other net. Holding them with dont_touch, as release 1.4
+# did, stopped the third round of clean-signoff-25 in repair_timing (ODB-0372, a load pin of a held chain net
+# that a rebuffer move tried to disconnect), and in clean-signoff-24 the hold had left the routed result unchanged.
 if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $hold_buffer_percent -verbose
-}
-foreach object $held {
-    $object setDoNotTouch 0
 }
 set line "$block_name 7_eco: after repair_timing (new nets unextracted),[slack_line]"
 puts $line
