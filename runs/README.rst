@@ -75,6 +75,11 @@ clean-signoff-23    sync_bank   sign-off fail  +0.031 *  0         +0.022 *  0  
 clean-signoff-24    correlator  release pass   +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 6d691c9
 clean-signoff-24    sync_bank   ECO (round 2)  -0.346    -0.346    +0.036    0         0 (router)  52190da, stopped, see record
 clean-signoff-24    sync_bank   release pass   +0.200 *  0         +0.092 *  0         0 (drc)     214,296 um2 of cells, e3a7d2f
+clean-signoff-25    correlator  sign-off pass  +0.507 *  0         +0.115 *  0         0 (drc)     263,720 um2 of cells, 46dfa51
+clean-signoff-25    sync_bank   global route   -0.692    -7.628    +0.133    0         not run     46dfa51, stopped, see record
+clean-signoff-25    sync_bank   global route   -0.421    -1.817    -0.039    0         not run     7d9ba6e, stopped
+clean-signoff-25    sync_bank   ECO (round 2)  -0.616    -1.036    -0.004    0         0 (router)  b9cf4f3, round 3 stopped
+clean-signoff-25    sync_bank   sign-off fail  -0.001 *  -0.001 *  +0.086 *  0         0 (drc)     2.142e5 um2 of cells, 5947df4
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -176,6 +181,13 @@ Records
   RUN_NAME=clean-signoff-24`` at b335a26 in a clean checkout on the same build wrote every view of both levels.
   Trials on copies: ECO rounds on clean-signoff-23's final database (52190da, three rounds) and the first round of
   649332a on this run's (-0.130 ns, reverted).
+- ``clean-signoff-25.rst``: ``make signoff`` from an empty build after the islands' catch-up mend (fb18efa), restarted
+  at 46dfa51 (spare groups at the nearest free point in any direction, after a reach stop), 7d9ba6e and b9cf4f3 (the
+  catch-up's wait and the input select off the critical path, after global route missed by 0.692 and 0.421 ns) and
+  5947df4 (no dont_touch on the output chains, after ODB-0372 in the ECO's third round; four rounds). The partition
+  signed off; the top failed sign-off on ``rwd_req_ready`` setup (-0.0015 ns), ``core_clk`` port skew (0.597 ns),
+  clock slew at tt (457 ps) and an LVS error on the partition's GDS from the run's absolute build folder, and flat
+  timing failed setup by 0.186 ns.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

@@ -9,13 +9,28 @@ resampler, winner, rewind and register logic.
 
 ![Placement of the top after its ECO (run clean-signoff-24, signed off): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: release 1.4 is signed off, with the six functional faults of release 1.3 mended.** `make signoff` from an
-empty build (run clean-signoff-24, `runs/clean-signoff-24.rst`; flow and RTL of commit e3a7d2f, about three hours
-and a half at 8 threads with two restarts of the top's ECO) gave SIGNOFF PASS for the partition (28 checks); the top
-passed every check but `record`, whose figures were still release 1.3's, and two rows of `signoff/pending` that
-nothing failed under any more. With `runs/signoff.csv` recorded from that build and the rows gone,
-`signoff run --release` at commit b335a26 on the same build passed both levels, and every own check passed on it.
-Top setup +0.200 ns and hold +0.092 ns in sign-off, flat timing +0.058 ns and +0.083 ns.
+**Status: main holds the mend of the islands' catch-up after a replay (freeze note), and its layout is not signed off
+yet.** Run clean-signoff-25 (`runs/clean-signoff-25.rst`, `make signoff` from an empty build, restarted four times as
+misses were traced, last at commit 5947df4) signed off the partition (28 checks). The top failed sign-off on
+`rwd_req_ready` setup by 0.0015 ns at ss, on `core_clk` port skew (0.597 ns against 0.5 ns) and on clock slew at tt
+(457 ps on two `reg_clk` pins). Its LVS and `levels` checks found no sign-off of the partition's GDS: the run's build
+folder lay outside the checkout, and the partition's report names no GDS, where release 1.4's, from a `build` link in
+the checkout, does. Its `record` check read 41.25 mW of power against 140.68 mW, presumably for the same reason (not
+read further). Flat timing failed setup by 0.186 ns. The run's other 25 sign-off checks passed, DRC, bench, gate-level
+simulation and mutants among them.
+
+Release 1.4 (tagged `v1.4` at b335a26, run clean-signoff-24) is the signed-off layout: `make signoff` from an empty
+build (flow and RTL of commit e3a7d2f, with two restarts of the top's ECO) gave SIGNOFF PASS for the partition; with
+`runs/signoff.csv` recorded from that build, `signoff run --release` at b335a26 passed both levels, and every own
+check passed on it (top setup +0.200 ns and hold +0.092 ns in sign-off, flat timing +0.058 ns and +0.083 ns). Its RTL
+does not have the catch-up mend, so at live rates just under s / 32,768 its island queues can overflow after a
+replay's hand-over and a word sent just after `REPLAY_DONE` can be lost.
+
+Since release 1.4 the flow has two changes, both traced to clean-signoff-25's misses: a spare group whose anchor is
+kept out goes to the nearest free point in any direction (46dfa51; an output buffer beside partition 0 had been 528 um
+from its group), and the top's ECO runs up to four rounds without holding the output chains with dont_touch (5947df4;
+the hold stopped `repair_timing` with ODB-0372). No ECO script or metal-change patch of an earlier layout is kept: the
+timing ECO is the flow's own stage (`flow/stages/eco.tcl`) and runs on every build.
 
 Against release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13), release 1.4 has the RTL mends of the freeze
 note below and these flow changes, each traced to a miss of runs clean-signoff-21 to -24:
@@ -89,19 +104,23 @@ comes from a sign-off timing report:
   fewer than five words are queued or in flight, without waiting for `rwd_ready`. Run clean-signoff-21 missed setup
   at ss by 0.0995 ns on `rwd_ready` into the stream registers, whose issue decision the mend of 49a1f74 had widened.
   The change is invisible at the ports: the stream reads at most one word further ahead while `rwd_ready` is low.
-- Commit fb18efa: after a replay's hand-over, or a replay that ends with an overrun or with capture enabled again, an
-  island takes its buffered live samples no faster than its queue drains and queues new live samples behind them
-  until it has caught up. It had taken them one per cycle, so with every step at 31,457 and live samples in 15 of 16
-  cycles each queue overflowed about 32 cycles after the hand-over, every hypothesis restarted, and a word sent just
-  after `REPLAY_DONE` could be lost. The hand-over rounds of `test=replay` fail on the RTL before it (`OVERFLOWS`
-  moves in each of its six rounds at that rate). Its twelve rounds at mixed steps with one live sample every third
-  cycle pass on that RTL as well, so the fault's second, low-rate example is not reproduced by the bench.
+- Commits fb18efa, 7d9ba6e and b9cf4f3: after a replay's hand-over, or a replay that ends with an overrun or with
+  capture enabled again, an island takes its buffered live samples no faster than its queue drains, and queues new
+  live samples behind them, until it has caught up. It had taken them one per cycle, so with every step at 31,457 and
+  live samples in 15 of 16 cycles each queue overflowed about 32 cycles after the hand-over, every hypothesis
+  restarted, and a word sent just after `REPLAY_DONE` could be lost. The wait reads only the queue's next count, and
+  the input select follows the buffer's fill, so that neither the resampler's adder nor the queue's count reaches the
+  select (the first form, fb18efa, missed setup by 0.692 ns at global route in clean-signoff-25). The hand-over rounds
+  of `test=replay` fail on the RTL before fb18efa (`OVERFLOWS` moves in each of its six rounds at 15 of 16 cycles).
+  Its rounds at mixed steps with one live sample every third cycle pass on that RTL as well, so the fault's second,
+  low-rate example is not reproduced by the bench.
 
 ## Targets and results
 
 The table gives release 1.4's signed-off figures (run clean-signoff-24, `make signoff` from an empty build with the
 flow of commit e3a7d2f, judged again with `signoff run --release` at the release commit b335a26), except where a row
-names another run.
+names another run. Main's RTL, with the catch-up mend, is not signed off; run clean-signoff-25's figures are in its
+record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -171,7 +190,7 @@ their targets. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make BLOCK=correlator final views` | partition to a routed database, GDS and hand-off views in `build/correlator` |
 | `make BLOCK=sync_bank final` | top to a routed database (`6_final`), on the partition's views |
-| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to three rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
+| `make BLOCK=sync_bank gds` | the top's timing ECO (`7_eco`, its last stage: up to four rounds, each an edit session, then route sessions until one ends without a pin-access stop) and its GDS; `make build/sync_bank/6_final.gds` streams the routed database |
 | `make signoff` | every level from a clean build, then `signoff run` on both and the project's own checks |
 | `make xcheck`, `scan-check`, `spare-check`, `flat-timing`, `clock-report`, `clock-skew`, `ir-sum` | the project's own checks |
 | `make clock-split` | the flat clock report's arrivals split by part of the tree, with each register's parts in `build/checks/flat/split` |
@@ -205,6 +224,18 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 ## Not checked, and open
 
+- The top of main (RTL with the catch-up mend, flow of 5947df4) is not signed off. Run clean-signoff-25 missed
+  `rwd_req_ready` setup by 0.0015 ns at ss after the ECO's fourth round (whose own count read +0.008 ns), `core_clk`
+  port skew by 0.097 ns (the core reset synchronizer's flop 0.597 ns after the port registers' mean, beside the leaves
+  that the ECO split to reach the spare group now beside partition 0 at the south edge), and clock slew at tt on two
+  `reg_clk` pins (457 ps, after the span rule's second split of `reg_clk`'s upper tree); flat timing missed setup by
+  0.186 ns (path not read). None of these causes is traced to the end (`runs/clean-signoff-25.rst`).
+- That run's LVS error on the partition's GDS comes from its set-up: it passed an absolute build folder outside the
+  checkout, and the partition's sign-off report then names no GDS. Release 1.4's run used a `build` link inside its
+  checkout. A run for sign-off must do the same.
+- The catch-up after a replay that ends with an overrun runs in `test=overrun` at one sample per clock only, so it is
+  exercised but not checked near the step's rate. The hand-over rounds check the normal end at 15 of 16 and 23 of 24
+  cycles (every step 31,457) and one in three (mixed steps).
 - Sign-off draws a sample of mutants. In the top's run of `signoff run --only design,bench,mutants` at commit 7934e25,
   one survives and has no better test: survivor 23 (`rtl/sync_correlation.v:20`, `tap_enable[5]` of `u_correlator_0`
   bin 5 stuck at 1). It cannot change an output at the top, because once the register domain has been reset it holds a
