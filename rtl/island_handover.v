@@ -134,8 +134,9 @@ module island_handover (
     assign live_direct  = live_on & buffer_empty & live_cap_valid & ~input_wait;
     assign buffer_push  = live_cap_valid & (replay_cycle | buffer_take | (live_on & input_wait));
 
-    // A full buffer that must take a new live sample gives up its oldest one even when its points
-    // do not fit, and the queue then overflows as it would for any input that comes too fast.
+    // A full buffer that must take a new live sample gives up its oldest one even while the island
+    // waits, and the queue then overflows if that sample makes two points, as for any input that
+    // comes too fast.
     assign buffer_pop   = buffer_take & (~input_wait | (buffer_full & live_cap_valid));
 
     // catching up after a replay
