@@ -50,9 +50,8 @@ GLOBAL_ROUTE_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/global_route.tcl $(TOP_B
 ROUTE_INPUTS = $(SESSION_TCL) flow/lib/eco.tcl flow/stages/route.tcl
 FINAL_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/final.tcl
 ECO_INPUTS = $(SESSION_TCL) $(SDC) flow/lib/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl $(TOP_BUDGETS)
-# Rounds of the top's timing ECO. In clean-signoff-24 the third round mended the second's tt hold and slew; in
-# clean-signoff-25 the second round routed at -0.616 ns of setup after its estimate read +0.130 ns, so a round more
-# is allowed.
+# Rounds of the top's timing ECO. A round's estimate leaves the rerouted nets' wires out, so each later round
+# mends what the routed result of the earlier ones shows.
 ECO_ROUNDS = 4
 GDS_INPUTS = $(KIT) flow/stages/stream.py
 ABSTRACT_INPUTS = $(SESSION_TCL) $(SDC) flow/stages/abstract.tcl

@@ -1582,9 +1582,10 @@ module sync_bank_tb;
 
     // hand-over at live rates just under the step's
     // Every step at 31,457 with live samples in 15 of every 16 cycles, once in 23 of every 24 (just under
-    // 31,457 / 32,768), then the mixed steps of segment 6 with one live sample every third cycle. The live noise runs from the REPLAY write until irq rises on
-    // REPLAY_DONE, and the word follows at the same rate, so the islands work through their hand-over buffers
-    // while the word arrives. Neither may overflow a queue, and the word must lock.
+    // 31,457 / 32,768), then the mixed steps of segment 6 with one live sample every third cycle. The live noise
+    // runs from the REPLAY write until irq rises on REPLAY_DONE, and the word follows at the same rate, so the
+    // islands work through their hand-over buffers while the word arrives. Neither may overflow a queue, and the
+    // word must lock.
     for (int round = 0; round < 19; round++) begin
       int segment;
       int held;

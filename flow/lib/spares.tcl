@@ -143,8 +143,8 @@ proc spare_kept_out {x y boxes} {
 }
 
 # The point nearest to x y (Manhattan, on a grid of a row's height) that stands in the core and outside the
-# keep-outs. A walk along the axes and diagonals alone put the group for an output buffer at the south edge
-# beside partition 0 528 um away, past the reach, where a free point lay 269 um off the diagonals.
+# keep-outs, searched in rings of growing distance, since beside a macro's corner the nearest free point can lie
+# off the axes and diagonals.
 proc spare_free_point {x y boxes} {
     set step [ord::microns_to_dbu $::row_height]
     if {![spare_kept_out $x $y $boxes]} {
@@ -153,7 +153,7 @@ proc spare_free_point {x y boxes} {
     for {set distance 1} {$distance < 1000} {incr distance} {
         for {set dx [expr {-$distance}]} {$dx <= $distance} {incr dx} {
             set rest [expr {$distance - abs($dx)}]
-            foreach dy [lsort -unique -integer [list [expr {-$rest}] $rest]] {
+            foreach dy [expr {$rest ? [list [expr {-$rest}] $rest] : 0}] {
                 set px [expr {$x + $dx * $step}]
                 set py [expr {$y + $dy * $step}]
                 if {![spare_kept_out $px $py $boxes]} {

@@ -860,9 +860,8 @@ set line [format "%s 7_eco: %d registers on input port paths get a delay cell on
 puts $line
 puts $report $line
 
-# The output chains are left to timing repair like any other net. Holding them with dont_touch, as release 1.4
-# did, stopped the third round of clean-signoff-25 in repair_timing (ODB-0372, a load pin of a held chain net
-# that a rebuffer move tried to disconnect), and in clean-signoff-24 the hold had left the routed result unchanged.
+# The output chains are not held with dont_touch here: a rebuffer move on a held chain net stops repair_timing
+# (ODB-0372).
 if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $hold_buffer_percent -verbose
