@@ -200,4 +200,6 @@ Records
 Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-24 (release 1.4) after its ECO
 (``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
 (``make picture PICTURE_GDS=build/correlator/6_final.gds``);
+``sync_bank-clean-signoff-25.png`` and ``correlator-clean-signoff-25.png`` show main's current layout, the top after
+the fourth ECO round and the partition's GDS of run clean-signoff-25 (not signed off), made the same way;
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

@@ -229,7 +229,8 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   port skew by 0.097 ns (the core reset synchronizer's flop 0.597 ns after the port registers' mean, beside the leaves
   that the ECO split to reach the spare group now beside partition 0 at the south edge), and clock slew at tt on two
   `reg_clk` pins (457 ps, after the span rule's second split of `reg_clk`'s upper tree); flat timing missed setup by
-  0.186 ns (path not read). None of these causes is traced to the end (`runs/clean-signoff-25.rst`).
+  0.186 ns (path not read). None of these causes is traced to the end (`runs/clean-signoff-25.rst`). Each
+  miss has a row in `signoff/pending`, and the run's layout pictures are in `runs/`.
 - That run's LVS error on the partition's GDS comes from its set-up: it passed an absolute build folder outside the
   checkout, and the partition's sign-off report then names no GDS. Release 1.4's run used a `build` link inside its
   checkout. A run for sign-off must do the same.
