@@ -222,7 +222,8 @@ Total                                                      14
 The budget is 18 cycles. A second point from the same input sample waits one cycle in the queue, giving 15. At one
 sample per cycle with a step below 32,768 a point can wait two cycles, giving 16. During a replay a partition holds the
 replayed stream, so a live sample is searched only when the replay sends it, and the bound does not apply to sync words
-that such samples complete. Every station added on any bus must be added to all four partitions and entered here.
+that such samples complete, nor to those completed by samples that wait in an island's hand-over buffer after the
+replay. Every station added on any bus must be added to all four partitions and entered here.
 
 Measured latency
 ~~~~~~~~~~~~~~~~

@@ -129,7 +129,7 @@ record.
 | Core clock, top | as the partition | setup +0.200 ns (sign-off); flat, both levels' parasitics: +0.058 ns | clean-signoff-24 |
 | Hold, top | as the partition | +0.092 ns (sign-off); flat +0.083 ns at ff, +0.061 ns at ss | clean-signoff-24 |
 | Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.338 ns setup (`u_correlator_3`), +0.074 ns hold (`u_correlator_2`), at ss | clean-signoff-24 |
-| Lock latency, pins to pins | at most 18 cycles | Outside a replay: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream | bench `test=live`, sign-off of clean-signoff-24 |
+| Lock latency, pins to pins | at most 18 cycles | Outside a replay and an island's catch-up after it: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream. A word completed by a sample that waits in an island's hand-over buffer after a replay comes later as well, by the few cycles of that wait, which the bench does not measure | bench `test=live`, sign-off of clean-signoff-24 |
 | Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-24 |
 | Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-24 |
 | Top utilisation | 46% at the start | 46.1% at floorplan, 46.8% routed | clean-signoff-24 |
