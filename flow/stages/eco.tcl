@@ -381,8 +381,17 @@ foreach move $sink_moves {
 }
 # Each long clock net keeps the group of loads nearer its driver; a copy of the driver, fed from the same
 # net and placed at the other group's centre, takes that group. Both halves keep the tree's depth.
+# A net that just lost clock pins to a nearer leaf is judged again in the next round, since its split was
+# worked out before the move and would take those pins back.
+set moved_from [lsort -unique [lmap move $sink_moves {[lindex $move 1] getName}]]
 foreach split $clock_splits {
     lassign $split net driver loads span
+    if {[$net getName] in $moved_from} {
+        set line "$block_name 7_eco: clock net [$net getName] ($span) lost pins to nearer leaves, not split in this round"
+        puts $line
+        puts $report $line
+        continue
+    }
     set inst [$driver getInst]
     set master [$inst getMaster]
     lassign [$driver getAvgXY] ok dx dy

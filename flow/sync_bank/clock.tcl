@@ -118,6 +118,50 @@ foreach iterm [$register_clock getITerms] {
     }
 }
 
+# Lone sinks
+# A register or latch further than lone_sink_limit um from every other sink of its tap (its own spare group
+# aside) leaves the tap while the tree is built, and gets a chain of buffers of its own afterwards. The
+# builder would stretch a leaf and the levels above it across the gap, and the ECO's splits of those nets
+# then delay every register under them. Spare groups in the channels beside the partitions and scan lockup
+# latches are such sinks.
+set lone_sink_limit 250.0
+proc sink_group {inst} {
+    if {[regexp {^(spare\d+)_} [$inst getName] -> group]} {
+        return $group
+    }
+    return [$inst getName]
+}
+set lone_sinks {}
+set limit [ord::microns_to_dbu $lone_sink_limit]
+foreach net [concat $tap_nets [list $register_clock]] {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm [sink_group [$iterm getInst]] $x $y]
+    }
+    foreach point $points {
+        lassign $point iterm group x y
+        set alone 1
+        foreach other $points {
+            lassign $other other_iterm other_group other_x other_y
+            if {$other_group ne $group && abs($other_x - $x) + abs($other_y - $y) <= $limit} {
+                set alone 0
+                break
+            }
+        }
+        if {$alone} {
+            dict lappend lone_sinks [$net getName] $group $iterm
+        }
+    }
+}
+dict for {root members} $lone_sinks {
+    foreach {group iterm} $members {
+        $iterm disconnect
+        set tap_of [dict remove $tap_of [[$iterm getInst] getName]]
+    }
+}
+
 # The tree's nets get no wider rule: with one, incremental global routing on a tap's root net stopped with
 # a heap underflow (GRT-0183) during repair.
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$register_clock getName]] \
@@ -223,6 +267,98 @@ foreach iterm $sram_pins {
     dict set ::sram_heads sram_[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $head
     puts [format "clock: %s/%s on a chain of %d buffers, %.0f um from the SRAM station by the %s edge" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$repeaters + 1}] [ord::dbu_to_microns $length] $side]
+}
+
+# Chains to the lone sinks
+# Each group's chain starts beside the nearest leaf buffer of its tap, so that the leaf net stays short, and
+# has a buffer every lone_sink_hop um. Of the two L-shaped paths, it takes the one with fewer buffers inside
+# a macro or its halo.
+set lone_sink_hop [ord::microns_to_dbu 250.0]
+set halo [ord::microns_to_dbu $macro_halo]
+set macro_boxes [lmap inst [concat $partitions $srams] {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+proc in_macros {points} {
+    set count 0
+    foreach {x y} $points {
+        foreach box $::macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+dict for {root members} $lone_sinks {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match clknet_*_$root [$net getName]]} continue
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers} {
+            lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+        }
+    }
+    if {![llength $leaves]} {
+        error "clock: the tree of $root has no leaf with registers"
+    }
+    set groups {}
+    foreach {group iterm} $members {
+        dict lappend groups $group $iterm
+    }
+    dict for {group iterms} $groups {
+        set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net $leaf_x $leaf_y]
+            }
+        }
+        lassign $best length leaf_net leaf_x leaf_y
+        set points {}
+        foreach corner [list [list $x $leaf_y] [list $leaf_x $y]] {
+            set path [list $leaf_x $leaf_y {*}$corner $x $y]
+            set candidate {}
+            for {set distance 0} {$distance < $length} {incr distance $lone_sink_hop} {
+                lappend candidate {*}[point_along $path $distance]
+            }
+            lappend candidate $x $y
+            if {![llength $points] || [in_macros $candidate] < [in_macros $points]} {
+                set points $candidate
+            }
+        }
+        set name clock_lone_$group
+        set source $leaf_net
+        set index 0
+        foreach {at_x at_y} $points {
+            set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_[incr index]]
+            [$buffer findITerm A] connect $source
+            set source [odb::dbNet_create $block ${name}_${index}_out]
+            [$buffer findITerm X] connect $source
+            $buffer setLocation $at_x $at_y
+            $buffer setPlacementStatus PLACED
+        }
+        foreach iterm $iterms {
+            $iterm connect $source
+        }
+        puts [format "clock: %s (%d sinks) on a chain of %d buffers from %s, %.0f um" $group [llength $iterms] \
+            $index [$leaf_net getName] [ord::dbu_to_microns $length]]
+    }
 }
 
 # Balance
