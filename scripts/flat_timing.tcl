@@ -21,6 +21,8 @@ foreach {check side} {setup max hold min} {
     }
     set worst [ns $worst]
     set total [ns [sta::total_negative_slack_cmd $side]]
+    report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+        > $out/${check}_${mode}_$corner.rpt
     result $check/$item [expr {$worst >= 0}] [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
 }
 

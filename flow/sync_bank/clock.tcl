@@ -111,12 +111,24 @@ foreach iterm $sinks {
     }
 }
 
-set register_clock [entry_buffer reg_clk]
-foreach iterm [$register_clock getITerms] {
+# reg_clk's registers hang on a tap behind its entry buffer. The tree builder moves the driver of each net
+# that it builds on towards the net's registers, and without the tap it took the entry buffer 950 um from
+# the pin, where the port net's wire gave 1.49 ns of slew at ss.
+set register_entry [entry_buffer reg_clk]
+set register_tap [odb::dbInst_create $block $trunk_master clock_tap_reg_clk]
+set register_clock [odb::dbNet_create $block clock_tap_reg_clk_out]
+foreach iterm [$register_entry getITerms] {
     if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $register_clock
         dict set tap_of [[$iterm getInst] getName] reg_clk
     }
 }
+[$register_tap findITerm A] connect $register_entry
+[$register_tap findITerm X] connect $register_clock
+lassign [[$block findInst clock_entry_reg_clk] getLocation] entry_x entry_y
+$register_tap setLocation [expr {$entry_x + [[[$block findInst clock_entry_reg_clk] getMaster] getWidth]}] $entry_y
+$register_tap setPlacementStatus PLACED
 
 # Lone sinks
 # A register or latch further than lone_sink_limit um from every other sink of its tap (its own spare group
