@@ -515,13 +515,16 @@ both corners. ``make spec-tables`` writes it from the per-pin tables of ``make f
 Clocks, power and scan
 ----------------------
 
-The core clock runs from its west pin on a buffered trunk along the band, with a tap for each partition and island
-and one for the SRAM block. The partitions' port registers, the top's stations and the SRAM clock pins are balanced
-on it. Each SRAM clock pin has a chain of buffers of its own, one every 250 um from the SRAM station along the block's
-west side and the middle of the pin's channel, because a pin hung on the nearest register leaf's net loaded that net
-with up to 1 mm of wire. The chains keep to the middle of the channels, so that the rows beside the SRAM outputs are
-left to the capture registers. These are placed beside their pins before global placement and held there while it
-runs, each with room for its strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` stays in the west region and is balanced to the core taps there.
+The core clock runs from its west pin on a buffered trunk along the band, with a tap for each partition and island and
+one for the SRAM block. The partitions' port registers, the top's stations and the SRAM clock pins are balanced on it.
+Each SRAM clock pin has a chain of buffers of its own, one every 250 um from the SRAM station along the block's west
+side and the middle of the pin's channel, because a pin hung on the nearest register leaf's net loaded that net with up
+to 1 mm of wire. The chains keep to the middle of the channels, so that the rows beside the SRAM outputs are left to the
+capture registers. These are placed beside their pins before global placement and held there while it runs, each with
+room for its strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` enters through a
+buffer beside its west pin and drives a tap of its own, which the tree builder moves to the middle of its registers, and
+it is balanced to the core taps. Without the tap the builder moved the entry buffer itself, and in run clean-signoff-25
+the port net then ran 950 um with 1.49 ns of slew at ss.
 
 The top's supplies are fed at the west and east ends of its met5 straps, where the chip's ring meets the strip. The
 IR budget of 3% per rail is shared as 1% in the partition and 2% at the top. Over the partition row met5 is the only
@@ -532,14 +535,19 @@ and the SRAM block get five 3.2 um straps per net, which leaves tracks to the bu
 and 1.6 um met4 straps at an 80 um pitch, which are its supply pins. The SRAMs are taken at 4 mW each for analysis,
 an estimate, because the macro has no power model.
 
-Spare flops are clocked and tested like every other flop. Each takes the clock root of the nearest register of the
-unit it was placed for (``reg_clk`` in the register block, ``core_clk`` elsewhere), so the tree builder gives it a
-leaf and balances it, and scan stitching puts it on a chain, where ``scan-check`` traces it. An ECO that uses one
-then only moves its ``D`` off the tie net and takes a load on ``Q``. Its clock, chain and reset-off wiring stay as
-they were signed off, so the fix adds no clock wire and no chain is broken or restitched. A flop with a tied clock
-would save a few leaf loads, but its use would need a new clock wire in metal to a leaf whose arrival is already
-balanced, and it would sit off the chains. A spare register that needs a reset moves ``RESET_B`` from the tie to its
-unit's reset net. The partition resets synchronously, so there a gate in front of ``D`` serves.
+Spare flops are clocked and tested like every other flop. Each takes the clock root of the nearest register of the unit
+it was placed for (``reg_clk`` in the register block, ``core_clk`` elsewhere), so the tree builder gives it a leaf and
+balances it, and scan stitching puts it on a chain, where ``scan-check`` traces it. A spare group that stands more than
+250 um from every other register of its tap, as in the channels beside the partitions, is the exception, and so is a
+scan lockup latch that stands as far off. Such a sink is kept out of the tree builder and gets a chain of clock buffers
+from beside the nearest leaf buffer, one every 250 um, and it is not balanced. In run clean-signoff-25 a leaf stretched
+across such a gap, and the ECO's splits of it, delayed the registers under the nets above it by up to 0.59 ns. The later
+clock costs such a flop nothing until it is used, and its scan paths get hold repair like any other. An ECO that uses
+one then only moves its ``D`` off the tie net and takes a load on ``Q``. Its clock, chain and reset-off wiring stay as
+they were signed off, so the fix adds no clock wire and no chain is broken or restitched. A flop with a tied clock would
+save a few leaf loads, but its use would need a new clock wire in metal to a leaf whose arrival is already balanced, and
+it would sit off the chains. A spare register that needs a reset moves ``RESET_B`` from the tie to its unit's reset net.
+The partition resets synchronously, so there a gate in front of ``D`` serves.
 
 Clock arrival spread
 ~~~~~~~~~~~~~~~~~~~~
