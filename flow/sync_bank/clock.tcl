@@ -282,9 +282,10 @@ foreach iterm $sram_pins {
 }
 
 # Chains to the lone sinks
-# Each group's chain starts beside the nearest leaf buffer of its tap, so that the leaf net stays short, and
-# has a buffer every lone_sink_hop um. Of the two L-shaped paths, it takes the one with fewer buffers inside
-# a macro or its halo.
+# Each group's chain starts ahead of its tap, beside the station's trunk buffer (for reg_clk, beside the entry
+# buffer), and has a buffer every lone_sink_hop um. Of the two L-shaped paths, it takes the one with fewer
+# buffers inside a macro or its halo. The balance below delays each chain to the registers' arrival, because
+# every scan flop is a port register (scan_en) and must stay near the mean.
 set lone_sink_hop [ord::microns_to_dbu 250.0]
 set halo [ord::microns_to_dbu $macro_halo]
 set macro_boxes [lmap inst [concat $partitions $srams] {
@@ -304,26 +305,19 @@ proc in_macros {points} {
     }
     return $count
 }
+set ::lone_heads {}
 dict for {root members} $lone_sinks {
-    set leaves {}
-    foreach net [$block getNets] {
-        if {![string match clknet_*_$root [$net getName]]} continue
-        set driver ""
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-                incr registers
-            }
-        }
-        if {$driver ne "" && $registers} {
-            lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
-        }
+    if {$root eq [$register_clock getName]} {
+        set clock reg_clk
+        set start_net $register_entry
+        set start [$block findInst clock_entry_reg_clk]
+    } else {
+        regexp {^clock_tap_(.+)_out$} $root -> station
+        set clock core_clk
+        set start_net [[[$block findInst clock_tap_$station] findITerm A] getNet]
+        set start [$block findInst clock_trunk_$station]
     }
-    if {![llength $leaves]} {
-        error "clock: the tree of $root has no leaf with registers"
-    }
+    lassign [$start getLocation] start_x start_y
     set groups {}
     foreach {group iterm} $members {
         dict lappend groups $group $iterm
@@ -333,18 +327,10 @@ dict for {root members} $lone_sinks {
         set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
         set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
         set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        set best ""
-        foreach leaf $leaves {
-            lassign $leaf net leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net $leaf_x $leaf_y]
-            }
-        }
-        lassign $best length leaf_net leaf_x leaf_y
+        set length [expr {abs($x - $start_x) + abs($y - $start_y)}]
         set points {}
-        foreach corner [list [list $x $leaf_y] [list $leaf_x $y]] {
-            set path [list $leaf_x $leaf_y {*}$corner $x $y]
+        foreach corner [list [list $x $start_y] [list $start_x $y]] {
+            set path [list $start_x $start_y {*}$corner $x $y]
             set candidate {}
             for {set distance 0} {$distance < $length} {incr distance $lone_sink_hop} {
                 lappend candidate {*}[point_along $path $distance]
@@ -355,11 +341,15 @@ dict for {root members} $lone_sinks {
             }
         }
         set name clock_lone_$group
-        set source $leaf_net
+        set source $start_net
         set index 0
+        set head ""
         foreach {at_x at_y} $points {
             set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_[incr index]]
             [$buffer findITerm A] connect $source
+            if {$head eq ""} {
+                set head [$buffer findITerm A]
+            }
             set source [odb::dbNet_create $block ${name}_${index}_out]
             [$buffer findITerm X] connect $source
             $buffer setLocation $at_x $at_y
@@ -368,8 +358,11 @@ dict for {root members} $lone_sinks {
         foreach iterm $iterms {
             $iterm connect $source
         }
+        dict set ::lone_heads lone_$group [list $head $clock [lmap iterm $iterms {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
         puts [format "clock: %s (%d sinks) on a chain of %d buffers from %s, %.0f um" $group [llength $iterms] \
-            $index [$leaf_net getName] [ord::dbu_to_microns $length]]
+            $index [$start getName] [ord::dbu_to_microns $length]]
     }
 }
 
@@ -441,6 +434,14 @@ proc arrivals {tap_of partitions corner} {
         set pin [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
         dict set means $key [expr {$pin * 1e9}]
     }
+    dict for {key chain} $::lone_heads {
+        lassign $chain head clock pins
+        set times [lmap pin $pins {
+            set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+            dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner
+        }]
+        dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+    }
     return $means
 }
 for {set round 0} {$round < 3} {incr round} {
@@ -456,6 +457,8 @@ for {set round 0} {$round < 3} {incr round} {
             set head [[$block findInst clock_$tap] findITerm A]
         } elseif {[string match sram_* $tap]} {
             set head [dict get $::sram_heads $tap]
+        } elseif {[string match lone_* $tap]} {
+            set head [lindex [dict get $::lone_heads $tap] 0]
         } else {
             set head [[$block findInst clock_tap_$tap] findITerm A]
         }
