@@ -540,14 +540,15 @@ it was placed for (``reg_clk`` in the register block, ``core_clk`` elsewhere), s
 balances it, and scan stitching puts it on a chain, where ``scan-check`` traces it. A spare group that stands more than
 250 um from every other register of its tap, as in the channels beside the partitions, is the exception, and so is a
 scan lockup latch that stands as far off. Such a sink is kept out of the tree builder and gets a chain of clock buffers
-from beside the nearest leaf buffer, one every 250 um, and it is not balanced. In run clean-signoff-25 a leaf stretched
-across such a gap, and the ECO's splits of it, delayed the registers under the nets above it by up to 0.59 ns. The later
-clock costs such a flop nothing until it is used, and its scan paths get hold repair like any other. An ECO that uses
-one then only moves its ``D`` off the tie net and takes a load on ``Q``. Its clock, chain and reset-off wiring stay as
-they were signed off, so the fix adds no clock wire and no chain is broken or restitched. A flop with a tied clock would
-save a few leaf loads, but its use would need a new clock wire in metal to a leaf whose arrival is already balanced, and
-it would sit off the chains. A spare register that needs a reset moves ``RESET_B`` from the tie to its unit's reset net.
-The partition resets synchronously, so there a gate in front of ``D`` serves.
+of its own, one every 250 um, which starts beside the station's trunk buffer (for ``reg_clk``, beside the entry buffer),
+ahead of the tap, and which is delayed to the registers' arrival, because every scan flop is a port register through
+``scan_en``. In run clean-signoff-25 a leaf stretched across such a gap, and the ECO's splits of it, delayed the
+registers under the nets above it by up to 0.59 ns. A spare flop's scan paths get hold repair like any other. An ECO
+that uses one then only moves its ``D`` off the tie net and takes a load on ``Q``. Its clock, chain and reset-off wiring
+stay as they were signed off, so the fix adds no clock wire and no chain is broken or restitched. A flop with a tied
+clock would save a few leaf loads, but its use would need a new clock wire in metal to a leaf whose arrival is already
+balanced, and it would sit off the chains. A spare register that needs a reset moves ``RESET_B`` from the tie to its
+unit's reset net. The partition resets synchronously, so there a gate in front of ``D`` serves.
 
 Clock arrival spread
 ~~~~~~~~~~~~~~~~~~~~
