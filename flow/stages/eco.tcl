@@ -28,6 +28,12 @@ set clock_net_span_limit 1200.0
 # 135 ps split nets inside the taps' trees and did not converge.
 set clock_leaf_slew_limit 0.140
 set typical_corner tt_025C_1v80
+# A net inside a tap's tree (one that drives further nets of the tree) whose loads read a slew over this at the
+# slow corner (ns) gets a copy of its driver beside it, which takes the half of its loads farther from it. In
+# clean-signoff-27 a level-3 net of the SRAM station's tap drove 15 leaf buffers over 2 mm of routed wire, 0.81
+# ns at its loads, and the four leaves at its far end came 0.4 ns after the rest, which broke core_clk port
+# skew by 6 ps. The copy stands beside the driver, so that the net above gains a pin and no wire.
+set clock_inner_slew_limit 0.600
 # A register clock pin further than this (um, x plus y) from its leaf buffer moves to a nearer leaf.
 set clock_sink_limit 200.0
 # Inputs held constant by case analysis in every mode, which get repeaters of their own
@@ -174,7 +180,7 @@ proc clock_leaf_tree {net} {
 }
 
 # Clock nets of the tree builder that span too far, and leaves that are too slow, with their loads split in
-# two groups by x (two-means)
+# two groups by x (two-means); and nets inside a tap's tree that are too slow, split in both axes
 proc leaf_slew {loads} {
     set scene [sta::find_scene $::typical_corner]
     set worst 0.0
@@ -190,7 +196,24 @@ proc leaf_slew {loads} {
     }
     return $worst
 }
-proc long_clock_nets {limit slew_limit} {
+proc inner_slew {loads} {
+    set scene [sta::find_scene $::slow_corner]
+    set worst 0.0
+    foreach load $loads {
+        set pin [get_pins -quiet [[lindex $load 0] getName]]
+        if {![llength $pin]} continue
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 4]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+proc long_clock_nets {limit slew_limit inner_limit} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
@@ -215,12 +238,18 @@ proc long_clock_nets {limit slew_limit} {
         lassign $box x0 y0 x1 y1
         set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
         if {$span > $limit} {
-            lappend found [list $net $driver $loads [format "%.0f um" $span]]
+            lappend found [list $net $driver $loads [format "%.0f um" $span] far]
         } elseif {[clock_leaf_tree $net] ne ""} {
             set slew [leaf_slew $loads]
             if {$slew > $slew_limit} {
                 lappend found [list $net $driver $loads [format "%.0f um, %.0f ps at %s" $span [expr {1000 * $slew}] \
-                    $::typical_corner]]
+                    $::typical_corner] far]
+            }
+        } else {
+            set slew [inner_slew $loads]
+            if {$slew > $inner_limit} {
+                lappend found [list $net $driver $loads [format "%.0f um, %.0f ps at %s" $span [expr {1000 * $slew}] \
+                    $::slow_corner] beside]
             }
         }
     }
@@ -238,6 +267,38 @@ proc two_groups {loads} {
         }
         set moved [lmap group $groups {
             expr {[llength $group] ? [tcl::mathfunc::round [expr {([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]]) / double([llength $group])}]] : 0}
+        }]
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    return $groups
+}
+# The same in both axes, for a net inside a tap's tree, whose loads can stand apart in y as well
+proc two_groups_xy {loads} {
+    set first [lindex $loads 0]
+    set far $first
+    set distance -1
+    foreach load $loads {
+        set d [expr {abs([lindex $load 1] - [lindex $first 1]) + abs([lindex $load 2] - [lindex $first 2])}]
+        if {$d > $distance} {
+            set far $load
+            set distance $d
+        }
+    }
+    set centres [list [lrange $first 1 2] [lrange $far 1 2]]
+    for {set round 0} {$round < 20} {incr round} {
+        set groups {{} {}}
+        foreach load $loads {
+            lassign $load iterm x y
+            set d [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+            set side [expr {[lindex $d 0] <= [lindex $d 1] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $load]]
+        }
+        set moved [lmap group $groups {
+            if {![llength $group]} { list 0 0 } else {
+                list [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]] / double([llength $group])}]] \
+                    [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap l $group {lindex $l 2}]] / double([llength $group])}]]
+            }
         }]
         if {$moved eq $centres} break
         set centres $moved
@@ -287,7 +348,7 @@ proc far_clock_sinks {limit} {
     }
     return $moves
 }
-set clock_splits [long_clock_nets $clock_net_span_limit $clock_leaf_slew_limit]
+set clock_splits [long_clock_nets $clock_net_span_limit $clock_leaf_slew_limit $clock_inner_slew_limit]
 set sink_moves [far_clock_sinks $clock_sink_limit]
 
 # SRAM outputs whose loads stand far from the pin, or whose load passes the fraction of the limit, with
@@ -385,7 +446,7 @@ foreach move $sink_moves {
 # worked out before the move and would take those pins back.
 set moved_from [lsort -unique [lmap move $sink_moves {[lindex $move 1] getName}]]
 foreach split $clock_splits {
-    lassign $split net driver loads span
+    lassign $split net driver loads span placement
     if {[$net getName] in $moved_from} {
         set line "$block_name 7_eco: clock net [$net getName] ($span) lost pins to nearer leaves, not split in this round"
         puts $line
@@ -395,12 +456,26 @@ foreach split $clock_splits {
     set inst [$driver getInst]
     set master [$inst getMaster]
     lassign [$driver getAvgXY] ok dx dy
-    lassign [two_groups $loads] west east
-    set west_x [expr {[tcl::mathop::+ {*}[lmap l $west {lindex $l 1}]] / double([llength $west])}]
-    set east_x [expr {[tcl::mathop::+ {*}[lmap l $east {lindex $l 1}]] / double([llength $east])}]
-    set far [expr {abs($dx - $west_x) <= abs($dx - $east_x) ? $east : $west}]
-    set cx [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 1}]] / double([llength $far]))}]
-    set cy [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 2}]] / double([llength $far]))}]
+    if {$placement eq "far"} {
+        lassign [two_groups $loads] west east
+        set west_x [expr {[tcl::mathop::+ {*}[lmap l $west {lindex $l 1}]] / double([llength $west])}]
+        set east_x [expr {[tcl::mathop::+ {*}[lmap l $east {lindex $l 1}]] / double([llength $east])}]
+        set far [expr {abs($dx - $west_x) <= abs($dx - $east_x) ? $east : $west}]
+        set cx [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 1}]] / double([llength $far]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap l $far {lindex $l 2}]] / double([llength $far]))}]
+    } else {
+        set groups [two_groups_xy $loads]
+        set reach [lmap group $groups {
+            expr {[llength $group] ? [tcl::mathop::+ {*}[lmap l $group {expr {abs([lindex $l 1] - $dx) + abs([lindex $l 2] - $dy)}}]] / double([llength $group]) : 0}
+        }]
+        set far [lindex $groups [expr {[lindex $reach 0] > [lindex $reach 1] ? 0 : 1}]]
+        lassign [$inst getLocation] ix iy
+        set cx [expr {$ix + [$master getWidth] + [$master getWidth] / 2}]
+        set cy $iy
+    }
+    if {![llength $far] || [llength $far] == [llength $loads]} {
+        error "eco: clock net [$net getName] has no second group of loads to split off"
+    }
     set input_net ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
