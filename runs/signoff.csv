@@ -6,25 +6,25 @@ correlator,core_area_um2,473912
 correlator,die_area_um2,489187
 correlator,excepted_endpoints,0
 correlator,exceptions,2
-correlator,hold_slack_ns,0.112294
+correlator,hold_slack_ns,0.114948
 correlator,period_ns,13.333
-correlator,power_mw,24.9361
-correlator,setup_slack_ns,0.52709
+correlator,power_mw,24.9351
+correlator,setup_slack_ns,0.506581
 correlator,synth_cells,14023
 correlator,timed_endpoints,33517
-correlator,wire_length_um,557810
+correlator,wire_length_um,557963
 sync_bank,bench_lock_latency_cycles,15
 sync_bank,bench_replay_cycles,8540
-sync_bank,cell_area_um2,214296
+sync_bank,cell_area_um2,214107
 sync_bank,core_area_um2,7.21005e+06
 sync_bank,die_area_um2,7.35445e+06
-sync_bank,excepted_endpoints,14
+sync_bank,excepted_endpoints,12
 sync_bank,exceptions,6
-sync_bank,hold_slack_ns,0.091802
+sync_bank,hold_slack_ns,0.074054
 sync_bank,max_delays_ns,5
 sync_bank,period_ns,13.333
-sync_bank,power_mw,140.68
-sync_bank,setup_slack_ns,0.200128
-sync_bank,synth_cells,14923
-sync_bank,timed_endpoints,18474
-sync_bank,wire_length_um,2.11881e+06
+sync_bank,power_mw,141.749
+sync_bank,setup_slack_ns,0.174472
+sync_bank,synth_cells,14951
+sync_bank,timed_endpoints,18509
+sync_bank,wire_length_um,2.13135e+06
