@@ -197,12 +197,13 @@ proc parts_of {driver} {
             fail parts/$::corner "no clock_entry_core_clk or clock_trunk_* on the clock path to $name"
         }
         regexp {^clock_trunk_(.+)$} [instance_of [lindex $pins $trunk]] -> station
-        set head [first_index $pins $trunk {^clock_(tap|pin|leaf)_} 0]
+        # A lone sink's chain (clock_lone_*) stands where a tap would, and its buffers are the sink's leaf part.
+        set head [first_index $pins $trunk {^clock_(tap|pin|leaf|lone)_} 0]
         if {$head < 0} {
-            fail parts/$::corner "no clock_tap_*, clock_pin_* or clock_leaf_* after clock_trunk_$station on the clock path to $name"
+            fail parts/$::corner "no clock_tap_*, clock_pin_*, clock_leaf_* or clock_lone_* after clock_trunk_$station on the clock path to $name"
         }
         lappend marks entry $entry trunk $trunk balance $head
-        regexp {^clock_(tap|pin|leaf)_} [instance_of [lindex $pins $head]] -> kind
+        regexp {^clock_(tap|pin|leaf|lone)_} [instance_of [lindex $pins $head]] -> kind
         switch $kind {
             tap {
                 set skew [first_index $pins $head {^eco[0-9]*_clock_delay_} 0]
@@ -229,6 +230,10 @@ proc parts_of {driver} {
             leaf {
                 lappend marks chain $sink
                 set kind sram
+            }
+            lone {
+                lappend marks leaf $sink
+                set kind top
             }
         }
     } else {
@@ -385,7 +390,8 @@ foreach pin $sinks {
         fail parts/$corner "$name is a register on an SRAM clock chain"
     }
     if {$kind eq "top"} {
-        set group "tap $station"
+        # A lone sink's chain has no tap buffer; its registers form a group of their own per station.
+        set group [expr {"tap" in [lmap {part delay cells} $values {set part}] ? "tap $station" : "chain $station"}]
         set unit [unit_of [get_full_name [$pin instance]]]
     } else {
         set group [expr {$instance eq "" ? $partition : $instance}]
