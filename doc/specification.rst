@@ -524,7 +524,11 @@ capture registers. These are placed beside their pins before global placement an
 room for its strongest drive, so that every SRAM output drives a few microns of wire. ``reg_clk`` enters through a
 buffer beside its west pin and drives a tap of its own, which the tree builder moves to the middle of its registers, and
 it is balanced to the core taps. Without the tap the builder moved the entry buffer itself, and in run clean-signoff-25
-the port net then ran 950 um with 1.49 ns of slew at ss.
+the port net then ran 950 um with 1.49 ns of slew at ss. On the routed top the ECO splits a net of the tree builder's
+that spans over 1,200 um, or a leaf whose loads read over 140 ps at tt, with a copy of its driver at the centre of the
+farther group of loads, and a net inside a tap's tree whose loads read over 0.6 ns at ss with a copy beside the driver,
+which adds only a pin to the net above. In clean-signoff-27 a level-3 net of the SRAM station's tap, 15 leaf buffers on
+about 2 mm of wire at 0.81 ns, had left four leaves 0.4 ns late.
 
 The top's supplies are fed at the west and east ends of its met5 straps, where the chip's ring meets the strip. The
 IR budget of 3% per rail is shared as 1% in the partition and 2% at the top. Over the partition row met5 is the only
@@ -558,19 +562,20 @@ four placements included. ``make clock-split`` splits each arrival into the part
 through, reading the flat design with both levels' extracted parasitics as the clock report does. At ss:
 
 =================================  ==================================  ==================================  =====================
-Part                               clean-signoff-13 (release 1.3)      clean-signoff-24 (release 1.4)      Origin
+Part                               clean-signoff-24 (release 1.4)      clean-signoff-27 (release 1.5)      Origin
 =================================  ==================================  ==================================  =====================
-All register clock pins            6.348 to 7.222 ns (mean 6.613)      6.354 to 7.078 ns (mean 6.626)
-Trunk to the station               0.435 to 2.810 ns                   0.404 to 2.826 ns                   floorplan
-Balance stages ahead of a tap or   1.080 to 5.078 ns                   1.086 to 5.426 ns                   choice, 0.22 ns steps
+All register clock pins            6.354 to 7.078 ns (mean 6.626)      6.471 to 7.269 ns (mean 6.758)
+Trunk to the station               0.404 to 2.826 ns                   0.419 to 2.967 ns                   floorplan
+Balance stages ahead of a tap or   1.086 to 5.426 ns                   1.078 to 5.349 ns                   choice, 0.22 ns steps
 partition pin
-Top leaf tree below a tap          0.610 to 2.306 ns                   0.459 to 2.302 ns                   tree builder
-SRAM station's leaves              0.360 ns apart                      0.554 ns apart (leaf part of the    tree builder
-                                                                       SRAM tap's 790 registers)
-Partition, pin to registers        2.24 to 2.63 ns                     2.24 to 2.65 ns                     tree builder
-One partition's registers          0.392 ns apart                      0.390 ns apart                      tree builder
-ECO useful-skew cells              0.391 to 0.574 ns on 8 registers    none                                choice
-Spread at ff                       0.351 ns                            0.266 ns
+Top leaf tree below a tap          0.459 to 2.302 ns                   0.440 to 2.110 ns (lone sinks'      tree builder
+                                                                       chains included)
+SRAM station's leaves              0.554 ns apart (leaf part of the    0.331 ns apart (leaf part of the    tree builder
+                                   SRAM tap's 790 registers)           SRAM tap's 800 registers)
+Partition, pin to registers        2.24 to 2.65 ns                     2.24 to 2.65 ns                     tree builder
+One partition's registers          0.390 ns apart                      0.392 ns apart                      tree builder
+ECO useful-skew cells              none                                none                                choice
+Spread at ff                       0.266 ns                            0.304 ns
 =================================  ==================================  ==================================  =====================
 
 The trunk and the balance stages are large, but they cancel by design: each station's stages bring its registers to
@@ -599,7 +604,13 @@ clean-signoff-13). The figures come from ``make clock-split`` on each run's buil
 clean-signoff-8, rebuilt at b9016e9) stands in this table at tag ``v1.3``. In release 1.4 the SRAM station's row is read
 as the spread of the leaf part among the registers of the SRAM block's tap, since the basis of the earlier column was
 not read again, and the ECO lent no register clock delay. Release 1.4 builds the trees as release 1.3 did; its ECO's
-leaf splits and the span rule's splits of ``reg_clk``'s tree are its only changes to them.
+leaf splits and the span rule's splits of ``reg_clk``'s tree are its only changes to them. Release 1.3's column (run
+clean-signoff-13) stands in this table at tag ``v1.4``. Release 1.5 takes the lone sinks off the taps onto chains of
+their own, hangs ``reg_clk``'s registers on a tap behind the entry buffer, and its ECO gives slow nets inside a tap's
+tree a copy of their driver; in clean-signoff-27 the SRAM tap's registers had spanned 0.686 ns at ss in sign-off before
+that rule, against the 0.331 ns of leaf part above after it. Its latest register is ``u_island_1/u_queue/_1126_`` on
+``u_correlator_1``'s tap (group mean 0.175 ns after all registers' mean), and its leaf splits, as the span rule's, were
+not balanced again.
 
 Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
 bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are

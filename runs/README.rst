@@ -80,6 +80,13 @@ clean-signoff-25    sync_bank   global route   -0.692    -7.628    +0.133    0  
 clean-signoff-25    sync_bank   global route   -0.421    -1.817    -0.039    0         not run     7d9ba6e, stopped
 clean-signoff-25    sync_bank   ECO (round 2)  -0.616    -1.036    -0.004    0         0 (router)  b9cf4f3, round 3 stopped
 clean-signoff-25    sync_bank   sign-off fail  -0.001 *  -0.001 *  +0.086 *  0         0 (drc)     2.142e5 um2 of cells, 5947df4
+clean-signoff-26    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     88abc11
+clean-signoff-26    sync_bank   sign-off fail  +0.162    0         (record)  0         not read    88abc11, ECO's count at ss
+clean-signoff-27    correlator  sign-off pass  +0.507 *  0         +0.115 *  0         0 (drc)     263,720 um2 of cells, 694c18f
+clean-signoff-27    sync_bank   sign-off fail  +0.177    0         +0.052    0         not run     694c18f, ECO's count, stopped
+clean-signoff-27    sync_bank   sign-off fail  +0.174 *  0         +0.074 *  0         0 (drc)     214,107 um2 of cells, 5a2a759
+clean-signoff-27    correlator  release pass   +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 89119a1
+clean-signoff-27    sync_bank   release pass   +0.174 *  0         +0.074 *  0         0 (drc)     214,107 um2 of cells, 89119a1
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -188,6 +195,15 @@ Records
   signed off; the top failed sign-off on ``rwd_req_ready`` setup (-0.0015 ns), ``core_clk`` port skew (0.597 ns),
   clock slew at tt (457 ps) and an LVS error on the partition's GDS from the run's absolute build folder, and flat
   timing failed setup by 0.186 ns.
+- ``clean-signoff-26.rst``: the chains of the clock tree's lone sinks (7336f01), ``reg_clk``'s tap behind its entry
+  buffer (88abc11) and their first sign-off on the machine of clean-signoff-25: the partition signed off; the top
+  failed port skew of both clocks on the unbalanced chains and clock slew at tt, which 694c18f answers. Its build was
+  lost with that machine, and its restart (c) was cut off.
+- ``clean-signoff-27.rst``: ``make signoff`` from an empty build at 694c18f on a new machine, restarted from the
+  top's ``6_final`` at 5a2a759 (a slow net inside a tap's clock tree gets a copy of its driver) after the top failed
+  ``core_clk`` port skew by 6 ps. The partition signed off, and the top passed every check but ``record`` (release
+  1.4's figures; excepted endpoints 12 against 14). Release 1.5: ``runs/signoff.csv`` recorded from the build and
+  ``signoff run --release`` at 89119a1 on the same build passed both levels; tag ``v1.5``. ``make handoff RUN_NAME=clean-signoff-27`` at 89119a1 on the same build wrote every view of both levels.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
@@ -197,9 +213,8 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-24 (release 1.4) after its ECO
+Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-27 (release 1.5) after its ECO
 (``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
-(``make picture PICTURE_GDS=build/correlator/6_final.gds``);
-``sync_bank-clean-signoff-25.png`` and ``correlator-clean-signoff-25.png`` show main's current layout, the top after
-the fourth ECO round and the partition's GDS of run clean-signoff-25 (not signed off), made the same way;
+(``make picture PICTURE_GDS=build/correlator/6_final.gds``); ``sync_bank-clean-signoff-25.png`` and
+``correlator-clean-signoff-25.png`` show the layout of run clean-signoff-25 (not signed off), made the same way;
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.

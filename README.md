@@ -7,30 +7,50 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the top after its ECO (run clean-signoff-24, signed off): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the top after its ECO (run clean-signoff-27, release 1.5): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: main holds the mend of the islands' catch-up after a replay (freeze note), and its layout is not signed off
-yet.** Run clean-signoff-25 (`runs/clean-signoff-25.rst`, `make signoff` from an empty build, restarted four times as
-misses were traced, last at commit 5947df4) signed off the partition (28 checks). The top failed sign-off on
-`rwd_req_ready` setup by 0.0015 ns at ss, on `core_clk` port skew (0.597 ns against 0.5 ns) and on clock slew at tt
-(457 ps on two `reg_clk` pins). Its LVS and `levels` checks found no sign-off of the partition's GDS: the run's build
-folder lay outside the checkout, and the partition's report names no GDS, where release 1.4's, from a `build` link in
-the checkout, does. Its `record` check read 41.25 mW of power against 140.68 mW, presumably for the same reason (not
-read further). Flat timing failed setup by 0.186 ns. The run's other 25 sign-off checks passed, DRC, bench, gate-level
-simulation and mutants among them.
+**Status: main's layout, with the mend of the islands' catch-up after a replay (freeze note), is signed off.** Run
+clean-signoff-27 (`runs/clean-signoff-27.rst`, `make signoff` from an empty build at commit 694c18f, with the top's
+ECO run again from its routed database at 5a2a759) gave SIGNOFF PASS for the partition (28 checks; setup +0.507 ns,
+hold +0.115 ns) and passed every check of the top but `record` (29 checks; setup +0.174 ns, hold +0.074 ns, 141.75
+mW). `record` held the figures of release 1.4, and one of them, the count of endpoints under the reset ports' timing
+exceptions, moved from 14 to 12. With `runs/signoff.csv` recorded from that build, `signoff run --release` at commit
+89119a1 passed both levels on the same build (partition 28 checks, top 30), and every own check passed on it (flat
+timing setup +0.177 ns and hold +0.058 ns, clock skew, scan, spares, IR). That is release 1.5 (tag `v1.5` at 89119a1),
+whose commit differs from 5a2a759 only in `signoff/pending` and `runs/signoff.csv`. `make handoff
+RUN_NAME=clean-signoff-27` at 89119a1 on the same build wrote every view of both levels (128 signal ports in the
+partition, 242 at the top).
 
-Release 1.4 (tagged `v1.4` at b335a26, run clean-signoff-24) is the signed-off layout: `make signoff` from an empty
-build (flow and RTL of commit e3a7d2f, with two restarts of the top's ECO) gave SIGNOFF PASS for the partition; with
+Release 1.4 (tagged `v1.4` at b335a26, run clean-signoff-24) is signed off too: `make signoff` from an empty build
+(flow and RTL of commit e3a7d2f, with two restarts of the top's ECO) gave SIGNOFF PASS for the partition; with
 `runs/signoff.csv` recorded from that build, `signoff run --release` at b335a26 passed both levels, and every own
 check passed on it (top setup +0.200 ns and hold +0.092 ns in sign-off, flat timing +0.058 ns and +0.083 ns). Its RTL
 does not have the catch-up mend, so at live rates just under s / 32,768 its island queues can overflow after a
 replay's hand-over and a word sent just after `REPLAY_DONE` can be lost.
 
-Since release 1.4 the flow has two changes, both traced to clean-signoff-25's misses: a spare group whose anchor is
-kept out goes to the nearest free point in any direction (46dfa51; an output buffer beside partition 0 had been 528 um
-from its group), and the top's ECO runs up to four rounds without holding the output chains with dont_touch (5947df4;
-the hold stopped `repair_timing` with ODB-0372). No ECO script or metal-change patch of an earlier layout is kept: the
-timing ECO is the flow's own stage (`flow/stages/eco.tcl`) and runs on every build.
+Since release 1.4 the flow has these changes, each traced to a miss of runs clean-signoff-25 to -27:
+
+- A spare group whose anchor is kept out goes to the nearest free point in any direction (46dfa51; an output buffer
+  beside partition 0 had been 528 um from its group).
+- The top's ECO runs up to four rounds and no longer holds the output chains with dont_touch (5947df4; the hold
+  stopped `repair_timing` with ODB-0372).
+- A register or latch further than 250 um from every other sink of its tap (its own spare group aside) leaves the tap
+  while the tree is built and gets a chain of `clkbuf_8` of its own, one every 250 um, from beside the station's trunk
+  buffer ahead of the tap, balanced with the taps (7336f01, 694c18f). In clean-signoff-25 the tree builder stretched
+  two leaves 1,188 and 879 um to a spare group west of partition 0, and the ECO's splits of them and of the levels
+  above delayed the core reset synchronizer by 0.585 ns.
+- The ECO does not split a net in the round in which its far-sink rule moves clock pins off it (7336f01; together
+  they hung 877 um of wire on a `reg_clk` net in clean-signoff-25, 457 ps at tt).
+- `reg_clk`'s registers hang on a `clkbuf_16` tap behind the entry buffer, so that the tree builder moves the tap and
+  the entry buffer stays beside its pin (88abc11; the builder had moved the entry buffer 950 um, 1.488 ns of slew at
+  ss on the port net).
+- A net inside a tap's clock tree whose loads read over 0.6 ns of slew at ss gets a copy of its driver beside it,
+  which takes the half of its loads farther from it (5a2a759; in clean-signoff-27 a level-3 net of the SRAM
+  station's tap, 0.81 ns, left four leaves 0.4 ns late and broke `core_clk` port skew by 6 ps).
+- Flat timing writes the worst path of each check, mode and corner beside its log (88abc11).
+
+No ECO script or metal-change patch of an earlier layout is kept: the timing ECO is the flow's own stage
+(`flow/stages/eco.tcl`) and runs on every build.
 
 Against release 1.3 (tagged `v1.3` at 1466c84, run clean-signoff-13), release 1.4 has the RTL mends of the freeze
 note below and these flow changes, each traced to a miss of runs clean-signoff-21 to -24:
@@ -117,33 +137,31 @@ comes from a sign-off timing report:
 
 ## Targets and results
 
-The table gives release 1.4's signed-off figures (run clean-signoff-24, `make signoff` from an empty build with the
-flow of commit e3a7d2f, judged again with `signoff run --release` at the release commit b335a26), except where a row
-names another run. Main's RTL, with the catch-up mend, is not signed off; run clean-signoff-25's figures are in its
-record.
+The table gives the signed-off figures of run clean-signoff-27 (`make signoff` from an empty build, flow of commit
+5a2a759, judged again with `signoff run --release` at commit 89119a1), except where a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.527 ns (sign-off) | clean-signoff-24 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.112 ns (sign-off) | clean-signoff-24 |
-| Core clock, top | as the partition | setup +0.200 ns (sign-off); flat, both levels' parasitics: +0.058 ns | clean-signoff-24 |
-| Hold, top | as the partition | +0.092 ns (sign-off); flat +0.083 ns at ff, +0.061 ns at ss | clean-signoff-24 |
-| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.338 ns setup (`u_correlator_3`), +0.074 ns hold (`u_correlator_2`), at ss | clean-signoff-24 |
-| Lock latency, pins to pins | at most 18 cycles | Outside a replay and an island's catch-up after it: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream. A word completed by a sample that waits in an island's hand-over buffer after a replay comes later as well, by the few cycles of that wait, which the bench does not measure | bench `test=live`, sign-off of clean-signoff-24 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-24 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-24 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.8% routed | clean-signoff-24 |
-| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-24 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-27 |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-27 |
+| Core clock, top | as the partition | setup +0.174 ns (sign-off); flat, both levels' parasitics: +0.177 ns | clean-signoff-27 |
+| Hold, top | as the partition | +0.074 ns (sign-off); flat +0.058 ns at ff, +0.170 ns at ss | clean-signoff-27 |
+| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.303 ns setup (`u_correlator_3`), +0.178 ns hold (`u_correlator_1`), at ss | clean-signoff-27 |
+| Lock latency, pins to pins | at most 18 cycles | Outside a replay and an island's catch-up after it: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream. A word completed by a sample that waits in an island's hand-over buffer after a replay comes later as well, by the few cycles of that wait, which the bench does not measure | bench `test=live`, sign-off of clean-signoff-27 |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-27 |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-27 |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.8% routed | clean-signoff-27 |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-27 |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 89,233 of the function (4 x 16,651 partition + 22,629 top) and 1,176 spares (4 x 182 + 448), taps, decap and fill aside | clean-signoff-24 |
-| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 32 groups, 448 cells (1.9%) | spare-check, clean-signoff-24 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,443 (one lockup latch) and 1,442; spare flops included | scan-check, clean-signoff-24 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.025% and 1.013% (sign-off) | clean-signoff-24 |
-| Top's own cells | about 10,000 (estimate) | 14,923 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-24 |
+| Placed cells | about 70,000 | 88,601 of the function (4 x 16,651 partition + 21,997 top) and 1,204 spares (4 x 182 + 476), taps, decap and fill aside | clean-signoff-27 |
+| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 34 groups, 476 cells (2.1%) | spare-check, clean-signoff-27 |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,447 (one lockup latch) and 1,446; spare flops included | scan-check, clean-signoff-27 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.026% and 1.014% (sign-off) | clean-signoff-27 |
+| Top's own cells | about 10,000 (estimate) | 14,951 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-27 |
 
-Every figure in the table comes from run clean-signoff-24, except where the row names another. Figures at the top
+Every figure in the table comes from run clean-signoff-27, except where the row names another. Figures at the top
 that include the SRAMs rest on the macro's typical timing view with a 10% derate, so they are estimates. Release
-1.3's figures are in its run record (`runs/clean-signoff-13.rst`) and the run table.
+1.4's figures are in its run record (`runs/clean-signoff-24.rst`) and the run table.
 
 ### Outline at the utilisation targets
 
@@ -159,21 +177,22 @@ utilisation, at the plan's aspect, and the locked limits hold them as `die_area_
 ## Power
 
 Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
-clean-signoff-24): 24.94 mW for each partition, and 140.68 mW for the whole top, with its four partitions (99.7 mW)
-and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 24 mW to the top's own logic
-and clock tree. The SRAM figure is an estimate, since the macro has only a typical view, and glitch power is left
-out. Release 1.3 read 140.56 mW (clean-signoff-13); against release 1.2 (137.57 mW) the spares cost about 0.55 mW a
-partition, of which 0.09 mW is the spare flops' own clock pins and leakage and 0.45 mW the partition's clock tree,
-which reaches the spare flops across the whole partition.
+clean-signoff-27): 24.94 mW for each partition, and 141.75 mW for the whole top, with its four partitions (99.7 mW)
+and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 25 mW to the top's own logic
+and clock tree (12.4 mW of it in the clock network). The SRAM figure is an estimate, since the macro has only a
+typical view, and glitch power is left out. Release 1.4 read 140.68 mW (clean-signoff-24) and release 1.3 140.56 mW
+(clean-signoff-13); against release 1.2 (137.57 mW) the spares cost about 0.55 mW a partition, of which 0.09 mW is
+the spare flops' own clock pins and leakage and 0.45 mW the partition's clock tree, which reaches the spare flops
+across the whole partition.
 
 ## Size
 
-The top's own logic was planned at about 10,000 cells. It synthesizes to 14,923 cells (14,481 in release 1.3,
-before the RTL mends), of which the four resampler islands take about 2,000 each; the rest is the input station,
-history controller, rewind engine, winner select and register block. Placed, the top holds 22,629 cells of its own
-(timing repair, port and repeater buffers, clock tree and antenna diodes included) beside 4 x 16,651 in the
-partitions, 89,233 in all against the plan's 70,000 (run clean-signoff-24). The spare cells are counted apart: 182 in
-each partition (13 groups, 2,066 um2) and 448 at the top (32 groups, 5,087 um2), 1,176 in all.
+The top's own logic was planned at about 10,000 cells. It synthesizes to 14,951 cells (14,923 in release 1.4, 14,481
+in release 1.3), of which the four resampler islands take about 2,000 each; the rest is the input station, history
+controller, rewind engine, winner select and register block. Placed, the top holds 21,997 cells of its own (timing
+repair, port and repeater buffers, clock tree and antenna diodes included) beside 4 x 16,651 in the partitions,
+88,601 in all against the plan's 70,000 (run clean-signoff-27). The spare cells are counted apart: 182 in each
+partition (13 groups, 2,066 um2) and 476 at the top (34 groups, 5,408 um2), 1,204 in all.
 
 ## Using the repository
 
@@ -209,31 +228,34 @@ items). `signoff run signoff/sync_bank.toml -D last=6_final` judges the top's ro
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-24
-(`make signoff` from an empty build, flow of commit e3a7d2f).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-27
+(`make signoff` from an empty build, flow of commit 5a2a759).
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
-| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,625 flops with the spare flops |
-| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 32 at the top; at the top every unit's gates and registers within 377 um of a group (reach 400 um), each control unit 78% to 95% within 150 um. In run clean-signoff-23 it failed on a history controller cell 490 um from a group, which the spare placement now counts where legalisation puts it |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.058 ns (func, ss), hold +0.061 ns (func, ss) and +0.083 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.338 ns (`u_correlator_3`, ss), worst result hold margin +0.074 ns (`u_correlator_2`, ss) |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all registers 6.354 to 7.078 ns, the partitions' top stations 6.622 to 7.058 ns, the SRAM clock pins 6.366 to 6.764 ns |
-| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | passes: `reg_clk` may come at most 0.214 ns after `core_clk` (ff) and 0.301 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.025% = 1.045%, VSS 0.017% + 1.013% = 1.031%; utilisation 49.3% and 46.1% |
+| Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,633 flops with the spare flops |
+| Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 34 at the top; at the top every unit's gates and registers within 358 um of a group (reach 400), each control unit 83% to 100% within 150 um. In run clean-signoff-23 it failed on a history controller cell 490 um from a group, which the spare placement now counts where legalisation puts it |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.177 ns (func, ss), hold +0.170 ns (func, ss) and +0.058 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.303 ns (`u_correlator_3`, ss), worst result hold margin +0.178 ns (`u_correlator_1`, ss) |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all `core_clk` registers 6.471 to 7.269 ns, the partitions' top stations 6.734 to 7.269 ns, the SRAM clock pins 6.606 to 7.039 ns |
+| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | passes: `reg_clk` may come at most 0.115 ns after `core_clk` (ff) and 0.147 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.026% = 1.047%, VSS 0.017% + 1.014% = 1.032%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
 
-- The top of main (RTL with the catch-up mend, flow of 5947df4) is not signed off. Run clean-signoff-25 missed
-  `rwd_req_ready` setup by 0.0015 ns at ss after the ECO's fourth round (whose own count read +0.008 ns), `core_clk`
-  port skew by 0.097 ns (the core reset synchronizer's flop 0.597 ns after the port registers' mean, beside the leaves
-  that the ECO split to reach the spare group now beside partition 0 at the south edge), and clock slew at tt on two
-  `reg_clk` pins (457 ps, after the span rule's second split of `reg_clk`'s upper tree); flat timing missed setup by
-  0.186 ns (path not read). None of these causes is traced to the end (`runs/clean-signoff-25.rst`). Each
-  miss has a row in `signoff/pending`, and the run's layout pictures are in `runs/`.
-- That run's LVS error on the partition's GDS comes from its set-up: it passed an absolute build folder outside the
-  checkout, and the partition's sign-off report then names no GDS. Release 1.4's run used a `build` link inside its
-  checkout. A run for sign-off must do the same.
+- Sign-off wants the build folder inside the checkout: with `-D build=` an absolute folder outside it (run
+  clean-signoff-25), the partition's sign-off report names no GDS, and the top's LVS and `levels` checks then find
+  no sign-off of the partition's GDS. Every run since uses a `build` link inside its checkout and the default
+  `BUILD_ROOT`.
+- `make clock-skew` allows `reg_clk` to lag `core_clk` by 0.115 ns and lead it by 0.147 ns at the pins at ff in
+  clean-signoff-27, against 0.214 and 0.301 ns in release 1.4, so the chip's clock controller must hold the two pins
+  closer. Both bounds are set by hold (`u_core_events` into `u_register_block`, `u_register_block` into
+  `u_island_3`). How much of the change comes from `reg_clk`'s own tap, the span rule's splits of its tree and the
+  inner-net rule was not traced.
+- The ECO's rule for slow nets inside a tap's clock tree (over 0.6 ns of slew at ss) was set from one run's
+  database, where three nets read 0.73 to 0.90 ns and the next 0.53 ns. The SRAM station's tap covers the whole SRAM
+  block, and the tree builder's level-3 nets there run 0.5 to 1 mm each; the rule mends them after routing instead
+  of building that tree with shorter nets.
 - The catch-up after a replay that ends with an overrun runs in `test=overrun` at one sample per clock only, so it is
   exercised but not checked near the step's rate. The hand-over rounds check the normal end at 15 of 16 and 23 of 24
   cycles (every step 31,457) and one in three (mixed steps).
@@ -318,22 +340,26 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   -0.337 ns (without the output chain) and -0.166 ns (with it), and the second round read +0.150 ns and routed at
   -0.286 ns. The third round met timing once routed. No check bounds this gap; more rounds are the only remedy in
   the flow.
-- The ECO's span rule (a clock net over 1,200 um is split) splits `reg_clk`'s upper tree again in each round
-  (2,348, 1,439 and 1,348 um in clean-signoff-24), and each split moves the latency of every `reg_clk` register; the
-  second round's tt hold miss on a `core_events` to `register_block` crossing came with one. The rule is kept, since
-  the release's run passed with it; it does not converge by itself.
-- The output chain of `rwd_req_ready` ends 700 um short of its AND gate, and that last wire carries 33 antenna
-  diodes; the third round's repair met timing around it. Ending the chain at the gate (commit 649332a, reverted) was
-  tried on a copy of the run's final database and its first round still routed at -0.130 ns; it is not in the
-  release.
+- The ECO's span rule (a clock net over 1,200 um is split) splits `reg_clk`'s upper tree again in its rounds
+  (2,348, 1,439 and 1,348 um in clean-signoff-24; 1,202 and 1,355 um in clean-signoff-27), and each split moves the
+  latency of every `reg_clk` register; in clean-signoff-24 the second round's tt hold miss on a `core_events` to
+  `register_block` crossing came with one. The rule is kept, since the signed-off runs passed with it; it does not
+  converge by itself.
+- In clean-signoff-24 the output chain of `rwd_req_ready` ended 700 um short of its AND gate, and that last wire
+  carried 33 antenna diodes; the third round's repair met timing around it. Ending the chain at the gate (commit
+  649332a, reverted) was tried on a copy of the run's final database and its first round still routed at -0.130 ns;
+  it is not in the release.
 - The integration notes' generated tables (pins, supply feeds, scan chains, spare groups) and the specification's
-  as-built bus plan and port budget tables are from the build of run clean-signoff-24.
+  as-built bus plan and port budget tables are from the build of run clean-signoff-27. The bus plan table names
+  commit 89119a1, the checkout in which it was generated; its flow files are those of 5a2a759.
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
   incremental route, and the route-session retry loop stays as a guard. In clean-signoff-11 and again in
   clean-signoff-13 (the same databases up to the ECO) the ECO's edit session found one such net, and its first route
   session still stopped on another reset pin (`u_history_controller/_3311_/RESET_B`); the retry loop's second
   session routed the round. That stop was not traced. clean-signoff-14's ECO, on other databases, did not stop.
+  In clean-signoff-27 the first route session of the first ECO round stopped on `u_island_3/u_queue/_1145_/RESET_B`
+  before the restart and the second routed the round; after the restart no session stopped.
 
 ## Layout of the repository
 
