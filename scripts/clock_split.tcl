@@ -389,15 +389,15 @@ foreach pin $sinks {
     if {$kind eq "sram"} {
         fail parts/$corner "$name is a register on an SRAM clock chain"
     }
+    set names [lmap {part delay cells} $values {set part}]
     if {$kind eq "top"} {
         # A lone sink's chain has no tap buffer; its registers form a group of their own per station.
-        set group [expr {"tap" in [lmap {part delay cells} $values {set part}] ? "tap $station" : "chain $station"}]
+        set group [expr {"tap" in $names ? "tap $station" : "chain $station"}]
         set unit [unit_of [get_full_name [$pin instance]]]
     } else {
         set group [expr {$instance eq "" ? $partition : $instance}]
         set unit [expr {$bin eq "" ? "free" : "bin $bin"}]
     }
-    set names [lmap {part delay cells} $values {set part}]
     set skew_cell [expr {"skew" in $names ? [instance_of [driver_of $pin]] : ""}]
     dict set record $name [list $kind $group $unit $values $total $skew_cell]
 }
