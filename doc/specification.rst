@@ -280,6 +280,12 @@ Reference model
 history addressing. It works on sample streams, not on cycles. ``model/make_cases.py`` writes the stimulus and the
 expected lock results of every testbench case into ``tests/cases``.
 
+The ``edges`` case, run in ``test=window``, ends with a segment at both ends of the offset rule (rule 1 under
+Correlator partition). Hypotheses 2 and 3 have gain 63 with ``OFFSET_BASE`` and ``OFFSET_STEP`` at +127 and at
+-128, so their bins 4 and 5 have offsets times gain of +40,005 and +48,006, and of -40,320 and -48,384. These lie
+outside -32,768 to +32,767, and the bins slice -7 and +7 at every sample. The words that lock hypotheses 0 and 1 sit
+at +116, -18, -120 and +12, where those bins would slice if their products kept only their low 14 bits.
+
 Floorplan
 ---------
 

@@ -1061,6 +1061,31 @@ def case_edges(num_bins, attempt=0):
     case.expect_exact(open_windows, 0)
     case.expect_exact(later, 0, first_window=1)
     case.close()
+
+    # Offset products outside 16 bits saturate. Hypotheses 2 and 3 have gain 63 with base and step at +127 and -128,
+    # so from bin 4 on their offsets reach +635 and -640, and those bins slice -7 and +7 whatever the input. The
+    # words that lock hypotheses 0 and 1 sit where bins 4 and 5 of hypotheses 2 and 3 would slice if their
+    # products (+40,005, +48,006, -40,320 and -48,384) kept only their low 14 bits: +116, -18, -120 and +12.
+    config = Config(threshold=150, sync_word=WORD32, sync_len=32, steps=[model.STEP_ONE] * 4,
+                    slices=[(16, 12, -30), (16, -120, 118), (63, 127, 127), (63, -128, -128)])
+    targets = [(0, 0, 12), (1, 0, -120), (0, 1, -18), (1, 2, 116)]
+
+    def make_wide(target, attempt):
+        hyp, bin_, level = target
+        return idle(rng, 40 + attempt % 16) + rect_word(WORD32, level, word_magnitudes(200)) + idle(rng, 60)
+
+    def accept_wide(target, windows, results, groups):
+        hyp, bin_, level = target
+        return len(windows) == 1 and [(s.hyp, s.bin, s.score) for s in windows[0]] == [(hyp, bin_, 200)]
+
+    segment = case.segment(config)
+    stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make_wide, accept_wide, 16, 12, 16)
+    case.add(stream.samples)
+    for index in arms:
+        case.flag(index, ARM_AFTER)
+    case.expect_exact(windows, 0)
+    segment["params"][0] = len(windows)
+    case.close()
     return case
 
 

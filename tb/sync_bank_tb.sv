@@ -2762,6 +2762,17 @@ module sync_bank_tb;
     send(seg_start(4) + seg_param(4, 0), seg_count(4) - seg_param(4, 0), 3);
     cycles(60);
     check_windows(4, base, 1, 1, from, "lock after the restart");
+
+    // offset products outside 16 bits
+    set_ctrl(0, 0);
+    clear_status();
+    configure(5);
+    set_ctrl(0, 1);
+    base = write_addr();
+    from = strobes.size();
+    send_with_arms(seg_start(5), seg_count(5), 3, "offset products outside 16 bits");
+    cycles(60);
+    check_windows(5, base, 0, seg_param(5, 0), from, "offset products outside 16 bits");
   endtask
 
   // register port

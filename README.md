@@ -273,7 +273,12 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   extra bench of `signoff/correlator.toml`, which sign-off does not count at a release. There the top's bench alone is
   judged, and 102 and 108 survive (18 of 20 control mutants, against a bar of 70%). Survivor 93 of the earlier sample
   (the replay credit's hold condition) is caught by `test=replay`, which times `REPLAY_DONE` against the replay credit
-  rule.
+  rule. Outside the draw, a slicer whose low clamp reads bit 15 of the offset sum instead of bit 16
+  (`rtl/bin_slicer.v:23`) differs only where a bin's offset times the gain lies below -32,768, and one whose high clamp
+  reads bit 15 (line 22) only where it lies outside -32,768 to +32,767. Either needs a gain of at least 43, and at six
+  bins only bins 4 and 5 reach it. The last segment of the `edges` case (`test=window`) gives hypotheses 2 and 3 gain 63
+  with base and step at +127 and at -128, and places the words that lock hypotheses 0 and 1 where bins 4 and 5 of those
+  two would slice if their products kept only 14 bits. Both slicers fail that run at both levels.
 - Sign-off's DRC leaves out density; the top's DRC and LVS take the partition from its own run and the SRAMs as black
   boxes. Timing and power that include the SRAMs rest on the macro's typical-only view.
 - The ECO's hold count of the `core_clk` inputs against the block's register mean moves each minimum input delay by
