@@ -314,6 +314,18 @@ def burst_sequence(config, num_bins, rng, targets, make, accept, arm_gap, arm_de
     return stream, windows, arms
 
 
+def burst_segment(case, config, *args, **kwargs):
+    """A segment of bursts from burst_sequence, its arm flags and windows; params[0] is the window count."""
+    segment = case.segment(config)
+    stream, windows, arms = burst_sequence(config, *args, **kwargs)
+    case.add(stream.samples)
+    for index in arms:
+        case.flag(index, ARM_AFTER)
+    case.expect_exact(windows, 0)
+    segment["params"][0] = len(windows)
+    return segment
+
+
 # live search over every hypothesis and bin
 
 def case_live(num_bins, attempt=0):
@@ -880,14 +892,7 @@ def case_taps(num_bins, attempt=0):
         def accept(target, windows, results, groups):
             return len(windows) == 1 and (windows[0][-1].hyp, windows[0][-1].bin) == target
 
-        segment = case.segment(config)
-        stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make, accept, arm_gap, arm_delay,
-                                               settle)
-        case.add(stream.samples)
-        for index in arms:
-            case.flag(index, ARM_AFTER)
-        case.expect_exact(windows, 0)
-        segment["params"][0] = len(windows)
+        segment = burst_segment(case, config, num_bins, rng, targets, make, accept, arm_gap, arm_delay, settle)
         segment["params"][1] = length
         case.close()
     return case
@@ -952,14 +957,7 @@ def case_edges(num_bins, attempt=0):
                        for result in results)
         return True
 
-    segment = case.segment(config)
-    stream, windows, arms = burst_sequence(config, num_bins, rng, list(range(16)), make_edge, accept_edge, 16, 12,
-                                           16, attempts=200)
-    case.add(stream.samples)
-    for index in arms:
-        case.flag(index, ARM_AFTER)
-    case.expect_exact(windows, 0)
-    segment["params"][0] = len(windows)
+    burst_segment(case, config, num_bins, rng, list(range(16)), make_edge, accept_edge, 16, 12, 16, attempts=200)
     case.close()
 
     # thresholds one below, at and one above the score of a word for each hypothesis, which has only one
@@ -980,13 +978,7 @@ def case_edges(num_bins, attempt=0):
             return not windows
         return len(windows) == 1 and [(s.hyp, s.bin, s.score) for s in windows[0]] == [(hyp, 0, score)]
 
-    segment = case.segment(config)
-    stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make_level, accept_level, 16, 12, 16)
-    case.add(stream.samples)
-    for index in arms:
-        case.flag(index, ARM_AFTER)
-    case.expect_exact(windows, 0)
-    segment["params"][0] = len(windows)
+    burst_segment(case, config, num_bins, rng, targets, make_level, accept_level, 16, 12, 16)
     case.close()
 
     # negative threshold: the first result after the warm-up opens the window. Hypothesis 0 has every bin
@@ -1031,14 +1023,8 @@ def case_edges(num_bins, attempt=0):
                     and first.addr // 16 == opener.addr // 16)
         return False
 
-    segment = case.segment(config)
-    stream, windows, arms = burst_sequence(config, num_bins, rng, list(range(4)), make_clock, accept_clock, 16, 60,
-                                           60, timing=lambda samples: list(range(len(samples))), attempts=400)
-    case.add(stream.samples)
-    for index in arms:
-        case.flag(index, ARM_AFTER)
-    case.expect_exact(windows, 0)
-    segment["params"][0] = len(windows)
+    burst_segment(case, config, num_bins, rng, list(range(4)), make_clock, accept_clock, 16, 60, 60,
+                  timing=lambda samples: list(range(len(samples))), attempts=400)
     case.close()
 
     # restart after a lock: the input stops at the locked sample, the search is cleared and set, and no
@@ -1078,13 +1064,7 @@ def case_edges(num_bins, attempt=0):
         hyp, bin_, level = target
         return len(windows) == 1 and [(s.hyp, s.bin, s.score) for s in windows[0]] == [(hyp, bin_, 200)]
 
-    segment = case.segment(config)
-    stream, windows, arms = burst_sequence(config, num_bins, rng, targets, make_wide, accept_wide, 16, 12, 16)
-    case.add(stream.samples)
-    for index in arms:
-        case.flag(index, ARM_AFTER)
-    case.expect_exact(windows, 0)
-    segment["params"][0] = len(windows)
+    burst_segment(case, config, num_bins, rng, targets, make_wide, accept_wide, 16, 12, 16)
     case.close()
     return case
 
