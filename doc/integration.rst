@@ -75,11 +75,12 @@ it only at its pins. Inside, met5 over the partition row carries only the top's 
 drop depends on them. The core is inset 10.12 um from the west and east edges and 10.88 um from the south and north
 edges, and that margin holds no cells.
 
-The LEF gives every input pin the gate area of a ``buf_4`` (0.2475 um2) and every output the diffusion area of a
-``buf_4`` (0.891 um2). The pin table's last column names the cell behind each pin. In run clean-signoff-27 that is a
-``dlygate4sd3_1`` (gate area 0.126 um2) on 16 inputs of the rewind request, 46 of the register port and ``scan_in[16]``,
-and a ``buf_2`` (gate area 0.159 um2, diffusion area 0.4455 um2) on two inputs and six outputs. On those pins the chip's
-antenna check with the LEF is optimistic and should take the cell's own figures.
+The LEF gives every input pin a gate area of 0.06 um2, under half the kit's smallest gate (0.126 um2), and no output
+a diffusion area. The view holds none of the block's own wire from a pin to the cell behind it, and in process order
+an output's driver joins its pin only through that wire, so a chip wire below that layer has no driver to protect it.
+The chip's antenna check with the LEF is therefore pessimistic on every pin: an input's wire must be short or carry
+diodes, and a chip gate that an output drives is protected as on an undriven net. The pin table's last column names
+the cell behind each pin, for a check with the cell's own figures.
 
 Power
 -----

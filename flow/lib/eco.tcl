@@ -96,38 +96,6 @@ proc antenna_gates {report} {
     return [lsort -unique $gates]
 }
 
-# A buffer of the given master, placed at (x, y) and named name, that takes the loads (iterms) off net onto
-# a new net of its own. Returns the buffer.
-proc insert_repeater {master name net loads x y} {
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master]
-    set buffer [odb::dbInst_create $block $cell $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $out
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-# A spot for a cell of the given master beside a macro's pin at (x, y): outside the macro's halo, across
-# the macro's edge nearest the pin. On the pin itself the room cleared for the cell lay inside the halo,
-# and legalisation took it 190 um away.
-proc beside_macro_pin {macro master x y} {
-    set box [$macro getBBox]
-    set cell [[ord::get_db] findMaster $master]
-    set gap [ord::microns_to_dbu [expr {$::macro_halo + 2 * $::row_height}]]
-    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-}
-
 # Room for new cells: the decap and fill cells within across um and rows rows of each instance come out.
 # Returns how many.
 proc clear_spacers {insts across rows} {

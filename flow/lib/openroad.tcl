@@ -435,6 +435,81 @@ proc place_port_buffers {} {
     puts [format "port buffers: %d placed beside their pins, the farthest moved %.1f um" $moved $farthest]
 }
 
+# A buffer of the given master, placed at (x, y) and named name, that takes the loads (iterms) off net onto
+# a new net of its own. Returns the buffer.
+proc insert_repeater {master name net loads x y} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set buffer [odb::dbInst_create $block $cell $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A spot for a cell of the given master beside a macro's pin at (x, y): outside the macro's halo, across
+# the macro's edge nearest the pin. On the pin itself the room cleared for the cell lay inside the halo,
+# and legalisation took it 190 um away.
+proc beside_macro_pin {macro master x y} {
+    set box [$macro getBBox]
+    set cell [[ord::get_db] findMaster $master]
+    set gap [ord::microns_to_dbu [expr {$::macro_halo + 2 * $::row_height}]]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# Partition input buffers
+# Every input pin of a partition but its clock gets a buffer of its own beside it, since its view's gate area
+# of 0.06 leaves no long wire into it mendable by diodes. After timing repair, a pin whose driver is no such
+# buffer within pin_buffer_reach um gets a new one. Returns how many were added.
+proc buffer_partition_inputs {} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $::pin_buffer_reach]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getName] in $::partition_clock_pins} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+            # Already buffered
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+                set buffer [$driver getInst]
+                set buffer_box [$buffer getBBox]
+                set distance [expr {abs(([$buffer_box xMin] + [$buffer_box xMax]) / 2 - $x)
+                    + abs(([$buffer_box yMin] + [$buffer_box yMax]) / 2 - $y)}]
+                if {[[$buffer getMaster] getType] eq "CORE" && [string match *buf* [[$buffer getMaster] getName]]
+                        && $distance <= $reach} continue
+            }
+
+            set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[$mterm getName]" _]_buffer
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            lassign [beside_macro_pin $inst $::port_buffer_cell $x $y] x y
+            insert_repeater $::port_buffer_cell $name $net [list $iterm] $x $y
+            incr added
+        }
+    }
+    puts "partition inputs: $added buffers added beside their pins"
+    return $added
+}
+
 # Macro output capture registers
 # The register that an output of the given macros drives alone goes to a row just outside the macro's halo,
 # beside its pin, and is fixed there for global placement, so that the pin's wire stays a few microns long.

@@ -81,11 +81,14 @@ if {$::env(VIEW) eq "lef"} {
     }
     write_abstract_lef -bloat_occupied_layers $build/$block_name.lef.new
 
-    # The abstract has no antenna figures, so the top would see its wires into the block as unprotected and
-    # its wires out of it as undriven. Each pin gets those of the block's own port buffer (buf_4): gate area
-    # on inputs, diffusion area on outputs, as the kit's LEF gives them.
-    set gate_area 0.2475
-    set diffusion_area 0.891
+    # Antenna figures
+    # The abstract has none, and the block's own wires and gates behind a pin are not in it. Each input gets
+    # a gate area of 0.06, under half the kit's smallest gate (0.126), so that the top holds its wire into
+    # the block to a stricter ratio than the gates behind the pin would, which leaves room for the block's
+    # own wire to them. Outputs get no diffusion area: the block's driver joins its pin only through the
+    # block's own wires, so a wire of the top below that layer has no driver, and the top protects its gates
+    # on such nets as on undriven ones.
+    set gate_area 0.06
     set file [open $build/$block_name.lef.new]
     set lines [split [read $file] \n]
     close $file
@@ -93,8 +96,6 @@ if {$::env(VIEW) eq "lef"} {
     foreach line $lines {
         if {[string match "*DIRECTION INPUT ;*" $line]} {
             puts $file "    ANTENNAGATEAREA $gate_area ;"
-        } elseif {[string match "*DIRECTION OUTPUT ;*" $line]} {
-            puts $file "    ANTENNADIFFAREA $diffusion_area ;"
         }
         puts $file $line
     }

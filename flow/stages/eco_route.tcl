@@ -78,21 +78,24 @@ while {[check_antennas -report_file $build/reports/7_eco_antennas.txt] && $round
 set antennas [check_antennas -report_file $build/reports/7_eco_antennas.txt]
 # A net that the rounds leave is one whose diodes could not stand below the violating layer beside the gate
 # (round E left one: met5 side area 11,661 of 7,660 at a flop's D pin). A buffer beside each such gate takes
-# the long wire onto its own larger gate, and the gate keeps a short net; the router joins both.
+# the long wire onto its own larger gate, and the gate keeps a short net; the router joins both. On a macro's
+# pin the buffer goes outside the macro's halo, across the edge nearest the pin.
 if {$antennas} {
     set gates {}
     foreach name [antenna_gate_pins $build/reports/7_eco_antennas.txt] {
         set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-        lappend gates $iterm
+        if {$iterm ne "NULL"} {
+            lappend gates $iterm
+        }
     }
     global_route -start_incremental
-    # Room beside each gate, as the edit session makes it
-    clear_spacers [lmap iterm $gates {$iterm getInst}] 12.0 2
     set buffers {}
     foreach iterm $gates {
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] ok x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [beside_macro_pin [$iterm getInst] $antenna_buffer_cell $x $y] x y
+        }
         set buffer [insert_repeater $antenna_buffer_cell ${eco_prefix}_antenna_buffer_[llength $buffers] $net [list $iterm] $x $y]
         lappend buffers $buffer
         if {[$net getWire] ne "NULL"} {
@@ -100,6 +103,8 @@ if {$antennas} {
         }
         puts $report "$block_name 7_eco: antenna left at [$iterm getName]; buffer [$buffer getName] takes net [$net getName]"
     }
+    # Room beside each gate, as the edit session makes it
+    clear_spacers [concat [lmap iterm $gates {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}}] $buffers] 12.0 2
     legalise_only $buffers
     connect_supplies
     global_route -end_incremental

@@ -38,6 +38,11 @@ insert_spares
 # Scan chains by location
 source flow/$block_name/scan.tcl
 
+# Partition input buffers
+if {[info exists partition_clock_pins]} {
+    buffer_partition_inputs
+}
+
 # Timing-driven placement and scan add cells of their own, which need their supplies too
 connect_supplies
 if {$port_buffers_beside_pins} {

@@ -31,6 +31,14 @@ connect_supplies
 detailed_placement
 global_route -end_incremental
 
+# Partition input buffers that repair removed or moved
+if {[info exists partition_clock_pins] && [buffer_partition_inputs]} {
+    global_route -start_incremental
+    connect_supplies
+    detailed_placement
+    global_route -end_incremental
+}
+
 # Antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 connect_supplies

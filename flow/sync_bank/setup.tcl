@@ -58,6 +58,10 @@ set pin_rows {
 set port_buffers_beside_pins 1
 set capture_macros [list $sram]
 
+# Each partition input but the clock gets a buffer within this many um of its pin.
+set partition_clock_pins {core_clk}
+set pin_buffer_reach 30.0
+
 # Routing layers
 set min_routing_layer met1
 set min_clock_layer met3
