@@ -453,13 +453,13 @@ proc insert_repeater {master name net loads x y} {
     return $buffer
 }
 
-# A spot for a cell of the given master beside a macro's pin at (x, y): outside the macro's halo, across
-# the macro's edge nearest the pin. On the pin itself the room cleared for the cell lay inside the halo,
+# A spot for a cell of the given master beside a macro's pin at (x, y): rows rows outside the macro's halo,
+# across the macro's edge nearest the pin. On the pin itself the room cleared for the cell lay inside the halo,
 # and legalisation took it 190 um away.
-proc beside_macro_pin {macro master x y} {
+proc beside_macro_pin {macro master x y {rows 2}} {
     set box [$macro getBBox]
     set cell [[ord::get_db] findMaster $master]
-    set gap [ord::microns_to_dbu [expr {$::macro_halo + 2 * $::row_height}]]
+    set gap [ord::microns_to_dbu [expr {$::macro_halo + $rows * $::row_height}]]
     set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$cell getWidth]}] $y] \
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
         [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$cell getHeight]}]] \
@@ -469,14 +469,19 @@ proc beside_macro_pin {macro master x y} {
 
 # Partition input buffers
 # Every input pin of a partition but its clock gets a buffer of its own beside it, since its view's gate area
-# of 0.06 leaves no long wire into it mendable by diodes. After timing repair, a pin whose driver is no such
-# buffer within pin_buffer_reach um gets a new one. Returns how many were added.
+# of 0.06 leaves no long wire into it mendable by diodes. Neighbouring pins' buffers take turns over
+# pin_buffer_rows rows three apart: in one row, with the diodes on their inputs, they overflowed global
+# routing above the pins. After timing repair, a pin whose driver is no such buffer within pin_buffer_reach um
+# gets a new one. Returns how many were added.
 proc buffer_partition_inputs {} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $::pin_buffer_reach]
     set added 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::partition} continue
+
+        # Pins without a buffer of their own, along the edge
+        set pins {}
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getIoType] ne "INPUT" || [$mterm getName] in $::partition_clock_pins} continue
@@ -485,8 +490,6 @@ proc buffer_partition_inputs {} {
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-            # Already buffered
             set driver [$net getFirstOutput]
             if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
                 set buffer [$driver getInst]
@@ -496,13 +499,20 @@ proc buffer_partition_inputs {} {
                 if {[[$buffer getMaster] getType] eq "CORE" && [string match *buf* [[$buffer getMaster] getName]]
                         && $distance <= $reach} continue
             }
+            lappend pins [list $x $y $iterm]
+        }
 
-            set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[$mterm getName]" _]_buffer
+        set turn 0
+        foreach pin [lsort -integer -index 1 [lsort -integer -index 0 $pins]] {
+            lassign $pin x y iterm
+            set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]_buffer
             while {[$block findInst $name] ne "NULL"} {
                 append name _
             }
-            lassign [beside_macro_pin $inst $::port_buffer_cell $x $y] x y
-            insert_repeater $::port_buffer_cell $name $net [list $iterm] $x $y
+            set rows [expr {2 + 3 * ($turn % $::pin_buffer_rows)}]
+            incr turn
+            lassign [beside_macro_pin $inst $::port_buffer_cell $x $y $rows] x y
+            insert_repeater $::port_buffer_cell $name [$iterm getNet] [list $iterm] $x $y
             incr added
         }
     }

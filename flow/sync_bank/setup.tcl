@@ -58,9 +58,10 @@ set pin_rows {
 set port_buffers_beside_pins 1
 set capture_macros [list $sram]
 
-# Each partition input but the clock gets a buffer within this many um of its pin.
+# Each partition input but the clock gets a buffer within this many um of its pin, in one of three rows.
 set partition_clock_pins {core_clk}
-set pin_buffer_reach 30.0
+set pin_buffer_rows 3
+set pin_buffer_reach 40.0
 
 # Routing layers
 set min_routing_layer met1
