@@ -332,8 +332,9 @@ Pins by edge: ``smp_*`` and ``lock_*`` from 1% of the south edge (the west fifth
 edge (the east fifth), and the scan, clock, reset and AXI4-Lite pins on the west edge.
 
 Every partition input but the clock is driven by a buffer of the top's own beside the pin, so that the top's wire into
-the pin is a few microns long. The buffers go in after global placement, and any that timing repair removes or pulls
-more than 30 um away is put back before antenna repair. The partition's view gives each input a gate area of 0.06 um2
+the pin is a few microns long. The buffers go in after global placement, those of neighbouring pins 2, 5 and 8 rows
+outside the halo in turn, and any that timing repair removes or pulls more than 40 um away is put back before antenna
+repair. The partition's view gives each input a gate area of 0.06 um2
 and each output no diffusion area, because the partition's own wire from a pin to its cells is not in the view, and in
 process order a partition's driver joins its pin only through that wire. A long top wire into such an input breaks the
 antenna ratio whatever diodes stand beside it, while the top's gates on a partition output are protected by diodes as

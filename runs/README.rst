@@ -87,6 +87,8 @@ clean-signoff-27    sync_bank   sign-off fail  +0.177    0         +0.052    0  
 clean-signoff-27    sync_bank   sign-off fail  +0.174 *  0         +0.074 *  0         0 (drc)     214,107 um2 of cells, 5a2a759
 clean-signoff-27    correlator  release pass   +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 89119a1
 clean-signoff-27    sync_bank   release pass   +0.174 *  0         +0.074 *  0         0 (drc)     214,107 um2 of cells, 89119a1
+clean-signoff-28    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 2ef16bf
+clean-signoff-28    sync_bank   global route   +0.225    0         +0.115    fail      not run     2ef16bf, at the tree; GRT-0232
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -204,6 +206,10 @@ Records
   ``core_clk`` port skew by 6 ps. The partition signed off, and the top passed every check but ``record`` (release
   1.4's figures; excepted endpoints 12 against 14). Release 1.5: ``runs/signoff.csv`` recorded from the build and
   ``signoff run --release`` at 89119a1 on the same build passed both levels; tag ``v1.5``. ``make handoff RUN_NAME=clean-signoff-27`` at 89119a1 on the same build wrote every view of both levels.
+- ``clean-signoff-28.rst``: the partition's LEF with antenna figures that hold in process order (inputs 0.06 um2 of
+  gate, outputs no diffusion) and the top's buffers beside the partitions' inputs (2ef16bf), from an empty build. The
+  partition signed off; the top's global route stopped with GRT-0232 after five rounds of antenna repair (3 h 26 min,
+  4,282 diodes), two cells over capacity above partition 1's pins, which 1fa2861 answers, not yet run.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

@@ -1,0 +1,83 @@
+clean-signoff-28: the partitions' antenna figures in process order
+==================================================================
+
+``make signoff`` from an empty build on a new machine of the same kind (15 cores, 48 GB), with a ``build`` link in
+the checkout and the default ``BUILD_ROOT``. Times are the make logs' and files' times, UTC, on 2026-12-27.
+
+==================  ==========  =======  ==============  ============================================================
+Run                 Commit      Threads  Time            Result
+==================  ==========  =======  ==============  ============================================================
+clean-signoff-28    2ef16bf     8        01:15 to 04:57  the partition signed off; the top's global route stopped
+                    (a comment                           with GRT-0232 after 3 h 26 min of antenna repair
+                    aside)
+partition again     ec06262     6        03:02 to 03:19  ``signoff run`` of the partition with the bench of
+                                                         ec06262: SIGNOFF PASS
+==================  ==========  =======  ==============  ============================================================
+
+The run's flow differs from commit 2ef16bf only in a comment of ``flow/lib/openroad.tcl``, which was shortened while
+the top's global route ran. The partition's sign-off ran beside the top's flow with the bench of 9c67a3f, and again
+on its own once the bench's new ``edges`` segment had landed.
+
+The partition
+-------------
+
+The partition's flow is unchanged. It routed with 16,651 cells (``6_final`` setup +0.526 ns at ss, hold +0.112 ns
+at ff, no router marker or antenna violation). Only its LEF view changed: every input
+now has a gate area of 0.06 um2 and no output a diffusion area. Sign-off::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  bench        11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS correlator: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Setup +0.527 ns at ss, hold +0.112 ns at ff, 24.936 mW, ``bench_replay_cycles`` 8,540, lock latency 15.
+
+The top
+-------
+
+Global placement put 372 ``buf_4`` beside the partitions' inputs (93 each), and placement, the clock tree and
+global route's timing repair went as before (4_cts setup +0.225 ns at ss, hold +0.115 ns at ff; the repair at
+global route ended with no setup or hold violation on its own count). Antenna repair (``repair_antennas -iterations 5
+-ratio_margin 30``, jumpers and diodes) then ran five rounds:
+
+=====  ===================  =======  ==================  =======
+Round  Violations at start  Jumpers  Left after jumpers  Diodes
+=====  ===================  =======  ==================  =======
+1      1,088                930      597                 2,521
+2      310                  214      178                 899
+3      135                  82       90                  427
+4      70                   36       45                  256
+5      60                   31       37                  179
+=====  ===================  =======  ==================  =======
+
+Each round's reroute after its diodes took most of the stage's time (the process stood in FastRoute's maze routing
+under ``updateDirtyRoutes`` whenever it was sampled), and the rounds took 3 h 26 min from 01:31 in all.
+The last reroute ended with two global-route cells over capacity by one track each, both above partition 1's pins
+(x = 1,704 to 1,711 um, y = 649 to 656 and 697 to 704 um), among the configuration and sample nets into its pins::
+
+    violation type: Horizontal congestion
+        srcs: net:cfg_sync_len\[0\] net:cfg_sync_word\[14\] net:cfg_sync_word\[2\] ... net:stream1_data\[6\] ...
+        comment: capacity:12 usage:13 overflow:1
+        bbox = (1704.3000, 648.6000) - (1711.2000, 655.5000) on Layer -
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The pins stand 2.76 um apart along the partition's north edge, and the 93 buffers, one ``buf_4`` (2.76 um) for each,
+had all been placed in one row 9.4 um above the edge, so that their inputs' diodes, 4,282 in all by the fifth round,
+crowded the same few rows. Commit 1fa2861 spreads the buffers of neighbouring pins over three rows, three rows apart.
+
+Probes on the same ``4_cts`` database, two threads each, global route alone and then one round of repair:
+
+==================================  ======  =======  =================
+Repair                              Time    Diodes   Violations left
+==================================  ======  =======  =================
+diodes only                         430 s   5,949    322
+jumpers only                        36 s    none     401
+jumpers, then a round of diodes     1,248 s 2,622    340
+==================================  ======  =======  =================
+
+Of the 829 nets that a plain global route of ``4_cts`` left in violation, 77 are driven by a partition and 35 end at an
+SRAM; the rest are the top's own nets, up to 31 times their limit (``res2_bin[2]`` into the winner select's register,
+``live_data[2]`` into the input station and island 0).
+
+Not run: the top's detailed route, ECO, GDS and sign-off, and the own checks.

@@ -9,24 +9,46 @@ resampler, winner, rewind and register logic.
 
 ![Placement of the top after its ECO (run clean-signoff-27, release 1.5): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: main's layout, with the mend of the islands' catch-up after a replay (freeze note), is signed off.** Run
-clean-signoff-27 (`runs/clean-signoff-27.rst`, `make signoff` from an empty build at commit 694c18f, with the top's
-ECO run again from its routed database at 5a2a759) gave SIGNOFF PASS for the partition (28 checks; setup +0.507 ns,
-hold +0.115 ns) and passed every check of the top but `record` (29 checks; setup +0.174 ns, hold +0.074 ns, 141.75
-mW). `record` held the figures of release 1.4, and one of them, the count of endpoints under the reset ports' timing
-exceptions, moved from 14 to 12. With `runs/signoff.csv` recorded from that build, `signoff run --release` at commit
-89119a1 passed both levels on the same build (partition 28 checks, top 30), and every own check passed on it (flat
-timing setup +0.177 ns and hold +0.058 ns, clock skew, scan, spares, IR). That is release 1.5 (tag `v1.5` at 89119a1),
-whose commit differs from 5a2a759 only in `signoff/pending` and `runs/signoff.csv`. `make handoff
-RUN_NAME=clean-signoff-27` at 89119a1 on the same build wrote every view of both levels (128 signal ports in the
-partition, 242 at the top).
+**Status: main's layout is not signed off.** Main's partition LEF now gives every input a gate area of 0.06 um2
+and no output a diffusion area, and the top buffers every partition input beside its pin (see the flow changes
+below), because release 1.5's figures let the top's antenna check pass wires into and out of the partitions that
+the layout does not protect. In run clean-signoff-28 (`runs/clean-signoff-28.rst`, `make signoff` from an empty
+build, flow of commit 2ef16bf) the partition signed off again with the new view (SIGNOFF PASS, 29 checks; setup
++0.527 ns, hold +0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna
+repair, two global-route cells over capacity by one track above partition 1's pins. The top has not been routed,
+ECOed or signed off with these changes in any run.
 
-Release 1.4 (tagged `v1.4` at b335a26, run clean-signoff-24) is signed off too: `make signoff` from an empty build
+Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command: `make signoff` from an
+empty build at commit 694c18f, with the top's ECO run again from its routed database at 5a2a759, gave SIGNOFF PASS
+for the partition (28 checks; setup +0.507 ns, hold +0.115 ns) and passed every check of the top but `record`; with
+`runs/signoff.csv` recorded from that build, `signoff run --release` at 89119a1 passed both levels (partition 28
+checks, top 30; setup +0.174 ns, hold +0.074 ns, 141.75 mW), and every own check passed on it. Its partition view
+gave every pin a `buf_4`'s antenna figures, so its top can break the kit's antenna rule on nets into and out of the
+partitions, which its sign-off does not show (see Not checked, and open). `make handoff RUN_NAME=clean-signoff-27`
+at 89119a1 wrote every view of both levels.
+
+Release 1.4 (tagged `v1.4` at b335a26, run clean-signoff-24) was signed off by the command too, with the same antenna
+figures in its partition view: `make signoff` from an empty build
 (flow and RTL of commit e3a7d2f, with two restarts of the top's ECO) gave SIGNOFF PASS for the partition; with
 `runs/signoff.csv` recorded from that build, `signoff run --release` at b335a26 passed both levels, and every own
 check passed on it (top setup +0.200 ns and hold +0.092 ns in sign-off, flat timing +0.058 ns and +0.083 ns). Its RTL
 does not have the catch-up mend, so at live rates just under s / 32,768 its island queues can overflow after a
 replay's hand-over and a word sent just after `REPLAY_DONE` can be lost.
+
+Since release 1.5 the flow has these changes:
+
+- The partition's LEF gives each input a gate area of 0.06 um2 and no output a diffusion area (2ef16bf). Release
+  1.5's view gave every pin a `buf_4`'s figures (0.2475 um2 of gate, 0.891 um2 of diffusion). In process order a
+  partition's driver joins its met2 pin only through the partition's own upper metal, and the cells behind the inputs
+  are not in the view, so those figures let the top's check pass wires into and out of the partitions that the layout
+  does not protect.
+- Every partition input but `core_clk` is driven by a `buf_4` of the top's own beside the pin (372 at the top), and
+  one that timing repair removes or pulls over 40 um away is put back before antenna repair (2ef16bf). With the view's
+  0.06 um2, no number of diodes protects a long wire into such a pin. Neighbouring pins' buffers take turns over
+  three rows three apart (1fa2861); in one row, with their inputs' diodes, they overflowed global
+  routing above partition 1 in clean-signoff-28.
+- The ECO's last antenna fallback, a buffer that takes a gate's long wire, also serves a macro's pin, with the buffer
+  outside the macro's halo (2ef16bf).
 
 Since release 1.4 the flow has these changes, each traced to a miss of runs clean-signoff-25 to -27:
 
@@ -138,7 +160,9 @@ comes from a sign-off timing report:
 ## Targets and results
 
 The table gives the signed-off figures of run clean-signoff-27 (`make signoff` from an empty build, flow of commit
-5a2a759, judged again with `signoff run --release` at commit 89119a1), except where a row names another run.
+5a2a759, judged again with `signoff run --release` at commit 89119a1), except where a row names another run. They are
+release 1.5's. Main's partition gave the same kind of figures in clean-signoff-28 (setup +0.527 ns, hold +0.112 ns),
+and its top has no routed figures yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -243,6 +267,23 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 ## Not checked, and open
 
+- The top has not been routed with the partition view's new antenna figures. In clean-signoff-28 its global route
+  spent 3 h 26 min in five rounds of antenna repair (1,088 violations at the start, 4,282 diodes and 1,293 jumpers,
+  37 left) and stopped with two cells over capacity above partition 1's pins. Whether spreading the pin buffers
+  (1fa2861) removes that overflow, and how long the repair then takes, has not been run. On the same database one
+  round of diodes alone took 430 s and left 322 violating nets; a round after jumpers took 1,248 s and left 340. Of
+  the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own cells, the worst at 31
+  times the limit.
+- Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
+  top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
+  16,646). The cause was not traced. The partition signed off in clean-signoff-28 is the second build.
+- Sign-off's antenna check reads each macro's LEF view, not its layout, so no run measures an antenna ratio with a
+  macro's own wires and gates. The partition's view and the SRAMs' run-time copies give every input a gate area of
+  0.06 um2, under half the kit's smallest gate, and no output a diffusion area, so the top's wires are held to a
+  stricter ratio than the cells behind the pins give. How much of that margin the macros' own wire to those cells
+  takes was not measured. Release 1.5's top was laid out against a partition view with a `buf_4`'s figures on every
+  pin, which is optimistic in process order, so its GDS can break the antenna rule on nets into and out of the
+  partitions.
 - Sign-off wants the build folder inside the checkout: with `-D build=` an absolute folder outside it (run
   clean-signoff-25), the partition's sign-off report names no GDS, and the top's LVS and `levels` checks then find
   no sign-off of the partition's GDS. Every run since uses a `build` link inside its checkout and the default
