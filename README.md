@@ -16,7 +16,8 @@ the layout does not protect. In run clean-signoff-28 (`runs/clean-signoff-28.rst
 build, flow of commit 2ef16bf) the partition signed off again with the new view (SIGNOFF PASS, 29 checks; setup
 +0.527 ns, hold +0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna
 repair, two global-route cells over capacity by one track above partition 1's pins. The top has not been routed,
-ECOed or signed off with these changes in any run.
+ECOed or signed off with these changes in any run, and `signoff/pending` lists each of its checks that needs the
+layout (a sign-off of the top without one failed those 23 checks and the die-area goal).
 
 Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command: `make signoff` from an
 empty build at commit 694c18f, with the top's ECO run again from its routed database at 5a2a759, gave SIGNOFF PASS
