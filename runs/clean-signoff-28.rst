@@ -12,6 +12,9 @@ clean-signoff-28    2ef16bf     8        01:15 to 04:57  the partition signed of
                     aside)
 partition again     ec06262     6        03:02 to 03:19  ``signoff run`` of the partition with the bench of
                                                          ec06262: SIGNOFF PASS
+clean-signoff-28    1fa2861     8        04:58 to 05:46  both levels again up to the top's global route, with the
+(b)                                                      pin buffers over three rows: no overflow, 13 antenna nets
+                                                         left, setup -0.600 ns at ss
 ==================  ==========  =======  ==============  ============================================================
 
 The run's flow differs from commit 2ef16bf only in a comment of ``flow/lib/openroad.tcl``, which was shortened while
@@ -80,4 +83,40 @@ Of the 829 nets that a plain global route of ``4_cts`` left in violation, 77 are
 SRAM; the rest are the top's own nets, up to 31 times their limit (``res2_bin[2]`` into the winner select's register,
 ``live_data[2]`` into the input station and island 0).
 
-Not run: the top's detailed route, ECO, GDS and sign-off, and the own checks.
+Global route again (b)
+----------------------
+
+Commit 1fa2861 put each partition's 93 input buffers 2, 5 and 8 rows outside the halo in turn, and (b) built both
+levels again from their floorplans (the stages' scripts had changed) up to the top's global route. The partition
+came out one cell smaller at its global route (16,646 against 16,647 cells) from the same netlist and settings; its
+sign-off above is of the first build. At the top, the clock tree read setup +0.170 ns at ss and hold +0.117 ns at
+ff, and the five rounds of antenna repair took 14 minutes in all, against 3 h 26 min in (a):
+
+=====  ===================  =======  ==================  =======
+Round  Violations at start  Jumpers  Left after jumpers  Diodes
+=====  ===================  =======  ==================  =======
+1      1,074                883      594                 2,583
+2      290                  205      173                 916
+3      127                  78       81                  401
+4      59                   33       39                  205
+5      41                   14       33                  197
+=====  ===================  =======  ==================  =======
+
+No cell was over capacity, and 13 nets were left in violation: three into pin buffers (``u_correlator_2``'s
+``cfg_offset_step[6]`` at 5,451 against 5,043, and two just over 400), four into placement repair's buffers, three into
+gates of the input station and the register block, and three into island 3's resampler and the event block (the worst
+``live_data[4]`` at ``u_input_station/_043_/A0``, 7,466 against 2,952). The route stage's rounds and the ECO's
+buffer fallback take these. The stage read setup -0.600 ns at ss (TNS -8.688 ns)
+and hold +0.028 ns at ff::
+
+    sync_bank 5_1_global_route: cells 22050 (208320 um2), spares 476 (5408 um2), taps 53970, macros 3094901 um2,
+        utilisation 46.8%, ss_100C_1v60 setup wns -0.600 tns -8.688 hold wns 0.253 tns 0.000,
+        ff_n40C_1v95 setup wns 3.606 tns 0.000 hold wns 0.028 tns 0.000
+
+The worst path runs from ``u_island_3/u_resampler/_734_`` through the island's queue to ``u_resampler/_703_``, on
+buffers of placement repair that drive up to 0.5 pF at 0.6 to 0.87 ns of slew, after the diodes went in (the stage's
+own timing repair, before antenna repair, had ended with no violation). In release 1.5's run the same stage read
+-0.145 ns.
+
+Not run at the time of writing: the top's detailed route (started at 05:49 from (b)'s global route), ECO, GDS and
+sign-off, and the own checks.

@@ -15,7 +15,9 @@ below), because release 1.5's figures let the top's antenna check pass wires int
 the layout does not protect. In run clean-signoff-28 (`runs/clean-signoff-28.rst`, `make signoff` from an empty
 build, flow of commit 2ef16bf) the partition signed off again with the new view (SIGNOFF PASS, 29 checks; setup
 +0.527 ns, hold +0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna
-repair, two global-route cells over capacity by one track above partition 1's pins. The top has not been routed,
+repair, two global-route cells over capacity by one track above partition 1's pins. With the pin buffers spread
+(1fa2861), run (b) of the same record reached the end of global route (13 antenna nets left, setup -0.600 ns at ss).
+The top has not been routed,
 ECOed or signed off with these changes in any run, and `signoff/pending` lists each of its checks that needs the
 layout (a sign-off of the top without one failed those 23 checks and the die-area goal).
 
@@ -270,11 +272,11 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 - The top has not been routed with the partition view's new antenna figures. In clean-signoff-28 its global route
   spent 3 h 26 min in five rounds of antenna repair (1,088 violations at the start, 4,282 diodes and 1,293 jumpers,
-  37 left) and stopped with two cells over capacity above partition 1's pins. Whether spreading the pin buffers
-  (1fa2861) removes that overflow, and how long the repair then takes, has not been run. On the same database one
-  round of diodes alone took 430 s and left 322 violating nets; a round after jumpers took 1,248 s and left 340. Of
-  the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own cells, the worst at 31
-  times the limit.
+  37 left) and stopped with two cells over capacity above partition 1's pins. With the pin buffers spread over three
+  rows (1fa2861), run (b) of the same record took 14 minutes for the same five rounds (4,302 diodes), left no cell
+  over capacity and 13 nets in violation, and read setup -0.600 ns at ss after the diodes (release 1.5's run:
+  -0.145 ns). Its detailed route, ECO and sign-off had not run when this was written. Of the 829 nets that a plain
+  global route leaves in violation, 751 are driven by the top's own cells, the worst at 31 times the limit.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
   16,646). The cause was not traced. The partition signed off in clean-signoff-28 is the second build.
