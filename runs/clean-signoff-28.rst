@@ -12,7 +12,7 @@ clean-signoff-28    2ef16bf     8        01:15 to 04:57  the partition signed of
                     aside)
 partition again     ec06262     6        03:02 to 03:19  ``signoff run`` of the partition with the bench of
                                                          ec06262: SIGNOFF PASS
-clean-signoff-28    1fa2861     8        04:58 to 05:46  both levels again up to the top's global route, with the
+clean-signoff-28    1fa2861     8        04:57 to 05:36  both levels again up to the top's global route, with the
 (b)                                                      pin buffers over three rows: no overflow, 13 antenna nets
                                                          left, setup -0.600 ns at ss
 ==================  ==========  =======  ==============  ============================================================
@@ -90,7 +90,8 @@ Commit 1fa2861 put each partition's 93 input buffers 2, 5 and 8 rows outside the
 levels again from their floorplans (the stages' scripts had changed) up to the top's global route. The partition
 came out one cell smaller at its global route (16,646 against 16,647 cells) from the same netlist and settings; its
 sign-off above is of the first build. At the top, the clock tree read setup +0.170 ns at ss and hold +0.117 ns at
-ff, and the five rounds of antenna repair took 14 minutes in all, against 3 h 26 min in (a):
+ff, and the whole global-route stage took 4 min 49 s, five rounds of antenna repair included, against 3 h 26 min
+for the rounds alone in (a):
 
 =====  ===================  =======  ==================  =======
 Round  Violations at start  Jumpers  Left after jumpers  Diodes
@@ -118,5 +119,5 @@ buffers of placement repair that drive up to 0.5 pF at 0.6 to 0.87 ns of slew, a
 own timing repair, before antenna repair, had ended with no violation). In release 1.5's run the same stage read
 -0.145 ns.
 
-Not run at the time of writing: the top's detailed route (started at 05:49 from (b)'s global route), ECO, GDS and
+Not run at the time of writing: the top's detailed route (started at 05:47 from (b)'s global route), ECO, GDS and
 sign-off, and the own checks.
