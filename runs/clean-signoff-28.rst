@@ -119,5 +119,9 @@ buffers of placement repair that drive up to 0.5 pF at 0.6 to 0.87 ns of slew, a
 own timing repair, before antenna repair, had ended with no violation). In release 1.5's run the same stage read
 -0.145 ns.
 
-Not run at the time of writing: the top's detailed route (started at 05:47 from (b)'s global route), ECO, GDS and
-sign-off, and the own checks.
+The top's route stage started at 05:47 from (b)'s global route. Its first detailed route ended with no router
+violation and 74 nets in antenna violation (2,149,354 um of wire); a round of diodes (552) and a detailed route
+left 22 nets and no router violation, and a second round (261 diodes) was routing when this was written.
+
+Not run at the time of writing: the rest of the top's route stage, its final stage, ECO, GDS and sign-off, and the
+own checks.
