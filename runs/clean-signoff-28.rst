@@ -120,8 +120,16 @@ own timing repair, before antenna repair, had ended with no violation). In relea
 -0.145 ns.
 
 The top's route stage started at 05:47 from (b)'s global route. Its first detailed route ended with no router
-violation and 74 nets in antenna violation (2,149,354 um of wire); a round of diodes (552) and a detailed route
-left 22 nets and no router violation, and a second round (261 diodes) was routing when this was written.
+violation and 74 nets in antenna violation (2,149,354 um of wire). Three rounds of diodes (552, 261 and 113), each
+with a detailed route, left 22, 9 and then 6 nets. The final stage read::
 
-Not run at the time of writing: the rest of the top's route stage, its final stage, ECO, GDS and sign-off, and the
-own checks.
+    sync_bank 6_final: cells 22976 (210637 um2), ... utilisation 46.9%, 314750 decap and fill cells,
+        ss_100C_1v60 setup wns -0.430 tns -4.408 hold wns -0.038 tns -0.038,
+        tt_025C_1v80 setup wns 3.102 tns 0.000 hold wns 0.010 tns 0.000,
+        ff_n40C_1v95 setup wns 4.244 tns 0.000 hold wns 0.021 tns 0.000
+    sync_bank 6_final: router markers 0, antenna violations 6
+
+against -0.306 ns of setup at ss in release 1.5's ``6_final``. The six nets are gates of the event block, the
+history controller, the register block and island 3's resampler, which the ECO's buffer fallback takes.
+
+Not run at the time of writing: the top's ECO (started at 06:39), GDS and sign-off, and the own checks.

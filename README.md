@@ -275,9 +275,9 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   37 left) and stopped with two cells over capacity above partition 1's pins. With the pin buffers spread over three
   rows (1fa2861), run (b) of the same record took under 5 minutes for its whole global-route stage, five rounds of
   repair (4,302 diodes) included, left no cell over capacity and 13 nets in violation, and read setup -0.600 ns at
-  ss after the diodes (release 1.5's run: -0.145 ns). Its first detailed route ended with no router violation and
-  74 antenna nets, 22 after a round of diodes; the rest of its route stage, the ECO and sign-off had not run when
-  this was written. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own
+  ss after the diodes (release 1.5's run: -0.145 ns). Its routed `6_final` had no router marker, 6 antenna nets
+  (74 after the first detailed route, then three rounds of diodes) and setup -0.430 ns at ss (release 1.5: -0.306
+  ns); the ECO and sign-off had not run when this was written. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own
   cells, the worst at 31 times the limit.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
