@@ -129,7 +129,8 @@ with a detailed route, left 22, 9 and then 6 nets. The final stage read::
         ff_n40C_1v95 setup wns 4.244 tns 0.000 hold wns 0.021 tns 0.000
     sync_bank 6_final: router markers 0, antenna violations 6
 
-against -0.306 ns of setup at ss in release 1.5's ``6_final``. The six nets are gates of the event block, the
-history controller, the register block and island 3's resampler, which the ECO's buffer fallback takes.
+against -0.306 ns of setup at ss in release 1.5's ``6_final``. The six nets end at gates of the event block (two),
+the history controller, the register block, island 3's resampler and a placement repair buffer; the ECO's
+buffer fallback takes what its diode rounds leave.
 
 Not run at the time of writing: the top's ECO (started at 06:39), GDS and sign-off, and the own checks.
