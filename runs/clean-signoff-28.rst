@@ -133,4 +133,21 @@ against -0.306 ns of setup at ss in release 1.5's ``6_final``. The six nets end 
 the history controller, the register block, island 3's resampler and a placement repair buffer; the ECO's
 buffer fallback takes what its diode rounds leave.
 
-Not run at the time of writing: the top's ECO (started at 06:39), GDS and sign-off, and the own checks.
+The ECO started at 06:39. Its first round's repairs split six clock nets, gave ``scan_mode`` six repeaters and put
+a buffer on the two gates whose antennas its diode rounds had left (``place4777/A`` and
+``u_correlator_3_cfg_sync_len_0__buffer/A``). On the ECO's own count with the partition outputs at their budgets:
+
+=====  =================  =====================================  ==================================================
+Round  Setup at ss        Hold at ss, tt, ff                     Other
+=====  =================  =====================================  ==================================================
+1      +0.211 ns          +0.211, +0.069, +0.020 ns              no slew, capacitance, router or antenna violation
+2      +0.163 ns          +0.037, +0.027, +0.034 ns              no slew or capacitance violation
+=====  =================  =====================================  ==================================================
+
+The partition of (b) came out with other cells than the first build (its GDS was streamed again at 07:13, since
+``make BLOCK=sync_bank eco`` rebuilds the partition's database and views but not its GDS), and its sign-off from
+that build passed again (SIGNOFF PASS, 29 checks; setup +0.507 ns, hold +0.115 ns, 24.935 mW). A first sign-off
+of it, started before the GDS was streamed again, failed ``drc`` and ``lvs`` on the stale GDS (33,311 shapes of the
+database missing from it).
+
+Not run at the time of writing: the rest of the top's ECO, its GDS and sign-off, and the own checks.
