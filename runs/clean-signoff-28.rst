@@ -142,6 +142,8 @@ Round  Setup at ss        Hold at ss, tt, ff                     Other
 =====  =================  =====================================  ==================================================
 1      +0.211 ns          +0.211, +0.069, +0.020 ns              no slew, capacitance, router or antenna violation
 2      +0.163 ns          +0.037, +0.027, +0.034 ns              no slew or capacitance violation
+3      +0.161 ns          +0.170, +0.078, +0.062 ns              no slew or capacitance violation
+4      no repair needed
 =====  =================  =====================================  ==================================================
 
 The partition of (b) came out with other cells than the first build (its GDS was streamed again at 07:13, since
@@ -150,4 +152,6 @@ that build passed again (SIGNOFF PASS, 29 checks; setup +0.507 ns, hold +0.115 n
 of it, started before the GDS was streamed again, failed ``drc`` and ``lvs`` on the stale GDS (33,311 shapes of the
 database missing from it).
 
-Not run at the time of writing: the rest of the top's ECO, its GDS and sign-off, and the own checks.
+The ECO ended at 07:53 and the top's GDS was streamed from ``7_eco``.
+
+Not run at the time of writing: the top's sign-off and the own checks.

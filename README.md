@@ -277,8 +277,8 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   repair (4,302 diodes) included, left no cell over capacity and 13 nets in violation, and read setup -0.600 ns at
   ss after the diodes (release 1.5's run: -0.145 ns). Its routed `6_final` had no router marker, 6 antenna nets
   (74 after the first detailed route, then three rounds of diodes) and setup -0.430 ns at ss (release 1.5: -0.306
-  ns). Its ECO's second round read setup +0.163 ns at ss and hold +0.034 ns at ff on the ECO's own count, with no
-  antenna, slew or capacitance violation after the first; the top's sign-off had not run when this was written. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own
+  ns). Its ECO ended after three rounds at setup +0.161 ns at ss and hold +0.062 ns at ff on the ECO's own count, with
+  no antenna, slew or capacitance violation; the top's sign-off had not run when this was written. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own
   cells, the worst at 31 times the limit.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
