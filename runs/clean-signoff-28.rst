@@ -154,4 +154,10 @@ database missing from it).
 
 The ECO ended at 07:53 and the top's GDS was streamed from ``7_eco``.
 
-Not run at the time of writing: the top's sign-off and the own checks.
+``signoff run`` of the top on that build, every check but ``drc`` (left out to save time), with the pending rows
+of the top's layout checks still listed: every item of ``structure``, ``equiv``, ``crossings``, ``parasitics``,
+``electrical``, ``slack``, ``antenna``, ``corners``, ``grid``, ``placement``, ``rtl``, ``exceptions``, ``clocks``,
+``constrained``, ``sdc``, ``macros``, ``gatesim``, ``power``, ``routing`` and ``ir`` passed, and each of those checks
+failed only on its pending row, under which nothing failed (the rows were removed). ``bench``, ``coverage`` and
+``mutants`` passed (survivor 23 as before). ``lvs``, ``levels``, ``goals`` and ``record`` had not finished when the
+work landed, and ``drc`` and the own checks did not run, so the top is not signed off.

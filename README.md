@@ -17,9 +17,11 @@ build, flow of commit 2ef16bf) the partition signed off again with the new view 
 +0.527 ns, hold +0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna
 repair, two global-route cells over capacity by one track above partition 1's pins. With the pin buffers spread
 (1fa2861), run (b) of the same record reached the end of global route (13 antenna nets left, setup -0.600 ns at ss).
-The top has not been routed,
-ECOed or signed off with these changes in any run, and `signoff/pending` lists each of its checks that needs the
-layout (a sign-off of the top without one failed those 23 checks and the die-area goal).
+Run (b) then routed the top and
+ran its ECO (setup +0.161 ns at ss, hold +0.062 ns at ff on the ECO's own count), and a sign-off of that layout
+without DRC passed every item of 23 checks, antenna among them. Its LVS, `levels`, goals and `record` had not
+finished and its DRC and the own checks did not run when this landed, so the top is not signed off; those stand in
+`signoff/pending`.
 
 Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command: `make signoff` from an
 empty build at commit 694c18f, with the top's ECO run again from its routed database at 5a2a759, gave SIGNOFF PASS
