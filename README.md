@@ -19,7 +19,7 @@ repair, two global-route cells over capacity by one track above partition 1's pi
 (1fa2861), run (b) of the same record reached the end of global route (13 antenna nets left, setup -0.600 ns at ss).
 Run (b) then routed the top and
 ran its ECO (setup +0.161 ns at ss, hold +0.062 ns at ff on the ECO's own count), and a sign-off of that layout
-without DRC passed every item of 23 checks, antenna among them. Its LVS, `levels`, goals and `record` had not
+without DRC passed every item of 20 layout checks, antenna among them, and the bench, coverage and mutants. Its LVS, `levels`, goals and `record` had not
 finished and its DRC and the own checks did not run when this landed, so the top is not signed off; those stand in
 `signoff/pending`.
 
