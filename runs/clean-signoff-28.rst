@@ -159,5 +159,11 @@ of the top's layout checks still listed: every item of ``structure``, ``equiv``,
 ``electrical``, ``slack``, ``antenna``, ``corners``, ``grid``, ``placement``, ``rtl``, ``exceptions``, ``clocks``,
 ``constrained``, ``sdc``, ``macros``, ``gatesim``, ``power``, ``routing`` and ``ir`` passed, and each of those checks
 failed only on its pending row, under which nothing failed (the rows were removed). ``bench``, ``coverage`` and
-``mutants`` passed (survivor 23 as before). ``lvs``, ``levels``, ``goals`` and ``record`` had not finished when the
-work landed, and ``drc`` and the own checks did not run, so the top is not signed off.
+``mutants`` passed (survivor 23 as before). ``lvs`` (the partition as a black box,
+signed off), ``levels`` and ``goals`` passed too, each failing only on its pending row. ``record`` failed one item::
+
+    fail cell_area_um2: 2.1949e+05, recorded as 2.1411e+05 (within 4.28e+03)
+
+Setup +0.275 ns at ss, hold +0.063 ns at ff, 141.82 mW, 12 excepted endpoints. The 2.5% of cell area over release
+1.5's comes with the 4,302 antenna diodes and the 372 pin buffers. ``drc`` and the own checks did not run, so the top
+is not signed off.

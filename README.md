@@ -17,10 +17,10 @@ commit 2ef16bf) the partition signed off again with the new view (SIGNOFF PASS, 
 +0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna repair, two
 global-route cells over capacity by one track above partition 1's pins. With the pin buffers spread (1fa2861), run (b)
 of the same record reached the end of global route (13 antenna nets left, setup -0.600 ns at ss). Run (b) then routed
-the top and ran its ECO (setup +0.161 ns at ss, hold +0.062 ns at ff on the ECO's own count), and a sign-off of that
-layout without DRC passed every item of 20 layout checks, antenna among them, and the bench, coverage and mutants. Its
-LVS, `levels`, goals and `record` had not finished and its DRC and the own checks did not run when this landed, so the
-top is not signed off; those stand in `signoff/pending`.
+the top and ran its ECO, and a sign-off of that layout without DRC passed every check but `record` (setup +0.275 ns,
+hold +0.063 ns, 141.82 mW, LVS and antenna among them), which failed on cell area, 219,490 um2 against release 1.5's
+214,110 (+2.5%, bound 2%), from the 4,302 antenna diodes and the 372 pin buffers. DRC and the own checks did not run
+on it, so the top is not signed off; `signoff/pending` lists DRC and the area figure.
 
 Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command: `make signoff` from an
 empty build at commit 694c18f, with the top's ECO run again from its routed database at 5a2a759, gave SIGNOFF PASS
@@ -271,7 +271,7 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 
 ## Not checked, and open
 
-- The top has not been routed with the partition view's new antenna figures. In clean-signoff-28 its global route
+- The top has not been signed off with the partition view's new antenna figures. In clean-signoff-28 its global route
   spent 3 h 26 min in five rounds of antenna repair (1,088 violations at the start, 4,282 diodes and 1,293 jumpers, 37
   left) and stopped with two cells over capacity above partition 1's pins. With the pin buffers spread over three rows
   (1fa2861), run (b) of the same record took under 5 minutes for its whole global-route stage, five rounds of repair
@@ -279,9 +279,9 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   the diodes (release 1.5's run: -0.145 ns). Its routed `6_final` had no router marker, 6 antenna nets (74 after the
   first detailed route, then three rounds of diodes) and setup -0.430 ns at ss (release 1.5: -0.306 ns). Its ECO ended
   after three rounds at setup +0.161 ns at ss and hold +0.062 ns at ff on the ECO's own count, with no antenna, slew
-  or capacitance violation. Its sign-off without DRC passed 20 layout checks; LVS, `levels`, goals and `record` had
-  not finished and DRC had not run when this landed. Of the 829 nets that a plain global route leaves in violation,
-  751 are driven by the top's own cells, the worst at 31 times the limit.
+  or capacitance violation. Its sign-off without DRC passed every check but `record` (cell area +2.5%); DRC did not
+  run. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own cells, the worst
+  at 31 times the limit.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
   16,646). The cause was not traced. The partition signed off in clean-signoff-28 is the second build.
