@@ -89,6 +89,7 @@ clean-signoff-27    correlator  release pass   +0.507 *  0         +0.115 *  0  
 clean-signoff-27    sync_bank   release pass   +0.174 *  0         +0.074 *  0         0 (drc)     214,107 um2 of cells, 89119a1
 clean-signoff-28    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 2ef16bf
 clean-signoff-28    sync_bank   global route   +0.225    0         +0.115    fail      not run     2ef16bf, at the tree; GRT-0232
+clean-signoff-28 b  sync_bank   sign-off fail  +0.275 *  0         +0.063 *  0         not run     219,490 um2 of cells, 1fa2861
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -209,7 +210,8 @@ Records
 - ``clean-signoff-28.rst``: the partition's LEF with antenna figures that hold in process order (inputs 0.06 um2 of
   gate, outputs no diffusion) and the top's buffers beside the partitions' inputs (2ef16bf), from an empty build. The
   partition signed off; the top's global route stopped with GRT-0232 after five rounds of antenna repair (3 h 26 min,
-  4,282 diodes), two cells over capacity above partition 1's pins, which 1fa2861 answers, not yet run.
+  4,282 diodes), two cells over capacity above partition 1's pins. With 1fa2861, run (b) routed the top and passed
+  every check of its sign-off but ``record`` (cell area +2.5%), DRC left out.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
