@@ -221,7 +221,9 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-27 (release 1.5) after its ECO
+Layout pictures: ``sync_bank-clean-signoff-28.png`` shows main's top of run clean-signoff-28 (b) after its ECO
+(``make placed-picture PICTURE_DB=build/sync_bank/7_eco.odb``, renamed), and ``correlator-clean-signoff-28.png`` the
+partition's GDS of the same build (``make picture``, renamed). Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-27 (release 1.5) after its ECO
 (``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
 (``make picture PICTURE_GDS=build/correlator/6_final.gds``); ``sync_bank-clean-signoff-25.png`` and
 ``correlator-clean-signoff-25.png`` show the layout of run clean-signoff-25 (not signed off), made the same way;
