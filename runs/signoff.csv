@@ -15,16 +15,16 @@ correlator,timed_endpoints,33517
 correlator,wire_length_um,557963
 sync_bank,bench_lock_latency_cycles,15
 sync_bank,bench_replay_cycles,8540
-sync_bank,cell_area_um2,214107
+sync_bank,cell_area_um2,219494
 sync_bank,core_area_um2,7.21005e+06
 sync_bank,die_area_um2,7.35445e+06
 sync_bank,excepted_endpoints,12
 sync_bank,exceptions,6
-sync_bank,hold_slack_ns,0.074054
+sync_bank,hold_slack_ns,0.062539
 sync_bank,max_delays_ns,5
 sync_bank,period_ns,13.333
-sync_bank,power_mw,141.749
-sync_bank,setup_slack_ns,0.174472
+sync_bank,power_mw,141.817
+sync_bank,setup_slack_ns,0.274617
 sync_bank,synth_cells,14951
 sync_bank,timed_endpoints,18509
-sync_bank,wire_length_um,2.13135e+06
+sync_bank,wire_length_um,2.13662e+06
