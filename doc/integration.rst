@@ -61,7 +61,8 @@ Pins                                                                Edge        
 ``VDD``, ``VSS``                                                    West, east  met5   Both ends of every met5 strap
 ==================================================================  ==========  =====  ================================
 
-The spans above and the full table below are those of the top's database of run clean-signoff-27. The table is
+The spans above and the full table below are those of the top's database of run clean-signoff-28 (b), release 1.6,
+and the same as release 1.5's. The table is
 generated, and ``make integration-tables`` writes it again, with the supply table of the next section, from the top's
 database and its sign-off reports.
 
@@ -91,14 +92,14 @@ over the partition row and five 3.2 um wide over the bus band and the SRAM block
 each. The chip's ring must connect to all 24 shapes of each net, west and east.
 
 The table gives the current into each shape at the sign-off workload (``test=workload``, mode func, tt_025C_1v80),
-from the static IR analysis of run clean-signoff-27. It holds every shape at the ideal supply. The straps over the
+from the static IR analysis of run clean-signoff-28 (b). It holds every shape at the ideal supply. The straps over the
 partitions carry about three quarters of the current (60.6 of 78.8 mA on ``VDD``).
 
 .. include:: sync_bank_feeds.rst
 
 The specification allows 3% static drop per rail inside the block, shared as 1% in the partition and 2% at the top,
-and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-27
-adds the levels to 1.047% for ``VDD`` (0.020% + 1.026%) and 1.032% for ``VSS`` (0.017% + 1.014%). The drop in the
+and measured below the feed shapes. That is 54 mV per rail at 1.8 V. ``make ir-sum`` in run clean-signoff-28 (b)
+adds the levels to 1.047% for ``VDD`` (0.020% + 1.027%) and 1.032% for ``VSS`` (0.017% + 1.014%). The drop in the
 chip's ring and in its connections to the feed shapes comes on top, so the chip's own IR budget must leave the block
 its full 3% below the shapes. The analysis assumes that all 24 shapes of a net sit at one voltage. No analysis
 covers a ring that feeds one end only or feeds the ends unequally.
@@ -110,15 +111,15 @@ Clocks
 enters a ``clkbuf_16`` at the pin.
 
 The table gives the insertion delay from each pin to its register clock pins, late arrival with the 5% OCV derate,
-from the flat clock report of both levels (``make clock-report`` in run clean-signoff-27, the partitions' registers
+from the flat clock report of both levels (``make clock-report`` in run clean-signoff-28 (b), the partitions' registers
 and the spare flops included).
 
 ========================  ======================  =============================  =============================
 Pin                       Clock pins              ss_100C_1v60                   ff_n40C_1v95
 ========================  ======================  =============================  =============================
-``core_clk``              29,325 registers        6.471 to 7.269 ns, mean 6.758  2.387 to 2.691 ns, mean 2.520
-``core_clk``              8 SRAM clock pins       6.606 to 7.039 ns              2.450 to 2.603 ns
-``reg_clk``               317 registers           6.799 to 7.380 ns, mean 7.065  2.464 to 2.695 ns, mean 2.587
+``core_clk``              29,325 registers        6.410 to 7.084 ns, mean 6.756  2.375 to 2.646 ns, mean 2.513
+``core_clk``              8 SRAM clock pins       6.410 to 6.826 ns              2.383 to 2.532 ns
+``reg_clk``               317 registers           6.823 to 7.456 ns, mean 7.135  2.470 to 2.719 ns, mean 2.608
 ========================  ======================  =============================  =============================
 
 The port budgets count from the register nearest the mean arrival, taken midway between early and late arrival. In
@@ -132,12 +133,13 @@ The Liberty views carry this in their arcs. In the top's ss view of the hand-off
 clean-signoff-24), for example, ``smp_valid`` must be held 4.11 ns (rising) and 4.42 ns (falling) after the edge at
 the ``core_clk`` pin, and ``lock_valid`` changes 9.12 to 9.42 ns after it at the lightest load of the table (0.5 fF).
 In release 1.3 the ``reg_clk`` registers arrived about 0.5 ns later at ss than in release 1.2 (mean 7.334 against 6.830
-ns; 7.175 ns in release 1.4 and 7.065 ns in clean-signoff-27, whose ``reg_clk`` registers hang on a tap of their own
-behind the entry buffer). Part of it was read from the databases: at the top's final stage, before the ECO, the top's
+ns; 7.175 ns in release 1.4, 7.065 ns in clean-signoff-27 and 7.135 ns in clean-signoff-28 (b), whose ``reg_clk``
+registers hang on a tap of their own behind the entry buffer). Part of it was read from the databases: at the top's final stage, before the ECO, the top's
 own report gives a mean 0.19 ns later than release 1.2's (7.020 against 6.830 ns), with four spare flops on ``reg_clk``
 in two groups at the west end and 1,745 um along the strip, and the ECO of release 1.3 splits the tree's root net (1,321
 um) in its second round, which release 1.2's did not. The share of each was not measured for release 1.4. Sign-off of
-clean-signoff-27 passes hold on every path, crossings included, with +0.074 ns at worst.
+clean-signoff-28 (b) passes hold on every path, crossings included, with +0.063 ns at worst (+0.074 ns in
+clean-signoff-27).
 
 ``reg_clk`` must be ``core_clk`` divided by two at the clock controller, with each rising edge at its pin coinciding
 with every other rising edge of ``core_clk`` at its pin. The bank times the crossings between the two as single-cycle
@@ -148,23 +150,26 @@ pins adds to those paths inside the block, where the chip's timing of the Libert
 parasitics, takes the worst setup and hold slack of the register-to-register paths each way between the clocks, in
 both modes at ss, tt and ff, and reports how late and how early a ``reg_clk`` edge may come against its ``core_clk``
 edge, beyond the constraints' uncertainty. A late ``reg_clk`` edge uses up the hold margin into ``reg_clk`` registers
-and the setup margin out of them, and an early one the other two. On the top of run clean-signoff-27 (signed off):
+and the setup margin out of them, and an early one the other two. On the top of run clean-signoff-28 (b) (release 1.6):
 
 ==========  ====================  ====================  ======================================================
 Corner      ``reg_clk`` late by   ``reg_clk`` early by  Binding paths (functional mode)
 ==========  ====================  ====================  ======================================================
-ss          0.574 ns              0.807 ns              hold ``u_core_events`` into ``u_register_block``; hold
+ss          0.383 ns              0.865 ns              hold ``u_core_events`` into ``u_register_block``; hold
+                                                        from the lockup latch ``scan_lockup_1`` into a spare
+                                                        flop's scan input
+tt          0.127 ns              0.404 ns              hold ``u_core_events`` into ``u_register_block``; hold
                                                         ``u_register_block`` into ``u_island_1``
-tt          0.239 ns              0.304 ns              hold ``u_core_events`` into ``u_register_block``; hold
-                                                        ``u_register_block`` into ``u_island_3``
-ff          0.115 ns              0.147 ns              the same two paths as at tt
+ff          0.062 ns              0.196 ns              the same two paths as at tt
 ==========  ====================  ====================  ======================================================
 
-The block therefore needs each ``reg_clk`` edge at its pin less than 0.115 ns after the matching ``core_clk`` edge and
-less than 0.147 ns before it, against 0.214 and 0.301 ns in release 1.4 (run clean-signoff-24). Setup leaves 0.906
-ns at ss on the path from the core reset synchronizer into the register block's AXI slave, the nearest a crossing's
-setup comes, so a ``reg_clk`` edge that leads by 0.807 ns meets hold first. Shift mode allows the same lag and lead
-(``make clock-skew`` reads the same hold paths there). On the unsigned run clean-signoff-23 the same measure gave
+The block therefore needs each ``reg_clk`` edge at its pin less than 0.062 ns after the matching ``core_clk`` edge and
+less than 0.196 ns before it, against 0.115 and 0.147 ns in release 1.5 (run clean-signoff-27) and 0.214 and 0.301 ns
+in release 1.4 (run clean-signoff-24). The lag equals the top's worst hold slack at ff, on that crossing's path (+0.062 ns in flat timing,
++0.063 ns in sign-off). Setup leaves 1.296 ns at ss on the path from the core reset
+synchronizer into the register block's AXI slave, the nearest a crossing's setup comes, so a ``reg_clk`` edge that
+leads by 0.865 ns meets hold first. Shift mode allows the same lag and lead at tt and ff, and at ss the same lag
+and 0.905 ns of lead. On the unsigned run clean-signoff-23 the same measure gave
 0.023 ns and 0.208 ns, set by the same ``u_core_events`` crossing.
 
 In scan shift both clocks run at 50 ns and in phase, because the top's chain 16 changes between ``reg_clk`` and
@@ -219,7 +224,7 @@ the completing sample is on ``smp_data`` (14, 15 for the second of two points fr
 in an island's queue). The bound holds outside a replay and an island's catch-up after it. A sync word completed by a
 sample accepted during a replay is found only when the replay sends that sample, up to the replay's length later, and
 one completed by a sample that waits in an island's hand-over buffer after the replay comes later by that wait. The
-bench measured 15 in the sign-off of run clean-signoff-27.
+bench measured 15 in the sign-off of run clean-signoff-28 (b).
 
 Scan
 ----
@@ -232,7 +237,7 @@ the partition's final netlists and takes the clock of each of the top's flops fr
 
 For shift, ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1 (or every chain would clear), and both clocks
 run at 20 MHz. The scan pins take 10 ns of the 50 ns period on the tester's side, and 1,672 shifts fill the longest
-chain of run clean-signoff-27, spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates
+chain of run clean-signoff-28 (b), spare flops included. In operation ``scan_en`` and ``scan_mode`` are 0. The clock gates
 are ``sdlclkp_4`` with ``scan_en`` as the test enable. Only the functional and shift modes are constrained, so capture
 cycles have not been timed.
 
@@ -272,32 +277,35 @@ are the top's Liberty views at every corner.
 The specification asks for 4 mW per SRAM in power analysis, since the macro has no real power model. The project sets no
 figure for it, and sign-off takes what the macro's Liberty gives, a fixed 13.8 pJ per clock edge on each port whatever
 the access, plus 17.7 uW of leakage. At 75 MHz on both ports that is 4.16 mW per SRAM in the sign-off of run
-clean-signoff-27, 16.6 mW of the block's 141.7 mW, and the IR drop and the feed currents above rest on it. Each
+clean-signoff-28 (b), 16.6 mW of the block's 141.8 mW, and the IR drop and the feed currents above rest on it. Each
 partition counts with the 24.9 mW of its own sign-off in that run rather than the top's activity, and glitch power is
 left out.
 
 Checks run and not run
 ----------------------
 
-On the databases of run clean-signoff-27 (``make signoff`` from an empty build, with the top's ECO run again at
-commit 5a2a759), ``signoff run --release`` passes on both levels at commit 89119a1, the partition with 28 checks and
-the top with 30, with nothing open. That commit differs from 5a2a759 only in ``signoff/pending`` and
-``runs/signoff.csv``. The run's own sign-off passed the partition and every check of the top but ``record``, whose
-figures were release 1.4's; ``runs/signoff.csv`` was recorded from the same build before the release run. That is
-release 1.5 (tag ``v1.5``). Release 1.4 (run clean-signoff-24, tag ``v1.4`` at b335a26) passed with 28 and 30
-checks, release 1.3 (run clean-signoff-13, tag ``v1.3`` at 1466c84) with 29 and 31, release 1.2 (run
-clean-signoff-8) with 29 and 31, release 1.1 (run clean-signoff-7) with 28 and 30, and release 1.0 (run
-clean-signoff-2) with 29 and 31. The figures on this page name the release or run where they were measured, and the
-pin, supply feed, scan chain and spare group tables are generated from the build of run clean-signoff-27. Sign-off
-covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both modes at ss, tt and ff with
-extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the power grid, static IR drop,
-DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the SRAMs as black boxes. Its DRC
-does not check density. Of the project's own checks in run clean-signoff-27, ``scan-check``, ``xcheck``,
-``spare-check``, ``flat-timing`` (48 of 48 items, hold +0.058 ns at ff), ``clock-report``, ``clock-skew`` and
-``ir-sum`` pass. Every partition port budget is met at all four placements.
+On the databases of run clean-signoff-28 (b) (``make signoff`` from an empty build at commit 2ef16bf, then both
+levels built again from their floorplans with the flow of commit 1fa2861), ``signoff run --release`` passes on both
+levels at commit 62de8d2, the partition with 29 checks and the top with 31, with nothing open. That commit differs from
+1fa2861 in no file that the flow or sign-off reads but ``signoff/pending`` and ``runs/signoff.csv``. The run's own
+sign-off of the top, DRC included, passed every check but ``record``, whose figures were release 1.5's;
+``runs/signoff.csv`` was recorded from the same build before the release run. That is release 1.6 (tag ``v1.6``).
+Release 1.5 (run clean-signoff-27, tag ``v1.5`` at 89119a1) passed with 28 and 30 checks, release 1.4 (run
+clean-signoff-24, tag ``v1.4`` at b335a26) with 28 and 30, release 1.3 (run clean-signoff-13, tag ``v1.3`` at
+1466c84) with 29 and 31, release 1.2 (run clean-signoff-8) with 29 and 31, release 1.1 (run clean-signoff-7) with 28
+and 30, and release 1.0 (run clean-signoff-2) with 29 and 31. The figures on this page name the release or run where
+they were measured, and the pin, supply feed, scan chain and spare group tables are generated from the build of run
+clean-signoff-28 (b). Sign-off covers the bench on RTL and netlists, equivalence, crossings, setup and hold in both
+modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, electrical limits, routing, antennas, the
+power grid, static IR drop, DRC and LVS. The top's DRC and LVS take the partition, checked in its own run, and the
+SRAMs as black boxes. Its DRC does not check density, and its antenna check reads the partition's and the SRAMs' LEF
+views, whose input gate areas (0.06 um2) are a margin, not a measurement of the macros' own wires. Of the project's
+own checks in run clean-signoff-28 (b), ``scan-check``, ``xcheck``, ``spare-check``, ``flat-timing`` (48 of 48 items,
+hold +0.062 ns at ff), ``clock-report``, ``clock-skew`` and ``ir-sum`` pass. Every partition port budget is met at
+all four placements; the thinnest is ``u_correlator_3``'s ``res_tag[6]``, +0.094 ns of setup at ss.
 
-``make handoff RUN_NAME=clean-signoff-27`` ran at the release commit 89119a1 on the run's build, in a clean checkout, as
-its manifest notes with the commit and the run (release 1.4's ran at b335a26 on clean-signoff-24's build). It wrote the
+``make handoff RUN_NAME=clean-signoff-28`` ran at the release commit 62de8d2 on the run's build, in a clean checkout, as
+its manifest notes with the commit and the run (release 1.5's ran at 89119a1 on clean-signoff-27's build). It wrote the
 views of both levels (GDS, LEF, Liberty at the three corners each in a session of its own, netlists with and without
 supply pins, SPEF at three corners, SDC of both modes), checked that each abstract view came from the stage handed off,
 and that the netlists, LEF and Liberty views of each level carry the same ports (128 signal ports in the partition, 242

@@ -578,20 +578,20 @@ four placements included. ``make clock-split`` splits each arrival into the part
 through, reading the flat design with both levels' extracted parasitics as the clock report does. At ss:
 
 =================================  ==================================  ==================================  =====================
-Part                               clean-signoff-24 (release 1.4)      clean-signoff-27 (release 1.5)      Origin
+Part                               clean-signoff-27 (release 1.5)      clean-signoff-28 (b) (release 1.6)  Origin
 =================================  ==================================  ==================================  =====================
-All register clock pins            6.354 to 7.078 ns (mean 6.626)      6.471 to 7.269 ns (mean 6.758)
-Trunk to the station               0.404 to 2.826 ns                   0.419 to 2.967 ns                   floorplan
-Balance stages ahead of a tap or   1.086 to 5.426 ns                   1.078 to 5.349 ns                   choice, 0.22 ns steps
+All register clock pins            6.471 to 7.269 ns (mean 6.758)      6.410 to 7.084 ns (mean 6.756)
+Trunk to the station               0.419 to 2.967 ns                   0.425 to 2.854 ns                   floorplan
+Balance stages ahead of a tap or   1.078 to 5.349 ns                   1.080 to 5.368 ns                   choice, 0.22 ns steps
 partition pin
-Top leaf tree below a tap          0.459 to 2.302 ns                   0.440 to 2.110 ns (lone sinks'      tree builder
-                                                                       chains included)
-SRAM station's leaves              0.554 ns apart (leaf part of the    0.331 ns apart (leaf part of the    tree builder
-                                   SRAM tap's 790 registers)           SRAM tap's 800 registers)
-Partition, pin to registers        2.24 to 2.65 ns                     2.24 to 2.65 ns                     tree builder
-One partition's registers          0.390 ns apart                      0.392 ns apart                      tree builder
+Top leaf tree below a tap          0.440 to 2.110 ns (lone sinks'      0.439 to 2.106 ns (lone sinks'      tree builder
+                                   chains included)                    chains included)
+SRAM station's leaves              0.331 ns apart (leaf part of the    0.369 ns apart (leaf part of the    tree builder
+                                   SRAM tap's 800 registers)           SRAM tap's 800 registers)
+Partition, pin to registers        2.24 to 2.65 ns                     2.25 to 2.71 ns                     tree builder
+One partition's registers          0.392 ns apart                      0.392 ns apart                      tree builder
 ECO useful-skew cells              none                                none                                choice
-Spread at ff                       0.266 ns                            0.304 ns
+Spread at ff                       0.304 ns                            0.270 ns
 =================================  ==================================  ==================================  =====================
 
 The trunk and the balance stages are large, but they cancel by design: each station's stages bring its registers to
@@ -621,12 +621,14 @@ clean-signoff-8, rebuilt at b9016e9) stands in this table at tag ``v1.3``. In re
 as the spread of the leaf part among the registers of the SRAM block's tap, since the basis of the earlier column was
 not read again, and the ECO lent no register clock delay. Release 1.4 builds the trees as release 1.3 did; its ECO's
 leaf splits and the span rule's splits of ``reg_clk``'s tree are its only changes to them. Release 1.3's column (run
-clean-signoff-13) stands in this table at tag ``v1.4``. Release 1.5 takes the lone sinks off the taps onto chains of
+clean-signoff-13) stands in this table at tag ``v1.4``. Release 1.4's column (run clean-signoff-24) stands in this table at tag ``v1.5``. Release 1.5 takes the lone sinks off the taps onto chains of
 their own, hangs ``reg_clk``'s registers on a tap behind the entry buffer, and its ECO gives slow nets inside a tap's
 tree a copy of their driver; in clean-signoff-27 the SRAM tap's registers had spanned 0.686 ns at ss in sign-off before
 that rule, against the 0.331 ns of leaf part above after it. Its latest register is ``u_island_1/u_queue/_1126_`` on
 ``u_correlator_1``'s tap (group mean 0.175 ns after all registers' mean), and its leaf splits, as the span rule's, were
-not balanced again.
+not balanced again. Release 1.6 builds the trees as release 1.5 did; its column comes from ``make clock-split`` on
+the build of clean-signoff-28 (b), with the partition's parts read as insertion from the first cell inside the
+partition.
 
 Every flop is on a scan chain of at most 2,000 flops. The partition has ``NUM_BINS`` / 2 + 1 chains (four at six
 bins, 1,665 flops each), and the top has two. Every chain has its own scan pins on the west edge. Clock gates are

@@ -90,6 +90,10 @@ clean-signoff-27    sync_bank   release pass   +0.174 *  0         +0.074 *  0  
 clean-signoff-28    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 2ef16bf
 clean-signoff-28    sync_bank   global route   +0.225    0         +0.115    fail      not run     2ef16bf, at the tree; GRT-0232
 clean-signoff-28 b  sync_bank   sign-off fail  +0.275 *  0         +0.063 *  0         not run     219,490 um2 of cells, 1fa2861
+clean-signoff-28 b  correlator  sign-off pass  +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 1fa2861
+clean-signoff-28 b  sync_bank   sign-off fail  +0.275 *  0         +0.063 *  0         0 (drc)     219,494 um2 of cells, 7117f5d
+clean-signoff-28 b  correlator  release pass   +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 62de8d2
+clean-signoff-28 b  sync_bank   release pass   +0.275 *  0         +0.063 *  0         0 (drc)     219,494 um2 of cells, 62de8d2
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -211,7 +215,11 @@ Records
   gate, outputs no diffusion) and the top's buffers beside the partitions' inputs (2ef16bf), from an empty build. The
   partition signed off; the top's global route stopped with GRT-0232 after five rounds of antenna repair (3 h 26 min,
   4,282 diodes), two cells over capacity above partition 1's pins. With 1fa2861, run (b) routed the top and passed
-  every check of its sign-off but ``record`` (cell area +2.5%), DRC left out.
+  every check of its sign-off but ``record`` (cell area +2.5%), DRC left out. Its full sign-off at 7117f5d, DRC
+  included, failed only ``record``. Release 1.6: ``runs/signoff.csv`` recorded from the build, the pending rows
+  removed, and ``signoff run --release`` at 62de8d2 on the same build passed both levels (partition 29 checks, top
+  31); tag ``v1.6``. ``make handoff RUN_NAME=clean-signoff-28`` at 62de8d2 on the same build wrote every view of both
+  levels.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 
@@ -221,10 +229,9 @@ Records
 - Hand-off at df95602: ``make handoff`` on a copy of clean-signoff-8's build wrote every view of both levels, the
   partition's unchanged, and its port checks passed (128 signal ports in the partition, 242 at the top).
 
-Layout pictures: ``sync_bank-clean-signoff-28.png`` shows main's top of run clean-signoff-28 (b) after its ECO
-(``make placed-picture PICTURE_DB=build/sync_bank/7_eco.odb``, renamed), and ``correlator-clean-signoff-28.png`` the
-partition's GDS of the same build (``make picture``, renamed). Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-27 (release 1.5) after its ECO
-(``make placed-picture`` on ``7_eco.odb``), and ``correlator.png`` the partition's GDS of the same run
-(``make picture PICTURE_GDS=build/correlator/6_final.gds``); ``sync_bank-clean-signoff-25.png`` and
+Layout pictures: ``sync_bank.png`` shows the top of run clean-signoff-28 (b) (release 1.6) after its ECO
+(``make placed-picture PICTURE_DB=build/sync_bank/7_eco.odb``), and ``correlator.png`` the partition's GDS of the same
+build (``make picture PICTURE_GDS=build/correlator/6_final.gds``); ``sync_bank-clean-signoff-25.png`` and
 ``correlator-clean-signoff-25.png`` show the layout of run clean-signoff-25 (not signed off), made the same way;
 ``sync_bank-clean-signoff-5.png`` shows the top of run clean-signoff-5 after its ECO. The partitions of clean-signoff-5 and 6 were not pictured.
+Release 1.5's pictures (run clean-signoff-27) are the same two files at tag ``v1.5``.

@@ -167,3 +167,37 @@ signed off), ``levels`` and ``goals`` passed too, each failing only on its pendi
 Setup +0.275 ns at ss, hold +0.063 ns at ff, 141.82 mW, 12 excepted endpoints. The 2.5% of cell area over release
 1.5's comes with the 4,302 antenna diodes and the 372 pin buffers. ``drc`` and the own checks did not run, so the top
 is not signed off.
+
+Sign-off with DRC, record and release 1.6
+-----------------------------------------
+
+In a new session (same machine, build folder kept, checkout laid anew at 7117f5d, whose flow files equal 1fa2861's,
+so that every stage's stamp matched and nothing was rebuilt), ``signoff run signoff/sync_bank.toml -j 4`` on (b)'s
+build, every check, DRC included, from 08:58 to 09:41::
+
+    FAIL  drc          3 of 4 items passed, 2673 s
+            fail pending/*: nothing fails under the pending row sync_bank:drc: remove the row
+    OPEN  record       16 of 17 items passed, 0 s
+            fail cell_area_um2: 2.1949e+05, recorded as 2.1411e+05 (within 4.28e+03)
+    SIGNOFF FAIL sync_bank (not signed off): 29 passed; failed: drc; open: record; not applicable: frozen, rebuilt, faults
+
+DRC found nothing; the only failure was the pending row. The own checks on the same build (``make xcheck``,
+``scan-check`` on both levels, ``spare-check``, ``flat-timing``, ``clock-report``, ``clock-skew``, ``ir-sum``) all
+passed: flat timing 48 of 48 items (setup +0.325 ns and hold +0.218 ns at ss, hold +0.062 ns at ff, the thinnest
+result budget +0.094 ns of setup at ss on ``u_correlator_3``'s ``res_tag[6]``), ``reg_clk`` may lag ``core_clk`` by
+0.062 ns and lead it by 0.196 ns at ff (0.115 and 0.147 ns in release 1.5), IR drop 1.047% (VDD) and 1.032% (VSS)
+summed over both levels.
+
+With both pending rows removed, ``signoff run --record --only size,placement,routing,slack,power,constrained,
+exceptions,sdc,bench`` on both levels wrote ``runs/signoff.csv`` (62de8d2): the partition's figures came out as
+release 1.5's; the top's cell area 219,494 um2 (214,107), setup +0.275 ns (+0.174), hold +0.063 ns (+0.074),
+141.82 mW (141.75) and wire length 2,136,620 um (2,131,350). ``signoff run --release`` at 62de8d2 on the same
+build::
+
+    SIGNOFF PASS correlator: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sync_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+That is release 1.6 (tag ``v1.6`` at 62de8d2). ``make handoff RUN_NAME=clean-signoff-28`` in a clean checkout at
+62de8d2 on the same build wrote 24 files with their manifest (128 signal ports in the partition, 242 at the top,
+alike in netlists, LEF and Liberty views), and ``make spare-table``, ``bus-plan``, ``spec-tables``, ``scan-table``
+and ``integration-tables`` wrote the generated tables of the integration notes and the specification from it.

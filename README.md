@@ -7,22 +7,24 @@ sync word at every sample. The best hypothesis over threshold leaves on a lock o
 level `sync_bank` holds four instances of one hardened partition `correlator`, four SRAMs, and the history,
 resampler, winner, rewind and register logic.
 
-![Placement of the top after its ECO (run clean-signoff-27, release 1.5): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
+![Placement of the top after its ECO (run clean-signoff-28 (b), release 1.6): the four partitions on the south edge and the four SRAMs to the east as labelled outlines; the bus band is the strip of cells above the partitions, and the top's units (the four resampler islands, rewind engine, history controller, register block and winner select) each have a colour of their own](runs/sync_bank.png)
 
-**Status: main's layout is not signed off.** Main's partition LEF now gives every input a gate area of 0.06 um2 and no
-output a diffusion area, and the top buffers every partition input beside its pin (see the flow changes below),
-because release 1.5's figures let the top's antenna check pass wires into and out of the partitions that the layout
-does not protect. In run clean-signoff-28 (`runs/clean-signoff-28.rst`, `make signoff` from an empty build, flow of
-commit 2ef16bf) the partition signed off again with the new view (SIGNOFF PASS, 29 checks; setup +0.527 ns, hold
-+0.112 ns, 24.936 mW), but the top's global route stopped with GRT-0232 after 3 h 26 min of antenna repair, two
-global-route cells over capacity by one track above partition 1's pins. With the pin buffers spread (1fa2861), run (b)
-of the same record reached the end of global route (13 antenna nets left, setup -0.600 ns at ss). Run (b) then routed
-the top and ran its ECO, and a sign-off of that layout without DRC passed every check but `record` (setup +0.275 ns,
-hold +0.063 ns, 141.82 mW, LVS and antenna among them), which failed on cell area, 219,490 um2 against release 1.5's
-214,110 (+2.5%, bound 2%), from the 4,302 antenna diodes and the 372 pin buffers. DRC and the own checks did not run
-on it, so the top is not signed off; `signoff/pending` lists DRC and the area figure.
+**Status: release 1.6 is signed off** (tag `v1.6` at 62de8d2, run clean-signoff-28 (b),
+`runs/clean-signoff-28.rst`). Its partition LEF gives every input a gate area of 0.06 um2 and no output a diffusion
+area, and the top buffers every partition input beside its pin (see the flow changes below), because release 1.5's
+figures let the top's antenna check pass wires into and out of the partitions that the layout does not protect. Run
+clean-signoff-28 was `make signoff` from an empty build at commit 2ef16bf: its partition signed off, and its top's
+global route stopped with GRT-0232 after 3 h 26 min of antenna repair. Run (b) of the same record built both levels
+again from their floorplans with the flow of commit 1fa2861, which spreads the pin buffers over three rows. On that
+build the top's sign-off, DRC included, passed every check but `record`, whose cell area was 2.5% over release 1.5's
+(4,302 antenna diodes and 372 pin buffers). With `runs/signoff.csv` recorded from that build, `signoff run --release`
+at 62de8d2 gave SIGNOFF PASS for the partition (29 checks; setup +0.507 ns, hold +0.115 ns, 24.935 mW) and the top
+(31 checks; setup +0.275 ns, hold +0.063 ns, 141.82 mW), and every own check passed on it. Commit 62de8d2 differs
+from 1fa2861 in no file that the flow or sign-off reads but `signoff/pending` and `runs/signoff.csv`.
+`make handoff RUN_NAME=clean-signoff-28` at 62de8d2 wrote every view of both levels. No single run has yet taken
+release 1.6's flow from an empty build to a signed-off top (see Not checked, and open).
 
-Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command: `make signoff` from an
+Release 1.5 (tag `v1.5` at 89119a1, run clean-signoff-27) was signed off by the command too: `make signoff` from an
 empty build at commit 694c18f, with the top's ECO run again from its routed database at 5a2a759, gave SIGNOFF PASS
 for the partition (28 checks; setup +0.507 ns, hold +0.115 ns) and passed every check of the top but `record`; with
 `runs/signoff.csv` recorded from that build, `signoff run --release` at 89119a1 passed both levels (partition 28
@@ -39,7 +41,7 @@ check passed on it (top setup +0.200 ns and hold +0.092 ns in sign-off, flat tim
 does not have the catch-up mend, so at live rates just under s / 32,768 its island queues can overflow after a
 replay's hand-over and a word sent just after `REPLAY_DONE` can be lost.
 
-Since release 1.5 the flow has these changes:
+Against release 1.5, release 1.6 has these flow changes:
 
 - The partition's LEF gives each input a gate area of 0.06 um2 and no output a diffusion area (2ef16bf). Release
   1.5's view gave every pin a `buf_4`'s figures (0.2475 um2 of gate, 0.891 um2 of diffusion). In process order a
@@ -54,7 +56,7 @@ Since release 1.5 the flow has these changes:
 - The ECO's last antenna fallback, a buffer that takes a gate's long wire, also serves a macro's pin, with the buffer
   outside the macro's halo (2ef16bf).
 
-Since release 1.4 the flow has these changes, each traced to a miss of runs clean-signoff-25 to -27:
+Against release 1.4, release 1.5 has these flow changes, each traced to a miss of runs clean-signoff-25 to -27:
 
 - A spare group whose anchor is kept out goes to the nearest free point in any direction (46dfa51; an output buffer
   beside partition 0 had been 528 um from its group).
@@ -163,33 +165,35 @@ comes from a sign-off timing report:
 
 ## Targets and results
 
-The table gives the signed-off figures of run clean-signoff-27 (`make signoff` from an empty build, flow of commit
-5a2a759, judged again with `signoff run --release` at commit 89119a1), except where a row names another run. They are
-release 1.5's. Main's partition gave the same kind of figures in clean-signoff-28 (setup +0.527 ns, hold +0.112 ns),
-and its top has no routed figures yet.
+The table gives the signed-off figures of run clean-signoff-28 (b) (both levels built from their floorplans with the
+flow of commit 1fa2861 on the synthesis of an empty build at 2ef16bf, judged again with `signoff run --release` at
+commit 62de8d2), except where a row names another run. They are release 1.6's. Release 1.5's are in its run record
+(`runs/clean-signoff-27.rst`) and the run table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-27 |
-| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-27 |
-| Core clock, top | as the partition | setup +0.174 ns (sign-off); flat, both levels' parasitics: +0.177 ns | clean-signoff-27 |
-| Hold, top | as the partition | +0.074 ns (sign-off); flat +0.058 ns at ff, +0.170 ns at ss | clean-signoff-27 |
-| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.303 ns setup (`u_correlator_3`), +0.178 ns hold (`u_correlator_1`), at ss | clean-signoff-27 |
-| Lock latency, pins to pins | at most 18 cycles | Outside a replay and an island's catch-up after it: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream. A word completed by a sample that waits in an island's hand-over buffer after a replay comes later as well, by the few cycles of that wait, which the bench does not measure | bench `test=live`, sign-off of clean-signoff-27 |
-| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-27 |
-| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-27 |
-| Top utilisation | 46% at the start | 46.1% at floorplan, 46.8% routed | clean-signoff-27 |
-| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-27 |
+| Core clock, partition | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | setup +0.507 ns (sign-off) | clean-signoff-28 (b) |
+| Hold, partition | 50 ps uncertainty at ff_n40C_1v95 | +0.115 ns (sign-off) | clean-signoff-28 (b) |
+| Core clock, top | as the partition | setup +0.275 ns (sign-off, output `rwd_req_ready`; +0.374 ns between registers); flat, both levels' parasitics: +0.325 ns | clean-signoff-28 (b) |
+| Hold, top | as the partition | +0.063 ns (sign-off); flat +0.062 ns at ff, +0.218 ns at ss | clean-signoff-28 (b) |
+| Partition port budgets | the specification's budget table | every budget met at all four placements, both modes and both corners (flat-timing); worst result margins +0.094 ns setup (`u_correlator_3`, `res_tag[6]`, ss), +0.214 ns hold (`u_correlator_0`, ff) | clean-signoff-28 (b) |
+| Lock latency, pins to pins | at most 18 cycles | Outside a replay and an island's catch-up after it: 16 at worst by design (14, 15 for the second of two points from one input, 16 when points wait in an island's queue); the bench measured 15 (per hypothesis 14 or 15 on RTL and on the final netlists, table in the specification, from clean-signoff-2). During a replay the figure is missed: a sync word completed by a sample accepted while a replay runs is found only when the replay sends that sample, up to the replay's length later, since a partition holds one stream. A word completed by a sample that waits in an island's hand-over buffer after a replay comes later as well, by the few cycles of that wait, which the bench does not measure | bench `test=live`, sign-off of clean-signoff-28 (b) |
+| Full replay of 8,192 samples | at most 8,600 cycles | 8,540 | bench `test=workload`, sign-off of clean-signoff-28 (b) |
+| Partition utilisation | 50% at the start | 49.3% at floorplan, 57.3% routed | clean-signoff-28 (b) |
+| Top utilisation | 46% at the start | 46.1% at floorplan, 46.9% routed | clean-signoff-28 (b) |
+| Outline | 4:1 strip; goals 489,187 um2 (partition) and 7,354,452 um2 (top) | top 5,386.1 x 1,365.4 um (3.94:1, 7,354,452 um2); partition 771.9 x 633.8 um (489,187 um2) | clean-signoff-28 (b) |
 | Channels between partitions | at most 30 um | 20.24 um | floorplan check |
-| Placed cells | about 70,000 | 88,601 of the function (4 x 16,651 partition + 21,997 top) and 1,204 spares (4 x 182 + 476), taps, decap and fill aside | clean-signoff-27 |
-| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 34 groups, 476 cells (2.1%) | spare-check, clean-signoff-27 |
-| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,447 (one lockup latch) and 1,446; spare flops included | scan-check, clean-signoff-27 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.026% and 1.014% (sign-off) | clean-signoff-27 |
-| Top's own cells | about 10,000 (estimate) | 14,951 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-27 |
+| Placed cells | about 70,000 | 89,959 of the function (4 x 16,651 partition + 23,355 top) and 1,204 spares (4 x 182 + 476), taps, decap and fill aside | clean-signoff-28 (b) |
+| Spare cells | about 1% to 2% of each level's placed cells | partition 13 groups, 182 cells (1.1%); top 34 groups, 476 cells (2.0%) | spare-check, clean-signoff-28 (b) |
+| Scan chains | at most 2,000 flops | partition 4 chains of 1,669 to 1,672; top 2 chains of 1,447 (one lockup latch) and 1,446; spare flops included | scan-check, clean-signoff-28 (b) |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020% VDD and 0.017% VSS, top 1.027% and 1.014% (sign-off) | clean-signoff-28 (b) |
+| Top's own cells | about 10,000 (estimate) | 14,951 synthesized; the four resampler islands are about 2,000 each | top synthesis of clean-signoff-28 |
 
-Every figure in the table comes from run clean-signoff-27, except where the row names another. Figures at the top
+Every figure in the table comes from run clean-signoff-28 (b), except where the row names another. Figures at the top
 that include the SRAMs rest on the macro's typical timing view with a 10% derate, so they are estimates. Release
-1.4's figures are in its run record (`runs/clean-signoff-24.rst`) and the run table.
+1.5's and 1.4's figures are in their run records (`runs/clean-signoff-27.rst`, `runs/clean-signoff-24.rst`) and the
+run table. Against release 1.5, the top's setup rose from +0.174 to +0.275 ns and its hold fell from +0.074 to
++0.063 ns, and the thinnest result budget at ss from +0.303 to +0.094 ns (`u_correlator_3`).
 
 ### Outline at the utilisation targets
 
@@ -205,10 +209,10 @@ utilisation, at the plan's aspect, and the locked limits hold them as `die_area_
 ## Power
 
 Sign-off's power at the workload, from the bench's sustained workload run without cell delays (`test=workload`, run
-clean-signoff-27): 24.94 mW for each partition, and 141.75 mW for the whole top, with its four partitions (99.7 mW)
+clean-signoff-28 (b)): 24.94 mW for each partition, and 141.82 mW for the whole top, with its four partitions (99.7 mW)
 and four SRAMs at 4.16 mW each from the macro's Liberty (16.6 mW), which leaves about 25 mW to the top's own logic
 and clock tree (12.4 mW of it in the clock network). The SRAM figure is an estimate, since the macro has only a
-typical view, and glitch power is left out. Release 1.4 read 140.68 mW (clean-signoff-24) and release 1.3 140.56 mW
+typical view, and glitch power is left out. Release 1.5 read 141.75 mW (clean-signoff-27), release 1.4 140.68 mW (clean-signoff-24) and release 1.3 140.56 mW
 (clean-signoff-13); against release 1.2 (137.57 mW) the spares cost about 0.55 mW a partition, of which 0.09 mW is
 the spare flops' own clock pins and leakage and 0.45 mW the partition's clock tree, which reaches the spare flops
 across the whole partition.
@@ -217,9 +221,9 @@ across the whole partition.
 
 The top's own logic was planned at about 10,000 cells. It synthesizes to 14,951 cells (14,923 in release 1.4, 14,481
 in release 1.3), of which the four resampler islands take about 2,000 each; the rest is the input station, history
-controller, rewind engine, winner select and register block. Placed, the top holds 21,997 cells of its own (timing
-repair, port and repeater buffers, clock tree and antenna diodes included) beside 4 x 16,651 in the partitions,
-88,601 in all against the plan's 70,000 (run clean-signoff-27). The spare cells are counted apart: 182 in each
+controller, rewind engine, winner select and register block. Placed, the top holds 23,355 cells of its own (timing
+repair, port, pin and repeater buffers, clock tree and antenna diodes included) beside 4 x 16,651 in the partitions,
+89,959 in all against the plan's 70,000 (run clean-signoff-28 (b); 88,601 in release 1.5, whose top held 21,997). The spare cells are counted apart: 182 in each
 partition (13 groups, 2,066 um2) and 476 at the top (34 groups, 5,408 um2), 1,204 in all.
 
 ## Using the repository
@@ -256,35 +260,41 @@ items). `signoff run signoff/sync_bank.toml -D last=6_final` judges the top's ro
 
 ## Own checks
 
-Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-27
-(`make signoff` from an empty build, flow of commit 5a2a759).
+Each prints one PASS or FAIL line an item and fails on a missing input. Figures are from run clean-signoff-28 (b)
+(release 1.6's build, flow of commit 1fa2861), run at commit 62de8d2.
 
 | Check | Command | Result |
 |---|---|---|
 | Four-state simulation, no unknown control output after reset | `make xcheck` | passes |
 | Scan shift through every chain | `make scan-check`, both levels | passes: partition 4 chains; top 18 chains, 16 of them through the partitions, 29,633 flops with the spare flops |
 | Spare groups: the mix, inputs tied, dont_touch, flops clocked and on a chain, each unit's reach | `make spare-check` | passes: 13 groups in the partition and 34 at the top; at the top every unit's gates and registers within 358 um of a group (reach 400), each control unit 83% to 100% within 150 um. In run clean-signoff-23 it failed on a history controller cell 490 um from a group, which the spare placement now counts where legalisation puts it |
-| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.177 ns (func, ss), hold +0.170 ns (func, ss) and +0.058 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.303 ns (`u_correlator_3`, ss), worst result hold margin +0.178 ns (`u_correlator_1`, ss) |
-| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all `core_clk` registers 6.471 to 7.269 ns, the partitions' top stations 6.734 to 7.269 ns, the SRAM clock pins 6.606 to 7.039 ns |
-| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | passes: `reg_clk` may come at most 0.115 ns after `core_clk` (ff) and 0.147 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
-| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.026% = 1.047%, VSS 0.017% + 1.014% = 1.032%; utilisation 49.3% and 46.1% |
+| Flat timing: both levels, every partition instance, func and shift, ss and ff | `make flat-timing` | passes 48 of 48 items: setup +0.325 ns (func, ss), hold +0.218 ns (func, ss) and +0.062 ns (ff, func and shift); every partition port budget met at all four placements, worst result setup margin +0.094 ns (`u_correlator_3`, `res_tag[6]`, ss), worst result hold margin +0.306 ns (`u_correlator_0`, ss) and +0.214 ns (`u_correlator_0`, ff) |
+| Flat clock report: insertion and skew with partitions and SRAMs | `make clock-report` | passes at ss and ff: at ss all `core_clk` registers 6.410 to 7.084 ns, the partitions' top stations 6.579 to 6.947 ns, the SRAM clock pins 6.410 to 6.826 ns |
+| Skew that the crossings between `core_clk` and `reg_clk` allow at the pins, both ways, ss, tt and ff, both modes | `make clock-skew` | passes: `reg_clk` may come at most 0.062 ns after `core_clk` (ff) and 0.196 ns before it (ff); the integration notes give each corner. Seen failing on a stage without extracted parasitics |
+| IR drop of both levels summed per rail against 3%, and utilisation at the floorplan | `make ir-sum` | passes: VDD 0.020% + 1.027% = 1.047%, VSS 0.017% + 1.014% = 1.032%; utilisation 49.3% and 46.1% |
 
 ## Not checked, and open
 
-- The top has not been signed off with the partition view's new antenna figures. In clean-signoff-28 its global route
-  spent 3 h 26 min in five rounds of antenna repair (1,088 violations at the start, 4,282 diodes and 1,293 jumpers, 37
-  left) and stopped with two cells over capacity above partition 1's pins. With the pin buffers spread over three rows
-  (1fa2861), run (b) of the same record took under 5 minutes for its whole global-route stage, five rounds of repair
-  (4,302 diodes) included, left no cell over capacity and 13 nets in violation, and read setup -0.600 ns at ss after
-  the diodes (release 1.5's run: -0.145 ns). Its routed `6_final` had no router marker, 6 antenna nets (74 after the
-  first detailed route, then three rounds of diodes) and setup -0.430 ns at ss (release 1.5: -0.306 ns). Its ECO ended
-  after three rounds at setup +0.161 ns at ss and hold +0.062 ns at ff on the ECO's own count, with no antenna, slew
-  or capacitance violation. Its sign-off without DRC passed every check but `record` (cell area +2.5%); DRC did not
-  run. Of the 829 nets that a plain global route leaves in violation, 751 are driven by the top's own cells, the worst
-  at 31 times the limit.
+- Release 1.6's top comes from two runs: clean-signoff-28's empty build at 2ef16bf stopped at the top's global route,
+  and run (b) built both levels again from their floorplans at 1fa2861. Antenna repair at the top's global route
+  legalises each round's diodes and routes the changed nets again at congestion, up to the global router's 50
+  iterations, and how long that takes depends on where the diodes crowd: clean-signoff-28 (a) spent 3 h 26 min in
+  five rounds and stopped with GRT-0232 (two cells one track over capacity above partition 1's pins), (b) took under
+  5 minutes for the whole stage, and clean-signoff-29 (`make signoff` from an empty build at 7117f5d, whose flow is
+  1fa2861's) took 62 minutes, most of it in the reroutes after its third and fifth rounds (the process stood in
+  FastRoute's maze routing under `repairAntennas`), for 3,808 diodes, 10 nets left and setup -0.552 ns at ss.
+  CLEAN29_RESULT
+- Setup at the top's global route falls after antenna repair: -0.600 ns at ss in clean-signoff-28 (b), -0.552 ns in
+  clean-signoff-29 (the stage's own timing repair, before the diodes, ended with no violation; release 1.5's run read
+  -0.145 ns). The worst paths run through placement repair's buffers on long nets that gained diodes and jumpers. The
+  route stage and the ECO recover it (+0.161 ns at ss after (b)'s third ECO round), but the flow does not limit the
+  diodes' cost. On a copy of a global-route database, `repair_timing` after the diodes took setup from -0.710 to
+  +0.101 ns with 5 buffers and 24 resized cells, but the incremental route after it stopped with GRT-0183 (heap
+  underflow in 3D maze routing) on a net that carried 17 diodes, so the flow does not do that yet.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
-  16,646). The cause was not traced. The partition signed off in clean-signoff-28 is the second build.
+  16,646). The cause was not traced. The partition signed off in clean-signoff-28 (b) and released as 1.6 is the
+  third build, whose sign-off figures equal release 1.5's.
 - Sign-off's antenna check reads each macro's LEF view, not its layout, so no run measures an antenna ratio with a
   macro's own wires and gates. The partition's view and the SRAMs' run-time copies give every input a gate area of
   0.06 um2, under half the kit's smallest gate, and no output a diffusion area, so the top's wires are held to a
@@ -296,11 +306,10 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   clean-signoff-25), the partition's sign-off report names no GDS, and the top's LVS and `levels` checks then find
   no sign-off of the partition's GDS. Every run since uses a `build` link inside its checkout and the default
   `BUILD_ROOT`.
-- `make clock-skew` allows `reg_clk` to lag `core_clk` by 0.115 ns and lead it by 0.147 ns at the pins at ff in
-  clean-signoff-27, against 0.214 and 0.301 ns in release 1.4, so the chip's clock controller must hold the two pins
-  closer. Both bounds are set by hold (`u_core_events` into `u_register_block`, `u_register_block` into
-  `u_island_3`). How much of the change comes from `reg_clk`'s own tap, the span rule's splits of its tree and the
-  inner-net rule was not traced.
+- `make clock-skew` allows `reg_clk` to lag `core_clk` by 0.062 ns and lead it by 0.196 ns at the pins at ff in
+  release 1.6 (clean-signoff-28 (b)), against 0.115 and 0.147 ns in release 1.5 and 0.214 and 0.301 ns in release
+  1.4, so the chip's clock controller must hold the two pins close. Both bounds are set by hold (`u_core_events` into
+  `u_register_block`, `u_register_block` into `u_island_1`); the lag is the top's worst hold slack at ff. No rule of the flow keeps a wider allowance for the chip.
 - The ECO's rule for slow nets inside a tap's clock tree (over 0.6 ns of slew at ss) was set from one run's
   database, where three nets read 0.73 to 0.90 ns and the next 0.53 ns. The SRAM station's tap covers the whole SRAM
   block, and the tree builder's level-3 nets there run 0.5 to 1 mm each; the rule mends them after routing instead
@@ -404,8 +413,8 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   649332a, reverted) was tried on a copy of the run's final database and its first round still routed at -0.130 ns;
   it is not in the release.
 - The integration notes' generated tables (pins, supply feeds, scan chains, spare groups) and the specification's
-  as-built bus plan and port budget tables are from the build of run clean-signoff-27. The bus plan table names
-  commit 89119a1, the checkout in which it was generated; its flow files are those of 5a2a759.
+  as-built bus plan and port budget tables are from the build of run clean-signoff-28 (b). The bus plan table names
+  commit 62de8d2, the checkout in which it was generated; its flow files are those of 1fa2861.
 - The pin-access stop (DRT-1231) came where a kept wire of a net was cut on one of its pins at a worker line of the
   router's first pass (`runs/drt-1231-1.rst`). The route and ECO stages now route such nets again before each
   incremental route, and the route-session retry loop stays as a guard. In clean-signoff-11 and again in
