@@ -1,6 +1,9 @@
 # Global route, repair on its parasitics, and antenna repair
 source flow/lib/openroad.tcl
 
+# Global-router iterations at congestion for each round of antenna repair (see Antennas below)
+set antenna_congestion_iterations 10
+
 read_kit $repair_corners
 open_stage 4_cts
 set ::clock_tree_built 1
@@ -40,7 +43,15 @@ if {[info exists partition_clock_pins] && [buffer_partition_inputs]} {
 }
 
 # Antennas
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+# Each round's diodes and jumpers are legalised and their nets routed again by the global router, which works
+# at congestion until none is left, up to the iterations of the last global_route call (50 by default). Where
+# a round's new cells crowd a few global-route cells near the partitions' pins, those reroutes took from 62
+# minutes (clean-signoff-29) to 3 h 26 min, the last ending on GRT-0232 with two cells one track over
+# (clean-signoff-28 (a)). An empty incremental pass sets the rounds' reroutes to a few iterations, and any
+# congestion left after them goes to the detailed router, which routed such a stage without a marker.
+global_route -start_incremental
+global_route -end_incremental -congestion_iterations $antenna_congestion_iterations -allow_congestion
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 connect_supplies
 check_placement -verbose
 check_antennas -report_file $build/reports/5_1_antennas.txt
