@@ -41,6 +41,15 @@ check passed on it (top setup +0.200 ns and hold +0.092 ns in sign-off, flat tim
 does not have the catch-up mend, so at live rates just under s / 32,768 its island queues can overflow after a
 replay's hand-over and a word sent just after `REPLAY_DONE` can be lost.
 
+Since release 1.6 main's flow has one change (5f7a739): antenna repair at global route lets each round's reroute
+work at congestion for 10 iterations at most, instead of the global router's 50, and leaves what congestion is left to
+the detailed router. An empty build of release 1.6's flow spent 62 minutes in those reroutes (clean-signoff-29),
+and one of the flow of 2ef16bf, with the pin buffers in one row, 3 h 26 min before it stopped with GRT-0232
+(clean-signoff-28). On clean-signoff-29's clock-tree database the
+changed stage took 10.6 minutes, and the route stage after it ended with no router marker and 4 antenna nets
+(`runs/clean-signoff-29.rst`). Its ECO was started on that database and stopped for time: no ECO or sign-off has
+run on main's flow.
+
 Against release 1.5, release 1.6 has these flow changes:
 
 - The partition's LEF gives each input a gate area of 0.06 um2 and no output a diffusion area (2ef16bf). Release
@@ -278,12 +287,13 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
 - Release 1.6's top comes from two runs: clean-signoff-28's empty build at 2ef16bf stopped at the top's global route,
   and run (b) built both levels again from their floorplans at 1fa2861. Antenna repair at the top's global route
   legalises each round's diodes and routes the changed nets again at congestion, up to the global router's 50
-  iterations, and how long that takes depends on where the diodes crowd: clean-signoff-28 (a) spent 3 h 26 min in
-  five rounds and stopped with GRT-0232 (two cells one track over capacity above partition 1's pins), (b) took under
-  5 minutes for the whole stage, and clean-signoff-29 (`make signoff` from an empty build at 7117f5d, whose flow is
-  1fa2861's) took 62 minutes, most of it in the reroutes after its third and fifth rounds (the process stood in
-  FastRoute's maze routing under `repairAntennas`), for 3,808 diodes, 10 nets left and setup -0.552 ns at ss.
-  CLEAN29_RESULT
+  iterations, and how long that takes depends on where the diodes crowd: clean-signoff-28 (a), with the pin buffers
+  in one row, spent 3 h 26 min in five rounds and stopped with GRT-0232 (two cells one track over capacity above
+  partition 1's pins), (b) took under 5 minutes for the whole stage, and clean-signoff-29 (`make signoff` from an empty build at 7117f5d, whose flow is
+  1fa2861's) took 62 minutes, half of it in the reroute after its third round (the process stood in FastRoute's maze
+  routing under `repairAntennas`), for 3,808 diodes, 10 nets left and setup -0.552 ns at ss.
+  Its ECO's first round met 646 slew and capacitance violations at the ECO's margin and 60 antenna nets after its
+  first detailed route; the run had not reached sign-off when this was written (`runs/clean-signoff-29.rst`).
 - Setup at the top's global route falls after antenna repair: -0.600 ns at ss in clean-signoff-28 (b), -0.552 ns in
   clean-signoff-29 (the stage's own timing repair, before the diodes, ended with no violation; release 1.5's run read
   -0.145 ns). The worst paths run through placement repair's buffers on long nets that gained diodes and jumpers. The
