@@ -94,6 +94,9 @@ clean-signoff-28 b  correlator  sign-off pass  +0.507 *  0         +0.115 *  0  
 clean-signoff-28 b  sync_bank   sign-off fail  +0.275 *  0         +0.063 *  0         0 (drc)     219,494 um2 of cells, 7117f5d
 clean-signoff-28 b  correlator  release pass   +0.507 *  0         +0.115 *  0         0 (drc)     263,717 um2 of cells, 62de8d2
 clean-signoff-28 b  sync_bank   release pass   +0.275 *  0         +0.063 *  0         0 (drc)     219,494 um2 of cells, 62de8d2
+clean-signoff-29    correlator  sign-off pass  +0.527 *  0         +0.112 *  0         0 (drc)     263,720 um2 of cells, 7117f5d
+clean-signoff-29    sync_bank   final          -0.005    -0.005    -0.012    0         0 (router)  209,742 um2 of cells, 7117f5d
+clean-signoff-29 p  sync_bank   final          -0.039    -0.052    -0.025    0         0 (router)  211,114 um2 of cells, 5f7a739
 ==================  ==========  =============  ========  ========  ========  ========  ==========  =============================
 
 Figures marked * are sign-off's own. Those of sync_bank-route-1 come from a layout whose clock nets carried their
@@ -220,6 +223,12 @@ Records
   removed, and ``signoff run --release`` at 62de8d2 on the same build passed both levels (partition 29 checks, top
   31); tag ``v1.6``. ``make handoff RUN_NAME=clean-signoff-28`` at 62de8d2 on the same build wrote every view of both
   levels.
+- ``clean-signoff-29.rst``: ``make signoff`` from an empty build at 7117f5d (release 1.6's flow). The partition
+  signed off; the top's global route took 62 minutes, half of it in one reroute of antenna repair, and its
+  ``6_final`` had no router marker and 5 antenna nets; the ECO had not ended when the session closed. Probe (row p):
+  the global-route stage with antenna repair's reroutes bounded to 10 iterations (5f7a739) on the run's ``4_cts``
+  took 10.6 minutes, and its route stage (by hand, 6 threads) ended with no router marker and 4 antenna nets; its
+  ECO was stopped for time.
 - ``drt-1231-1.rst``: the cause of the ECO's pin-access stops (DRT-1231), a wire cut on a pin at a worker line of
   the router's first pass, and the rule that routes such nets again (commit 804b08f).
 

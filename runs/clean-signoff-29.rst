@@ -57,8 +57,8 @@ The ECO's first round started at 11:20 with setup -0.267 ns at ss with the parti
 -0.158 ns against the block's mean, 585 slew and 61 capacitance violations at the ECO's margin and 5 antenna nets.
 Its edit session put 113 new cells in, resized 232 and routed 632 nets again (release 1.6's run: 59, 222 and 518).
 Its first detailed route took 70 minutes beside other runs and left 60 antenna nets, whose 296 diodes took a second.
-The far-sink rule moved two antenna diodes on clock leaf nets to nearer leaves as if they were clock pins, as it did
-in release 1.6's run.
+The far-sink rule moved two antenna diodes on clock leaf nets to nearer leaves as if they were clock pins; in release
+1.6's run it moved one diode twice.
 
 A bound on the reroutes (5f7a739)
 ---------------------------------

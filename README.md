@@ -301,6 +301,10 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   diodes' cost. On a copy of a global-route database, `repair_timing` after the diodes took setup from -0.710 to
   +0.101 ns with 5 buffers and 24 resized cells, but the incremental route after it stopped with GRT-0183 (heap
   underflow in 3D maze routing) on a net that carried 17 diodes, so the flow does not do that yet.
+- The ECO's rule that moves a far register to a nearer clock leaf takes antenna diodes on clock leaf nets for clock
+  pins: in release 1.6's run it moved one diode (`ANTENNA_4844`) twice, and in clean-signoff-29 two (`ANTENNA_723`,
+  `ANTENNA_4418`), which leaves the net that each diode was put on to protect without it. The ECO's own antenna check after routing judges both nets, and release 1.6's ended with none; the
+  rule itself was not changed.
 - Three builds of the partition at 8 threads on one machine, from the same netlist and settings (the third with
   top-level procs added to the shared scripts), did not all agree at global route (16,647 cells twice, then
   16,646). The cause was not traced. The partition signed off in clean-signoff-28 (b) and released as 1.6 is the
