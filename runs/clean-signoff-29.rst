@@ -56,7 +56,11 @@ no router marker. ``6_final`` read setup -0.005 ns and hold -0.107 ns at ss, hol
 The ECO's first round started at 11:20 with setup -0.267 ns at ss with the partition outputs at their budgets, hold
 -0.158 ns against the block's mean, 585 slew and 61 capacitance violations at the ECO's margin and 5 antenna nets.
 Its edit session put 113 new cells in, resized 232 and routed 632 nets again (release 1.6's run: 59, 222 and 518).
-Its first detailed route took 70 minutes beside other runs and left 60 antenna nets, whose 296 diodes took a second.
+Its first detailed route took 70 minutes beside other runs (the probe below and its partition) and left 60 antenna
+nets; the second, after their 296 diodes, began with 4,121 violations in its first iteration and was still at 88
+in a late iteration at 13:41, when the run was left to end with the session. Release 1.6's own first ECO route
+session, five detailed routes with 209, 42 and 30 diodes, had taken 34 minutes. The cause of the difference was not
+traced.
 The far-sink rule moved two antenna diodes on clock leaf nets to nearer leaves as if they were clock pins; in release
 1.6's run it moved one diode twice.
 
