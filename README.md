@@ -293,8 +293,8 @@ Each prints one PASS or FAIL line an item and fails on a missing input. Figures 
   1fa2861's) took 62 minutes, half of it in the reroute after its third round (the process stood in FastRoute's maze
   routing under `repairAntennas`), for 3,808 diodes, 10 nets left and setup -0.552 ns at ss.
   Its ECO's first round met 646 slew and capacitance violations at the ECO's margin, and its route session was
-  still in its second detailed route (after 296 diodes for 60 antenna nets) two hours and twenty minutes later, when
-  the session ended; release 1.6's first ECO route session took 34 minutes. Why was not traced, so no single run has
+  still in its second detailed route (after 296 diodes for 60 antenna nets) at 13:41, 2 h 20 min after the ECO began,
+  and was left to end with the session; release 1.6's first ECO route session took 34 minutes. Why was not traced, so no single run has
   yet taken release 1.6's flow from an empty build to sign-off (`runs/clean-signoff-29.rst`).
 - Setup at the top's global route falls after antenna repair: -0.600 ns at ss in clean-signoff-28 (b), -0.552 ns in
   clean-signoff-29 (the stage's own timing repair, before the diodes, ended with no violation; release 1.5's run read
